@@ -61,9 +61,12 @@ views: finish gds
 # SIGN-OFF
 # Rebuilds every result from the checkout to GDS, then runs the sign-off
 # command and the project's own layout and simulation scripts.
+# SIGNOFF_FLAGS: --record writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --record
 signoff: views
 	status=0; \
-	$(SIGNOFF) run signoff/vireo.toml --out build/signoff/vireo || status=1; \
+	$(SIGNOFF) run signoff/vireo.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vireo || status=1; \
 	for check in scan-shift four-state utilization hold-area shift-ir em; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -8,6 +8,25 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# SRAM HALOS DURING THE GRID
+# pdngen reads an instance's halo without the instance's orientation, so on
+# an SRAM flipped to face north its 40 um halo lands on the pin edge, and the
+# rows along that edge got no vias down to Metal1. The grid is built with the
+# pin-edge halo on every side; supply_pads.tcl puts the placement halos back.
+source $::env(VIREO_FLOORPLAN)
+set ::vireo_sram_halos {}
+set halo_dbu [expr {round($halo_pin * [[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+        utl::error FLW 955 "SRAM [$inst getName] has no halo before the grid."
+    }
+    dict set ::vireo_sram_halos [$inst getName] [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+    odb::dbBox_destroy $halo
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+}
+
 # CORE GRID
 # The ring's straps to the pads are redrawn after the grid, so that only the
 # core supply pads feed it. The pad supplies run in the pad ring by abutment.

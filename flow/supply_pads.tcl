@@ -58,8 +58,14 @@ foreach net_name {VDD VSS} {
 # lands on its pin on TopMetal2, 23.5 to 38.5 um in from the pad's inner
 # edge. VSS lands on the innermost band, 2 to 20 um in, on TopMetal1. VDD is
 # the outer ring, so a VSS strap crosses it on the other layer.
+# A strap keeps the layer's spacing from the other net's shapes.
 proc strap_clear {net_name layer x1 y1 x2 y2} {
     set block [ord::get_db_block]
+    set space [[[ord::get_db_tech] findLayer $layer] getSpacing]
+    set x1 [expr {$x1 - $space}]
+    set y1 [expr {$y1 - $space}]
+    set x2 [expr {$x2 + $space}]
+    set y2 [expr {$y2 + $space}]
     foreach other {VDD VSS} {
         if {$other eq $net_name} continue
         foreach wire [[$block findNet $other] getSWires] {
@@ -148,3 +154,19 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 954 "Supply pad straps: $placed_straps."
+
+# SRAM HALOS
+# Put back the halos that pdn.tcl narrowed for the grid, and check them.
+if {![info exists ::vireo_sram_halos] || [dict size $::vireo_sram_halos] == 0} {
+    utl::error FLW 956 "No SRAM halos saved before the grid."
+}
+dict for {name box} $::vireo_sram_halos {
+    set inst [$block findInst $name]
+    odb::dbBox_destroy [$inst getHalo]
+    odb::dbBox_create $inst {*}$box
+    set halo [$inst getHalo]
+    if {[list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] ne $box} {
+        utl::error FLW 957 "Halo of $name not restored."
+    }
+}
+utl::info FLW 958 "SRAM halos restored: [dict size $::vireo_sram_halos]."
