@@ -442,6 +442,45 @@ verdict scan_complete [expr {$scan_flops == [llength [lsort -unique $chained]]}]
     "[llength [lsort -unique $chained]] of $scan_flops scan flops on the chains"
 verdict plain_flops [expr {[llength $plain] == $plain_flops}] "[llength $plain] plain flops, planned $plain_flops: $plain"
 
+# RAIL VIAS
+# Every row's rails reach the straps through vias at least every
+# rail_via_gap. Rows beside the flipped SRAMs had none within 40 um of the
+# pin edge in run 07, which set the worst IR drop.
+set via_xs {}
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            set bottom [expr {$via ne "NULL" ? [$via getBottomLayer] : [[$box getTechVia] getBottomLayer]}]
+            if {[$bottom getName] ne "Metal1"} continue
+            dict lappend via_xs [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+set worst_gap 0
+set worst_rail "none"
+set rails 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach y [list [$box yMin] [$box yMax]] {
+        set xs {}
+        if {[dict exists $via_xs $y]} {
+            set xs [lmap x [dict get $via_xs $y] { expr {$x >= [$box xMin] && $x <= [$box xMax] ? $x : [continue]} }]
+        }
+        set edges [lsort -integer [concat [$box xMin] $xs [$box xMax]]]
+        foreach a [lrange $edges 0 end-1] b [lrange $edges 1 end] {
+            if {$b - $a > $worst_gap} {
+                set worst_gap [expr {$b - $a}]
+                set worst_rail "[$row getName] at y [microns $y] from x [microns $a] to [microns $b]"
+            }
+        }
+        incr rails
+    }
+}
+verdict rail_vias [expr {$rails && $worst_gap <= round($rail_via_gap * $dbu)}] \
+    "$rails rails, longest stretch without a via [microns $worst_gap] um (at most $rail_via_gap): $worst_rail"
+
 # ROUTING LAYERS
 set max_layer [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : "unset"}]
 verdict max_routing_layer [expr {$max_layer eq $max_routing_layer}] "MAX_ROUTING_LAYER is $max_layer, planned $max_routing_layer"

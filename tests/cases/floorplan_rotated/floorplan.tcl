@@ -41,6 +41,12 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # ROUTING
 set max_routing_layer Metal5
 
+# POWER GRID
+# Longest stretch of a row's rail without a via up to the TopMetal1 straps.
+# Each rail meets a strap of its own net every 75.6 um, so this allows one
+# missing crossing.
+set rail_via_gap 155.0
+
 # UTILIZATION
 # Cells and SRAMs over the core less the keep-out.
 set target_utilization 53.0
