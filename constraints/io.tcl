@@ -7,11 +7,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 if {$vireo_mode in {func mbist flow}} {
 
     # VECTOR PORT
+    # The host's budgets hold at the pins, so they count from the clock pin
+    # and the insertion delay of the vec_clk tree falls in the window.
     set vector_inputs [get_ports {vec_valid vec_data[*]}]
-    set_input_delay {*}[at_mean_arrival vec_clk] -max 9.0 $vector_inputs
-    set_input_delay {*}[at_mean_arrival vec_clk] -min 0.0 $vector_inputs
-    set_output_delay {*}[at_mean_arrival vec_clk] -max 9.0 [get_ports vec_ready]
-    set_output_delay {*}[at_mean_arrival vec_clk] -min 0.0 [get_ports vec_ready]
+    set_input_delay -clock vec_clk -max 9.0 $vector_inputs
+    set_input_delay -clock vec_clk -min 0.0 $vector_inputs
+    set_output_delay -clock vec_clk -max 9.0 [get_ports vec_ready]
+    set_output_delay -clock vec_clk -min 0.0 [get_ports vec_ready]
 
     # SCAN-IN PADS
     # vec_data reaches clk, clk_half and spi_sclk registers only at the scan
@@ -24,10 +26,10 @@ if {$vireo_mode in {func mbist flow}} {
 
     # SPI
     set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-    set_input_delay {*}[at_mean_arrival spi_sclk] -max 18.0 $spi_inputs
-    set_input_delay {*}[at_mean_arrival spi_sclk] -min 0.0 $spi_inputs
-    set_output_delay {*}[at_mean_arrival spi_sclk] -max 20.0 [get_ports spi_miso]
-    set_output_delay {*}[at_mean_arrival spi_sclk] -min 0.0 [get_ports spi_miso]
+    set_input_delay -clock spi_sclk -max 18.0 $spi_inputs
+    set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+    set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
+    set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
     # HEAD LINK
     # Budgets count from the forwarded clock at its pin, not from the tree.

@@ -25,4 +25,12 @@ set_case_analysis 0 [get_pins {u_core/u_clk_rst/u_vec_clk_mux/u_mux/S u_core/u_c
 # modes time them against clk. The functional data come from clk_half.
 set_false_path -from [get_clocks clk] -to [get_ports {head_data[*] laser_delay[0] laser_delay[1] laser_delay[2] laser_delay[3]}]
 
+# FORWARDED-CLOCK OUTPUT HOLD
+# With both corners loaded the forwarded clocks' latency mixes the corners,
+# and the flow's hold repair put 1.8 ns of delay cells ahead of head_frame
+# that the single-corner analysis does not call for (run 07). Those cells
+# cost the test modes their output timing. Hold at these pins is judged one
+# corner at a time after routing.
+set_false_path -hold -to [get_ports {head_frame head_data[*] laser_fire laser_delay[*]}]
+
 source constraints/crossings.tcl

@@ -382,6 +382,14 @@ core, Metal1 rails along the rows, and Metal5 straps over the SRAMs that cross
 the macros' Metal4 supply pins. Strap width and pitch are set in the grid
 script from the IR results.
 
+The grid generator reads an SRAM's halo without the macro's orientation. On
+the SRAMs flipped to face north it took the 40 um side halo for the pin edge
+and left the rows there without vias down to Metal1, which set the worst IR
+drop and current density of run 07. The grid script therefore builds the grid
+with the 2 um pin-edge halo on every side of every SRAM and restores the
+placement halos afterwards. The floorplan check holds every row's rails to a
+via at least every 155 um, one missing crossing of the 75.6 um strap pitch.
+
 Timing budgets
 --------------
 
@@ -425,10 +433,16 @@ inside the 8% limit on hold buffers in all modes. The count is an upper bound
 Ports
 ~~~~~
 
-Port budgets count from the clock's mean arrival at the port registers. The
-head link and laser outputs count from the forwarded clock at its pin. The
-chip's share is what remains after the outside delay and 0.25 ns of
-uncertainty.
+The host and the board see the chip at its pins, so the vector and SPI
+budgets count from the clock's edge at its pin, and the insertion delay of
+each clock tree falls inside the chip's share. The head link and laser outputs
+count from the forwarded clock at its pin. The chip's share is what remains
+after the outside delay and 0.25 ns of uncertainty.
+
+In ``shift`` and ``capture`` the tester drives and strobes every data pin
+against ``clk`` with 2 ns windows. A tester programs its edges per pin, so
+these windows count from the registers' mean ``clk`` arrival instead of the
+clock pin.
 
 ===========================  ==================  ====================  =================
 ports                        clock (ns)          outside delay (ns)    chip's share (ns)
@@ -548,8 +562,10 @@ the flops. After global placement we therefore regroup the flops by region
 * The core is cut at the height that gives groups 0 and 1 their share below
   and groups 2 and 3 above. Each half is cut across, group 0 and 2 to the
   west. Each flop's clock pin is moved to its region's root gate.
-* Each group is cut in two chains, west and east, ordered along 20 um strips
-  in alternating directions. The two group 0 chains begin with the
+* Each group is cut in two chains, west and east, ordered along upright
+  20 um strips from west to east in alternating directions. The scan-in pads
+  are on the west edge and the scan-out pads on the east, so every chain
+  ends on the east side of its region. The two group 0 chains begin with the
   ``vec_clk`` and ``spi_sclk`` flops, so that the only step between clock
   trees goes from the later tree behind the mux to the earlier one, which is
   safe for hold.

@@ -11,7 +11,7 @@ ORFS = $(MAKE) -C $(VIREO_ROOT) -f $(FLOW_HOME)/Makefile \
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/vireo/$(FLOW_VARIANT)
 PLACED ?= $(RESULTS)/3_place.odb
 
-.PHONY: synth floorplan gpl place cts grt route finish check-floorplan test-floorplan check-modes timing-place clean
+.PHONY: synth floorplan gpl place cts grt route finish mode-hold report-modes check-floorplan test-floorplan check-modes timing-place clean
 
 # STAGES
 synth:
@@ -26,8 +26,36 @@ gpl:
 place:
 	$(ORFS) place
 
-cts grt route finish:
+cts:
+	$(ORFS) cts
+	$(MAKE) --no-print-directory -f $(VIREO_ROOT)/flow/Makefile mode-hold
+
+grt route finish: cts
 	$(ORFS) $@
+
+# MODE HOLD
+# Hold in the sign-off modes that the flow's SDC leaves out, repaired on the
+# tree's database one mode and one corner to a session. The stamp keeps a
+# database from being repaired twice.
+MODE_HOLD_STEPS = capture:slow capture:fast shift:slow shift:fast func:fast
+MODE_HOLD_STAMP = $(RESULTS)/4_cts.mode_hold
+MODE_HOLD_DB    = $(RESULTS)/4_2_mode_hold
+
+mode-hold:
+	@if [ -f $(MODE_HOLD_STAMP) ] && [ ! $(RESULTS)/4_cts.odb -nt $(MODE_HOLD_STAMP) ]; then \
+		echo "Mode hold: 4_cts.odb is already repaired."; exit 0; \
+	fi; \
+	cp $(RESULTS)/4_cts.odb $(MODE_HOLD_DB)_in.odb; \
+	for step in $(MODE_HOLD_STEPS); do \
+		mode=$${step%:*}; corner=$${step#*:}; \
+		$(ORFS_RUN) RUN_SCRIPT=$(VIREO_ROOT)/flow/mode_hold.tcl RUN_LOG_NAME_STEM=4_2_mode_hold_$${mode}_$${corner} \
+			ODB_FILE=$(MODE_HOLD_DB)_in.odb ODB_OUT=$(MODE_HOLD_DB).odb VIREO_MODE=$$mode VIREO_CORNER=$$corner \
+			> /dev/null 2>&1 || { echo "Mode hold failed in $$mode at $$corner"; exit 1; }; \
+		grep -h "FLW-1030" $(WORK_HOME)/logs/ihp-sg13g2/vireo/$(FLOW_VARIANT)/4_2_mode_hold_$${mode}_$${corner}.log; \
+		mv $(MODE_HOLD_DB).odb $(MODE_HOLD_DB)_in.odb; \
+	done; \
+	mv $(MODE_HOLD_DB)_in.odb $(RESULTS)/4_cts.odb; \
+	touch $(MODE_HOLD_STAMP)
 
 # CHECKS
 # These read the placed database as it is and never rebuild it.
@@ -61,6 +89,20 @@ check-modes: $(PLACED)
 			> $(WORK_HOME)/check_$$mode.log 2>&1 || { tail -20 $(WORK_HOME)/check_$$mode.log; exit 1; }; \
 		tail -1 $(WORK_HOME)/check_$$mode.log; \
 	done
+
+# Worst setup and hold of every sign-off mode at both corners, one session
+# each, on any database before routing (MODES_DB, default the tree's).
+MODES_DB ?= $(RESULTS)/4_cts.odb
+report-modes:
+	@for mode in func shift capture mbist; do for corner in slow fast; do \
+		$(ORFS_RUN) RUN_SCRIPT=$(VIREO_ROOT)/flow/report_modes.tcl RUN_LOG_NAME_STEM=report_modes_$${mode}_$${corner} \
+			ODB_FILE=$(MODES_DB) $(if $(GUIDES),GUIDES=$(GUIDES)) VIREO_MODE=$$mode VIREO_CORNER=$$corner > /dev/null 2>&1 \
+			|| { echo "report-modes failed in $$mode at $$corner"; exit 1; }; \
+		sed -n "/^$$mode $$corner /,\$$p" $(WORK_HOME)/logs/ihp-sg13g2/vireo/$(FLOW_VARIANT)/report_modes_$${mode}_$${corner}.log; \
+	done; done
+
+path-report:
+	$(ORFS_RUN) RUN_SCRIPT=$(SCRIPT) ODB_FILE=$(MODES_DB) VIREO_MODE=$(MODE) VIREO_CORNER=$(CORNER) SIDE=$(SIDE) TO='$(TO)'
 
 timing-place: $(PLACED)
 	$(ORFS_RUN) RUN_SCRIPT=$(VIREO_ROOT)/flow/report_placed.tcl ODB_FILE=$(PLACED)

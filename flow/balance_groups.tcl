@@ -76,7 +76,69 @@ for {set round 0} {$round < 12} {incr round} {
     if {![llength $late]} break
     estimate_parasitics -placement
 }
+utl::info FLW 982 "$::vireo_balance_cells delay cells ahead of the group gates."
+
+# CLOCK GENERATOR REGISTERS
+# The phase counter and the forwarded-clock toggles hang on a short branch of
+# their own, about 2 ns ahead of the group trees (run 07). The toggles are
+# port registers in the test modes, where the tester's pins count from their
+# arrival and every port register must lie within 0.5 ns of the mean. Delay
+# cells go ahead of the branch's first buffer until the toggles are within a
+# step of the groups' mean, less the lead kept for head and laser hold.
+set generators {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match u_core/u_clk_rst/* $name] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    if {[clock_root $inst] ne ""} continue
+    lappend generators $inst
+}
+set toggles [lmap inst $generators {
+    expr {[regexp {_toggle} [$inst getName]] ? [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name==CLK"] : [continue]}
+}]
+if {[llength $toggles] != 2} { utl::error FLW 1010 "Found [llength $toggles] forwarded-clock toggles, expected 2." }
+
+# First buffer of the branch, below the clock pad.
+set branch [[[lindex $generators 0] findITerm CLK] getNet]
+set head NULL
+for {set depth 0} {$depth < 16} {incr depth} {
+    set driver NULL
+    foreach iterm [$branch getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isPad]} break
+    set head $driver
+    set branch [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+}
+if {$head eq "NULL"} { utl::error FLW 1011 "No buffer between the clock pad and the generator registers." }
+
+set lead 0.4
+set generator_cells 0
+for {set round 0} {$round < 12} {incr round} {
+    set target [expr {[tcl::mathfunc::max {*}[dict values [group_latencies $samples]]] - $lead}]
+    set arrival 0.0
+    foreach pin $toggles { set arrival [expr {$arrival + [get_property $pin arrival_max_rise] / [llength $toggles]}] }
+    utl::info FLW 1012 [format "Generator registers at %.3f ns, target %.3f ns." $arrival $target]
+    set short [expr {$target - $arrival}]
+    if {$short < $step} break
+    set cell [expr {$short > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    set input [lindex [lmap iterm [$head getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    set feed [$input getNet]
+    set name "clock_generator_delay_$generator_cells"
+    incr generator_cells
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set box [$head getBBox]
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
+    $input disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm X] connect $net
+    $input connect $net
+    set head $delay
+    estimate_parasitics -placement
+}
+utl::info FLW 1013 "$generator_cells delay cells ahead of the clock generator registers."
 global_connect
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 982 "$::vireo_balance_cells delay cells ahead of the group gates."

@@ -20,7 +20,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set halo [$inst getHalo]
     if {$halo eq "NULL"} {
-        utl::error FLW 955 "SRAM [$inst getName] has no halo before the grid."
+        utl::error FLW 1040 "SRAM [$inst getName] has no halo before the grid."
     }
     dict set ::vireo_sram_halos [$inst getName] [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
     odb::dbBox_destroy $halo

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VIREO_SDC)
 estimate_parasitics -placement
 source $::env(VIREO_FLOW_DIR)/balance_groups.tcl
+source $::env(VIREO_FLOW_DIR)/split_clock_nets.tcl
 write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
 report_tns
 report_worst_slack -max

@@ -29,4 +29,11 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 971 "Clock gates moved: [join $moved {; }]"
 detailed_placement
+
+# ENABLE NETS
+# The moved gates' enables now run across the core from the phase counter,
+# and one reached 3.2 ns of slew (run 07), so their drivers are repaired.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement

@@ -88,14 +88,17 @@ proc location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine order over horizontal strips of the given height (dbu).
+# Serpentine order over upright strips of the given width (dbu), from west
+# to east. The scan-in pads are on the west edge and the scan-out pads on the
+# east, so each chain ends on the east side of its region (run 07 ordered by
+# rows and ended chains at the top of their regions).
 proc serpentine {insts strip} {
     set keyed {}
     foreach inst $insts {
         lassign [location $inst] x y
-        set row [expr {$y / $strip}]
-        set key [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $key $inst]
+        set column [expr {$x / $strip}]
+        set key [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $key $inst]
     }
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }

@@ -158,7 +158,7 @@ utl::info FLW 954 "Supply pad straps: $placed_straps."
 # SRAM HALOS
 # Put back the halos that pdn.tcl narrowed for the grid, and check them.
 if {![info exists ::vireo_sram_halos] || [dict size $::vireo_sram_halos] == 0} {
-    utl::error FLW 956 "No SRAM halos saved before the grid."
+    utl::error FLW 1041 "No SRAM halos saved before the grid."
 }
 dict for {name box} $::vireo_sram_halos {
     set inst [$block findInst $name]
@@ -166,7 +166,7 @@ dict for {name box} $::vireo_sram_halos {
     odb::dbBox_create $inst {*}$box
     set halo [$inst getHalo]
     if {[list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] ne $box} {
-        utl::error FLW 957 "Halo of $name not restored."
+        utl::error FLW 1042 "Halo of $name not restored."
     }
 }
-utl::info FLW 958 "SRAM halos restored: [dict size $::vireo_sram_halos]."
+utl::info FLW 1043 "SRAM halos restored: [dict size $::vireo_sram_halos]."
