@@ -215,10 +215,32 @@ each test mux is moved to the centre of the registers it clocks. The
 builder balances each gate's subtree on its own, so after the tree we add
 delay cells ahead of the early gates until the four groups' mean register
 latencies are within 0.15 ns (``flow/balance_groups.tcl``). In run 07 they
-were 4.05, 4.08, 3.97 and 4.05 ns at placement parasitics. The five clock
-generator flops sit on a short tree of their own, about 2 ns ahead of the
-groups, and ``head_clk`` and ``laser_clk`` leave through their toggle flops
-and output pads.
+were 4.05, 4.08, 3.97 and 4.05 ns at placement parasitics.
+
+The five clock generator flops sit on a short branch of their own, and in run
+07 they were clocked about 2 ns ahead of the groups. The toggle flops are port
+registers in the test modes, where every port register must lie within 0.5 ns
+of the mean, so delay cells now go ahead of that branch until the toggles are
+0.4 ns ahead of the latest group. The 0.4 ns lead is kept because the head
+and laser data leave ``clk_half`` registers behind one more gate, and their
+hold at the pins is measured against the forwarded clocks. In run 09 five
+delay cells took the toggles from 1.81 to 3.65 ns, against groups at 4.06 ns.
+``head_clk`` and ``laser_clk`` leave through their toggle flops and output
+pads.
+
+The tree builder left the ``spi_sclk`` root buffer driving 16 buffers in run
+07. Any clock net over the kit's fanout limit of 8 is now split among new
+buffers of the driver's size, one level below it, so that every branch keeps
+the same depth (``flow/split_clock_nets.tcl``).
+
+Hold is repaired twice. The flow repairs setup and hold on its own SDC with
+both corners loaded, less the head and laser outputs, whose forwarded clocks
+take the slow latency at the fast corner in such a session (run 07 put 1.8 ns
+of delay cells ahead of ``head_frame`` for a miss that one corner at a time
+does not show). Then each sign-off mode whose hold the flow's SDC does not
+cover is read alone with one corner, and its hold is repaired on the tree's
+database before global routing (``flow/mode_hold.tcl``): ``capture`` and
+``shift`` at both corners and ``func`` at the fast corner.
 
 Resets
 ------
@@ -440,9 +462,11 @@ count from the forwarded clock at its pin. The chip's share is what remains
 after the outside delay and 0.25 ns of uncertainty.
 
 In ``shift`` and ``capture`` the tester drives and strobes every data pin
-against ``clk`` with 2 ns windows. A tester programs its edges per pin, so
-these windows count from the registers' mean ``clk`` arrival instead of the
-clock pin.
+against ``clk`` with 2 ns windows, counted from the registers' mean ``clk``
+arrival. Read at the pins, as the sign-off rule reads every budget of a block
+that carries its pads, these windows cannot be met at 120 MHz. An output pad
+alone takes about 4.5 ns at 10 pF at the slow corner, and the tree about
+4 ns more. The tester's timing at the shift rate is still to be specified.
 
 ===========================  ==================  ====================  =================
 ports                        clock (ns)          outside delay (ns)    chip's share (ns)

@@ -101,9 +101,6 @@ report-modes:
 		sed -n "/^$$mode $$corner /,\$$p" $(WORK_HOME)/logs/ihp-sg13g2/vireo/$(FLOW_VARIANT)/report_modes_$${mode}_$${corner}.log; \
 	done; done
 
-path-report:
-	$(ORFS_RUN) RUN_SCRIPT=$(SCRIPT) ODB_FILE=$(MODES_DB) VIREO_MODE=$(MODE) VIREO_CORNER=$(CORNER) SIDE=$(SIDE) TO='$(TO)'
-
 timing-place: $(PLACED)
 	$(ORFS_RUN) RUN_SCRIPT=$(VIREO_ROOT)/flow/report_placed.tcl ODB_FILE=$(PLACED)
 
