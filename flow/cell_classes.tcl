@@ -34,7 +34,7 @@ proc cell_class {inst} {
     if {[regexp {^hold\d+(_\d+)?$} $base]} {
         return hold
     }
-    if {[regexp {^(clkbuf|clkload|clock_balance|delaybuf)(_|\d)} $base]} {
+    if {[regexp {^(clkbuf|clkload|clock_balance|clock_generator_delay|clock_split|delaybuf)(_|\d)} $base]} {
         return clock_tree
     }
     if {[string match sg13g2_dlygate* $cell]} {

@@ -53,8 +53,8 @@ if {[dict size $unsorted]} {
 }
 puts [format "standard-cell area %.1f um2 without filler and decap, hold area %.1f um2" \
     [expr {$cells / $dbu / $dbu}] [expr {$hold_area / $dbu / $dbu}]]
-puts "Hold is repaired on the flow SDC alone (after the clock tree),\
-with test_mode and scan_en free, so this one figure stands for the func, shift, capture and mbist modes."
+puts "Hold is repaired after the clock tree on the flow SDC and then in each sign-off mode,\
+into one database, so this one figure stands for the func, shift, capture and mbist modes."
 
 # VERDICT
 set share [expr {100.0 * $hold_area / $cells}]
