@@ -58,6 +58,10 @@ views: finish gds
 	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(VIEWS)/
 	cp build/gds/vireo.gds $(VIEWS)/
 
+# LAYOUT PICTURE
+picture: $(GDS_OUT)
+	klayout -b -r flow/picture.py -rd input=$(GDS_OUT) -rd output=runs/routed.png
+
 # SIGN-OFF
 # Rebuilds every result from the checkout to GDS, then runs the sign-off
 # command and the project's own layout and simulation scripts.
@@ -72,4 +76,4 @@ signoff: views
 	done; \
 	exit $$status
 
-.PHONY: views signoff
+.PHONY: views picture signoff

@@ -90,6 +90,7 @@ three failing cases.
 | `make do-STAGE` (for example `do-cts`) | one ORFS stage on the database already there |
 | `make gds` | seal ring and fill on the routed GDS, into `build/gds/vireo.gds` |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SDC and SPEF into `build/views/` |
+| `make picture` | the layout picture `runs/routed.png` from the GDS |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make test-floorplan`, `make check-modes`, `make timing-place` | own checks on the placed database |
 | `make scan-shift`, `make four-state` | gate-level scan shift and four-state simulations of the routed netlist |
