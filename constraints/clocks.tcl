@@ -44,6 +44,14 @@ if {$vireo_mode eq "shift"} {
     }
 }
 
+# PROPAGATED CLOCKS
+# Once the tree exists every clock is propagated. The port budgets that count
+# from the mean arrival set this too, but the functional modes no longer use
+# them, and a session that read only func.sdc timed ideal clocks.
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 # UNCERTAINTY AND DERATES
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

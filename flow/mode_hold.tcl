@@ -16,6 +16,35 @@ estimate_parasitics -placement
 set before [sta::worst_slack_cmd min]
 set before_setup [sta::worst_slack_cmd max]
 repair_timing -hold -hold_margin 0.05
+
+# FORWARDED-CLOCK OUTPUTS
+# The head and laser pins are timed against clocks generated on the ports
+# themselves, and repair_timing leaves their hold (RSZ-0064). Delay cells go
+# ahead of each pad's core-side pin until its hold is met with the margin.
+if {$mode eq "func"} {
+    set pins {}
+    foreach name {head_frame head_data laser_fire laser_delay} {
+        foreach pad [get_cells u_pad_${name}*] {
+            lappend pins [get_pins -of_objects $pad -filter "lib_pin_name==c2p"]
+        }
+    }
+    set delay_cells 0
+    for {set round 0} {$round < 8} {incr round} {
+        set short 0
+        foreach pin $pins {
+            set slack [get_property $pin slack_min]
+            if {$slack eq "" || $slack >= 0.05} continue
+            set cell [expr {$slack < -0.2 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+                -buffer_name output_hold_$delay_cells -net_name output_hold_net_$delay_cells
+            incr delay_cells
+            incr short
+        }
+        if {!$short} break
+        estimate_parasitics -placement
+    }
+    utl::info FLW 1031 "$delay_cells delay cells ahead of the head and laser pads."
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
