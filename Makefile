@@ -5,7 +5,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: all model cases bench mutants coverage early ci \
 	synth floorplan gpl place cts grt route finish \
-	check-floorplan test-floorplan check-modes timing-place
+	check-floorplan test-floorplan check-modes timing-place report-modes
 
 all: finish
 
@@ -35,6 +35,10 @@ synth floorplan gpl place cts grt route finish:
 	$(FLOW) $@
 
 check-floorplan test-floorplan check-modes timing-place: place
+	$(FLOW) $@
+
+# Estimated timing of every mode before routing (MODES_DB, GUIDES).
+report-modes:
 	$(FLOW) $@
 
 do-%:

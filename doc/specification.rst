@@ -240,7 +240,10 @@ of delay cells ahead of ``head_frame`` for a miss that one corner at a time
 does not show). Then each sign-off mode whose hold the flow's SDC does not
 cover is read alone with one corner, and its hold is repaired on the tree's
 database before global routing (``flow/mode_hold.tcl``): ``capture`` and
-``shift`` at both corners and ``func`` at the fast corner.
+``shift`` at both corners and ``func`` at the fast corner. ``repair_timing``
+leaves the head and laser pins, whose capture clocks are generated on the
+ports themselves, so the stage puts delay cells ahead of those pads until
+their hold is met.
 
 Resets
 ------
@@ -499,9 +502,12 @@ The head link and laser data leave ``clk_half`` registers at the east pads, so
 they change on the forwarded clock's rising edge and the board samples them on
 the next one. Data and forwarded clock leave on the same ``clk`` edge through
 like pads, and the 8.92 ns only has to cover their skew. Hold is the tight side
-at the 0 ns minimum output delay. The 5% derate on about 5 ns of register and
-pad path costs about 0.5 ns, which hold repair may meet with a delay cell on
-each of the 13 data outputs (estimate).
+at the 0 ns minimum output delay. At the fast corner the forwarded clock's
+rising pad edge takes about 0.57 ns longer than a falling data edge, and the
+toggle flops sit within 0.5 ns of the port registers for the capture port
+skew, so each data output needs delay cells ahead of its pad. In run 10 these
+pins missed hold by 0.77 ns at the fast corner, because the mode hold stage
+then timed ideal clocks in the functional mode and placed none.
 
 Pulse latency
 ~~~~~~~~~~~~~

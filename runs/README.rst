@@ -4,8 +4,9 @@ Runs
 Each row is one run that decided something. Up to run 06, slack is setup at
 the slow corner in func mode with 5% derates, 250 ps uncertainty and ideal
 clocks, hold is before the clock tree, and overflow is global placement's
-estimate of overflowed routing tiles. Run 07 gives the sign-off figures on
-the routed database and global route's overflow.
+estimate of overflowed routing tiles. Runs 07, 08 and 10 give the sign-off
+figures on the routed database and global route's overflow, and run 09 the
+single-mode estimates at global route.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +83,30 @@ the routed database and global route's overflow.
      - 0 (global route)
      - 0 router violations; deck not judged
      - 1.268 mm2 cells, 57.96%
+   * - clean ``make signoff`` (``08_clean_signoff.rst``)
+     - ce2a8a6, flow of ce60122
+     - GDS, sign-off without drc
+     - -0.069 (func, sign-off)
+     - -0.148
+     - -0.014 func; -1.949 shift
+     - 0 (global route)
+     - 0 router violations; deck not finished, 958 back-end markers so far
+     - 1.265 mm2 cells, 57.87%
+   * - tree balance and mode hold, trial (``09_tree_and_mode_hold_trial.rst``)
+     - ce2a8a6, flow of 3d0b315
+     - global route
+     - -0.899 (func, estimate)
+     - not measured
+     - -0.415 func (estimate)
+     - 0
+     - not run
+     - 1.270 mm2 cells, 58.01%
+   * - clean ``make signoff`` (``10_clean_signoff_tree_fixes.rst``)
+     - ce2a8a6, flow of 3d0b315
+     - GDS, sign-off without drc
+     - met in func; -1.447 capture
+     - not measured
+     - -1.144 at the head and laser pins; met in the core, shift and capture
+     - 0 (global route)
+     - 0 router violations; deck not finished
+     - 1.270 mm2 cells, 58.02%
