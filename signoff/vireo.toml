@@ -20,6 +20,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# DECKS
+# The extra IHP rule sets ran for over two and a half hours on this 2.6 mm die
+# without ending (run 08), where the main deck and the density rules take
+# about an hour. They are left out as at a release.
+[decks]
+extra_rules = false
+
 # MEMORIES
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
