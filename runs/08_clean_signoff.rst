@@ -6,9 +6,9 @@ Clean make signoff at ce60122
 synthesis, floorplan, placement with scan, the tree, routing, GDS with seal
 ring and fill, and the views, then ran ``signoff run --record`` and the
 project's own checks. The flow took 2 h 15 min, sharing the machine with the
-trial of run 09; the sign-off run started at 07:42 and its drc
-check was still running after two and a half hours, when the working session
-closed. The clone sits outside the
+trial of run 09; the sign-off run started at 07:42, and it was stopped
+in its drc check after two and a half hours, with the extra rule sets still
+running. The clone sits outside the
 project tree, so the lock check had nothing to compare (N/A); CI runs it on
 the project itself.
 
@@ -65,7 +65,7 @@ shift hold -1.949 ns, shift removal -0.551 ns, shift output setup -2.804 ns,
 capture port skew 1.985 ns, electrical, the port-budget rule and the top
 layer.
 
-The drc check had not ended. Of its parts, the density deck passed with the
+The drc check did not end. Of its parts, the density deck passed with the
 reworked fill (no marker), the front-end, well and two extra rule sets had
 no marker, and the back-end deck had marked::
 
@@ -74,7 +74,8 @@ no marker, and the back-end deck had marked::
       8 M2Fil.b      4 M4Fil.b       2 M3Fil.b
 
 Pad.fR is the kit's recommended exit length of 7 um for metal leaving a
-bond pad. TV2.a and TV2.b are TopVia2 cuts in the west side of the core ring
+bond pad, which the kit's bond pad against its I/O cell breaks, and which
+the sign-off check notes and does not count. TV2.a and TV2.b are TopVia2 cuts in the west side of the core ring
 near x 368, y 537, 1.105 um tall where the rule wants 0.9 um cuts 1.06 um
 apart. The MxFil.b markers are corner-to-corner gaps of the gap fill. None of
 them has been traced to its script yet. The supply-strap TM1.b marker of run

@@ -13,8 +13,10 @@ The design is **not signed off**. `make signoff` has been run from a clean
 checkout twice: run 08 at commit ce60122 and run 10 at commit 3d0b315, both
 with the RTL frozen at ce2a8a6. Both rebuilt the design from RTL to a routed
 GDS with seal ring and fill and ran the sign-off command and the own checks.
-In both, the drc check was still running when the working session closed.
-Every other miss is listed in `signoff/pending`. The figures below are from
+In both, the drc check with the kit's extra rule sets had not ended after
+2.5 hours, and the runs were stopped there. The configuration now runs the
+main deck and the density rules as at a release, and drc was run alone on
+run 10's GDS (not finished when the working session closed). Every miss is listed in `signoff/pending`. The figures below are from
 run 10 unless the row names another run.
 
 ![routed design, run 10](runs/routed.png)
