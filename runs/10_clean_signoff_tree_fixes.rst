@@ -14,7 +14,7 @@ Every check but drc and record had reported when the run was stopped in its
 drc check, whose extra rule sets had run for 2.5 hours without ending. The
 configuration now leaves the extra rules out as at a release
 (``extra_rules = false``), and ``signoff run --only drc`` ran on this run's
-GDS alone (not finished when the working session closed). The own checks were run on the
+GDS alone (not finished when this record was written). The own checks were run on the
 same database by hand with the same make targets. The clone sits outside the
 project tree, so the lock check had nothing to compare (N/A).
 

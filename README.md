@@ -16,7 +16,7 @@ GDS with seal ring and fill and ran the sign-off command and the own checks.
 In both, the drc check with the kit's extra rule sets had not ended after
 2.5 hours, and the runs were stopped there. The configuration now runs the
 main deck and the density rules as at a release, and drc was run alone on
-run 10's GDS (not finished when the working session closed). Every miss is listed in `signoff/pending`. The figures below are from
+run 10's GDS (not finished when this record was written). Every miss is listed in `signoff/pending`. The figures below are from
 run 10 unless the row names another run.
 
 ![routed design, run 10](runs/routed.png)
