@@ -65,9 +65,11 @@ shift hold -1.949 ns, shift removal -0.551 ns, shift output setup -2.804 ns,
 capture port skew 1.985 ns, electrical, the port-budget rule and the top
 layer.
 
-The drc check did not end. Of its parts, the density deck passed with the
-reworked fill (no marker), the front-end, well and two extra rule sets had
-no marker, and the back-end deck had marked::
+The drc check did not end, but every part of the kit's main deck did: front
+end (17 min), wells (20 min), back end (19 min) and density (30 min). Four of
+the six extra rule sets also ended (22 to 33 min each); the other two (NWell
+extras and latch-up) were still running after 2.5 hours when the run was
+stopped. Markers::
 
     536 Pad.fR_M2   97 Pad.fR_TM2   64 Pad.fR_M3, M4, M5 and TM1 each
      35 TV2.b       20 TV2.a
@@ -75,8 +77,8 @@ no marker, and the back-end deck had marked::
 
 Pad.fR is the kit's recommended exit length of 7 um for metal leaving a
 bond pad, which the kit's bond pad against its I/O cell breaks, and which
-the sign-off check notes and does not count. TV2.a and TV2.b are TopVia2 cuts in the west side of the core ring
-near x 368, y 537, 1.105 um tall where the rule wants 0.9 um cuts 1.06 um
+the sign-off check notes and does not count. TV2.a and TV2.b are TopVia2
+cuts in the west side of the core ring near x 368, y 537, 1.105 um tall where the rule wants 0.9 um cuts 1.06 um
 apart. The MxFil.b markers are corner-to-corner gaps of the gap fill. None of
 them has been traced to its script yet. The supply-strap TM1.b marker of run
 07 did not recur.

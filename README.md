@@ -46,7 +46,7 @@ run 08 `runs/08_clean_signoff.rst`.
 | coverage 90% of lines and branches | 100% of both, with 14 points excluded with reasons | run 10, sign-off coverage |
 | mutants | pass | run 10, sign-off mutants |
 | LVS of the sealed and filled GDS | 26 of 26 items pass | runs 08 and 10, sign-off lvs |
-| DRC of the sealed and filled GDS | not finished; on the run 08 GDS the density deck passes and the back-end deck marks TV2.a/TV2.b (55, TopVia2 in the core ring) and MxFil.b (14, gap fill), besides the kit's bond-pad Pad.fR markers, which the check does not count | run 08, sign-off drc, partial |
+| DRC of the sealed and filled GDS | the main deck ended on the run 08 GDS with 55 markers (TV2.a and TV2.b, TopVia2 in the core ring) besides the kit's bond-pad Pad.fR markers, which the check does not count; density passes; four extra rule sets add 14 (MxFil.b, gap fill), and two did not end in 2.5 hours | run 08, sign-off drc parts |
 | about 31,000 cells | 73,941 logic cells with `PLANNER_CELLS = 16`; the specification corrects the planned size | sign-off size |
 
 ## What is closed and what is open
@@ -75,8 +75,9 @@ Open (each with its figure in `signoff/pending`):
 - slew on the SRAMs' BIST enables and address pins and two loads over the
   capacitance limit,
 - utilization after the tree and repair,
-- DRC of the GDS: the check has not finished in any run, and the back-end
-  deck marks TopVia2 cuts in the core ring and corners of the gap fill,
+- DRC of the GDS: the main deck marks TopVia2 cuts in the core ring and the
+  extra rules corners of the gap fill; the whole check has not ended in one
+  run,
 - the sign-off record (`runs/signoff.csv`), which needs a finished run,
 - port nets reach TopMetal2 at the bond pads, which the locked top layer
   (Metal5) does not allow for a block that carries its pad ring.
