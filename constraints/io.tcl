@@ -46,12 +46,19 @@ if {$vireo_mode in {func mbist flow}} {
 if {$vireo_mode in {shift capture}} {
 
     # TESTER PORTS
-    # The tester drives and strobes every data pin against clk.
+    # The tester drives and strobes every data pin against the clk edge at
+    # its pin, at fixed times that hold at every corner. It drives inputs
+    # from 1.5 to 3.5 ns after the edge: the insertion delay of the clk tree
+    # (about 1.6 ns fast, 3.2 ns slow) then covers hold, and the vector
+    # inputs' own hold cells (set by their vec_clk budget) still fit the next
+    # core period at the slow corner. It strobes outputs from 2.2 to 3.2 ns
+    # after the edge that follows the launch: an output pad at 10 pF and the
+    # tree take about 10 ns at the slow corner and about 4 ns at the fast one.
     set test_inputs [get_ports {vec_valid vec_data[*] spi_cs_n spi_mosi}]
-    set_input_delay {*}[at_mean_arrival clk] -max 2.0 $test_inputs
-    set_input_delay {*}[at_mean_arrival clk] -min 0.0 $test_inputs
+    set_input_delay -clock clk -max 3.5 $test_inputs
+    set_input_delay -clock clk -min 1.5 $test_inputs
     # The forwarded clocks are plain outputs of their toggle flops here.
     set test_outputs [get_ports {vec_ready spi_miso head_clk laser_clk head_frame head_data[*] laser_fire laser_delay[*]}]
-    set_output_delay {*}[at_mean_arrival clk] -max 2.0 $test_outputs
-    set_output_delay {*}[at_mean_arrival clk] -min 0.0 $test_outputs
+    set_output_delay -clock clk -max -2.2 $test_outputs
+    set_output_delay -clock clk -min -3.2 $test_outputs
 }

@@ -53,12 +53,57 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# The vias that joined those straps to the ring lie inside it and stay. A
+# TopVia2 via that no TopMetal1 or no TopMetal2 shape of its net covers any
+# more is one of them; a new strap's via could land on it (TV2.a and TV2.b
+# at run 08).
+proc via_layers {box} {
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} { set via [$box getTechVia] }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+proc covered {box shapes} {
+    foreach shape $shapes {
+        lassign $shape x1 y1 x2 y2
+        if {$x1 <= [$box xMin] && [$box xMax] <= $x2 && $y1 <= [$box yMin] && [$box yMax] <= $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+set orphan_vias 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set metal {TopMetal1 {} TopMetal2 {}}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {[dict exists $metal $layer]} {
+                dict lappend metal $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] || [via_layers $box] ne {TopMetal1 TopMetal2}} continue
+            if {![covered $box [dict get $metal TopMetal1]] || ![covered $box [dict get $metal TopMetal2]]} {
+                odb::dbSBox_destroy $box
+                incr orphan_vias
+            }
+        }
+    }
+}
+utl::info FLW 955 "Ring vias left by the removed pad straps: $orphan_vias."
+
 # SUPPLY PAD STRAPS
 # The ring is fed by the core supply pads alone, one 10 um strap each. VDD
 # lands on its pin on TopMetal2, 23.5 to 38.5 um in from the pad's inner
 # edge. VSS lands on the innermost band, 2 to 20 um in, on TopMetal1. VDD is
 # the outer ring, so a VSS strap crosses it on the other layer.
-# A strap keeps the layer's spacing from the other net's shapes.
+# A strap keeps the layer's spacing from the other net's shapes, and from
+# its own net's grid stripes on that layer, so that its ring via and a
+# stripe's via never stand closer than the cut spacing (TV2.b at run 08).
 proc strap_clear {net_name layer x1 y1 x2 y2} {
     set block [ord::get_db_block]
     set space [[[ord::get_db_tech] findLayer $layer] getSpacing]
@@ -67,10 +112,10 @@ proc strap_clear {net_name layer x1 y1 x2 y2} {
     set x2 [expr {$x2 + $space}]
     set y2 [expr {$y2 + $space}]
     foreach other {VDD VSS} {
-        if {$other eq $net_name} continue
         foreach wire [[$block findNet $other] getSWires] {
             foreach box [$wire getWires] {
                 if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+                if {$other eq $net_name && [$box getWireShapeType] eq "RING"} continue
                 if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
                     return 0
                 }

@@ -76,46 +76,48 @@ name = "vec_ready"
 modes = ["func", "mbist"]
 output_ns = [0.0, 9.0]
 
-# The tester drives and strobes every data pin against clk in both test modes.
+# The tester drives and strobes every data pin against the clk edge at its pin
+# in both test modes: inputs change from 1.5 to 3.5 ns after the edge, and
+# outputs are strobed from 2.2 to 3.2 ns after the edge that follows the launch.
 [[timing.port]]
 name = "vec_data*"
 modes = ["shift", "capture"]
-input_ns = [0.0, 2.0]
+input_ns = [1.5, 3.5]
 
 [[timing.port]]
 name = "vec_valid"
 modes = ["shift", "capture"]
-input_ns = [0.0, 2.0]
+input_ns = [1.5, 3.5]
 
 [[timing.port]]
 name = "spi_cs_n"
 modes = ["shift", "capture"]
-input_ns = [0.0, 2.0]
+input_ns = [1.5, 3.5]
 
 [[timing.port]]
 name = "spi_mosi"
 modes = ["shift", "capture"]
-input_ns = [0.0, 2.0]
+input_ns = [1.5, 3.5]
 
 [[timing.port]]
 name = "head_*"
 modes = ["shift", "capture"]
-output_ns = [0.0, 2.0]
+output_ns = [-3.2, -2.2]
 
 [[timing.port]]
 name = "laser_*"
 modes = ["shift", "capture"]
-output_ns = [0.0, 2.0]
+output_ns = [-3.2, -2.2]
 
 [[timing.port]]
 name = "vec_ready"
 modes = ["shift", "capture"]
-output_ns = [0.0, 2.0]
+output_ns = [-3.2, -2.2]
 
 [[timing.port]]
 name = "spi_miso"
 modes = ["shift", "capture"]
-output_ns = [0.0, 2.0]
+output_ns = [-3.2, -2.2]
 
 # BOARD DRIVERS
 # The board's drivers are modelled by a medium buffer at every input pad.
