@@ -591,3 +591,13 @@ With ``test_mode`` high, the reset synchronizers are bypassed, the vector and
 SPI domains take core clock groups, scan-in comes from ``vec_data[7:0]``,
 and scan-out drives ``head_data[3:0]`` and ``laser_delay[3:0]``.
 ``scan_en`` high shifts the chains.
+
+A tester applies ``clk`` at 120 MHz in both test modes. With ``scan_en``
+high the four shift-clock groups step in turn, one ``clk`` period apart, so
+each chain shifts once every four ``clk`` periods (30 MHz). With ``scan_en``
+low every group takes ``clk`` at the full rate. ``test_mode`` is set once for
+a test, and ``scan_en`` changes at least one shift period ahead of the next
+clock pulse. Inputs (``vec_valid``, ``vec_data``, ``spi_cs_n``, ``spi_mosi``)
+may change from 1.5 to 3.5 ns after a ``clk`` edge at the pin, and outputs
+are strobed from 2.2 to 3.2 ns after the ``clk`` edge that follows the one
+that launched them.

@@ -465,11 +465,19 @@ count from the forwarded clock at its pin. The chip's share is what remains
 after the outside delay and 0.25 ns of uncertainty.
 
 In ``shift`` and ``capture`` the tester drives and strobes every data pin
-against ``clk`` with 2 ns windows, counted from the registers' mean ``clk``
-arrival. Read at the pins, as the sign-off rule reads every budget of a block
-that carries its pads, these windows cannot be met at 120 MHz. An output pad
-alone takes about 4.5 ns at 10 pF at the slow corner, and the tree about
-4 ns more. The tester's timing at the shift rate is still to be specified.
+against the ``clk`` edge at its pin, at times that hold at every corner,
+since a tester program cannot follow the chip's insertion delay. It drives
+``vec_valid``, ``vec_data``, ``spi_cs_n`` and ``spi_mosi`` from 1.5 to 3.5 ns
+after an edge, and strobes every output from 2.2 to 3.2 ns after the edge
+that follows the launching one. The ``clk`` tree takes about 1.6 ns at the
+fast corner and 3.2 ns at the slow one, so the input window covers hold
+with few delay cells, and its late end leaves the vector inputs' hold cells,
+which their ``vec_clk`` budget sets, inside the next core period. An output
+pad takes about 4.5 ns at 10 pF at the slow corner, and the tree and the
+chain's last flop bring the latest scan output to about 10.2 ns after its
+launch (run 10), within one core period and the strobe's early end. At the
+fast corner the same outputs leave about 4 ns after their edge, after the
+strobe's late end.
 
 ===========================  ==================  ====================  =================
 ports                        clock (ns)          outside delay (ns)    chip's share (ns)

@@ -81,8 +81,8 @@ utl::info FLW 982 "$::vireo_balance_cells delay cells ahead of the group gates."
 # CLOCK GENERATOR REGISTERS
 # The phase counter and the forwarded-clock toggles hang on a short branch of
 # their own, about 2 ns ahead of the group trees (run 07). The toggles are
-# port registers in the test modes, where the tester's pins count from their
-# arrival and every port register must lie within 0.5 ns of the mean. Delay
+# port registers in the test modes, where every port register must lie
+# within 0.5 ns of the mean arrival. Delay
 # cells go ahead of the branch's first buffer until the toggles are within a
 # step of the groups' mean, less the lead kept for head and laser hold.
 set generators {}
