@@ -600,4 +600,6 @@ a test, and ``scan_en`` changes at least one shift period ahead of the next
 clock pulse. Inputs (``vec_valid``, ``vec_data``, ``spi_cs_n``, ``spi_mosi``)
 may change from 1.5 to 3.5 ns after a ``clk`` edge at the pin, and outputs
 are strobed from 2.2 to 3.2 ns after the ``clk`` edge that follows the one
-that launched them.
+that launched them. The chip does not meet these windows yet; the
+specification's section on ports gives the figures and the protocol that
+replaces them.

@@ -469,15 +469,28 @@ against the ``clk`` edge at its pin, at times that hold at every corner,
 since a tester program cannot follow the chip's insertion delay. It drives
 ``vec_valid``, ``vec_data``, ``spi_cs_n`` and ``spi_mosi`` from 1.5 to 3.5 ns
 after an edge, and strobes every output from 2.2 to 3.2 ns after the edge
-that follows the launching one. The ``clk`` tree takes about 1.6 ns at the
-fast corner and 3.2 ns at the slow one, so the input window covers hold
-with few delay cells, and its late end leaves the vector inputs' hold cells,
-which their ``vec_clk`` budget sets, inside the next core period. An output
-pad takes about 4.5 ns at 10 pF at the slow corner, and the tree and the
-chain's last flop bring the latest scan output to about 10.2 ns after its
-launch (run 10), within one core period and the strobe's early end. At the
-fast corner the same outputs leave about 4 ns after their edge, after the
-strobe's late end.
+that follows the launching one.
+
+These windows are not met, and no single pair of windows against ``clk`` can
+be. On the tree database of commit 7b49ea5, at placement parasitics, the
+latest output leaves 12.7 ns after its launching edge at the slow corner
+(``head_data[2]``: 4.0 ns of tree, 1.3 ns in the chain's last flop, 1.9 ns in
+the delay cells that the functional ``head_clk`` hold needs, 4.7 ns in the pad
+at 10 pF), and the earliest leaves 3.1 ns after it at the fast corner
+(``head_clk`` and ``laser_clk``, which the toggles drive as plain outputs in
+these modes). A strobe that serves both lies later than 4.7 ns and earlier
+than 3.1 ns after the edge. The inputs meet the same bound: the vector inputs
+carry about 2.2 ns of hold cells at the slow corner for their ``vec_clk``
+budget, and their paths into the ``vec_fifo`` entries do not fit one core
+period behind a drive window that also covers hold at the slow corner.
+
+The remedy is a protocol at the shift rate: in ``shift`` the tester drives
+scan-in and strobes scan-out once per shift period against each group's
+shift clock, and holds the other inputs; in ``capture`` it applies the inputs
+before the capture pulses and holds them, and measures the outputs before
+the pulses. Constraining that needs input and output budgets against the
+shift clocks, and a multicycle from the held inputs in ``capture`` with a
+testbench assertion of the hold; neither is written yet.
 
 ===========================  ==================  ====================  =================
 ports                        clock (ns)          outside delay (ns)    chip's share (ns)
