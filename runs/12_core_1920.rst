@@ -27,7 +27,7 @@ startpoint TNS, endpoint TNS, violating endpoints)::
 
 Global routing had no overflow (14.13% of the resources used, against 15.59%
 in run 11). The mode hold stage gave the same figures as run 11 within
-0.1 ns.
+0.12 ns.
 
 Decision
 --------
