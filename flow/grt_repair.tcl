@@ -13,14 +13,17 @@ proc vireo_electrical_violations {} {
     return "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance"
 }
 
+# The order is the flow's own for its repair at this stage: incremental
+# routing starts after repair_design, which stopped with EST-0104 when it
+# ran inside an incremental session after the stage's antenna repair.
 estimate_parasitics -global_routing
 set before [vireo_electrical_violations]
-global_route -start_incremental
 # A fanout repair can leave its new buffer too small for the wire that it
 # drives (a sg13g2_buf_1 on the z SRAMs' shared BIST address, 1.17 ns), so a
 # second pass resizes what the first one inserted.
 repair_design_helper
 repair_design_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 estimate_parasitics -global_routing
