@@ -77,7 +77,6 @@ export MAX_ROUTING_LAYER = Metal5
 # repair there took longer than the rest of the stage and is left out.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(VIREO_FLOW_DIR)/antenna_macros.tcl
-export POST_GLOBAL_ROUTE_TCL = $(VIREO_FLOW_DIR)/grt_repair.tcl
 # Filler only: decap cells are left out.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The stock metric reports trace from clock-selecting inputs and do not end.
