@@ -261,16 +261,49 @@ def gap_pass(step):
             bars.insert(db.Box(tile.left, y, tile.right, y + bar))
         pieces = area - bars
         for _ in range(3):
+            # Pieces that meet only at a corner give rectangles closer than
+            # MFil.b at that corner (run 11: one on Metal3, one on Metal4).
+            # A rectangle that comes within a bar of one taken in the same
+            # round waits for the next round, when its piece has been cut
+            # back from the ones taken.
+            candidates = [box for box in (largest_rectangle(polygon, least) for polygon in pieces.each())
+                          if box is not None]
+            candidates.sort(key=lambda box: box.area(), reverse=True)
             found = db.Region()
-            for polygon in pieces.each():
-                box = largest_rectangle(polygon, least)
-                if box is not None:
+            taken = {}
+            for box in candidates:
+                if clear_of(box, taken, bar, cut):
                     found.insert(box)
                     boxes.append((box.left, box.bottom, box.right, box.top))
+                    for key in cells_of(box, cut):
+                        taken.setdefault(key, []).append(box)
             if found.is_empty():
                 break
             pieces -= found.sized(bar)
     return boxes
+
+
+def cells_of(box, cut):
+    return [(x, y) for x in range(box.left // cut, box.right // cut + 1)
+            for y in range(box.bottom // cut, box.top // cut + 1)]
+
+
+def clear_of(box, taken, bar, cut):
+    # Another box is too close when the gaps between them are both under a
+    # bar, at an edge or at a corner. Boxes sit in cut-sized cells, so the
+    # cells around this box's cells hold every box that can be that close.
+    seen = set()
+    for x, y in cells_of(box, cut):
+        for key in ((x + dx, y + dy) for dx in (-1, 0, 1) for dy in (-1, 0, 1)):
+            for other in taken.get(key, ()):
+                if id(other) in seen:
+                    continue
+                seen.add(id(other))
+                gap_x = max(other.left - box.right, box.left - other.right)
+                gap_y = max(other.bottom - box.top, box.bottom - other.top)
+                if gap_x < bar and gap_y < bar:
+                    return False
+    return True
 
 
 def fill_group(steps):
