@@ -4,9 +4,9 @@ Runs
 Each row is one run that decided something. Up to run 06, slack is setup at
 the slow corner in func mode with 5% derates, 250 ps uncertainty and ideal
 clocks, hold is before the clock tree, and overflow is global placement's
-estimate of overflowed routing tiles. Runs 07, 08 and 10 give the sign-off
-figures on the routed database and global route's overflow, and run 09 the
-single-mode estimates at global route.
+estimate of overflowed routing tiles. Runs 07, 08, 10 and 11 give the
+sign-off figures on the routed database and global route's overflow, and
+runs 09 and 12 estimates before routing.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +110,21 @@ single-mode estimates at global route.
      - 0 (global route)
      - 0 router violations; deck not finished
      - 1.270 mm2 cells, 58.02%
+   * - clean ``make signoff`` (``11_clean_signoff_pin_windows.rst``)
+     - ce2a8a6, flow of 7b49ea5
+     - full sign-off, recorded in ``signoff.csv``
+     - +0.024 func; -1.237 at the test-mode output pins
+     - 5 endpoints under 0 after the tree's repair, flow SDC
+     - +0.049 func slow; -0.245 func fast and -0.396 shift fast, at output pins
+     - 0 (global route)
+     - 0 router violations; main deck and density: 0 counted markers
+     - 1.268 mm2 cells, 57.97%
+   * - core of 1920 um (``12_core_1920.rst``)
+     - ce2a8a6, flow of 7b49ea5 with a 1920 um core
+     - global route
+     - -0.420 (flow SDC after the tree's repair, estimate)
+     - -16.6
+     - not measured
+     - 0
+     - not run
+     - 53.4% planned

@@ -9,76 +9,76 @@ code. It is built in IHP SG13G2 as one flat level (`vireo`) with a 120 MHz
 core, nine SRAMs and a 64-pad ring, and has four modes (func, shift, capture
 and mbist).
 
-The design is **not signed off**. `make signoff` has been run from a clean
-checkout twice: run 08 at commit ce60122 and run 10 at commit 3d0b315, both
-with the RTL frozen at ce2a8a6. Both rebuilt the design from RTL to a routed
-GDS with seal ring and fill and ran the sign-off command and the own checks.
-In both, the drc check with the kit's extra rule sets had not ended after
-2.5 hours, and the runs were stopped there. The configuration now runs the
-main deck and the density rules as at a release, and drc was run alone on
-run 10's GDS (not finished when this record was written). Every miss is listed in `signoff/pending`. The figures below are from
-run 10 unless the row names another run.
+The design is **not signed off**. Run 11, a clean `make signoff` of commit
+7b49ea5 with the RTL frozen at ce2a8a6, rebuilt the design from RTL to a
+routed GDS with seal ring and fill, ran every sign-off check in the four
+modes at the three corners and every own check, and recorded its figures in
+`runs/signoff.csv`. DRC and LVS of that GDS pass. It fails on output timing
+in the test modes and at the head and laser pins, slew and capacitance at a
+few SRAM pins, port skew in capture, the locked top routing layer, and
+utilization; each miss is listed in `signoff/pending`. The figures below are
+from run 11 unless the row names another run. Commits after 7b49ea5 add an
+electrical repair at global route and a fill fix, which run 13 takes
+(`runs/README.rst`).
 
-![routed design, run 10](runs/routed.png)
+![routed design, run 11](runs/routed.png)
 
 ## Targets and results
 
-Run records are in `runs/`. Run 10 is `runs/10_clean_signoff_tree_fixes.rst`,
-run 08 `runs/08_clean_signoff.rst`.
+Run records are in `runs/`. Run 11 is `runs/11_clean_signoff_pin_windows.rst`.
 
 | target | measured | where |
 |---|---|---|
-| 120 MHz core at the slow corner, 5% OCV, 250 ps setup uncertainty, every mode | func and mbist met; shift -1.302 ns and capture -1.447 ns from `vec_valid` into the `vec_fifo` entries; shift outputs -0.710 ns against the tester's 2 ns strobe | run 10, sign-off |
-| hold at both corners in every mode | met inside the core in all four modes; the head and laser pins miss by -1.144 ns (slow) and -0.766 ns (fast) | run 10, sign-off |
-| port budgets at the pins (vector 9 ns, SPI 18/20 ns, head and laser 7.5 ns, 10 pF) | the sign-off port-budget rule passes in func and mbist; the test modes' 2 ns tester windows fail it | run 10, sign-off sdc |
-| port registers within 0.5 ns of the mean | 0.504 ns in capture (the `vec_fifo` entries behind the test clock mux); met in the other modes | run 10, sign-off clocks |
-| one segment every 10 cycles, a point every 32, pulses every 12, latency 13 fixed | `segment_cycles` 9.598, `point_cycles` 32, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | bench, RTL ce2a8a6 |
-| bench on the synthesized and routed netlists, memory BIST on the final netlist | 24 of 24 gate-level runs pass, BIST among them | run 10, sign-off gatesim |
-| full scan, eight chains within 5% | 7,374 scan flops in chains of 921 and 922; scan shift through all chains of the routed netlist, 8,058 bits, 0 errors | run 10, `make scan-shift` |
-| no control output unknown after reset | 17 of 17 output bits known | run 10, `make four-state` |
-| hold buffers under 8% of cell area | 1.06% | run 10, `make hold-area` |
-| core utilization 53% | 58.02% routed, after the tree (0.098 mm2) and repair (0.079 mm2) | run 10, `make utilization` |
-| static IR drop under 1.6% at the functional workload | VSS 0.925%, VDD 0.641% | run 10, sign-off ir |
-| static IR drop under 1.6% at the shift workload | VSS 0.557%, VDD 0.408% | run 10, `make shift-ir` |
-| current density under 70% of the DC limit at 1.25 times | Metal1 38.1% (functional VDD), every other layer under 10% | run 10, `make em` |
-| slew, capacitance and fanout | fanout met; 20 pins over slew (SRAM `A_BIST_EN` 1.70 ns against 1.0) and 8 over capacitance (`xy_3` `A_DOUT[7]` 159.7 fF against 64) | run 10, sign-off electrical |
-| keep-out, pad sides, SRAM orientation and channels, rail vias, chains, routing layers | all floorplan check items pass | run 10's flow, floorplan check in CI |
-| coverage 90% of lines and branches | 100% of both, with 14 points excluded with reasons | run 10, sign-off coverage |
-| mutants | pass | run 10, sign-off mutants |
-| LVS of the sealed and filled GDS | 26 of 26 items pass | runs 08 and 10, sign-off lvs |
-| DRC of the sealed and filled GDS | the main deck ended on the run 08 GDS with 55 markers (TV2.a and TV2.b, TopVia2 in the core ring) besides the kit's bond-pad Pad.fR markers, which the check does not count; density passes; four extra rule sets add 14 (MxFil.b, gap fill), and two did not end in 2.5 hours | run 08, sign-off drc parts |
-| about 31,000 cells | 73,941 logic cells with `PLANNER_CELLS = 16`; the specification corrects the planned size | sign-off size |
+| 120 MHz core at the slow corner, 5% OCV, 250 ps setup uncertainty, every mode | func and mbist +0.024 ns; inside the core met in shift and capture; the test modes' output pins miss by -1.237 ns against the tester's strobe | run 11, sign-off slack |
+| hold at both corners in every mode | met inside the core in all four modes (+0.049 ns slow); output pins miss: head and laser -0.245 ns fast and -0.106 ns typical in func and mbist, `head_clk` and `laser_clk` -0.396 ns fast in shift and capture | run 11, sign-off slack |
+| port budgets at the pins (vector 9 ns, SPI 18/20 ns, head and laser 7.5 ns, 10 pF) | the sign-off port-budget rule passes in all four modes | run 11, sign-off sdc |
+| port registers within 0.5 ns of the mean | 0.514 ns in capture (the `vec_fifo` entries behind the test clock mux); met in the other modes | run 11, sign-off clocks |
+| one segment every 10 cycles, a point every 32, pulses every 12, latency 13 fixed | `segment_cycles` 9.598, `point_cycles` 32, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | run 11, sign-off goals |
+| bench on the synthesized and routed netlists, memory BIST on the final netlist | 24 of 24 gate-level runs pass, BIST among them | run 11, sign-off gatesim |
+| full scan, eight chains within 5% | 7,374 scan flops in chains of 921 and 922; scan shift through all chains of the routed netlist, 8,058 bits, 0 errors | run 11, `make scan-shift` |
+| no control output unknown after reset | 17 of 17 output bits known | run 11, `make four-state` |
+| hold buffers under 8% of cell area | 0.93% | run 11, `make hold-area` |
+| core utilization 53% | 57.97% routed; a 1920 um core met the band but cost 0.37 ns of setup at the tree (run 12) | run 11, `make utilization` |
+| static IR drop under 1.6% at the functional workload | 0.953% on the worse rail | run 11, sign-off ir |
+| static IR drop under 1.6% at the shift workload | VSS 0.572%, VDD 0.428% | run 11, `make shift-ir` |
+| current density under 70% of the DC limit at 1.25 times | Metal1 36.8% (functional VDD), 20.3% at the shift workload; every other layer under 13% | run 11, `make em` |
+| slew, capacitance and fanout | fanout met; 14 pins over slew (`A_BIST_EN` of `xy_1` and `xy_3` at 1.706 ns against 1.0) and 10 over capacitance (`xy_3` `A_DOUT[7]` 160.6 fF against 64) | run 11, sign-off electrical |
+| keep-out, pad sides, SRAM orientation and channels, rail vias, chains, routing layers | all floorplan check items pass | CI at 9cb2cab, floorplan check |
+| coverage 90% of lines and branches | 100% of both, with 14 points excluded with reasons | run 11, sign-off coverage |
+| mutants | pass (96.7%, control 90%) | run 11, sign-off mutants |
+| LVS of the sealed and filled GDS | 26 of 26 items pass | run 11, sign-off lvs |
+| DRC of the sealed and filled GDS | main deck and density rules: 0 counted markers; the 889 Pad.fR markers where the kit's bond pad meets its I/O cell are not counted; the kit's extra rule sets are left out as at a release | run 11, sign-off drc |
+| about 31,000 cells | 73,941 logic cells with `PLANNER_CELLS = 16`; the specification corrects the planned size | run 11, sign-off size |
 
 ## What is closed and what is open
 
 Closed:
 - the RTL of every unit (frozen at ce2a8a6), the reference model and the
   testbench, with full line and branch coverage and the mutant bar,
-- the constraints by mode and their crossings, which `signoff run --early`
-  and the sign-off crossing check accept; the vector and SPI budgets count at
-  the pins,
+- the constraints by mode and their crossings; the port budgets, the
+  tester's included, are set at the pins and pass the sign-off rule,
 - scan insertion by region with eight balanced chains ordered west to east,
   the floorplan, pad ring, SRAM placement, keep-out and power grid, held by
   the floorplan check in CI,
 - the clock tree with balanced group trees and generator registers, setup in
-  func and mbist, and hold inside the core in every mode,
+  func and mbist and inside the core in shift and capture, and hold inside
+  the core in every mode,
 - IR drop and current density at both workloads,
 - a routed layout with no router violations and a GDS with seal ring and
-  fill that passes LVS.
+  fill that passes DRC (main deck and density) and LVS,
+- a full sign-off run with its figures recorded (`runs/signoff.csv`).
 
 Open (each with its figure in `signoff/pending`):
-- hold at the head and laser pins, with a fix in the flow (commit 742cfb3)
-  that has not been through routing,
-- the tester's timing in shift and capture, which sets the test-mode setup
-  misses at `vec_fifo`, the shift output misses, the capture port skew and
-  the port-budget rule in the test modes,
-- slew on the SRAMs' BIST enables and address pins and two loads over the
-  capacitance limit,
-- utilization after the tree and repair,
-- DRC of the GDS: the main deck marks TopVia2 cuts in the core ring and the
-  extra rules corners of the gap fill; the whole check has not ended in one
-  run,
-- the sign-off record (`runs/signoff.csv`), which needs a finished run,
+- output timing in shift and capture: no strobe against `clk` serves both
+  corners; the specification describes the shift-rate protocol that replaces
+  it, which is not yet constrained,
+- hold at the head and laser pins at the fast and typical corners
+  (-0.245 ns),
+- slew and capacitance at a few SRAM pins: run 13 takes a repair at global
+  route that put every core pin but one within its limit on the global
+  routes; its sign-off figures are in its record,
+- port skew in capture (0.514 ns against 0.5),
+- utilization after the tree and repair (57.97%),
 - port nets reach TopMetal2 at the bond pads, which the locked top layer
   (Metal5) does not allow for a block that carries its pad ring.
 
@@ -95,7 +95,7 @@ four failing cases.
 | `make model` | reference-model self-checks |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench`, `make coverage`, `make mutants` | `signoff run --only` on the RTL |
-| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages into `build/flow/` |
+| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | flow stages into `build/flow/`; `cts` ends with hold repaired in each sign-off mode and corner, `grt` with slew and capacitance repaired on the global routes |
 | `make do-STAGE` (for example `do-cts`) | one ORFS stage on the database already there |
 | `make gds` | seal ring and fill on the routed GDS, into `build/gds/vireo.gds` |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SDC and SPEF into `build/views/` |
