@@ -19,7 +19,12 @@ What the run showed
 
 The floorplan stage removed 80 orphan ring vias (FLW-955). On the floorplan
 of eeb31c9 the same script took the TopVia2 cuts closer than 1.06 um from 55
-pairs, one for each TV2.a and TV2.b marker of run 08, to none.
+pairs, one for each TV2.a and TV2.b marker of run 08, to none, and the drc
+check on this run's GDS (main deck and density, 73 minutes) counted no
+marker. An MFil.b space check of the fill layers alone, which the main deck
+leaves to the extra rules, marked two corners of the gap fill on this GDS;
+the fill script was changed after the run (commit 0bc15f2) and marks none
+on the same GDS.
 
 The sign-off port rule now passes in every mode: the tester's windows are
 set at the pins, where the rule reads them. Setup inside the core passes in
@@ -78,6 +83,21 @@ Results
    * - slew and capacitance at slow
      - 20 and 8 pins over
      - 14 and 10 pins over
-   * - IR drop, LVS, gate-level runs, crossings, equivalence
+   * - DRC, main deck and density
+     - 55 TV2 markers (run 08's GDS)
+     - 0 counted markers (889 Pad.fR inside the pads, not counted)
+   * - IR drop, functional and shift workloads
+     - 0.925% and 0.557%
+     - 0.953% and 0.572%
+   * - current density at 1.25 times, worst
+     - Metal1 38.1%
+     - Metal1 36.8%
+   * - hold cells, utilization
+     - 1.06%, 58.02%
+     - 0.93%, 57.97%
+   * - LVS, gate-level runs, crossings, equivalence, mutants, coverage
      - pass
      - pass
+   * - record
+     - none
+     - 18 figures written to ``runs/signoff.csv``
