@@ -11,7 +11,7 @@ ORFS = $(MAKE) -C $(VIREO_ROOT) -f $(FLOW_HOME)/Makefile \
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/vireo/$(FLOW_VARIANT)
 PLACED ?= $(RESULTS)/3_place.odb
 
-.PHONY: synth floorplan gpl place cts grt route finish mode-hold grt-repair report-modes check-floorplan test-floorplan check-modes timing-place clean
+.PHONY: synth floorplan gpl place cts grt route finish mode-hold report-modes check-floorplan test-floorplan check-modes timing-place clean
 
 # STAGES
 synth:
@@ -30,27 +30,8 @@ cts:
 	$(ORFS) cts
 	$(MAKE) --no-print-directory -f $(VIREO_ROOT)/flow/Makefile mode-hold
 
-grt: cts
-	$(ORFS) grt
-	$(MAKE) --no-print-directory -f $(VIREO_ROOT)/flow/Makefile grt-repair
-
-route finish: grt
+grt route finish: cts
 	$(ORFS) $@
-
-# ELECTRICAL REPAIR AT GLOBAL ROUTE
-# Slew and capacitance repaired on the global routes' parasitics, in a
-# session of its own on the stage's database. The stamp keeps a database
-# from being repaired twice.
-GRT_REPAIR_STAMP = $(RESULTS)/5_1_grt.repaired
-
-grt-repair:
-	@if [ -f $(GRT_REPAIR_STAMP) ] && [ ! $(RESULTS)/5_1_grt.odb -nt $(GRT_REPAIR_STAMP) ]; then \
-		echo "Electrical repair: 5_1_grt.odb is already repaired."; exit 0; \
-	fi; \
-	$(ORFS_RUN) RUN_SCRIPT=$(VIREO_ROOT)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair > /dev/null 2>&1 \
-		|| { echo "Electrical repair at global route failed"; exit 1; }; \
-	grep -h "FLW-1050" $(WORK_HOME)/logs/ihp-sg13g2/vireo/$(FLOW_VARIANT)/5_1_grt_repair.log; \
-	touch $(GRT_REPAIR_STAMP)
 
 # MODE HOLD
 # Hold in the sign-off modes that the flow's SDC leaves out, repaired on the
