@@ -128,3 +128,12 @@ runs 09 and 12 estimates before routing.
      - 0
      - not run
      - 53.4% planned
+   * - electrical repair at global route (``13_grt_electrical_repair.rst``)
+     - ce2a8a6, flow of 0bc15f2
+     - routed; sign-off of slack, clocks and electrical only
+     - -0.451 func (sign-off)
+     - 14 endpoints under 0
+     - -0.228 func fast; -0.400 shift fast, at output pins
+     - 0 (global route)
+     - 0 router violations; deck not run
+     - 1.270 mm2 cells, 58.00%

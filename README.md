@@ -17,9 +17,12 @@ modes at the three corners and every own check, and recorded its figures in
 in the test modes and at the head and laser pins, slew and capacitance at a
 few SRAM pins, port skew in capture, the locked top routing layer, and
 utilization; each miss is listed in `signoff/pending`. The figures below are
-from run 11 unless the row names another run. Commits after 7b49ea5 add an
-electrical repair at global route and a fill fix, which run 13 takes
-(`runs/README.rst`).
+from run 11 unless the row names another run. The flow's scripts are those
+of run 11 but for the gap fill, changed after it (commit 0bc15f2) so that
+no two fill boxes meet closer than the fill spacing at a corner; that fill
+has not been through a whole sign-off run. Run 13 tried a slew and
+capacitance repair at global route, which cost 0.475 ns of functional setup
+and left the flow again.
 
 ![routed design, run 11](runs/routed.png)
 
@@ -74,9 +77,9 @@ Open (each with its figure in `signoff/pending`):
   it, which is not yet constrained,
 - hold at the head and laser pins at the fast and typical corners
   (-0.245 ns),
-- slew and capacitance at a few SRAM pins: run 13 takes a repair at global
-  route that put every core pin but one within its limit on the global
-  routes; its sign-off figures are in its record,
+- slew and capacitance at a few SRAM pins: a repair at global route (run 13)
+  took them from 14 and 10 pins to 6 and 4 but cost 0.475 ns of setup; a
+  repair without the fanout part, or an ECO on the routed database, is next,
 - port skew in capture (0.514 ns against 0.5),
 - utilization after the tree and repair (57.97%),
 - port nets reach TopMetal2 at the bond pads, which the locked top layer
