@@ -528,7 +528,10 @@ rising pad edge takes about 0.57 ns longer than a falling data edge, and the
 toggle flops sit within 0.5 ns of the port registers for the capture port
 skew, so each data output needs delay cells ahead of its pad. In run 10 these
 pins missed hold by 0.77 ns at the fast corner, because the mode hold stage
-then timed ideal clocks in the functional mode and placed none.
+then timed ideal clocks in the functional mode and placed none. In run 11
+the stage placed 45 delay cells at placement parasitics: hold is met at the
+slow corner and misses by 0.245 ns at the fast one, where the routed paths
+came out shorter than the estimate.
 
 Pulse latency
 ~~~~~~~~~~~~~
