@@ -1,6 +1,10 @@
 Runs
 ====
 
+``signoff.csv`` holds the figures of the last recorded sign-off run (run 11),
+written by ``signoff run --record`` from ``make signoff``; the sign-off
+record check compares later runs with it.
+
 Each row is one run that decided something. Up to run 06, slack is setup at
 the slow corner in func mode with 5% derates, 250 ps uncertainty and ideal
 clocks, hold is before the clock tree, and overflow is global placement's
