@@ -14,8 +14,8 @@ The design is **not signed off**. Run 11, a clean `make signoff` of commit
 routed GDS with seal ring and fill, ran every sign-off check in the four
 modes at the three corners and every own check, and recorded its figures in
 `runs/signoff.csv`. DRC and LVS of that GDS pass. It fails on output timing
-in the test modes and at the head and laser pins, slew and capacitance on
-24 pins (SRAM inputs and outputs, one flop output), port skew in capture, the locked top routing layer, and
+in the test modes and at the head and laser pins, slew on 14 and
+capacitance on 10 pins at the slow corner (SRAM pins, a few nets), port skew in capture, the locked top routing layer, and
 utilization; each miss is listed in `signoff/pending`. The figures below are
 from run 11 unless the row names another run. The flow's scripts are those
 of run 11 but for the gap fill, changed after it (commit 0bc15f2) so that
