@@ -24,7 +24,9 @@ check on this run's GDS (main deck and density, 73 minutes) counted no
 marker. An MFil.b space check of the fill layers alone, which the main deck
 leaves to the extra rules, marked two corners of the gap fill on this GDS;
 the fill script was changed after the run (commit 0bc15f2) and marks none
-on the same GDS.
+on the same GDS filled again, where the kit's density deck, run alone
+(17 minutes), marks nothing either. The rest of the drc check has not run
+on that fill.
 
 The sign-off port rule now passes in every mode: the tester's windows are
 set at the pins, where the rule reads them. Setup inside the core passes in

@@ -19,8 +19,9 @@ capacitance on 10 pins at the slow corner (SRAM pins, a few nets), port skew in 
 utilization; each miss is listed in `signoff/pending`. The figures below are
 from run 11 unless the row names another run. The flow's scripts are those
 of run 11 but for the gap fill, changed after it (commit 0bc15f2) so that
-no two fill boxes meet closer than the fill spacing at a corner; that fill
-has not been through a whole sign-off run. Run 13 tried a slew and
+no two fill boxes meet closer than the fill spacing at a corner; on run
+11's GDS filled again, the kit's density deck run alone marks nothing, and
+the rest of the drc check has not run on that fill. Run 13 tried a slew and
 capacitance repair at global route, which cost 0.475 ns of functional setup
 and left the flow again.
 
