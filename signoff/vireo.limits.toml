@@ -155,3 +155,12 @@ max = 13
 [[goal]]
 figure = "bench_max_pulse_latency_spread_cycles"
 max = 0
+
+# OUTLINE AT RTL FREEZE
+# Cells and SRAMs of the frozen design (1.919 mm2, routed) at 53% of the core
+# less the 0.090 mm2 keep-out give a 1926 um core, and with the pad ring a die
+# of about 2690 um on a side (7.24 mm2).
+[[goal]]
+figure = "die_area_um2"
+min = 7000000
+max = 7300000
