@@ -36,10 +36,11 @@ export SYNTH_HIER_SEPARATOR    = /
 export SYNTH_KEEP_MODULES      = clock_gate clock_mux sram_512x64 sram_512x32 sram_512x16
 
 # FLOORPLAN
-# The core is sized for 53% utilization and sets the die, with about 62 um
-# between the core and the 320 um deep pad ring on every side.
-export DIE_AREA  = 0 0 2608 2608
-export CORE_AREA = 382.08 381.78 2225.28 2226.42
+# The core holds the routed cells and SRAMs (1.919 mm2 in run 11) at 53% of
+# its area less the keep-out: 4012 sites by 510 rows. The die adds about
+# 382 um on every side, 62 um of core ring space inside the 320 um pad ring.
+export DIE_AREA  = 0 0 2690 2690
+export CORE_AREA = 382.08 381.78 2307.84 2309.58
 export FOOTPRINT_TCL       = $(VIREO_FLOW_DIR)/pads.tcl
 export MAKE_TRACKS         = $(VIREO_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(VIREO_FLOW_DIR)/fastroute.tcl

@@ -56,5 +56,22 @@ set utilization_tolerance 2.0
 # Chain i enters at vec_data[i] and leaves at the pad listed, in group i / 2.
 set scan_outputs {head_data_0 head_data_1 head_data_2 head_data_3 laser_delay_0 laser_delay_1 laser_delay_2 laser_delay_3}
 set scan_balance 0.05
+# Blocks in shift-group order. The cuts fall after the vector side and the
+# first part of the intake, after planner cell 12, and after the focus and
+# X/Y correction, so that the profile generator, the pulse and sample logic
+# and the planner's head cells share group 3. Planner cells are u_planner/N,
+# with cell 0 at the head.
+set scan_group_order {
+    u_vec_fifo u_vec_rx u_vec_sync u_spi_slave u_cfg_regs u_seg_queue u_mbist u_clk_rst
+    u_intake
+    u_planner/15 u_planner/14 u_planner/13 u_planner/12
+    u_planner/11 u_planner/10 u_planner/9 u_planner/8 u_planner/7 u_planner/6 u_planner/5 u_planner/4
+    u_field_corr
+    u_planner/3 u_planner/2 u_planner/1 u_planner/0
+    u_profile_gen u_pulse_sync u_point_sampler u_head_link
+}
+# A cut moves at most this many flops to reach a block boundary, which keeps
+# every chain within the balance above.
+set scan_cut_tolerance 40
 # Clock generator flops that stay plain so that shift clocks keep running.
 set plain_flops 5

@@ -21,6 +21,10 @@ repair_timing -hold -hold_margin 0.05
 # The head and laser pins are timed against clocks generated on the ports
 # themselves, and repair_timing leaves their hold (RSZ-0064). Delay cells go
 # ahead of each pad's core-side pin until its hold is met with the margin.
+# Routed, these paths came out 0.30 ns faster than placement estimates them
+# (run 11: +0.05 here, -0.245 ns at sign-off), so the margin covers that.
+# Their setup at the slow corner had 2.1 ns to spare.
+set output_hold_margin 0.40
 if {$mode eq "func"} {
     set pins {}
     foreach name {head_frame head_data laser_fire laser_delay} {
@@ -33,8 +37,8 @@ if {$mode eq "func"} {
         set short 0
         foreach pin $pins {
             set slack [get_property $pin slack_min]
-            if {$slack eq "" || $slack >= 0.05} continue
-            set cell [expr {$slack < -0.2 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+            if {$slack eq "" || $slack >= $output_hold_margin} continue
+            set cell [expr {$output_hold_margin - $slack > 0.25 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
             insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
                 -buffer_name output_hold_$delay_cells -net_name output_hold_net_$delay_cells
             incr delay_cells

@@ -1,7 +1,7 @@
 # SCAN GROUPS AND CHAINS
 # Runs after global placement, before the first repair. Every scan flop is
-# given to one of four shift groups by placement region, and each group is cut
-# into two chains ordered by location:
+# given to one of four shift groups by the unit it belongs to, and each group
+# is cut into two chains ordered by location:
 #
 #   chain 2k and 2k+1 belong to group k and shift on clk_gk,
 #   chain i scans in from vec_data[i] and out through the test_mode mux
@@ -140,31 +140,62 @@ foreach inst [$block getInsts] {
 utl::info FLW 951 "Scan: [llength $movable] flops on the group clocks, [llength $vec_flops] vec_clk,\
     [llength $spi_flops] spi_sclk, [llength $half_flops] clk_half; [llength $plain] plain flops: $plain"
 
-# GROUP SIZES
-set total [expr {[llength $movable] + [llength $vec_flops] + [llength $spi_flops] + [llength $half_flops]}]
-set fixed [list [expr {[llength $vec_flops] + [llength $spi_flops]}] 0 0 [llength $half_flops]]
-set want {}
-for {set k 0} {$k < 4} {incr k} {
-    set size [expr {$total / 4 + ($k < $total % 4 ? 1 : 0)}]
-    set free [expr {$size - [lindex $fixed $k]}]
-    if {$free < 0} { scan_fail "group $k has [lindex $fixed $k] fixed flops, more than a quarter" }
-    lappend want $free
+# GROUPS BY DATA FLOW
+# Paths inside one group share the clock path down to the group's root gate,
+# which takes on-chip variation off them. Groups are therefore cut along the
+# data flow, not by area: the movable flops are ordered by the blocks of
+# scan_group_order and the order is cut at the quarters. A cut moves to a
+# block boundary within scan_cut_tolerance flops of its quarter, and splits
+# the block by location otherwise.
+proc scan_block {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_core/u_planner/g_cell\[([0-9]+)\]} $name -> cell]} { return u_planner/$cell }
+    if {[regexp {^u_core/(u_[a-z_]+)} $name -> unit]} { return $unit }
+    return [$inst getName]
 }
 
-# REGIONS
-# South half: groups 0 (west) and 1 (east); north half: groups 2 (west) and
-# 3 (east), cut at the counts each group needs.
-set by_y [lsort -integer -index 1 [lmap inst $movable {list $inst {*}[lrange [location $inst] 1 1]}]]
-set south_count [expr {[lindex $want 0] + [lindex $want 1]}]
-set south [lmap item [lrange $by_y 0 [expr {$south_count - 1}]] {lindex $item 0}]
-set north [lmap item [lrange $by_y $south_count end] {lindex $item 0}]
-proc split_x {insts count} {
-    set by_x [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [location $inst] 0]}]]
-    return [list [lmap item [lrange $by_x 0 [expr {$count - 1}]] {lindex $item 0}] \
-                 [lmap item [lrange $by_x $count end] {lindex $item 0}]]
+set total [expr {[llength $movable] + [llength $vec_flops] + [llength $spi_flops] + [llength $half_flops]}]
+set blocks {}
+foreach inst $movable {
+    dict lappend blocks [scan_block $inst] $inst
 }
-lassign [split_x $south [lindex $want 0]] region0 region1
-lassign [split_x $north [lindex $want 2]] region2 region3
+dict for {name insts} $blocks {
+    if {$name ni $scan_group_order} { scan_fail "[llength $insts] flops of $name have no place in scan_group_order" }
+}
+
+set position [expr {[llength $vec_flops] + [llength $spi_flops]}]
+set ends {}
+set order {}
+foreach name $scan_group_order {
+    if {![dict exists $blocks $name]} continue
+    set by_y [lsort -integer -index 1 [lmap inst [dict get $blocks $name] {list $inst [lindex [location $inst] 1]}]]
+    lappend order {*}[lmap item $by_y {lindex $item 0}]
+    incr position [llength $by_y]
+    lappend ends $position
+}
+
+set cuts {}
+foreach k {1 2 3} {
+    set quarter [expr {round($k * $total / 4.0)}]
+    set cut $quarter
+    set nearest [expr {$scan_cut_tolerance + 1}]
+    foreach end $ends {
+        if {abs($end - $quarter) < $nearest} {
+            set nearest [expr {abs($end - $quarter)}]
+            set cut $end
+        }
+    }
+    lappend cuts $cut
+}
+set first [expr {[llength $vec_flops] + [llength $spi_flops]}]
+set bounds [list $first {*}$cuts [expr {$total - [llength $half_flops]}]]
+for {set k 0} {$k < 4} {incr k} {
+    set from [expr {[lindex $bounds $k] - $first}]
+    set to [expr {[lindex $bounds [expr {$k + 1}]] - $first - 1}]
+    if {$to < $from - 1} { scan_fail "group $k has more fixed flops than its share" }
+    set region$k [lrange $order $from $to]
+}
+utl::info FLW 954 "Scan: groups cut at flops $cuts of $total, blocks end at $ends."
 
 # RECLOCKING
 set moved 0
@@ -182,13 +213,19 @@ foreach k {0 1 2 3} {
 utl::info FLW 952 "Scan: $moved flops moved to another group's root gate."
 
 # CHAINS
+proc split_x {insts count} {
+    set by_x [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [location $inst] 0]}]]
+    return [list [lmap item [lrange $by_x 0 [expr {$count - 1}]] {lindex $item 0}] \
+                 [lmap item [lrange $by_x $count end] {lindex $item 0}]]
+}
+
 set strip [expr {round(20.0 * $dbu)}]
 proc is_first_stage {inst} {
     return [regexp {(u_core_reset|u_vec_reset|_sync)\\?/stage1} [$inst getName]]
 }
 
 set order0 [serpentine $region0 $strip]
-set half0 [expr {($total / 4 + (0 < $total % 4 ? 1 : 0)) / 2}]
+set half0 [expr {[lindex $cuts 0] / 2}]
 set take [expr {$half0 - [llength $vec_flops]}]
 if {$take < 0} { scan_fail "the vec_clk flops exceed half of group 0" }
 set chains [list \
