@@ -33,3 +33,14 @@ shift-ir:
 em:
 	@$(HAVE_ODB)
 	FUNC_IR=$(FUNC_IR) SHIFT_DIR=$(POWER_DIR)/shift $(OWN_CHECK) flow/em_check.tcl
+
+# PAD TABLE
+# The pad list in the integration notes is written from the database in ODB,
+# since the die and the pad positions follow the run.
+PADS_TABLE ?= doc/integration_pads.rst
+
+.PHONY: pads-table
+pads-table:
+	@$(HAVE_ODB)
+	PADS_TABLE=$(PADS_TABLE).part $(OWN_CHECK) -threads 1 flow/report_pads.tcl || { rm -f $(PADS_TABLE).part; exit 1; }
+	mv $(PADS_TABLE).part $(PADS_TABLE)
