@@ -16,9 +16,10 @@ Die
 ---
 
 The die is 2,608 um square in run 11. Every position below is in um from
-its south-west corner. The locked limits set a die-area goal of 7.0 to 7.3
-mm\ :sup:`2`, about 2,690 um on a side, so the die will grow in a later run
-and every position will move with it.
+its south-west corner. For the die-area goal of the locked limits (7.0 to
+7.3 mm\ :sup:`2`) the flow now sets a 2,690 um die with its core from
+(382.08, 381.78) to (2307.84, 2309.58). No run has been through it yet, and
+the pads, the keep-out and every other position will move with it.
 
 .. list-table::
    :header-rows: 1
@@ -567,8 +568,8 @@ Estimated and unchecked
   0.5), slew at 14 and capacitance at 10 pins at the slow corner, the 42
   port nets on TopMetal2 at the bond pads against the locked top layer
   Metal5, and utilization (57.97%).
-* Every position here is run 11's, and the die will grow to meet the
-  die-area goal.
+* Every position and chain length here is run 11's. The flow's 2,690 um
+  die and its new shift-group cuts have not been run yet.
 * The shift-rate test protocol has no constraints yet, and the scan shift
   simulation has no back-annotated delays.
 * The host's 9 ns budget for ``vec_ready`` is assumed.
