@@ -347,7 +347,8 @@ those of run 11 (7,374 scan flops).
 
 The tester applies ``clk`` at 120 MHz in both test modes and sets
 ``test_mode`` once for a test. It holds ``spi_cs_n`` low, because a high
-``spi_cs_n`` holds the SPI shift register at the head of chain 1 in reset.
+``spi_cs_n`` holds the SPI shift register, which leads a group 0 chain,
+in reset.
 ``vec_clk`` and ``spi_sclk`` are not used, since group 0's clock replaces
 them. ``rst_n`` is changed only while the clocks are stopped, and with
 ``test_mode`` high it drives every reset directly.
