@@ -9,8 +9,9 @@ from decimal import ROUND_HALF_UP, Decimal, getcontext
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
-from vireo_model import (F, FIELD_CENTRE, Cell, Config, Grid, Intake, Planner,
-                         encode_record, frame_fields, frame_word, run_case)
+from vireo_model import (F, FIELD_CENTRE, Cell, Config, Grid, Intake, Motion,
+                         Planner, encode_record, frame_fields, frame_word,
+                         run_case)
 
 MOTION_CASES = ("workload", "pulse_phase", "corners", "long_moves")
 
@@ -162,6 +163,26 @@ class ArcTest(unittest.TestCase):
                 segment = intake.take(record)
                 if segment.laser:
                     self.assertLessEqual(12 * segment.vc, config.spacing)
+
+    def test_zero_length_stop_past_end(self):
+        # The intake_range run's mark of 100 units ending on a zero-length STOP
+        config, grid, _ = gen_cases.workload_case()
+        config.speed[2] = 0x2000
+        config.spacing = 0x80000
+        start = gen_cases.FAR_MOVES_ENDS[-1][0]
+        end = (start[0] - 100, start[1], start[2])
+        records = [encode_record(*end, 2, True, False),
+                   encode_record(*end, 2, True, True)]
+        result = Motion(config, grid, records, start).run(trace=True)
+
+        t, index, s, _, _, darc, _ = result.trace[-1]
+        self.assertEqual((index, t), (1, result.stops[-1]))
+        self.assertGreater(s, 0)
+        self.assertEqual(darc, 0)
+        self.assertTrue(all(step >= 0 for step in result.darc))
+        self.assertEqual(len(result.pulses), 12)
+        self.assertEqual(result.frames[-1],
+                         frame_word(grid.correct(end), False, False))
 
 
 class PulseTest(unittest.TestCase):

@@ -537,9 +537,8 @@ class Motion:
                 s_next = s + vv - length16
                 darc = vv
             else:
-                darc = length16 - s
-                if darc < 0:
-                    raise RuntimeError("negative final arc step at cycle %d" % t)
+                # A short STOP segment can be entered with s already past its end
+                darc = max(length16 - s, 0)
                 s_next = v_next = a_next = 0
 
             # Pulses
