@@ -735,8 +735,10 @@ writes and the frames and pulses that must follow. The testbench
   lengths give the top square-root digits 2, 3 and 5, a negative acceleration
   relaxing to zero, and a zero-length STOP entered with the position already
   past its end. Frames and pulses are compared with the model, except for the
-  zero-length STOP, which is held to the interface (12 pulses, rest at the end
-  point) because the model stops on a negative final arc step there.
+  zero-length STOP, which is not part of a generated case. The testbench
+  holds it to the interface (12 pulses, rest at the end point). The model
+  tests in ``model/test_model.py`` run the same mark and expect an arc step of
+  0 at the STOP, the same 12 pulses and the same rest position.
 
 The ``grid`` run also places static points under grids of pitch 2^16 and
 2^17, and the ``spi`` run adds transfers of 40 edges. All runs together reach
