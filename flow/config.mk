@@ -53,6 +53,11 @@ export VIREO_FLOORPLAN    ?= $(VIREO_FLOW_DIR)/floorplan.tcl
 
 # PLACEMENT
 export DONT_BUFFER_PORTS      = 1
+# Routed, long nets came out slower and heavier than placement estimates
+# them: 14 pins over the slew limit and 10 over capacitance in run 11, the
+# worst at 1.7 times the limit. Repair keeps this much in hand.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -78,6 +83,7 @@ export MAX_ROUTING_LAYER = Metal5
 # repair there took longer than the rest of the stage and is left out.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(VIREO_FLOW_DIR)/antenna_macros.tcl
+export POST_GLOBAL_ROUTE_TCL = $(VIREO_FLOW_DIR)/grt_antennas.tcl
 # Filler only: decap cells are left out.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The stock metric reports trace from clock-selecting inputs and do not end.

@@ -62,7 +62,7 @@ set scan_balance 0.05
 # and the planner's head cells share group 3. Planner cells are u_planner/N,
 # with cell 0 at the head.
 set scan_group_order {
-    u_vec_fifo u_vec_rx u_vec_sync u_spi_slave u_cfg_regs u_seg_queue u_mbist u_clk_rst
+    u_vec_fifo u_vec_rx u_vec_sync u_spi_slave u_cfg_regs u_seg_queue u_mbist u_clk_rst u_core
     u_intake
     u_planner/15 u_planner/14 u_planner/13 u_planner/12
     u_planner/11 u_planner/10 u_planner/9 u_planner/8 u_planner/7 u_planner/6 u_planner/5 u_planner/4

@@ -34,6 +34,6 @@ detailed_placement
 # The moved gates' enables now run across the core from the phase counter,
 # and one reached 3.2 ns of slew (run 07), so their drivers are repaired.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement

@@ -16,6 +16,7 @@
 #
 # The script stops the flow on any flop it cannot place in a chain.
 
+source $::env(VIREO_FLOORPLAN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -150,7 +151,8 @@ utl::info FLW 951 "Scan: [llength $movable] flops on the group clocks, [llength 
 proc scan_block {inst} {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^u_core/u_planner/g_cell\[([0-9]+)\]} $name -> cell]} { return u_planner/$cell }
-    if {[regexp {^u_core/(u_[a-z_]+)} $name -> unit]} { return $unit }
+    if {[regexp {^u_core/(u_[a-z_]+)/} $name -> unit]} { return $unit }
+    if {[string match u_core/* $name]} { return u_core }
     return [$inst getName]
 }
 
