@@ -75,7 +75,7 @@ SIGNOFF_FLAGS ?= --record
 signoff: views
 	status=0; \
 	$(SIGNOFF) run signoff/vireo.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vireo || status=1; \
-	for check in scan-shift four-state utilization hold-area shift-ir em; do \
+	for check in scan-shift four-state utilization hold-area shift-ir em layers check-floorplan; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
