@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # PORT LOADS AND DRIVERS
 set_load 10.0 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -43,22 +41,59 @@ if {$vireo_mode in {func mbist flow}} {
     set_output_delay -clock laser_clk -min 0.0 $laser_outputs
 }
 
-if {$vireo_mode in {shift capture}} {
+if {$vireo_mode eq "shift"} {
+
+    # SCAN PORTS
+    # The tester drives each scan-in and strobes each scan-out once per shift
+    # period, timed from the clk edge at its pin on which the chain's group
+    # shifts. Scan-in changes from 5 to 15 ns after that edge, and scan-out is
+    # strobed from 20 to 25 ns after it: outputs leave about 12.7 ns after the
+    # edge at the slow corner and 3.1 ns after it at the fast one.
+    foreach chain {0 1 2 3 4 5 6 7} {
+        set group [expr {$chain / 2}]
+        set scan_out [expr {$chain < 4 ? "head_data\[$chain\]" : "laser_delay\[[expr {$chain - 4}]\]"}]
+        set_input_delay -clock shift_clk$group -max 15.0 [get_ports vec_data\[$chain\]]
+        set_input_delay -clock shift_clk$group -min 5.0 [get_ports vec_data\[$chain\]]
+        set_output_delay -clock shift_clk$group -max 13.333 [get_ports $scan_out]
+        set_output_delay -clock shift_clk$group -min 8.333 [get_ports $scan_out]
+        # A scan-in reaches flops of the other groups only at their functional
+        # data pins, which scan_en leaves unselected through the whole shift.
+        set other_groups [lsearch -all -inline -not -exact {0 1 2 3} $group]
+        set_false_path -from [get_ports vec_data\[$chain\]] -to [get_clocks [lmap other $other_groups {string cat shift_clk $other}]]
+    }
+
+    # OTHER PINS
+    # The other data inputs keep the clk window of capture, and the tester
+    # holds them for the whole shift. The other outputs carry chain contents
+    # through functional logic, which the tester does not compare in shift.
+    set held_inputs [get_ports {vec_valid vec_data[8] vec_data[9] vec_data[10] vec_data[11] vec_data[12] vec_data[13] vec_data[14] vec_data[15] spi_cs_n spi_mosi}]
+    set_input_delay -clock clk -max 3.5 $held_inputs
+    set_input_delay -clock clk -min 1.5 $held_inputs
+    set unstrobed [get_ports {vec_ready spi_miso head_clk laser_clk head_frame laser_fire laser_delay[4] laser_delay[5] laser_delay[6]}]
+    set_output_delay -clock clk -max -2.2 $unstrobed
+    set_output_delay -clock clk -min -3.2 $unstrobed
+    set_false_path -to $unstrobed
+}
+
+if {$vireo_mode eq "capture"} {
 
     # TESTER PORTS
-    # The tester drives and strobes every data pin against the clk edge at
-    # its pin, at fixed times that hold at every corner. It drives inputs
-    # from 1.5 to 3.5 ns after the edge: the insertion delay of the clk tree
-    # (about 1.6 ns fast, 3.2 ns slow) then covers hold, and the vector
-    # inputs' own hold cells (set by their vec_clk budget) still fit the next
-    # core period at the slow corner. It strobes outputs from 2.2 to 3.2 ns
-    # after the edge that follows the launch: an output pad at 10 pF and the
-    # tree take about 10 ns at the slow corner and about 4 ns at the fast one.
+    # The tester applies the inputs while clk is stopped after the last shift
+    # and holds them through the capture pulses. They change from 1.5 to
+    # 3.5 ns after a clk edge at the pin, which the clk tree's insertion delay
+    # (about 1.6 ns fast, 3.2 ns slow) covers for hold.
     set test_inputs [get_ports {vec_valid vec_data[*] spi_cs_n spi_mosi}]
     set_input_delay -clock clk -max 3.5 $test_inputs
     set_input_delay -clock clk -min 1.5 $test_inputs
-    # The forwarded clocks are plain outputs of their toggle flops here.
+
+    # The outputs are strobed during the same stop, from 2.2 to 3.2 ns after
+    # the fourth clk period that follows the last shift edge, and the first
+    # capture pulse comes at least one period after the strobe. Output paths
+    # therefore have four periods for setup, and hold is checked against the
+    # strobe one period ahead of the launch.
     set test_outputs [get_ports {vec_ready spi_miso head_clk laser_clk head_frame head_data[*] laser_fire laser_delay[*]}]
     set_output_delay -clock clk -max -2.2 $test_outputs
     set_output_delay -clock clk -min -3.2 $test_outputs
+    set_multicycle_path -setup 4 -to $test_outputs
+    set_multicycle_path -hold 4 -to $test_outputs
 }

@@ -8,6 +8,8 @@ source constraints/io.tcl
 # pulse. Both are bounded by that period and have no hold check, so that
 # their nets are buffered and the scan paths behind them get repaired. Every
 # mode at sign-off holds both by case analysis.
+# The flow's only port budget against the registers' mean clock arrival.
+source /opt/signoff/sdc.tcl
 set test_pins [get_ports {test_mode scan_en}]
 set_input_delay {*}[at_mean_arrival clk] 0.0 $test_pins
 set_max_delay 33.333 -from $test_pins
@@ -21,8 +23,9 @@ set_case_analysis 0 [get_pins {u_core/u_clk_rst/u_vec_clk_mux/u_mux/S u_core/u_c
 
 # SCAN-OUT PADS
 # Only the chains' last flops reach head_data[3:0] and laser_delay[3:0] from
-# clk registers, and only with test_mode high, where the shift and capture
-# modes time them against clk. The functional data come from clk_half.
+# clk registers, and only with test_mode high, where the shift mode times
+# them against the group clocks and the capture mode against clk. The
+# functional data come from clk_half.
 set_false_path -from [get_clocks clk] -to [get_ports {head_data[*] laser_delay[0] laser_delay[1] laser_delay[2] laser_delay[3]}]
 
 # FORWARDED-CLOCK OUTPUT HOLD

@@ -76,9 +76,26 @@ name = "vec_ready"
 modes = ["func", "mbist"]
 output_ns = [0.0, 9.0]
 
-# The tester drives and strobes every data pin against the clk edge at its pin
-# in both test modes: inputs change from 1.5 to 3.5 ns after the edge, and
-# outputs are strobed from 2.2 to 3.2 ns after the edge that follows the launch.
+# SHIFT
+# Each chain's scan-in and scan-out are timed once per shift period from the
+# clk edge at the pin on which the chain's group shifts: scan-in changes from
+# 5 to 15 ns after it and scan-out is strobed from 20 to 25 ns after it.
+[[timing.port]]
+name = ["vec_data[0]", "vec_data[1]", "vec_data[2]", "vec_data[3]", "vec_data[4]", "vec_data[5]", "vec_data[6]", "vec_data[7]"]
+modes = ["shift"]
+input_ns = [5.0, 15.0]
+
+[[timing.port]]
+name = ["head_data[0]", "head_data[1]", "head_data[2]", "head_data[3]", "laser_delay[0]", "laser_delay[1]", "laser_delay[2]", "laser_delay[3]"]
+modes = ["shift"]
+output_ns = [8.333, 13.333]
+
+# The other pins are held or not compared in shift; their windows are those
+# of capture.
+# CAPTURE
+# The tester drives and strobes every data pin against the clk edge at its pin:
+# inputs change from 1.5 to 3.5 ns after the edge, and outputs are strobed from
+# 2.2 to 3.2 ns after the edge that follows the launch.
 [[timing.port]]
 name = "vec_data*"
 modes = ["shift", "capture"]
