@@ -220,6 +220,52 @@ class PulseTest(unittest.TestCase):
         self.assertEqual(min(intervals), 12)
 
 
+class SpacingZeroTest(unittest.TestCase):
+    # CREEP may not exceed SPACING / 12, so it is 0 here
+    def run_job(self, *moves):
+        config = Config(accel=0x2000, jerk_shift=6, junction=0x0100, creep=0,
+                        spacing=0, grid_points=3, grid_shift=19)
+        x, y, z = FIELD_CENTRE
+        records = [encode_record(x + dx, y + dy, z, 0, laser, stop)
+                   for dx, dy, laser, stop in moves]
+        return run_case(config, gen_cases.grid_a(), records, trace=True)
+
+    def laser_steps(self, result):
+        return [(index, s, darc) for t, index, s, _, _, darc, _ in result.trace
+                if result.laser[t]]
+
+    def test_zero_length_stop_without_step(self):
+        result = self.run_job((100, 0, False, False), (100, 0, True, True))
+        (index, s, darc), = self.laser_steps(result)
+        self.assertEqual((index, darc), (1, 0))
+        self.assertGreater(s, 0)
+        self.assertEqual([pulse.fine for pulse in result.pulses], [0])
+
+    def test_first_step_of_mark(self):
+        result = self.run_job((100, 0, False, False), (100, 0, True, False),
+                              (160, 30, False, True))
+        (_, _, darc), = self.laser_steps(result)
+        self.assertGreater(darc, 0)
+        self.assertEqual([pulse.fine for pulse in result.pulses], [0])
+
+    def test_crossings_on_consecutive_cycles(self):
+        # The second zero-length segment adds no step to the carried sum
+        result = self.run_job((100, 0, False, False), (100, 0, True, False),
+                              (100, 0, True, False), (160, 30, False, True))
+        self.assertEqual([darc > 0 for _, _, darc in self.laser_steps(result)],
+                         [True, False])
+        first, second = result.pulses
+        self.assertEqual(second.n - first.n, 1)
+        self.assertEqual(first.launch, second.launch)
+        self.assertEqual({first.delay_code, second.delay_code}, {0x00, 0x40})
+
+    def test_start_from_rest(self):
+        result = self.run_job((30, 0, False, True), (30, 0, True, True))
+        self.assertEqual(self.laser_steps(result), [(1, 0, 0)])
+        self.assertEqual([pulse.fine for pulse in result.pulses], [0])
+        self.assertEqual(result.mark_rows[0]["expected"], None)
+
+
 class FrameTest(unittest.TestCase):
     def test_checksum_clears_word(self):
         for word in case_result("corners")[2].frames:

@@ -396,7 +396,7 @@ def mark_summary(marks, spacing):
             "length": length,
             "arc": mark["arc"],
             "pulses": mark["pulses"],
-            "expected": (length << 16) // spacing,
+            "expected": (length << 16) // spacing if spacing else None,
         })
     return rows
 
@@ -550,7 +550,9 @@ class Motion:
                 current_mark["arc"] += darc
                 total = r + darc
                 if total >= 0:
-                    fine = 63 - (64 * total) // darc
+                    # At SPACING 0 every running cycle crosses, and the step
+                    # can be 0 or below the sum, so the code is set to 0.
+                    fine = 63 - (64 * total) // darc if spacing else 0
                     result.pulses.append(Pulse(t + 1, fine))
                     current_mark["pulses"] += 1
                     r = total - spacing
