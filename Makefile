@@ -12,6 +12,7 @@ all: finish
 include tb/gate.mk
 include flow/checks.mk
 include flow/gds.mk
+include flow/views.mk
 
 # MODEL AND EXPECTED DATA
 model:
@@ -51,16 +52,8 @@ early: place
 ci: model coverage mutants early check-floorplan test-floorplan
 
 # HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own, because with
-# both corners loaded the fast view takes the slow clock-to-output delays.
-VIEWS = build/views
 views: finish gds
-	mkdir -p $(VIEWS)
-	$(FLOW) do-generate_abstract CORNERS=slow
-	$(FLOW) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/vireo_slow.lib $(RESULTS)/vireo_fast.lib $(RESULTS)/vireo.lef $(VIEWS)/
-	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(VIEWS)/
-	cp build/gds/vireo.gds $(VIEWS)/
+	$(MAKE) --no-print-directory views-only
 
 # LAYOUT PICTURE
 picture: $(GDS_OUT)
