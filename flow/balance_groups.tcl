@@ -139,6 +139,80 @@ for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
 }
 utl::info FLW 1013 "$generator_cells delay cells ahead of the clock generator registers."
+
+# TEST CLOCK MUXES
+# In the test modes the vector and SPI registers take group 0's clock through
+# their muxes. Fed from a leaf of group 0's tree, they came 0.5 ns after the
+# mean of the port registers in capture (run 11). Each mux's test input moves
+# up group 0's tree one buffer at a time while its registers stay later than
+# the groups' mean by more than a step. The flow times these registers on
+# their own clocks, through the other mux input, which gives their tree's
+# latency below the mux.
+proc mux_branch_latency {mux} {
+    set functional [get_pins -of_objects [get_cells $mux] -filter "lib_pin_name==A0"]
+    set test [get_pins -of_objects [get_cells $mux] -filter "lib_pin_name==A1"]
+    set output [[db_inst $mux] findITerm X]
+    set total 0.0
+    set count 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set registers [clock_registers $iterm]
+        foreach pin $registers {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    if {!$count} { utl::error FLW 1015 "$mux clocks no register." }
+    return [expr {[get_property $test arrival_max_rise] + $total / $count - [get_property $functional arrival_max_rise]}]
+}
+
+# Database instance by its unescaped name.
+proc db_inst {name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string map {\\ {}} [$inst getName]] eq $name} { return $inst }
+    }
+    return NULL
+}
+
+# Register clock pins below a clock net's load pin, across buffers.
+proc clock_registers {iterm} {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        return [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name==CLK"]
+    }
+    set found {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach sink [[$output getNet] getITerms] {
+            if {[$sink isInputSignal]} { lappend found {*}[clock_registers $sink] }
+        }
+    }
+    return $found
+}
+
+set mean [expr {[tcl::mathop::+ {*}[dict values [group_latencies $samples]]] / 4.0}]
+foreach mux {u_core/u_clk_rst/u_vec_clk_mux/u_mux u_core/u_clk_rst/u_spi_clk_mux/u_mux} {
+    set inst [db_inst $mux]
+    if {$inst eq "NULL"} { utl::error FLW 1014 "No clock mux $mux." }
+    set test [$inst findITerm A1]
+    for {set level 0} {$level < 16} {incr level} {
+        set latency [mux_branch_latency $mux]
+        utl::info FLW 1016 [format "%s test branch at %.3f ns, groups' mean %.3f ns." $mux $latency $mean]
+        if {$latency - $mean < $step} break
+        set driver NULL
+        foreach iterm [[$test getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} break
+        set feed NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set feed [$iterm getNet] }
+        }
+        $test disconnect
+        $test connect $feed
+        estimate_parasitics -placement
+    }
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
