@@ -37,10 +37,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-set names [dict keys $chained]
+set names [lmap name [dict keys $chained] {string map {\\ {}} $name}]
 utl::info FLW 990 "[llength $names] rebuffer cells in chains of three or more."
 if {[llength $names]} {
-    remove_buffers {*}$names
+    # remove_buffers strips every buffer, the clock tree too, when its list
+    # matches nothing, so the list is matched first.
+    set cells [get_cells -quiet $names]
+    if {[llength $cells] != [llength $names]} {
+        utl::error FLW 991 "[llength $cells] of [llength $names] rebuffer cells found by name."
+    }
+    remove_buffers {*}$cells
     estimate_parasitics -placement
     repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -verbose
     detailed_placement
