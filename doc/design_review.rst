@@ -5,9 +5,11 @@ The plan was reviewed before design work by reviewers who had no part in it.
 They were given only the requirements and the plan, worked concrete cases
 through it (area and pin counts, timing budgets across boundaries and corners,
 clocks, power and the design's own hazards) and reported only faults they
-could show with a failing case. Five further cases, S1 to S5, were added
-later. Every fault was fixed in the plan, and the last column names the run of
-``tb/vireo_tb.sv`` or of the flow that must show the fix.
+could show with a failing case. Further cases, S1 to S8, were added later.
+S1 to S5 were fixed in the plan, and S6 to S8, found in the reference model
+after the RTL freeze, are restrictions of the interface. The last column
+names the run of ``tb/vireo_tb.sv``, of the model's tests or of the flow that
+must show the fix.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +140,31 @@ later. Every fault was fixed in the plan, and the last column names the run of
        after ``rst_n``). ``rst_n`` and BIST clear it, the host sets it after loading
        the grids.
      - grid, mbist
+   * - S6 pulses due on consecutive cycles
+     - At ``SPACING`` 0 with back-to-back zero-length LASER segments a pulse
+       is due on two or three consecutive cycles. ``pulse_sync`` restarts its
+       launch count on each, so only the last is launched, where the
+       interface asks for one launch per crossing. One half-rate edge cannot
+       carry two fine codes, so no RTL could meet that text.
+     - minor
+     - None in the frozen RTL. The interface now requires ``SPACING`` of
+       at least 12 x 2^-16 unit whenever a LASER segment is sent.
+     - model test ``SpacingZeroTest``; no bench case
+   * - S7 LASER segment at zero spacing
+     - At ``SPACING`` 0, ``P`` is 0, so a LASER segment of non-zero length
+       gets ``vc`` = 0 and the motion never ends.
+     - minor
+     - The same restriction on ``SPACING``.
+     - model test ``SpacingZeroTest``
+   * - S8 first step of a mark above the spacing
+     - With ``SPACING`` below about 0.03 unit after 1-unit segments, the
+       first arc step of a mark entered from a faster move can exceed
+       ``SPACING``, so ``r`` leaves ``[-SPACING, 0)`` and the next fine code
+       is negative. Found by a random search of the model; 2,511 jobs with
+       ``SPACING`` of 1 unit or more found no bad code.
+     - minor
+     - Not fixed. The interface states the range that was searched.
+     - none
 
 Checked and found to hold
 -------------------------

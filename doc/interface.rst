@@ -515,7 +515,11 @@ A pulse due at clk edge n (the edge that writes ``r'``) is launched at the
 first half-rate edge m with ``m >= n + 12``: ``laser_fire`` is high from edge
 m to edge m + 2, ``laser_delay[5:0]`` is the fine code and ``laser_delay[6]``
 is 1 if ``m = n + 12``. ``laser_delay`` is 0 while ``laser_fire`` is low, and
-the fine code is 0 if ``SPACING`` is 0. The board adds ``laser_delay[6]`` core cycles plus
+the fine code is 0 if ``SPACING`` is 0. ``SPACING`` must be at least 12
+(LSB 2^-16 unit) whenever a LASER segment is sent: at 0 a LASER segment
+never ends, and pulses due on consecutive cycles are launched as one. The
+reference model has been searched for fine codes outside 0 to 63 with
+``SPACING`` of 1 unit or more only. The board adds ``laser_delay[6]`` core cycles plus
 ``laser_delay[5:0] / 64`` of a core cycle, so every pulse leaves a fixed
 13 cycles plus the fine delay after the true crossing.
 
@@ -592,14 +596,53 @@ SPI domains take core clock groups, scan-in comes from ``vec_data[7:0]``,
 and scan-out drives ``head_data[3:0]`` and ``laser_delay[3:0]``.
 ``scan_en`` high shifts the chains.
 
-A tester applies ``clk`` at 120 MHz in both test modes. With ``scan_en``
-high the four shift-clock groups step in turn, one ``clk`` period apart, so
-each chain shifts once every four ``clk`` periods (30 MHz). With ``scan_en``
-low every group takes ``clk`` at the full rate. ``test_mode`` is set once for
-a test, and ``scan_en`` changes at least one shift period ahead of the next
-clock pulse. Inputs (``vec_valid``, ``vec_data``, ``spi_cs_n``, ``spi_mosi``)
-may change from 1.5 to 3.5 ns after a ``clk`` edge at the pin, and outputs
-are strobed from 2.2 to 3.2 ns after the ``clk`` edge that follows the one
-that launched them. The chip does not meet these windows yet; the
-specification's section on ports gives the figures and the protocol that
-replaces them.
+A tester applies ``clk`` at 120 MHz in both test modes. ``test_mode`` is set
+once for a test, and ``scan_en`` changes at least one shift period ahead of
+the next clock pulse. The clock pulses are counted from the first rising
+``clk`` edge after ``rst_n`` rises (pulse 0); the count runs on through every
+mode.
+
+With ``scan_en`` high, group k passes only the pulses whose count is k modulo
+4, so each chain shifts once every four ``clk`` periods (30 MHz) and the
+groups step in turn, one ``clk`` period apart. With ``scan_en`` low every
+group takes every pulse. The tester times the pins against the ``clk`` edge
+at the pin as below. Chain i belongs to group i / 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - pins
+     - tester action
+     - time after the reference ``clk`` edge
+   * - ``shift``
+     - ``vec_data[i]``, i = 0 to 7 (scan-in)
+     - drive, once per shift period
+     - 5 to 15 ns after a pulse of chain i's group
+   * - ``shift``
+     - ``head_data[3:0]``, ``laser_delay[3:0]`` (scan-out of chains 0 to 7)
+     - strobe, once per shift period
+     - 20 to 25 ns after a pulse of the chain's group
+   * - ``shift``
+     - ``vec_valid``, ``vec_data[15:8]``, ``spi_cs_n``, ``spi_mosi``
+     - hold
+     - no change during the shift
+   * - ``shift``
+     - ``vec_ready``, ``spi_miso``, ``head_clk``, ``laser_clk``,
+       ``head_frame``, ``laser_fire``, ``laser_delay[6:4]``
+     - mask
+     - not compared
+   * - ``capture``
+     - ``vec_valid``, ``vec_data``, ``spi_cs_n``, ``spi_mosi``
+     - drive after the last shift pulse, hold through the capture pulses
+     - 1.5 to 3.5 ns after a ``clk`` edge
+   * - ``capture``
+     - every output
+     - strobe, with ``clk`` stopped after the last shift pulse
+     - 2.2 to 3.2 ns after the end of the fourth ``clk`` period that
+       follows the last shift pulse
+
+The first capture pulse comes at least one ``clk`` period after the capture
+strobe, so ``clk`` stays stopped for at least five periods after the last
+shift pulse. After the capture pulses, ``clk`` stops again before
+``scan_en`` rises for the next shift.

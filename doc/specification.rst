@@ -464,33 +464,41 @@ each clock tree falls inside the chip's share. The head link and laser outputs
 count from the forwarded clock at its pin. The chip's share is what remains
 after the outside delay and 0.25 ns of uncertainty.
 
-In ``shift`` and ``capture`` the tester drives and strobes every data pin
-against the ``clk`` edge at its pin, at times that hold at every corner,
-since a tester program cannot follow the chip's insertion delay. It drives
-``vec_valid``, ``vec_data``, ``spi_cs_n`` and ``spi_mosi`` from 1.5 to 3.5 ns
-after an edge, and strobes every output from 2.2 to 3.2 ns after the edge
-that follows the launching one.
+A tester cannot follow the chip's insertion delay, so in ``shift`` and
+``capture`` it drives and strobes the pins against the ``clk`` edge at the
+pin. No window against every ``clk`` edge serves both corners: in run 11 the
+latest output left 12.7 ns after its edge at the slow corner (``head_data[2]``:
+4.0 ns of tree, 1.3 ns in the chain's last flop, 1.9 ns of delay cells, 4.7 ns
+in the pad at 10 pF) and the earliest 3.1 ns after it at the fast corner. The
+test protocol therefore works at the shift rate, and the constraints follow
+it.
 
-These windows are not met, and no single pair of windows against ``clk`` can
-be. On the tree database of commit 7b49ea5, at placement parasitics, the
-latest output leaves 12.7 ns after its launching edge at the slow corner
-(``head_data[2]``: 4.0 ns of tree, 1.3 ns in the chain's last flop, 1.9 ns in
-the delay cells that the functional ``head_clk`` hold needs, 4.7 ns in the pad
-at 10 pF), and the earliest leaves 3.1 ns after it at the fast corner
-(``head_clk`` and ``laser_clk``, which the toggles drive as plain outputs in
-these modes). A strobe that serves both lies later than 4.7 ns and earlier
-than 3.1 ns after the edge. The inputs meet the same bound: the vector inputs
-carry about 2.2 ns of hold cells at the slow corner for their ``vec_clk``
-budget, and their paths into the ``vec_fifo`` entries do not fit one core
-period behind a drive window that also covers hold at the slow corner.
+* In ``shift`` the tester drives each scan-in from 5 to 15 ns after the
+  ``clk`` edge on which the chain's group shifts, and strobes the chain's
+  scan-out from 20 to 25 ns after that edge, once per 33.333 ns shift period.
+  The SDC times these pins against the group's shift clock, whose edges are
+  those ``clk`` edges. A scan-in reaches the flops of the other groups only at
+  their functional data pins, which ``scan_en`` leaves unselected through the
+  whole shift, so those paths are false.
+* The other inputs are held for the whole shift and keep the window of
+  ``capture``. The other outputs (``vec_ready``, ``spi_miso``, ``head_clk``,
+  ``laser_clk``, ``head_frame``, ``laser_fire``, ``laser_delay[6:4]``) carry
+  chain contents through functional logic. The tester does not compare them
+  in ``shift``, and they are not timed there.
+* In ``capture`` the tester stops ``clk`` after the last shift edge. It
+  applies the inputs from 1.5 to 3.5 ns after a ``clk`` edge and holds them
+  through the capture pulses. It strobes the outputs in the stop, from 2.2 to
+  3.2 ns after the end of the fourth ``clk`` period that follows the last
+  shift edge, and gives the first capture pulse at least one period after the
+  strobe. Output paths therefore have four periods for setup, and their hold
+  is checked against the strobe one period ahead of the launch
+  (``set_multicycle_path -setup 4`` and ``-hold 4`` to the outputs). The
+  scan capture testbench asserts the stop and the strobe times.
 
-The remedy is a protocol at the shift rate: in ``shift`` the tester drives
-scan-in and strobes scan-out once per shift period against each group's
-shift clock, and holds the other inputs; in ``capture`` it applies the inputs
-before the capture pulses and holds them, and measures the outputs before
-the pulses. Constraining that needs input and output budgets against the
-shift clocks, and a multicycle from the held inputs in ``capture`` with a
-testbench assertion of the hold; neither is written yet.
+The windows are set at the pins in ``constraints/io.tcl`` and repeated as port
+budgets in the sign-off settings. On run 11's routed database, timed again
+with these constraints, every output and input path of ``shift`` and
+``capture`` meets setup and hold at the three corners.
 
 ===========================  ==================  ====================  =================
 ports                        clock (ns)          outside delay (ns)    chip's share (ns)
@@ -600,22 +608,27 @@ chain  group  scan-in                           scan-out
 6, 7   3      ``vec_data[6]``, ``vec_data[7]``  ``laser_delay[2]``, ``laser_delay[3]``
 =====  =====  ================================  ======================================
 
-Balanced chains need groups of equal size, about a quarter of the flops
-each. Each group is a placement region, which spreads its current over
-several supply pads.
-
-The RTL assigns the groups by unit, as below. That split is not balanced,
+Balanced chains need groups of about a quarter of the flops each. The RTL
+assigns the groups by unit, as below, and that split is not balanced,
 because the planner and profile generator alone hold well over a quarter of
-the flops. After global placement we therefore regroup the flops by region
+the flops. After global placement we therefore regroup the flops
 (``flow/scan_stitch.tcl``):
 
 * Flops on ``clk_g0`` to ``clk_g3`` may change group, since all four gates
   are open outside ``shift`` and their clock is then the same ``clk``. The
   ``vec_clk`` and ``spi_sclk`` flops stay in group 0 and the ``clk_half``
   flops in group 3.
-* The core is cut at the height that gives groups 0 and 1 their share below
-  and groups 2 and 3 above. Each half is cut across, group 0 and 2 to the
-  west. Each flop's clock pin is moved to its region's root gate.
+* The groups follow the data flow. The flops are ordered by the blocks of
+  ``scan_group_order`` in the floorplan settings (units, and the planner by
+  cell) and cut at the quarters. A cut moves to a block boundary when one
+  lies within 40 flops, which keeps every chain within 5% of the mean, and
+  otherwise splits its block by location.
+* Paths inside one group share the clock path down to its root gate, so the
+  on-chip variation of that path cancels on them. Cut by area (up to run 12),
+  the profile generator straddled groups 2 and 3, and its one-cycle loops
+  saw about 0.3 ns of derated clock path that no pessimism removal gave
+  back. Cut along the data flow, the profile generator, the pulse and sample
+  logic and the four head cells of the planner share group 3.
 * Each group is cut in two chains, west and east, ordered along upright
   20 um strips from west to east in alternating directions. The scan-in pads
   are on the west edge and the scan-out pads on the east, so every chain
@@ -642,6 +655,19 @@ group  units in the RTL
 2      planner cells 8 to 15
 3      ``pulse_sync``, ``point_sampler``, ``field_corr``, ``head_link``
 =====  ================================================================
+
+After regrouping, with the cuts of the run 14 placement:
+
+=====  ==================================================================
+group  blocks
+=====  ==================================================================
+0      ``vec_clk`` and ``spi_sclk`` domains, ``cfg_regs``, ``seg_queue``,
+       ``mbist``, the clock and reset flops, the first 105 ``intake`` flops
+1      the rest of ``intake``, planner cells 15 to 12
+2      planner cells 11 to 4, ``field_corr``
+3      planner cells 3 to 0, ``profile_gen``, ``pulse_sync``,
+       ``point_sampler``, ``head_link``, the ``clk_half`` flops
+=====  ==================================================================
 
 Until the chains are stitched, each core scan output is tied to its scan
 input, so the netlist keeps the test_mode muxes ahead of the scan-out pads.
