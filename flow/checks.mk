@@ -7,6 +7,9 @@ POWER_DIR ?= build/power
 SHIFT_VCD ?= build/gatesim/scan_shift.vcd
 # The scan shift simulation dumps the flat netlist under its testbench.
 SHIFT_SCOPE ?= scan_shift_tb/dut
+# CAPTURE_VCD and MBIST_VCD are the dumps of tb/gate.mk.
+CAPTURE_SCOPE ?= scan_capture_tb/dut
+MBIST_SCOPE ?= mbist_march_tb/bench/dut
 # Current files of the functional workload, from the sign-off IR check.
 FUNC_IR ?= build/signoff/vireo/ir
 
@@ -14,7 +17,7 @@ OWN_CHECK = ODB=$(ODB) VIREO_FLOW_DIR=flow VIREO_FLOORPLAN=flow/floorplan.tcl \
 	$(OPENROAD) -no_init -no_splash -exit
 HAVE_ODB = test -f $(ODB) || { echo "$(ODB) is missing"; exit 1; }
 
-.PHONY: utilization hold-area shift-ir em
+.PHONY: utilization hold-area shift-ir capture-ir mbist-ir em
 
 utilization:
 	@$(HAVE_ODB)
@@ -24,15 +27,32 @@ hold-area:
 	@$(HAVE_ODB)
 	$(OWN_CHECK) flow/report_hold_area.tcl
 
-# SHIFT_VCD=default runs on default activity and ends without a verdict.
+# IR DROP BY MODE
+# One script serves every mode. $(1) is the mode, $(2) its dump and $(3) the
+# dump's scope. A dump named default runs on default activity and ends
+# without a verdict.
+mode_ir = IR_MODE=$(1) IR_VCD=$(2) IR_SCOPE=$(3) OUT_DIR=$(POWER_DIR)/$(1) $(OWN_CHECK) flow/shift_ir.tcl
+
 shift-ir:
 	@$(HAVE_ODB)
-	SHIFT_VCD=$(SHIFT_VCD) SHIFT_SCOPE=$(SHIFT_SCOPE) OUT_DIR=$(POWER_DIR)/shift $(OWN_CHECK) flow/shift_ir.tcl
+	$(call mode_ir,shift,$(SHIFT_VCD),$(SHIFT_SCOPE))
 
-# Reads the currents that shift-ir and the sign-off IR check leave behind.
+capture-ir:
+	@$(HAVE_ODB)
+	$(call mode_ir,capture,$(CAPTURE_VCD),$(CAPTURE_SCOPE))
+
+mbist-ir:
+	@$(HAVE_ODB)
+	$(call mode_ir,mbist,$(MBIST_VCD),$(MBIST_SCOPE))
+
+# Reads the currents that the IR targets and the sign-off IR check leave
+# behind, for the workloads in EM_WORKLOADS (functional, shift, capture,
+# mbist), and keeps its verdict lines in POWER_DIR/em.rpt.
+EM_WORKLOADS ?= functional shift
 em:
 	@$(HAVE_ODB)
-	FUNC_IR=$(FUNC_IR) SHIFT_DIR=$(POWER_DIR)/shift $(OWN_CHECK) flow/em_check.tcl
+	FUNC_IR=$(FUNC_IR) SHIFT_DIR=$(POWER_DIR)/shift CAPTURE_DIR=$(POWER_DIR)/capture MBIST_DIR=$(POWER_DIR)/mbist \
+		EM_WORKLOADS="$(EM_WORKLOADS)" EM_REPORT=$(POWER_DIR)/em.rpt $(OWN_CHECK) flow/em_check.tcl
 
 # PAD TABLE
 # The pad list in the integration notes is written from the database in ODB,

@@ -6,8 +6,25 @@ set odb_file $::env(ODB)
 set tech_lef [setting TECH_LEF $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef]
 set scale [setting EM_SCALE 1.25]
 set limit_pct [setting EM_LIMIT_PCT 70.0]
+set report_file [setting EM_REPORT build/power/em.rpt]
+file delete $report_file
+
+# WORKLOADS
 # Each workload and the folder that holds its NET.current.csv or NET.em.csv.
-set workloads [list functional [setting FUNC_IR build/signoff/vireo/ir] shift [setting SHIFT_DIR build/power/shift]]
+# The functional currents come from the sign-off IR check, the others from
+# the mode IR script.
+set folders [dict create \
+    functional [setting FUNC_IR build/signoff/vireo/ir] \
+    shift [setting SHIFT_DIR build/power/shift] \
+    capture [setting CAPTURE_DIR build/power/capture] \
+    mbist [setting MBIST_DIR build/power/mbist]]
+set workloads {}
+foreach workload [setting EM_WORKLOADS {functional shift}] {
+    if {![dict exists $folders $workload]} {
+        utl::error FLW 991 "Unknown workload $workload in EM_WORKLOADS, known are [dict keys $folders]."
+    }
+    lappend workloads $workload [dict get $folders $workload]
+}
 
 # DC LIMITS
 # Routing layers are limited in mA per um of width. The kit's cut values
@@ -218,6 +235,7 @@ proc layer_order {a b} {
 # it is counted but not judged.
 set header_words {{Node0 Layer} {Node0 X location} {Node0 Y location} {Node1 Layer} {Node1 X location} {Node1 Y location} Current}
 set failures {}
+set results {}
 foreach {workload folder} $workloads {
     foreach net_name {VDD VSS} {
         set file {}
@@ -230,8 +248,8 @@ foreach {workload folder} $workloads {
         if {[file mtime $file] < [file mtime $odb_file]} {
             utl::error FLW 983 "$file is older than $odb_file."
         }
-        # The shift run notes its database and activity beside its currents.
-        if {$workload eq "shift"} {
+        # The mode IR script notes its database and activity beside its currents.
+        if {$workload ne "functional"} {
             set channel [open $folder/activity.txt]
             lassign [split [read -nonewline $channel] \n] source activity
             close $channel
@@ -315,17 +333,33 @@ foreach {workload folder} $workloads {
                 $workload $net_name $layer [expr {100.0 * $ratio}] [dict get $dc_limit $layer] $unit \
                 $milliamps $scale $what $place]
             if {100.0 * $ratio > $limit_pct} {
-                puts "FAIL em: $message"
+                set verdict FAIL
                 lappend failures $workload/$net_name/$layer
             } else {
-                puts "PASS em: $message"
+                set verdict PASS
             }
+            puts "$verdict em: $message"
+            lappend results "$verdict em: $message"
         }
     }
 }
 
+# RESULT FILE
+# The verdict lines are kept for the report by mode, misses included.
+set names [dict keys $workloads]
 if {[llength $failures]} {
-    puts "Current density above $limit_pct% of the DC limit: $failures"
+    set summary "Current density above $limit_pct% of the DC limit: $failures"
+} else {
+    set summary "Current density within $limit_pct% of the DC limit on every layer of the workloads [join $names {, }]."
+}
+file mkdir [file dirname $report_file]
+set channel [open $report_file w]
+puts $channel "workloads [join $names { }], database [file normalize $odb_file]"
+puts $channel [join $results \n]
+puts $channel $summary
+close $channel
+
+puts $summary
+if {[llength $failures]} {
     exit 1
 }
-puts "Current density within $limit_pct% of the DC limit on every layer of both workloads."

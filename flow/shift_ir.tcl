@@ -2,13 +2,20 @@ proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
 
+# The mode names the SDC and the workload; the shift mode is the default.
+set mode [setting IR_MODE shift]
 set odb_file $::env(ODB)
-set vcd_file [setting SHIFT_VCD build/gatesim/scan_shift.vcd]
+set sdc_file [setting IR_SDC constraints/vireo_$mode.sdc]
+set vcd_file [setting IR_VCD [expr {$mode eq "shift" ? "build/gatesim/scan_shift.vcd" : ""}]]
 set spef_file [setting SPEF [file rootname $odb_file].spef]
-set out_dir [setting OUT_DIR build/power/shift]
+set out_dir [setting OUT_DIR build/power/$mode]
 set limit [setting IR_LIMIT_PCT 1.6]
 set annotated_min [setting ANNOTATED_MIN_PCT 95.0]
+if {$vcd_file eq {}} {
+    utl::error FLW 979 "IR_VCD names no $mode workload."
+}
 file mkdir $out_dir
+file delete $out_dir/ir.rpt
 set_thread_count [setting THREADS 4]
 
 # Runs a script and returns what it printed, passing on any error.
@@ -23,16 +30,18 @@ proc captured {script} {
 }
 
 # TYPICAL CORNER
-# Same corner as the sign-off power and IR checks, so that the two workloads
+# Same corner as the sign-off power and IR checks, so that the workloads
 # compare.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+set sram_views {}
 foreach size {512x64 512x32 512x16} {
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
+    lappend sram_views $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
+    read_liberty [lindex $sram_views end]
 }
 read_db $odb_file
-read_sdc constraints/vireo_shift.sdc
+read_sdc $sdc_file
 
 # KIT RESISTANCES
 # The flow's set_layer_rc values are kept in the database as the layers' own
@@ -101,7 +110,7 @@ proc find_scope {vcd_file} {
     }
     close $channel
     if {[llength $found] != 1} {
-        utl::error FLW 971 "$vcd_file: [llength $found] scopes hold u_core with scan_en and test_mode ($found); set SHIFT_SCOPE."
+        utl::error FLW 971 "$vcd_file: [llength $found] scopes hold u_core with scan_en and test_mode ($found); set IR_SCOPE."
     }
     return [lindex $found 0]
 }
@@ -109,12 +118,12 @@ proc find_scope {vcd_file} {
 # ACTIVITY
 set block [ord::get_db_block]
 if {$vcd_file eq "default"} {
-    set activity_note "default activity, not the shift workload"
+    set activity_note "default activity, not the $mode workload"
 } else {
     if {![file exists $vcd_file]} {
-        utl::error FLW 972 "No shift workload at $vcd_file."
+        utl::error FLW 972 "No $mode workload at $vcd_file."
     }
-    set scope [setting SHIFT_SCOPE {}]
+    set scope [setting IR_SCOPE {}]
     if {$scope eq {}} {
         set scope [find_scope $vcd_file]
     }
@@ -204,8 +213,10 @@ foreach name $pads {
     set pad_power [expr {$pad_power + $power}]
     set_pdnsim_inst_power -inst $name -power 0.0
 }
-puts [format "power %.2f mW, %.2f mW of it in %d pads and left out of the grid; activity: %s; wires: %s" \
+set power_line [format "power %.2f mW, %.2f mW of it in %d pads and left out of the grid; activity: %s; wires: %s" \
     [expr {$total_power * 1e3}] [expr {$pad_power * 1e3}] [llength $pads] $activity_note $wire_note]
+puts $power_line
+set results [list "mode $mode, [file tail $sdc_file]" $power_line "SRAM views $sram_views"]
 set channel [open $out_dir/activity.txt w]
 puts $channel "[file normalize $odb_file]\n$activity_note"
 close $channel
@@ -239,15 +250,23 @@ foreach {net pad_cell} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
     set percent [expr {100.0 * $drop / $vdd}]
     set message [format "%s worst drop %.2f mV, %.3f%% of %.2f V, limit %.2f%%" $net [expr {$drop * 1e3}] $percent $vdd $limit]
     if {$percent < $limit} {
-        puts "PASS shift_ir: $message"
+        set verdict PASS
     } else {
-        puts "FAIL shift_ir: $message"
+        set verdict FAIL
         lappend failures $net
     }
+    puts "$verdict ${mode}_ir: $message"
+    lappend results "$verdict ${mode}_ir: $message"
 }
 
+# RESULT FILE
+# The lines above are kept beside the currents for the report by mode.
+set channel [open $out_dir/ir.rpt w]
+puts $channel [join $results \n]
+close $channel
+
 if {$vcd_file eq "default"} {
-    puts "No verdict: default activity stands in for the shift workload."
+    puts "No verdict: default activity stands in for the $mode workload."
     exit 2
 }
 if {[llength $failures]} {

@@ -14,6 +14,7 @@ GATE_TIMEOUT ?= 1800
 PYTHON       ?= python3
 IVERILOG     ?= iverilog
 VVP          ?= vvp
+VERILATOR    ?= verilator
 
 GATE_KIT    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATE_SRAMS  = 512x64 512x32 512x16
@@ -24,7 +25,7 @@ GATE_MODELS = tb/gate_cells.v \
 	$(foreach size,$(GATE_SRAMS),$(GATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
 	$(GATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan-shift four-state
+.PHONY: scan-shift four-state scan-capture mbist-march
 
 # Netlist copy with the flops on the delayed models of tb/gate_cells.v.
 # $(1) is the job's name, $(2) its folder.
@@ -66,3 +67,52 @@ four-state:
 	timeout $(GATE_TIMEOUT) $(VVP) -n $(GATE_DIR)/four_state/sim.vvp > $(GATE_DIR)/four_state.log 2>&1 || \
 		{ tail -5 $(GATE_DIR)/four_state.log; echo "FOUR STATE FAIL: simulation stopped or timed out, see $(GATE_DIR)/four_state.log"; exit 1; }
 	$(call gate_verdict,FOUR STATE,$(GATE_DIR)/four_state.log)
+
+# SCAN CAPTURE
+# One random pattern is shifted in, then capture pulses run at 120 MHz with
+# scan_en low. The dump holds the capture pulses alone.
+CAPTURE_VCD    ?= $(GATE_DIR)/scan_capture.vcd
+CAPTURE_SEED   ?= 1
+CAPTURE_PULSES ?= 2
+
+# The dump keeps a temporary name until the run has passed.
+scan-capture:
+	@rm -f $(CAPTURE_VCD) $(CAPTURE_VCD).part
+	$(call gate_netlist,SCAN CAPTURE,$(GATE_DIR)/scan_capture)
+	$(PYTHON) tb/scan_shift.py --chains $(CHAINS) --netlist $(NETLIST) --include $(GATE_DIR)/scan_capture/scan_chains.vh
+	@mkdir -p $(dir $(CAPTURE_VCD))
+	$(IVERILOG) -g2012 -DFUNCTIONAL -I $(GATE_DIR)/scan_capture -s scan_capture_tb -o $(GATE_DIR)/scan_capture/sim.vvp \
+		tb/scan_capture_tb.v $(GATE_DIR)/scan_capture/netlist.v $(GATE_MODELS) > $(GATE_DIR)/scan_capture/compile.log 2>&1 || \
+		{ grep -i error $(GATE_DIR)/scan_capture/compile.log | head -20; echo "SCAN CAPTURE FAIL: compile, see $(GATE_DIR)/scan_capture/compile.log"; exit 1; }
+	timeout $(GATE_TIMEOUT) $(VVP) -n $(GATE_DIR)/scan_capture/sim.vvp +seed=$(CAPTURE_SEED) +captures=$(CAPTURE_PULSES) +vcd=$(CAPTURE_VCD).part > $(GATE_DIR)/scan_capture.log 2>&1 || \
+		{ tail -5 $(GATE_DIR)/scan_capture.log; echo "SCAN CAPTURE FAIL: simulation stopped or timed out, see $(GATE_DIR)/scan_capture.log"; exit 1; }
+	$(call gate_verdict,SCAN CAPTURE,$(GATE_DIR)/scan_capture.log)
+	mv $(CAPTURE_VCD).part $(CAPTURE_VCD)
+
+# MEMORY BIST MARCH RUN
+# The bench's mbist test runs on the final netlist, dumped over its first
+# March C- run. Icarus cannot elaborate the bench, so this job is built by
+# Verilator, whose release here (5.046) reads the kit's primitives. Two
+# states are enough for activity. The C++ build takes about 15 minutes with
+# MBIST_JOBS=3. -Wno-ASSIGNIN lets the chip's input ports drive the inout
+# pad pins of the input cells.
+MBIST_VCD  ?= $(GATE_DIR)/mbist.vcd
+MBIST_SEED ?= 1
+MBIST_JOBS ?= 1
+
+mbist-march:
+	@rm -f $(MBIST_VCD) $(MBIST_VCD).part
+	$(call gate_netlist,MBIST MARCH,$(GATE_DIR)/mbist)
+	@mkdir -p $(dir $(MBIST_VCD))
+	$(VERILATOR) --binary --timing --trace -j $(MBIST_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-SPECIFYIGN -Wno-ASSIGNIN -Wno-TIMESCALEMOD -Wno-MODDUP -Wno-UNOPTFLAT -Wno-ZERODLY -DFUNCTIONAL \
+		--x-initial unique --x-assign unique --top-module mbist_march_tb \
+		--Mdir $(GATE_DIR)/mbist/obj -o sim -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Itb \
+		tb/mbist_march.vlt tb/mbist_march_tb.sv tb/vireo_tb.sv $(GATE_DIR)/mbist/netlist.v $(GATE_MODELS) \
+		> $(GATE_DIR)/mbist/compile.log 2>&1 || \
+		{ grep -i error $(GATE_DIR)/mbist/compile.log | head -20; echo "MBIST MARCH FAIL: compile, see $(GATE_DIR)/mbist/compile.log"; exit 1; }
+	timeout $(GATE_TIMEOUT) $(GATE_DIR)/mbist/obj/sim +test=mbist +vcd=$(MBIST_VCD).part \
+		+verilator+seed+$(MBIST_SEED) +verilator+rand+reset+2 > $(GATE_DIR)/mbist.log 2>&1 || \
+		{ tail -5 $(GATE_DIR)/mbist.log; echo "MBIST MARCH FAIL: simulation stopped or timed out, see $(GATE_DIR)/mbist.log"; exit 1; }
+	$(call gate_verdict,MBIST MARCH,$(GATE_DIR)/mbist.log)
+	mv $(MBIST_VCD).part $(MBIST_VCD)
