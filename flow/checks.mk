@@ -54,6 +54,20 @@ em:
 	FUNC_IR=$(FUNC_IR) SHIFT_DIR=$(POWER_DIR)/shift CAPTURE_DIR=$(POWER_DIR)/capture MBIST_DIR=$(POWER_DIR)/mbist \
 		EM_WORKLOADS="$(EM_WORKLOADS)" EM_REPORT=$(POWER_DIR)/em.rpt $(OWN_CHECK) flow/em_check.tcl
 
+# REPORT BY MODE
+# Written from a sign-off folder and the outputs of the IR targets and em in
+# POWER_DIR. REPORT_RUN names the run of the sign-off folder, and OWN_RUN
+# what made POWER_DIR if that is not the same run.
+SIGNOFF_DIR ?= build/signoff/vireo
+REPORT_RUN ?=
+OWN_RUN ?= $(REPORT_RUN)
+
+.PHONY: report-by-mode
+report-by-mode:
+	@test -n "$(REPORT_RUN)" || { echo "report-by-mode FAIL: REPORT_RUN names no run, for example REPORT_RUN='run 14'"; exit 1; }
+	$(PYTHON) flow/report_by_mode.py --signoff $(SIGNOFF_DIR) --power $(POWER_DIR) \
+		--run "$(REPORT_RUN)" --own-run "$(OWN_RUN)" --out doc/report_by_mode.rst
+
 # PAD TABLE
 # The pad list in the integration notes is written from the database in ODB,
 # since the die and the pad positions follow the run.
