@@ -78,19 +78,19 @@ if {$vireo_mode eq "shift"} {
 if {$vireo_mode eq "capture"} {
 
     # TESTER PORTS
-    # The tester applies the inputs while clk is stopped after the last shift
-    # and holds them through the capture pulses. They change from 1.5 to
-    # 3.5 ns after a clk edge at the pin, which the clk tree's insertion delay
-    # (about 1.6 ns fast, 3.2 ns slow) covers for hold.
+    # The tester stops clk after the last shift pulse. It changes the inputs
+    # only while clk is stopped, from 1.5 to 3.5 ns after the end of the
+    # first stopped period, and holds them through the capture pulses. It
+    # strobes the outputs in the same stop, from 2.2 to 3.2 ns after the end
+    # of the fourth stopped period, and gives the first capture pulse at least
+    # one period after the strobe. Paths from the inputs and to the outputs
+    # therefore have four periods for setup, and their hold is checked
+    # against the pulse one period ahead of the stopped edge they count from.
     set test_inputs [get_ports {vec_valid vec_data[*] spi_cs_n spi_mosi}]
     set_input_delay -clock clk -max 3.5 $test_inputs
     set_input_delay -clock clk -min 1.5 $test_inputs
-
-    # The outputs are strobed during the same stop, from 2.2 to 3.2 ns after
-    # the fourth clk period that follows the last shift edge, and the first
-    # capture pulse comes at least one period after the strobe. Output paths
-    # therefore have four periods for setup, and hold is checked against the
-    # strobe one period ahead of the launch.
+    set_multicycle_path -setup 4 -from $test_inputs
+    set_multicycle_path -hold 4 -from $test_inputs
     set test_outputs [get_ports {vec_ready spi_miso head_clk laser_clk head_frame head_data[*] laser_fire laser_delay[*]}]
     set_output_delay -clock clk -max -2.2 $test_outputs
     set_output_delay -clock clk -min -3.2 $test_outputs

@@ -634,15 +634,16 @@ at the pin as below. Chain i belongs to group i / 2.
      - not compared
    * - ``capture``
      - ``vec_valid``, ``vec_data``, ``spi_cs_n``, ``spi_mosi``
-     - drive after the last shift pulse, hold through the capture pulses
-     - 1.5 to 3.5 ns after a ``clk`` edge
+     - drive only while ``clk`` is stopped, hold through the capture pulses
+     - 1.5 to 3.5 ns after the end of the first stopped period
    * - ``capture``
      - every output
      - strobe, with ``clk`` stopped after the last shift pulse
      - 2.2 to 3.2 ns after the end of the fourth ``clk`` period that
        follows the last shift pulse
 
-The first capture pulse comes at least one ``clk`` period after the capture
-strobe, so ``clk`` stays stopped for at least five periods after the last
-shift pulse. After the capture pulses, ``clk`` stops again before
-``scan_en`` rises for the next shift.
+A stopped period is a ``clk`` period in which the tester gives no pulse. The
+first capture pulse comes at least one period after the capture strobe, so
+``clk`` stays stopped for at least five periods after the last shift pulse.
+After the capture pulses ``clk`` stops again, at least one period before
+the inputs change and ``scan_en`` rises for the next shift.

@@ -486,14 +486,15 @@ it.
   chain contents through functional logic. The tester does not compare them
   in ``shift``, and they are not timed there.
 * In ``capture`` the tester stops ``clk`` after the last shift edge. It
-  applies the inputs from 1.5 to 3.5 ns after a ``clk`` edge and holds them
-  through the capture pulses. It strobes the outputs in the stop, from 2.2 to
-  3.2 ns after the end of the fourth ``clk`` period that follows the last
-  shift edge, and gives the first capture pulse at least one period after the
-  strobe. Output paths therefore have four periods for setup, and their hold
-  is checked against the strobe one period ahead of the launch
-  (``set_multicycle_path -setup 4`` and ``-hold 4`` to the outputs). The
-  scan capture testbench asserts the stop and the strobe times.
+  changes the inputs only while ``clk`` is stopped, from 1.5 to 3.5 ns after
+  the end of the first stopped period, and holds them through the capture
+  pulses. It strobes the outputs in the same stop, from 2.2 to 3.2 ns after
+  the end of the fourth stopped period, and gives the first capture pulse at
+  least one period after the strobe. Paths from the inputs and to the
+  outputs therefore have four periods for setup, and their hold is checked
+  against the pulse one period ahead of the edge they count from
+  (``set_multicycle_path -setup 4`` and ``-hold 4``). The scan capture
+  testbench asserts the stops and the drive and strobe times.
 
 The windows are set at the pins in ``constraints/io.tcl`` and repeated as port
 budgets in the sign-off settings. On run 11's routed database, timed again
