@@ -63,14 +63,19 @@ picture: $(GDS_OUT)
 # Rebuilds every result from the checkout to GDS, then runs the sign-off
 # command and the project's own layout and simulation scripts.
 # SIGNOFF_FLAGS: --record writes the run's figures to runs/signoff.csv.
+# The report by mode names the run by its commit unless REPORT_RUN is given.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
+REPORT_RUN ?= make signoff of $(shell git rev-parse --short HEAD)
+OWN_CHECKS = scan-shift four-state scan-capture mbist-march utilization hold-area \
+	shift-ir capture-ir mbist-ir em layers check-floorplan
 signoff: views
 	status=0; \
 	$(SIGNOFF) run signoff/vireo.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vireo || status=1; \
-	for check in scan-shift four-state utilization hold-area shift-ir em layers check-floorplan; do \
-		$(MAKE) --no-print-directory $$check || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check EM_WORKLOADS="functional shift capture mbist" || status=1; \
 	done; \
+	$(MAKE) --no-print-directory report-by-mode REPORT_RUN="$(REPORT_RUN)" || status=1; \
 	exit $$status
 
 .PHONY: views picture signoff
