@@ -83,7 +83,10 @@ export MAX_ROUTING_LAYER = Metal5
 # repair there took longer than the rest of the stage and is left out.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(VIREO_FLOW_DIR)/antenna_macros.tcl
-export POST_GLOBAL_ROUTE_TCL = $(VIREO_FLOW_DIR)/grt_antennas.tcl
+# Antenna repair after detailed routing is the flow's own loop, with a report
+# of the breaking nets ahead of each round.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(VIREO_FLOW_DIR)/drt_antennas.tcl
 # Filler only: decap cells are left out.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The stock metric reports trace from clock-selecting inputs and do not end.
