@@ -10,6 +10,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 all: finish
 
 include tb/gate.mk
+include tb/protocol.mk
 include flow/checks.mk
 include flow/gds.mk
 include flow/views.mk
