@@ -69,7 +69,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
 REPORT_RUN ?= make signoff of $(shell git rev-parse --short HEAD)
 OWN_CHECKS = scan-shift four-state scan-capture mbist-march utilization hold-area \
-	shift-ir capture-ir mbist-ir em layers check-floorplan
+	shift-ir capture-ir mbist-ir em layers check-floorplan scan-protocol
 signoff: views
 	status=0; \
 	$(SIGNOFF) run signoff/vireo.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vireo || status=1; \
