@@ -339,6 +339,16 @@ only 23 x 80 um plus fillers of the 1,968 um between the corners, so the core
 now sets the die, not the pads. The clock tree and later repair are expected
 to add another 15 to 20% of cell area.
 
+Run 11 routed 1.2685 mm\ :sup:`2` of cells beside the 0.6502 mm\ :sup:`2` of
+SRAMs in that core, 57.97% of the core less keep-out, outside the 53 +- 2%
+band. The outline is therefore set from the routed area at RTL freeze:
+1.919 / 0.53 = 3.620 mm\ :sup:`2` less keep-out, 3.710 mm\ :sup:`2` with it.
+The core is 1,925.76 x 1,927.80 um (4,012 sites by 510 rows), which gives
+52.97% on run 11's cells, and the die is 2,690 um square, 7.236
+mm\ :sup:`2`, with about 382 um from each core edge to the die edge as
+before. The SRAMs stay against the core corners (run 15 tried them inset by
+the growth and lost 0.27 ns of setup after the tree).
+
 Note that the sign-off layout figure counts utilization over the whole core,
 keep-out included, and so reads about 1.5 points lower for the same design.
 
@@ -493,8 +503,13 @@ it.
   least one period after the strobe. Paths from the inputs and to the
   outputs therefore have four periods for setup, and their hold is checked
   against the pulse one period ahead of the edge they count from
-  (``set_multicycle_path -setup 4`` and ``-hold 4``). The scan capture
-  testbench asserts the stops and the drive and strobe times.
+  (``set_multicycle_path -setup 4`` and ``-hold 4``). The scan protocol
+  testbench (``make scan-protocol``) drives the netlist by this protocol, a
+  monitor on the pins asserts the stops and the drive and strobe times, and
+  the strobed outputs and captured chains are compared with the RTL run
+  through the same sequence. It refills the SRAMs in the stop before
+  capture, which a tester cannot do, and runs without delays, so it checks
+  the protocol and the function, not the pin timing.
 
 The windows are set at the pins in ``constraints/io.tcl`` and repeated as port
 budgets in the sign-off settings. On run 11's routed database, timed again
