@@ -65,23 +65,50 @@ $(PLACED):
 	@echo "$(PLACED) is missing: run make place first"; exit 1
 
 check-floorplan: $(PLACED)
-	$(ORFS_RUN) RUN_SCRIPT=$(VIREO_ROOT)/flow/check_floorplan.tcl ODB_FILE=$(PLACED)
+	$(ORFS_RUN) RUN_SCRIPT=$(VIREO_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan ODB_FILE=$(PLACED)
 
 # Each case holds a copy of the floorplan settings with one fault and names
-# the check that must refuse it.
-test-floorplan: $(PLACED)
-	@for case in $(VIREO_ROOT)/tests/cases/floorplan_*; do \
-		name=$$(basename $$case); expect=$$(cat $$case/expect); \
-		log=$(WORK_HOME)/$$name.log; \
-		if $(ORFS_RUN) RUN_SCRIPT=$(VIREO_ROOT)/flow/check_floorplan.tcl ODB_FILE=$(PLACED) \
-				VIREO_FLOORPLAN=$$case/floorplan.tcl > $$log 2>&1; then \
-			echo "FAIL $$name: the floorplan check passed"; exit 1; \
-		elif ! grep -q "^FAIL $$expect:" $$log; then \
-			echo "FAIL $$name: no $$expect failure in $$log"; exit 1; \
-		else \
-			echo "PASS $$name: refused by $$expect"; \
-		fi; \
-	done
+# the check that must refuse it. The cases are targets of their own, so that
+# make -j runs them side by side.
+FLOORPLAN_CASES := $(notdir $(wildcard $(VIREO_ROOT)/tests/cases/floorplan_*))
+.PHONY: $(FLOORPLAN_CASES:%=test-%)
+
+test-floorplan: $(FLOORPLAN_CASES:%=test-%)
+	@test -n "$(FLOORPLAN_CASES)" || { echo "FAIL test-floorplan: no floorplan cases in tests/cases"; exit 1; }
+
+$(FLOORPLAN_CASES:%=test-%): test-%: $(PLACED)
+	@case=$(VIREO_ROOT)/tests/cases/$*; expect=$$(cat $$case/expect); log=$(WORK_HOME)/$*.log; \
+	if $(ORFS_RUN) RUN_SCRIPT=$(VIREO_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=$* ODB_FILE=$(PLACED) \
+			VIREO_FLOORPLAN=$$case/floorplan.tcl > $$log 2>&1; then \
+		echo "FAIL $*: the floorplan check passed"; exit 1; \
+	elif ! grep -q "^FAIL $$expect:" $$log; then \
+		echo "FAIL $*: no $$expect failure in $$log"; exit 1; \
+	else \
+		echo "PASS $*: refused by $$expect"; \
+	fi
+
+# The placement check runs inside global placement. Each of these cases
+# spoils the stitched global placement in one way, in a session of its own,
+# and names the message of the placement check that must refuse it.
+GPL_DB = $(RESULTS)/3_3_place_gp.odb
+PLACEMENT_CASES := $(notdir $(wildcard $(VIREO_ROOT)/tests/cases/placement_*))
+.PHONY: test-placement $(PLACEMENT_CASES:%=test-%)
+
+$(GPL_DB):
+	@echo "$(GPL_DB) is missing: run make gpl first"; exit 1
+
+test-placement: $(PLACEMENT_CASES:%=test-%)
+	@test -n "$(PLACEMENT_CASES)" || { echo "FAIL test-placement: no placement cases in tests/cases"; exit 1; }
+
+$(PLACEMENT_CASES:%=test-%): test-%: $(GPL_DB)
+	@case=$(VIREO_ROOT)/tests/cases/$*; expect=$$(cat $$case/expect); log=$(WORK_HOME)/$*.log; \
+	if $(ORFS_RUN) RUN_SCRIPT=$(VIREO_ROOT)/flow/test_placement.tcl RUN_LOG_NAME_STEM=$* VIREO_CASE=$$case > $$log 2>&1; then \
+		echo "FAIL $*: the placement check passed"; exit 1; \
+	elif [ -z "$$expect" ] || ! grep -q "$$expect" $$log; then \
+		echo "FAIL $*: no $$expect in $$log"; exit 1; \
+	else \
+		echo "PASS $*: refused with $$expect"; \
+	fi
 
 check-modes: $(PLACED)
 	@for mode in func shift capture mbist; do \

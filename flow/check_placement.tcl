@@ -9,7 +9,13 @@ set problems 0
 read_sdc_strictly $::env(VIREO_SDC)
 
 # UNCONSTRAINED ENDPOINTS
+# Whether an endpoint has a required time does not depend on delays, so the
+# search runs on unit delays and skips the delay calculation on the placement
+# parasitics, which was most of this check's time. The stage's calculator is
+# set back after the search.
+set_delay_calculator unit
 set unconstrained [unconstrained_endpoints]
+set_delay_calculator [expr {[env_var_equals LIB_MODEL CCS] ? "prima" : "dmp_ceff_elmore"}]
 if {[llength $unconstrained]} {
     utl::warn FLW 932 "[llength $unconstrained] endpoints are unconstrained, for example [lrange $unconstrained 0 9]."
     incr problems
@@ -47,15 +53,22 @@ foreach inst [$block getInsts] {
 }
 
 # SUPPLY PINS
-# Cells added since the grid was built are joined first.
+# Cells added since the grid was built are joined first. Each master's
+# supply pins are listed once and looked up by name on its instances.
 global_connect
+set supply_pins {}
 foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {$type ni {POWER GROUND}} continue
-        set net [$iterm getNet]
+    set master [$inst getMaster]
+    if {![dict exists $supply_pins $master]} {
+        dict set supply_pins $master [concat {*}[lmap mterm [$master getMTerms] {
+            set type [$mterm getSigType]
+            expr {$type in {POWER GROUND} ? [list [$mterm getName] $type] : [continue]}
+        }]]
+    }
+    foreach {pin type} [dict get $supply_pins $master] {
+        set net [[$inst findITerm $pin] getNet]
         if {$net eq "NULL" || [$net getSigType] ne $type} {
-            utl::warn FLW 938 "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net."
+            utl::warn FLW 938 "[$inst getName]/$pin is not on a $type net."
             incr problems
         }
     }
