@@ -3,7 +3,8 @@ SIGNOFF ?= signoff
 RESULTS = build/flow/results/ihp-sg13g2/vireo/base
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: all model cases bench mutants coverage early ci \
+.PHONY: all model cases bench mutants coverage early \
+	ci ci-model-coverage ci-gpl ci-early ci-floorplan \
 	synth floorplan gpl place cts grt route finish \
 	check-floorplan test-floorplan check-modes timing-place report-modes
 
@@ -23,14 +24,17 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # SIMULATION
+MUTANT_JOBS ?= 6
+COVERAGE_JOBS ?= 8
+
 bench:
 	$(SIGNOFF) run signoff/vireo.toml --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) run signoff/vireo.toml --only mutants -j 6 --out build/signoff/mutants
+	$(SIGNOFF) run signoff/vireo.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
 
 coverage:
-	$(SIGNOFF) run signoff/vireo.toml --only lock,design,bench,coverage --out build/signoff/coverage
+	$(SIGNOFF) run signoff/vireo.toml --only lock,design,bench,coverage -j $(COVERAGE_JOBS) --out build/signoff/coverage
 
 # FLOW
 synth floorplan gpl place cts grt route finish:
@@ -46,11 +50,61 @@ report-modes:
 do-%:
 	$(FLOW) $@
 
-early: place
-	$(SIGNOFF) run signoff/vireo.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+# The early run needs the stitched scan chains, which global placement ends
+# with.
+GPL_DB = $(RESULTS)/3_3_place_gp.odb
+EARLY = $(SIGNOFF) run signoff/vireo.toml --early $(GPL_DB) --out build/signoff/early
+EARLY_JOBS ?= 8
+early: gpl
+	$(EARLY) -j $(EARLY_JOBS)
 
-# CI stops at detailed placement and judges that database.
-ci: model coverage mutants early check-floorplan test-floorplan
+# CI
+# The model checks with the bench and coverage, the mutants and the flow to
+# global placement run side by side. The early run then runs beside the rest
+# of placement. The floorplan checks wait for detailed placement, because
+# global placement leaves cells across the keep-out edge and the keep-out
+# check refuses them. Each part shares out CI_JOBS threads, and every step
+# runs to its end so that ci fails on any failed step.
+CI_JOBS ?= 12
+at_least_one = $(shell echo $$(( $(1) > 1 ? $(1) : 1 )))
+CI_COVERAGE_JOBS ?= 2
+CI_MUTANT_JOBS   ?= $(call at_least_one,($(CI_JOBS) + 1) / 3)
+CI_FLOW_JOBS     ?= $(call at_least_one,$(CI_JOBS) - $(CI_COVERAGE_JOBS) - $(CI_MUTANT_JOBS))
+CI_EARLY_JOBS    ?= $(call at_least_one,$(CI_JOBS) / 2)
+CI_PLACE_JOBS    ?= $(call at_least_one,$(CI_JOBS) - $(CI_EARLY_JOBS))
+CI_MAKE = $(MAKE) --no-print-directory -k --output-sync=target
+
+ci:
+	@echo "ci on $(CI_JOBS) threads: coverage $(CI_COVERAGE_JOBS), mutants $(CI_MUTANT_JOBS), flow $(CI_FLOW_JOBS), then early $(CI_EARLY_JOBS), placement $(CI_PLACE_JOBS)"
+	@status=0; \
+	$(CI_MAKE) -j 3 ci-model-coverage mutants ci-gpl MUTANT_JOBS=$(CI_MUTANT_JOBS) || status=1; \
+	if [ $(GPL_DB) -nt $(RESULTS)/3_2_place_iop.odb ]; then \
+		$(CI_MAKE) -j $$(( $(CI_PLACE_JOBS) + 1 )) ci-early ci-floorplan || status=1; \
+	else \
+		echo "ci: no stitched global placement, so neither the early run nor the floorplan checks ran"; status=1; \
+	fi; \
+	exit $$status
+
+# The model checks take one thread for half a minute ahead of the bench.
+ci-model-coverage:
+	@status=0; \
+	$(MAKE) --no-print-directory model || status=1; \
+	$(MAKE) --no-print-directory coverage COVERAGE_JOBS=$(CI_COVERAGE_JOBS) || status=1; \
+	exit $$status
+
+# ORFS writes a stage's SDC beside its database without a rule of its own,
+# so under make -j it stops at a missing 2_1_floorplan.sdc. The flow stages
+# therefore run without the job server of ci (MAKEFLAGS emptied), one at a
+# time as in a plain make.
+ci-gpl:
+	MAKEFLAGS= $(FLOW) gpl NUM_CORES=$(CI_FLOW_JOBS)
+
+ci-early:
+	$(EARLY) -j $(CI_EARLY_JOBS)
+
+ci-floorplan:
+	MAKEFLAGS= $(FLOW) place NUM_CORES=$(CI_PLACE_JOBS)
+	$(FLOW) check-floorplan test-floorplan NUM_CORES=1
 
 # HAND-OFF VIEWS
 views: finish gds
