@@ -56,9 +56,12 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
+# The tree, hold and repair cells and the antenna diodes come after
+# placement (3.3 points in run 14), so a placed database is held only below
+# the band's top, and the routed one to the whole band (make utilization).
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_area)}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.1f%% (cells %.3f mm2, SRAMs %.3f mm2, core less keep-out %.3f mm2), target %.1f +- %.1f" \
+verdict utilization [expr {$utilization <= $target_utilization + $utilization_tolerance}] \
+    [format "%.1f%% (cells %.3f mm2, SRAMs %.3f mm2, core less keep-out %.3f mm2), at most %.1f + %.1f before the tree" \
         $utilization [expr {$cell_area / 1e6 / $dbu / $dbu}] [expr {$macro_area / 1e6 / $dbu / $dbu}] \
         [expr {($core_area - $keepout_area) / 1e6 / $dbu / $dbu}] $target_utilization $utilization_tolerance]
 
