@@ -607,6 +607,20 @@ The two workloads are:
 * shift: random patterns shifting through all eight chains on the final
   netlist, from our scan shift simulation.
 
+The requirement names these two, and we check the other two modes against
+the same limits, since the report by mode gives IR drop for each:
+
+* capture: one random chain load, then two capture pulses at 120 MHz with
+  every group on ``clk`` (``make scan-capture``), the dump taken over the
+  pulses only. On run 11's database this gave the largest drop of the four
+  (1.558% on VSS).
+* mbist: the first March C- run on all nine SRAMs at 120 MHz, from the
+  testbench's ``mbist`` test on the final netlist (``make mbist-march``).
+
+``make shift-ir``, ``capture-ir`` and ``mbist-ir`` run one script with the
+sign-off check's corner, supply feed and limit, and ``make em`` reads the
+currents of all four.
+
 Scan
 ----
 
