@@ -550,12 +550,15 @@ like pads, and the 8.92 ns only has to cover their skew. Hold is the tight side
 at the 0 ns minimum output delay. At the fast corner the forwarded clock's
 rising pad edge takes about 0.57 ns longer than a falling data edge, and the
 toggle flops sit within 0.5 ns of the port registers for the capture port
-skew, so each data output needs delay cells ahead of its pad. In run 10 these
-pins missed hold by 0.77 ns at the fast corner, because the mode hold stage
-then timed ideal clocks in the functional mode and placed none. In run 11
-the stage placed 45 delay cells at placement parasitics: hold is met at the
-slow corner and misses by 0.245 ns at the fast one, where the routed paths
-came out shorter than the estimate.
+skew, so each data output needs delay cells ahead of its pad. The mode hold
+stage places them at placement parasitics, one corner per session, until
+every head and laser output has 0.40 ns of hold margin at the fast corner.
+The margin covers what routing takes off these paths: in run 11, sized for
+0.05 ns, they came out 0.30 ns shorter than estimated and missed hold by
+0.245 ns at the fast corner. In run 14 the stage placed 66 delay cells. At
+sign-off the worst hold at these pins is +0.243 ns fast, +0.644 ns typical
+and +1.485 ns slow (``laser_delay[6]``), and the worst setup +4.267 ns at
+the slow corner (``head_data[1]``).
 
 Pulse latency
 ~~~~~~~~~~~~~

@@ -1,16 +1,16 @@
 Runs
 ====
 
-``signoff.csv`` holds the figures of the last recorded sign-off run (run 11),
+``signoff.csv`` holds the figures of the last recorded sign-off run (run 14),
 written by ``signoff run --record`` from ``make signoff``; the sign-off
 record check compares later runs with it.
 
 Each row is one run that decided something. Up to run 06, slack is setup at
 the slow corner in func mode with 5% derates, 250 ps uncertainty and ideal
 clocks, hold is before the clock tree, and overflow is global placement's
-estimate of overflowed routing tiles. Runs 07, 08, 10 and 11 give the
+estimate of overflowed routing tiles. Runs 07, 08, 10, 11 and 14 give the
 sign-off figures on the routed database and global route's overflow, and
-runs 09 and 12 estimates before routing.
+runs 09, 12 and 15 estimates before routing.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ runs 09 and 12 estimates before routing.
      - 1.270 mm2 cells, 58.02%
    * - clean ``make signoff`` (``11_clean_signoff_pin_windows.rst``)
      - ce2a8a6, flow of 7b49ea5
-     - full sign-off, recorded in ``signoff.csv``
+     - full sign-off, recorded (replaced by run 14's record)
      - +0.024 func; -1.237 at the test-mode output pins
      - 5 endpoints under 0 after the tree's repair, flow SDC
      - +0.049 func slow; -0.245 func fast and -0.396 shift fast, at output pins
@@ -141,3 +141,21 @@ runs 09 and 12 estimates before routing.
      - 0 (global route)
      - 0 router violations; deck not run
      - 1.270 mm2 cells, 58.00%
+   * - closing run at the 53% outline (``14_outline_53.rst``)
+     - ce2a8a6, flow of 06d2610, sign-off settings of 0670ef6
+     - full sign-off, recorded in ``signoff.csv``
+     - -0.306 func, capture and mbist (2 endpoints); +0.135 shift
+     - -0.466 (func, slow)
+     - +0.085 (fast); met in every mode, output pins included
+     - 0 (global route)
+     - 0 router violations; main deck and density: 1 marker (AFil.g2)
+     - 1.267 mm2 cells, 52.91%
+   * - SRAMs inset from the core corners (``15_sram_inset.rst``)
+     - ce2a8a6, flow of 0d842bb with the SRAMs 41.28 um in
+     - tree and mode hold
+     - -0.268 (flow SDC after the tree's repair, estimate)
+     - -2.4
+     - not measured
+     - not run
+     - not run
+     - 52.97% planned
