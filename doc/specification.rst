@@ -615,14 +615,15 @@ the same limits, since the report by mode gives IR drop for each:
 
 * capture: one random chain load, then two capture pulses at 120 MHz with
   every group on ``clk`` (``make scan-capture``), the dump taken over the
-  pulses only. On run 11's database this gave the largest drop of the four
-  (1.558% on VSS).
+  pulses only.
 * mbist: the first March C- run on all nine SRAMs at 120 MHz, from the
   testbench's ``mbist`` test on the final netlist (``make mbist-march``).
 
 ``make shift-ir``, ``capture-ir`` and ``mbist-ir`` run one script with the
 sign-off check's corner, supply feed and limit, and ``make em`` reads the
-currents of all four.
+currents of all four. In run 14 the capture and mbist workloads set the
+limits' margins: 1.217% and 1.225% of drop on VSS, and 67.2% and 65.7% of
+the DC limit at 1.25 times in the Metal1 rails on VSS, against 70%.
 
 Scan
 ----
