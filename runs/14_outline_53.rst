@@ -67,6 +67,25 @@ to 0.306 ns. The slew misses are SRAM inputs of the X/Y banks (``A_ADDR``,
 ``A_BIST_DIN``, ``A_BIST_MEN``, ``A_BIST_REN``, ``A_BIST_ADDR``), one or two
 pins on each.
 
+The own checks on the same database all pass: scan shift (8,154 bits, 0
+errors), four-state (17 of 17 outputs known), the scan protocol against the
+RTL (22,086 bits, 0 protocol failures), scan capture and March C- on the
+final netlist, utilization 52.91% routed, hold cells 0.85% of cell area, the
+layer check, the floorplan check, IR drop in shift (0.571% VSS), capture
+(1.217% VSS) and mbist (1.225% VSS), and current density in all four modes
+(worst capture, Metal1 on VSS, 67.2% of the limit at 1.25 times). The views
+were written and read back.
+
+The drc check marks one window::
+
+    fail rule/AFil.g2: 1 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' at (2000.00, 800.00) in vireo
+
+The 53% outline leaves whitespace at the core's south-east, between the
+keep-out and the focus banks, and the filler cells there carry little Activ;
+the fill script puts Activ only where no cell stands. Decap cells, whose
+Activ is larger, placed in that whitespace ahead of detailed routing are the
+next step; they also serve the supply.
+
 Diagnosis and next step
 -----------------------
 

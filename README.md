@@ -44,7 +44,7 @@ Run records are in `runs/`. Run 14 is `runs/14_outline_53.rst`.
 | hold buffers under 8% of cell area | 0.85% | run 14, `make hold-area` |
 | core utilization 53% | 52.91% routed (49.6% placed) | run 14, `make utilization` |
 | die area 7.0 to 7.3 mm2 | 7.236 mm2, 2,690 um square | run 14, sign-off goals |
-| static IR drop under 1.6% at 1.0 times | func 0.962%; shift 0.422% VDD; capture 1.217% VSS, 0.917% VDD; mbist 1.225% VSS, 0.925% VDD | run 14, sign-off ir and `make shift-ir capture-ir mbist-ir` |
+| static IR drop under 1.6% at 1.0 times | func 0.962%; shift 0.571% VSS, 0.422% VDD; capture 1.217% VSS, 0.917% VDD; mbist 1.225% VSS, 0.925% VDD | run 14, sign-off ir and `make shift-ir capture-ir mbist-ir` |
 | current density under 70% of the DC limit at 1.25 times | worst Metal1 on VSS: capture 67.2%, mbist 65.7%, func 51.3%, shift 30.4% | run 14, `make em` |
 | slew, capacitance and fanout | fanout met; slew over on 11 SRAM input pins (worst `xy_3` `A_BIST_DIN[27]` 1.085 ns against 0.595), capacitance over on 15 capture flop outputs (worst `z_capture[5]` 338.6 fF against 300) | run 14, sign-off electrical |
 | signals on Metal1 to Metal5 | no signal or clock wire above Metal5 outside the pad and bond-pad cells (86,525 nets); the sign-off check counts the bond pads and fails | run 14, `make layers`; sign-off routing |
