@@ -8,18 +8,16 @@ corner of the process monitor and taking the hand-off views. Behaviour at
 the pins and in the registers is defined in the Vireo-GSC interface, and the
 reasons behind the sizes and budgets are in the Vireo-GSC specification.
 
-Positions and figures are those of run 11
-(``runs/11_clean_signoff_pin_windows.rst``) unless another run is named. The
-design is not signed off. What is still open is listed at the end.
+Positions and figures are those of run 14 (``runs/14_outline_53.rst``), the
+closing ``make signoff`` at the 2,690 um die, and of the project's own checks
+on its routed results, unless another run is named. The design is not
+signed off. What is still open is listed at the end.
 
 Die
 ---
 
-The die is 2,608 um square in run 11. Every position below is in um from
-its south-west corner. For the die-area goal of the locked limits (7.0 to
-7.3 mm\ :sup:`2`) the flow now sets a 2,690 um die with its core from
-(382.08, 381.78) to (2307.84, 2309.58). No run has been through it yet, and
-the pads, the keep-out and every other position will move with it.
+The die is 2,690 um square (7.236 mm\ :sup:`2`). Every position below is
+in um from its south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -42,10 +40,10 @@ the pads, the keep-out and every other position will move with it.
      - VDD outside and VSS inside, 10 um wide and 3 um apart, TopMetal1 on
        the upright sides and TopMetal2 on the others
    * - core
-     - (382.08, 381.78) to (2225.28, 2226.42)
-     - 1,843.2 x 1,844.64 um of rows, the nine SRAMs and the keep-out
+     - (382.08, 381.78) to (2307.84, 2309.58)
+     - 1,925.76 x 1,927.80 um of rows, the nine SRAMs and the keep-out
    * - keep-out
-     - (1925.28, 381.78) to (2225.28, 681.78)
+     - (2007.84, 381.78) to (2307.84, 681.78)
      - reserved for the process monitor (see below)
 
 The core grid has Metal1 rails along the rows, TopMetal1 straps (3 um wide)
@@ -94,7 +92,7 @@ LEF abstract is its bond pad's 70 x 70 um square on TopMetal2. In the table,
 west and east pads are counted from north to south and north and south pads
 from west to east. The table is written from a routed database by
 ``make pads-table`` (``flow/report_pads.tcl``), and we run it again whenever
-a run moves the die or the pads. The copy below comes from run 11's
+a run moves the die or the pads. The copy below comes from run 14's
 database.
 
 .. include:: integration_pads.rst
@@ -192,11 +190,12 @@ board's delay line adds ``laser_delay[6]`` core cycles plus
 ``laser_delay[5:0] / 64`` of a core cycle to each pulse (interface, section
 "Pulses").
 
-In run 11 the sign-off port-budget rule passes in all four modes and setup
-is met at every functional port. Hold at the head and laser pins is not met.
-Against the board's 0 ns hold time they miss by 0.245 ns at the fast corner
-(9 of 15 outputs, ``laser_delay[5]`` worst) and by 0.106 ns at the typical
-corner.
+In run 14 the sign-off port-budget rule passes in all four modes, and setup
+and hold are met at every functional port at the three corners. The outputs
+keep at least 2.90 ns of setup (``vec_ready`` at the slow corner). Hold at
+the head and laser pins, the tight side against the board's 0 ns hold time,
+is met by 0.243 ns at the fast corner and 0.644 ns at the typical corner
+(``laser_delay[6]`` at both).
 
 Programming over SPI
 --------------------
@@ -292,9 +291,14 @@ Test
      - 0
      - at-speed capture, every group on ``clk`` at 120 MHz
 
-Scan is full scan with eight chains, two to each shift group. Scan-in pads
-are on the west edge and scan-out pads on the east edge. Chain lengths are
-those of run 11 (7,374 scan flops).
+Scan is full scan with eight chains, two to each shift group. Chain i
+enters at ``vec_data[i]`` on the west edge and leaves on the east edge, at
+``head_data[i]`` for chains 0 to 3 and at ``laser_delay[i - 4]`` for chains
+4 to 7. Chain 4 therefore leaves at ``laser_delay[0]`` and chain 7 at
+``laser_delay[3]``. The groups are cut along the data flow, and the
+specification, section "Scan", lists the blocks of each group. Chain
+lengths are those of run 14 (7,374 scan flops), as the flow writes them in
+``scan_chains.txt`` beside the routed results.
 
 .. list-table::
    :header-rows: 1
@@ -316,62 +320,132 @@ those of run 11 (7,374 scan flops).
      - ``head_data[1]``
    * - 2
      - 1
-     - 922
+     - 928
      - ``vec_data[2]``
      - ``head_data[2]``
    * - 3
      - 1
-     - 922
+     - 928
      - ``vec_data[3]``
      - ``head_data[3]``
    * - 4
      - 2
-     - 921
+     - 911
      - ``vec_data[4]``
      - ``laser_delay[0]``
    * - 5
      - 2
-     - 922
+     - 911
      - ``vec_data[5]``
      - ``laser_delay[1]``
    * - 6
      - 3
-     - 921
+     - 926
      - ``vec_data[6]``
      - ``laser_delay[2]``
    * - 7
      - 3
-     - 922
+     - 926
      - ``vec_data[7]``
      - ``laser_delay[3]``
 
 The tester applies ``clk`` at 120 MHz in both test modes and sets
 ``test_mode`` once for a test. It holds ``spi_cs_n`` low, because a high
-``spi_cs_n`` holds the SPI shift register, which leads a group 0 chain,
-in reset.
-``vec_clk`` and ``spi_sclk`` are not used, since group 0's clock replaces
-them. ``rst_n`` is changed only while the clocks are stopped, and with
-``test_mode`` high it drives every reset directly.
+``spi_cs_n`` holds the SPI shift register, which leads a group 0 chain, in
+reset. ``vec_clk`` and ``spi_sclk`` are not used, since group 0's clock
+replaces them. ``rst_n`` is changed only while the clocks are stopped, and
+with ``test_mode`` high it drives every reset directly.
 
-In shift, group k's root gate passes one ``clk`` pulse in four. Reset clears
-the gate counter, so after the release group k takes ``clk`` edges k + 1,
-k + 5, k + 9 and so on. Each chain thus shifts once every four ``clk``
-periods (30 MHz), and the two chains of group k take a new scan-in bit and
-show a new scan-out bit once per shift period, after their own group's
-pulse. A full load takes 922 shifts of every group, 3,688 ``clk`` cycles.
-``scan_en`` changes at least one shift period (33.333 ns) ahead of the next
-clock pulse. In capture every group takes ``clk`` at the full rate.
+Pulses are counted from the first rising ``clk`` edge after ``rst_n`` rises
+(pulse 0), and the count runs on through both modes. With ``scan_en`` high,
+group k passes only the pulses whose count is k modulo 4. Each chain thus
+shifts once every four ``clk`` periods (30 MHz, a 33.333 ns shift period),
+and the groups step in turn, one period apart. A full load takes 928 shifts
+of every group, 3,712 ``clk`` periods. With ``scan_en`` low every group
+takes every pulse. ``scan_en`` changes at least one shift period ahead of
+the next pulse.
 
-The scan shift simulation (``make scan-shift``) drove run 11's routed
-netlist in this way and checked 8,058 bits at the scan-outs with no error.
-It runs the functional cell models without back-annotated delays. The timing
-of the tester's pins is open. The constraints still set the tester's windows
-against ``clk`` (inputs change 1.5 to 3.5 ns after an edge, outputs are
-strobed 2.2 to 3.2 ns after the next one), and run 11 misses them by 1.237
-ns at the slow corner (output setup) and 0.396 ns at the fast corner (hold
-at ``head_clk`` and ``laser_clk``). The specification, section "Timing
-budgets", describes the shift-rate protocol that is to replace these
-windows. It is not constrained yet.
+The tester times every pin against the ``clk`` edge at the pin, as the
+interface gives in section "Test mode":
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - pins
+     - tester action
+     - time after the reference ``clk`` edge
+   * - shift
+     - ``vec_data[i]``, the scan-in of chain i
+     - drive once per shift period
+     - 5 to 15 ns after a pulse of chain i's group
+   * - shift
+     - the scan-out of chain i
+     - strobe once per shift period
+     - 20 to 25 ns after a pulse of chain i's group
+   * - shift
+     - ``vec_valid``, ``vec_data[15:8]``, ``spi_cs_n``, ``spi_mosi``
+     - hold
+     - no change during the shift
+   * - shift
+     - ``vec_ready``, ``spi_miso``, ``head_clk``, ``laser_clk``,
+       ``head_frame``, ``laser_fire``, ``laser_delay[6:4]``
+     - mask
+     - not compared
+   * - capture
+     - ``vec_valid``, ``vec_data``, ``spi_cs_n``, ``spi_mosi``
+     - drive only while ``clk`` is stopped, hold through the capture pulses
+     - 1.5 to 3.5 ns after the end of the first stopped period
+   * - capture
+     - every output
+     - strobe with ``clk`` stopped after the last shift pulse
+     - 2.2 to 3.2 ns after the end of the fourth period that follows the
+       last shift pulse
+
+The first capture pulse comes at least one period after the strobe, so
+``clk`` stays stopped for at least five periods after the last shift pulse.
+After the capture pulses ``clk`` stops again, at least one period before the
+inputs change and ``scan_en`` rises for the next shift.
+
+The constraints of ``shift`` and ``capture`` set these windows at the pins,
+and the sign-off settings repeat them as port budgets. In run 14 every path
+from an input and to an output meets setup and hold in both modes at the
+three corners. The scan-outs keep 8.59 ns of setup at the slow corner
+(``laser_delay[1]`` in shift), and the outputs keep at least 7.99 ns of hold
+at the fast corner (``head_clk`` in capture). In capture the port registers
+lie within 0.424 ns of their mean clock arrival at the slow corner, against
+0.5 ns. Capture misses setup only inside the core, on the two field
+correction paths that miss in func as well, which are listed at the end.
+
+Three simulations drive run 14's routed netlist in the test modes. They run
+the functional cell models without back-annotated delays, so they check the
+protocol and the function and leave the pin timing to the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - simulation
+     - what it does
+     - run 14
+   * - ``make scan-shift``
+     - shifts random patterns through all eight chains and checks the bits
+       at the scan-outs
+     - 8,154 bits checked, 0 errors
+   * - ``make scan-capture``
+     - loads a random pattern through the chains, gives two capture pulses
+       at 120 MHz and checks the load and the captured flops
+     - 7,374 flops loaded with 0 errors, 1,534 flops changed by capture,
+       none unknown
+   * - ``make scan-protocol``
+     - drives the tester table above on the netlist and on the RTL, compares
+       the strobes and the unloaded chains, and asserts the stops, windows
+       and ``scan_en`` rule on the pins
+     - 3 patterns, 51 strobed outputs and 22,035 unloaded bits equal to the
+       RTL, 0 protocol failures, 14,852 ``clk`` pulses
+
+The protocol testbench refills the SRAMs in the stop before capture, which a
+tester cannot do. The 87 bits that the RTL run leaves unknown after capture
+are not compared.
 
 Memory BIST runs in the functional mode and is started over SPI by writing
 0x0010 to ``CONTROL``. March C- then runs on all nine SRAMs at once in about
@@ -401,18 +475,21 @@ the head holds its position and grid writes are refused. ``STATUS`` and
 
 After BIST every SRAM word is 0, the queue is empty and ``GRID_VALID`` is
 clear, so the host reloads the grids and sets ``GRID_VALID`` before the next
-job. BIST passes on run 11's final netlist in the sign-off gate-level runs.
+job. BIST passes on run 14's final netlist in the sign-off gate-level runs.
+The first March C- run of the bench's ``mbist`` test, simulated alone on that
+netlist (``make mbist-march``), takes 5,127 ``clk`` cycles and ends done
+with no SRAM in the fail map.
 
 Process monitor keep-out
 ------------------------
 
 A 300 x 300 um box at the core's south-east corner is reserved for the
-analog process monitor. In run 11 it spans (1925.28, 381.78) to
-(2225.28, 681.78), beside the east pads of ``laser_delay[4]`` to
+analog process monitor. In run 14 it spans (2007.84, 381.78) to
+(2307.84, 681.78), beside the east pads of ``laser_delay[4]`` to
 ``laser_delay[6]``. It has no rows, a hard placement blockage and routing
 blockages on Metal1 to Metal5, and fill keeps 5 um clear of it on every
-layer. In run 11's routed database no instance and no signal wire lies
-inside it.
+layer. In run 14's routed database no instance and none of the 1,080,746
+signal wire shapes lies inside it.
 
 .. list-table::
    :header-rows: 1
@@ -421,6 +498,8 @@ inside it.
      - inside the box
    * - every layer from Activ to Metal5, and TopVia1
      - free
+   * - NWell, pSD
+     - the edges of the cells along the box's west side, at most 0.24 um in
    * - TopMetal1
      - four VDD and four VSS straps, 3 um wide, running north to south
    * - TopVia2
@@ -428,7 +507,7 @@ inside it.
    * - TopMetal2
      - four VDD and four VSS straps, 6 um wide, running west to east
 
-In run 11 the straps lie at these offsets from the box's south-west corner
+In run 14 the straps lie at these offsets from the box's south-west corner
 (the straps' west or south edges):
 
 .. list-table::
@@ -439,20 +518,20 @@ In run 11 the straps lie at these offsets from the box's south-west corner
      - offsets (um)
    * - TopMetal1
      - VDD
-     - x = 18.7, 94.3, 169.9, 245.5
+     - x = 11.74, 87.34, 162.94, 238.54
    * - TopMetal1
      - VSS
-     - x = 56.5, 132.1, 207.7, 283.3
+     - x = 49.54, 125.14, 200.74, 276.34
    * - TopMetal2
      - VDD
-     - y = 48.4, 124.0, 199.6, 275.2
+     - y = 48.40, 124.00, 199.60, 275.20
    * - TopMetal2
      - VSS
-     - y = 10.6, 86.2, 161.8, 237.4
+     - y = 10.60, 86.20, 161.80, 237.40
 
-Every TopMetal1 strap runs through the box. Two TopMetal2 straps end inside
-it, VDD at y = 275.2 (at x = 248.5) and VSS at y = 86.2 (at x = 286.3), and
-the other six reach the core ring.
+Every TopMetal1 strap runs through the box. Three TopMetal2 straps end
+inside it, VDD at y = 199.60 and 275.20 (both at x = 241.54) and VSS at
+y = 86.20 (at x = 279.34). The other five reach the core ring.
 
 The monitor belongs to the core's only voltage domain. It can take VDD and
 VSS from the TopMetal1 straps through TopVia1 from its own Metal5, which the
@@ -460,21 +539,35 @@ grid leaves free inside the box. No pad and no core port is set aside for
 it, and all 64 pads are in use, so any signal of the monitor needs a pad or
 a port that the present netlist does not have.
 
+The density rules count the box, which takes no fill. In run 14 the
+800 x 800 um window from (1600, 400) to (2400, 1200), which holds most of
+the box, has 24.64% Activ coverage against the 25% minimum of rule
+AFil.g2, 2,298 um\ :sup:`2` short. Activ that the monitor draws in the box
+counts toward that window.
+
 IR drop
 -------
 
 Static IR drop must stay under 2% per rail at 1.25 times the larger of the
-two workloads (functional and scan shift). This level is the whole chip, so
-it takes the whole budget. Because static drop scales with current, the
-limit at 1.0 times is 1.6% (19.2 mV of 1.2 V).
+functional and scan shift workloads. This level is the whole chip, so it
+takes the whole budget. Because static drop scales with current, the limit
+at 1.0 times is 1.6% (19.2 mV of 1.2 V). We hold the capture and mbist
+workloads to the same limits.
 
-Both workloads are analysed at the typical corner (1.20 V, 25 C) with the
+Every workload is analysed at the typical corner (1.20 V, 25 C) with the
 technology LEF's resistances. Each rail is fed at the bond pads of its five
 core supply pads, as ideal sources on TopMetal2, and the drop is taken at
 every cell and SRAM pin. The functional workload is the densest stream of
-the testbench and is analysed by the sign-off IR check. The shift workload
-comes from the scan shift simulation of the final netlist and is analysed by
-``make shift-ir``.
+the testbench and is analysed by the sign-off IR check. The other three come
+from gate-level simulations of the final netlist and are analysed on the
+same grid by ``make shift-ir``, ``make capture-ir`` and ``make mbist-ir``:
+
+* shift: random patterns shifting through all eight chains
+  (``make scan-shift``),
+* capture: a random chain load followed by two capture pulses at 120 MHz
+  (``make scan-capture``),
+* mbist: the first March C- run of the bench's ``mbist`` test
+  (``make mbist-march``).
 
 .. list-table::
    :header-rows: 1
@@ -484,33 +577,80 @@ comes from the scan shift simulation of the final netlist and is analysed by
      - worst drop
      - at 1.25 times
      - worst point (um)
-   * - functional, 86.3 mW in the grid
+   * - functional, 86.6 mW in the grid
      - VDD
-     - 8.03 mV, 0.67%
-     - 0.84%
-     - (1177.2, 1058.4), Metal1
+     - 8.53 mV, 0.711%
+     - 0.89%
+     - (1689.8, 1595.2), Metal1
    * - functional
      - VSS
-     - 11.44 mV, 0.95%
-     - 1.19%
-     - (722.6, 1583.8), Metal1
-   * - shift, 54.7 mW in the grid
+     - 11.5 mV, 0.962%
+     - 1.20%
+     - (799.0, 1576.7), Metal1
+   * - shift, 55.4 mW in the grid
      - VDD
-     - 5.13 mV, 0.43%
+     - 5.06 mV, 0.422%
      - 0.53%
-     - (1177.2, 1058.4), Metal1
+     - (1255.6, 1345.5), Metal1
    * - shift
      - VSS
-     - 6.86 mV, 0.57%
+     - 6.85 mV, 0.571%
      - 0.71%
-     - (1670.9, 1697.2), Metal1
+     - (957.1, 1689.7), Metal1
+   * - capture, 114.3 mW in the grid
+     - VDD
+     - 11.0 mV, 0.917%
+     - 1.15%
+     - (1690.3, 1595.2), Metal1
+   * - capture
+     - VSS
+     - 14.6 mV, 1.217%
+     - 1.52%
+     - (807.1, 1576.3), Metal1
+   * - mbist, 119.4 mW in the grid
+     - VDD
+     - 11.1 mV, 0.925%
+     - 1.16%
+     - (1690.3, 1595.2), Metal1
+   * - mbist
+     - VSS
+     - 14.7 mV, 1.225%
+     - 1.53%
+     - (963.6, 1690.0), Metal1
 
-The functional workload is the larger one, and its worse rail (VSS) comes
-to 1.19% at 1.25 times against 2%. Current density at 1.25 times the
-functional workload peaks at 36.8% of the DC limit on the Metal1 rails,
-under the 70% limit (``make em``).
+The worst drop is on VSS under the mbist and capture workloads, 1.53% and
+1.52% at 1.25 times against 2%. The functional workload, the larger of the
+two that the requirement names, comes to 1.20%.
 
-The figures leave out the pads' own current (27.4 mW of the 113.7 mW
+Current density is taken by ``make em`` on every grid segment and via at
+1.25 times each workload's current, as a share of the technology LEF's DC
+limit, against 70%. It peaks on the Metal1 rails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - VDD, Metal1
+     - VSS, Metal1
+   * - functional
+     - 38.4%
+     - 51.3%
+   * - shift
+     - 22.8%
+     - 30.4%
+   * - capture
+     - 49.7%
+     - 67.2%
+   * - mbist
+     - 46.5%
+     - 65.7%
+
+Every other layer stays under 24% (TopMetal1 of VSS under mbist, 23.2%). The
+worst VSS rail segment of every workload lies at (412.7, 585.9), in the rows
+just above the segment queue, and under capture it is within 3 points of
+the limit.
+
+The figures leave out the pads' own current (27.4 mW of the 114.0 mW
 functional power), the ``IOVDD`` and ``IOVSS`` rails, which feed no core
 logic, and everything outside the bond pads (bond wires, package and
 board). They are static, and the activity comes from simulations without
@@ -519,74 +659,96 @@ back-annotated delays, so glitch power is left out.
 Hand-off views
 --------------
 
-``make views`` builds the views into ``build/views/``. It depends on
-``make finish`` and ``make gds``, and ``make signoff`` runs it. The
-integration set and what the target wrote in run 11 are:
+``make views`` writes the views into ``build/views/`` from the routed
+database and the sealed GDS, and reads each one back with a tool that takes
+it in. It depends on ``make finish`` and ``make gds``, and ``make signoff``
+runs it. In run 14 every view was written and read back without a failure.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - needed
-     - written by ``make views`` in run 11
+     - written by ``make views`` in run 14
+     - read back by
    * - GDS
      - sealed and filled, top cell ``vireo``
-     - ``vireo.gds``
+     - ``vireo.gds``, 2,690 x 2,690 um, 316 cells on 58 layers
+     - KLayout
    * - LEF abstract
      - size, pins, obstructions
-     - ``vireo.lef``, 2,608 x 2,608 um, 46 pins on the TopMetal2 bond pads
-       (42 signals and the four supplies), an obstruction on every layer
-       from 70 to 2,538 um
+     - ``vireo.lef``, class BLOCK, 2,690 x 2,690 um, 46 pins on the
+       TopMetal2 bond pads (42 signals and the four supplies), an
+       obstruction on every layer from Metal1 to TopMetal2 from 70 to
+       2,620 um
+     - OpenROAD, which also finds the same signal pins in each Liberty view
    * - Liberty
      - slow, typical and fast
-     - ``vireo_slow.lib`` (1.08 V, 125 C) and ``vireo_fast.lib`` (1.32 V,
-       -40 C), no typical view
+     - ``vireo_slow.lib`` (1.08 V, 125 C), ``vireo_typ.lib`` (1.20 V, 25 C)
+       and ``vireo_fast.lib`` (1.32 V, -40 C), each with 29 inputs, 17
+       outputs and 71 arcs
+     - OpenSTA, which finds an arc to every output
    * - gate netlist
      - final
-     - ``6_final.v``
+     - ``vireo.v``, with the antenna diodes
+     - OpenSTA, with each SPEF
    * - SPEF
      - slow, typical and fast
-     - ``6_final.spef``, one extraction with the platform's nominal rules
+     - ``vireo_slow.spef``, ``vireo_typ.spef`` and ``vireo_fast.spef``
+     - OpenSTA on ``vireo.v``, 86,567 nets with every loaded one annotated
    * - SDC
      - func, shift, capture and mbist
-     - ``6_final.sdc``, the flow's SDC only
+     - ``vireo_func.sdc``, ``vireo_shift.sdc``, ``vireo_capture.sdc`` and
+       ``vireo_mbist.sdc``, and ``vireo_abstract.sdc`` for the Liberty views
+     - OpenSTA on ``vireo.v``
 
-The sign-off run takes the slow and fast parasitics as the nominal ones with
-the capacitance scaled by 1.12 and 0.88, and no view file holds them. The
-mode files ``constraints/vireo_func.sdc``, ``vireo_shift.sdc``,
-``vireo_capture.sdc`` and ``vireo_mbist.sdc`` are what sign-off times, but
-they source the project's Tcl pieces and the sign-off tool's own port-budget
-script, so they do not stand alone. Run 11's GDS carries the fill from
-before the gap fill change of commit 0bc15f2, and a fresh ``make views``
-writes the changed fill.
+The three SPEF files are one extraction with the kit's rule set, the only
+one it qualifies, written under each corner's name, and they differ only in
+their date line. Sign-off times the slow and fast corners with that
+extraction's capacitance scaled by 1.12 and 0.88, and no view file holds
+those scaled parasitics. The port nets end on the bond pads and have no
+wire, so they are added to each SPEF as shorts between their pins, and the
+netlist keeps the antenna diodes that the extracted networks pass through.
+
+The mode files are the constraints that sign-off reads, written out on the
+routed database with every Tcl loop and query resolved, so they need none of
+the project's scripts. The Liberty views model the chip in func. Their
+timing model takes arcs only from clocks defined on ports, so
+``vireo_abstract.sdc`` leaves ``clk_half`` out, and ``head_clk`` and
+``laser_clk`` have clock-to-output arcs from ``clk``.
 
 Estimated and unchecked
 -----------------------
 
-* The design is not signed off. Open in ``signoff/pending``: hold at the
-  head and laser pins (-0.245 ns fast), output timing in shift and capture
-  (-1.237 ns setup, -0.396 ns hold), port skew in capture (0.514 ns against
-  0.5), slew at 14 and capacitance at 10 pins at the slow corner, the 42
-  port nets on TopMetal2 at the bond pads against the locked top layer
-  Metal5, and utilization (57.97%).
-* Every position and chain length here is run 11's. The flow's 2,690 um
-  die and its new shift-group cuts have not been run yet.
-* The shift-rate test protocol has no constraints yet, and the scan shift
-  simulation has no back-annotated delays.
+* The design is not signed off. Run 14's sign-off misses setup at the slow
+  corner in func, capture and mbist (-0.306 ns on two paths from one X/Y
+  capture flop into the field correction's interpolator), clock slew at the
+  typical corner (three clock pins over 150 ps, the worst at 230 ps), slew
+  at 11 and capacitance at 15 pins at the slow corner (SRAM inputs of the
+  X/Y banks, up to 1.085 ns against 0.595 ns, and capture flop outputs, up
+  to 338.6 fF against 300 fF) and one Activ coverage window beside the
+  keep-out. The top layer rule counts the 42 port nets on TopMetal2 at the
+  bond pads against the locked top layer Metal5, and ``make layers`` finds
+  no signal wire above Metal5 outside the pad and bond pad cells. Each miss
+  is listed in ``signoff/pending``.
+* The scan simulations and the protocol testbench have no back-annotated
+  delays, so the tester's pin timing rests on the constraints alone. The
+  capture multicycle paths rest on the protocol, which the testbench
+  asserts at the pins but sign-off does not prove.
 * The host's 9 ns budget for ``vec_ready`` is assumed.
-* The typical Liberty view, SPEF for each corner and SDC for each mode are
-  not written by ``make views``. The LEF and Liberty abstracts have not been
-  compared with the sign-off timing.
-* DRC ran the main deck and the density rules on run 11's GDS. The kit's
-  extra rule sets were left out, the 889 ``Pad.fR`` markers where a bond pad
-  meets its I/O cell are not counted, and on the changed fill only the
-  density deck has run.
+* The LEF and Liberty abstracts have not been compared with the sign-off
+  timing, and the slow and fast SPEF carry the nominal extraction.
+* DRC ran the main deck and the density rules on run 14's GDS. The kit's
+  extra rule sets were left out, and the 889 ``Pad.fR`` markers where a
+  bond pad meets its I/O cell are not counted.
 * The antenna check could not judge the inputs of ``bondpad_70x70`` and
   ``sg13g2_IOPadOut30mA``, whose LEF has no gate area. LVS takes the SRAMs
   and every cell of the pad ring (pads, bond pads, corners and fillers) as
   black boxes.
 * IR drop is static and leaves out the pads' current, the pad rails and
-  everything outside the bond pads. Dynamic drop is not analysed.
+  everything outside the bond pads. Dynamic drop is not analysed. Current
+  density is not judged on the joins from cell, SRAM and pad pins into the
+  grid, which stand for the pins' own metal.
 * The process monitor is not in the layout. Its supply connection, its
   signals and the DRC of the box with the monitor inside are unchecked.
 * Package, bond wires, bonding diagram, ESD and the board itself have not
