@@ -77,7 +77,8 @@ All signal pads are 3.3 V I/O cells. Outputs use ``sg13g2_IOPadOut30mA``.
    * - ``head_data[3:0]``
      - out
      - head_clk
-     - frame nibbles; scan-out of chains 0 to 3 when ``test_mode`` is high
+     - frame nibbles; with ``test_mode`` high, bit i is the scan-out of
+       chain i
    * - ``laser_clk``
      - out
      -
@@ -89,8 +90,8 @@ All signal pads are 3.3 V I/O cells. Outputs use ``sg13g2_IOPadOut30mA``.
    * - ``laser_delay[6:0]``
      - out
      - laser_clk
-     - fine-delay code, valid while ``laser_fire`` is high; scan-out of
-       chains 4 to 7 on bits 3 to 0 when ``test_mode`` is high
+     - fine-delay code, valid while ``laser_fire`` is high; with
+       ``test_mode`` high, bit i (0 to 3) is the scan-out of chain i + 4
 
 ``head_clk`` and ``laser_clk`` are low after reset and rise at the first
 ``clk`` edge after ``rst_n`` is released, then toggle on every ``clk`` edge.
@@ -620,7 +621,8 @@ at the pin as below. Chain i belongs to group i / 2.
      - drive, once per shift period
      - 5 to 15 ns after a pulse of chain i's group
    * - ``shift``
-     - ``head_data[3:0]``, ``laser_delay[3:0]`` (scan-out of chains 0 to 7)
+     - ``head_data[i]`` (scan-out of chain i, i = 0 to 3) and
+       ``laser_delay[i - 4]`` (chain i, i = 4 to 7)
      - strobe, once per shift period
      - 20 to 25 ns after a pulse of the chain's group
    * - ``shift``
