@@ -92,10 +92,11 @@ output_ns = [8.333, 13.333]
 
 # The other pins are held or not compared in shift; their windows are those
 # of capture.
+
 # CAPTURE
-# The tester drives and strobes every data pin against the clk edge at its pin:
-# inputs change from 1.5 to 3.5 ns after the edge, and outputs are strobed from
-# 2.2 to 3.2 ns after the edge that follows the launch.
+# With clk stopped after the last shift pulse, the tester changes the inputs
+# from 1.5 to 3.5 ns after the end of the first stopped period and strobes the
+# outputs from 2.2 to 3.2 ns after the end of the fourth.
 [[timing.port]]
 name = "vec_data*"
 modes = ["shift", "capture"]
