@@ -83,10 +83,11 @@ Open (each with its figure in `signoff/pending`):
   beside the keep-out,
 - the locked top layer (Metal5), which the sign-off command also applies to
   the bond pads; `make layers` stands in for it,
-- three mutants survive in the shift-phase counter and a reset
-  synchronizer's bypass, logic that only test mode reaches; the mutant check
-  runs the functional bench, whose twelve runs are the sign-off tool's
-  maximum, so a better test has to fit into one of them,
+- three mutants survive: two in the shift-phase counter, which only test
+  mode uses, and a stuck first stage of the vector reset synchronizer, which
+  releases that reset one `vec_clk` cycle early; the mutant check runs the
+  functional bench, whose twelve runs are the sign-off tool's maximum, so a
+  better test has to fit into one of them,
 - release 1.0 from a release run; `doc/report_by_mode.rst` is run 14's.
 
 ## Hand-off views
