@@ -112,8 +112,8 @@ self-checks, the testbench with coverage and the mutant check through
 side. Then it runs `signoff run --early` on the stitched global placement,
 beside the rest of placement and the floorplan check with its four failing
 cases on the detailed placement. `CI_JOBS` (12 by default) sets how many
-threads they share. A clean clone of 5e819c6 passed it in 20 minutes at six
-threads.
+threads they share. A clean clone of fb1c9c6 passed it in 15 minutes at
+eight threads, beside other work on the machine.
 
 | target | what it does |
 |---|---|
