@@ -15,6 +15,7 @@ include tb/protocol.mk
 include flow/checks.mk
 include flow/gds.mk
 include flow/views.mk
+include flow/eco.mk
 
 # MODEL AND EXPECTED DATA
 model:

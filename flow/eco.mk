@@ -1,0 +1,94 @@
+# ECO ON THE ROUTED DATABASE
+# Reads 6_final.odb of ECO_WORK, which it never rebuilds, and writes the
+# flow variant eco beside it: 6_1_fill.odb from the ECO, then the flow's
+# own final report and GDS merge (6_final.odb, .sdc, .def, .v, .spef, .gds).
+ECO_WORK    ?= $(CURDIR)/build/flow
+ECO_THREADS ?= 4
+FLOW_HOME   ?= /opt/orfs/flow
+
+# A net may take a buffer while its setup slack in the functional mode at
+# the slow corner keeps ECO_SETUP_MARGIN (ns). Repaired nets keep
+# ECO_ELECTRICAL_MARGIN of each slew and capacitance limit in hand, and
+# repaired hold endpoints ECO_HOLD_MARGIN (ns).
+ECO_SETUP_MARGIN      ?= 0.30
+ECO_ELECTRICAL_MARGIN ?= 0.10
+ECO_HOLD_MARGIN       ?= 0.05
+
+ECO_SOURCE  = $(ECO_WORK)/results/ihp-sg13g2/vireo/base
+ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/vireo/eco
+ECO_REPORTS = $(ECO_WORK)/reports/ihp-sg13g2/vireo/eco
+ECO_LOGS    = $(ECO_WORK)/logs/ihp-sg13g2/vireo/eco
+ECO_MODES   = func shift capture mbist
+ECO_CORNERS = slow typ fast
+ECO_HOLD_CHANGES = $(foreach mode,$(ECO_MODES),$(ECO_RESULTS)/changes/hold_$(mode).tcl)
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco
+ECO_RUN = $(ECO_ORFS) run SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS)
+
+# One OpenROAD session: $(1) names its log, $(2) is its thread count and
+# $(3) holds its settings.
+define eco_session
+	$(ECO_RUN) NUM_CORES=$(2) RUN_LOG_NAME_STEM=$(1) $(3) > /dev/null 2>&1 || \
+		{ grep -h "ERROR\|^Error" $(ECO_LOGS)/$(1).log | tail -5; echo "eco: $(1) failed, see $(ECO_LOGS)/$(1).log"; exit 1; }
+endef
+
+.PHONY: eco eco-measure eco-timing
+
+eco:
+	@test -f $(ECO_SOURCE)/6_final.odb || { echo "eco: $(ECO_SOURCE)/6_final.odb is missing"; exit 1; }
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS)/changes $(ECO_REPORTS) $(ECO_LOGS)
+	@date +%s > $(ECO_REPORTS)/start
+	$(MAKE) --no-print-directory eco-measure ECO_STATE=before ECO_ODB=$(ECO_SOURCE)/6_final.odb
+
+# Slew and capacitance first, then hold in each mode on top of them.
+	@echo "eco: slew, capacitance and fanout"
+	@$(call eco_session,eco_electrical,$(ECO_THREADS),RUN_SCRIPT=$(CURDIR)/flow/eco_electrical.tcl \
+		ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(ECO_RESULTS)/before \
+		ECO_CHANGES=$(ECO_RESULTS)/changes/electrical.tcl \
+		ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+	@grep -h "FLW-098[123]" $(ECO_LOGS)/eco_electrical.log
+	@replay=$(ECO_RESULTS)/changes/electrical.tcl; for mode in $(ECO_MODES); do \
+		echo "eco: hold in $$mode"; \
+		$(call eco_session,eco_hold_$$mode,$(ECO_THREADS),RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl \
+			ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(ECO_RESULTS)/before ECO_MODE=$$mode \
+			ECO_REPLAY="$$replay" ECO_CHANGES=$(ECO_RESULTS)/changes/hold_$$mode.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)); \
+		grep -h "FLW-0994" $(ECO_LOGS)/eco_hold_$$mode.log; \
+		replay="$$replay $(ECO_RESULTS)/changes/hold_$$mode.tcl"; \
+	done
+
+# Legalization, routing, antennas and fill on the edited database.
+	@echo "eco: routing"
+	@$(call eco_session,eco_route,$(ECO_THREADS),RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_ODB=$(ECO_SOURCE)/6_final.odb \
+		ECO_REPLAY="$(ECO_RESULTS)/changes/electrical.tcl $(ECO_HOLD_CHANGES)" ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb)
+	@grep -h "FLW-1000" $(ECO_LOGS)/eco_route.log; grep -h "DRT-0199" $(ECO_LOGS)/eco_route.log | tail -1
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) do-6_report do-gds > $(ECO_LOGS)/eco_finish.log 2>&1 || \
+		{ tail -20 $(ECO_LOGS)/eco_finish.log; exit 1; }
+
+	$(MAKE) --no-print-directory eco-measure ECO_STATE=after ECO_ODB=$(ECO_RESULTS)/6_final.odb
+	@tclsh $(CURDIR)/flow/eco_summary.tcl $(ECO_RESULTS)/before $(ECO_RESULTS)/after $(ECO_LOGS)/eco_route.log \
+		$$(( $$(date +%s) - $$(cat $(ECO_REPORTS)/start) )) > $(ECO_REPORTS)/summary.txt; \
+		status=$$?; cat $(ECO_REPORTS)/summary.txt; exit $$status
+
+# MEASUREMENT
+# One extraction of ECO_ODB, then every mode at every corner in a session of
+# its own, ECO_THREADS of them at a time.
+ECO_TIMING = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),eco-timing-$(mode)-$(corner)))
+.PHONY: $(ECO_TIMING)
+
+eco-measure:
+	@echo "eco: parasitics and timing, $(ECO_STATE)"
+	@mkdir -p $(ECO_RESULTS)/$(ECO_STATE)
+	@$(call eco_session,eco_extract_$(ECO_STATE),1,RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		ECO_ODB=$(ECO_ODB) ECO_SPEF_DIR=$(ECO_RESULTS)/$(ECO_STATE))
+	@$(MAKE) --no-print-directory -j $(ECO_THREADS) eco-timing
+
+eco-timing: $(ECO_TIMING)
+
+$(ECO_TIMING): eco-timing-%:
+	@$(call eco_session,eco_$(ECO_STATE)_$*,1,RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl ECO_ODB=$(ECO_ODB) \
+		ECO_SPEF_DIR=$(ECO_RESULTS)/$(ECO_STATE) ECO_REPORT_DIR=$(ECO_RESULTS)/$(ECO_STATE) \
+		ECO_MODE=$(word 1,$(subst -, ,$*)) ECO_CORNER=$(word 2,$(subst -, ,$*)))
