@@ -77,7 +77,10 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 - setup of two paths from the capture flops, which now sit under their SRAM
   pins, their output capacitance, and slew at a few SRAM inputs: sizing on
-  the routed database, the closing ECO stage, is next,
+  the routed database is the closing ECO stage (`make eco`), which on run
+  11's database took slew from 14 pins and capacitance from 10 to none and
+  output hold from -0.245 to +0.006 ns without moving setup; it has not run
+  on run 14's database, nor been through sign-off,
 - three clock pins at 230 ps of slew at the typical corner,
 - one Activ density window, at the whitespace that the 53% outline leaves
   beside the keep-out,
@@ -133,6 +136,7 @@ eight threads, beside other work on the machine.
 | `make utilization`, `make hold-area`, `make layers`, `make test-layers` | own checks on the routed database, and the layer check's failing case |
 | `make shift-ir`, `make capture-ir`, `make mbist-ir`, `make em` | IR drop in the test and BIST modes and current density in all four, on the routed database |
 | `make report-by-mode` (`REPORT_RUN=`), `make pads-table` (`ODB=`) | the generated `doc/report_by_mode.rst` and `doc/integration_pads.rst` |
+| `make eco` (`ECO_WORK=`) | the closing ECO on the routed database: sizing and buffers for slew and capacitance, delay cells for hold, incremental routing, into the `eco` flow variant |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run`, every own check and the report by mode |
 | `make ci` | the CI set above |
 
