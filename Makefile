@@ -108,7 +108,9 @@ ci-floorplan:
 	$(FLOW) check-floorplan test-floorplan NUM_CORES=1
 
 # HAND-OFF VIEWS
-views: finish gds
+# From the final database, the ECO stage's output (make final).
+views: final
+	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory views-only
 
 # LAYOUT PICTURE

@@ -1,7 +1,7 @@
 # OWN LAYOUT CHECKS
 # Targets that the sign-off run does not measure, judged on the database in
 # ODB. Each exits non-zero on a miss or when it cannot run.
-ODB ?= build/flow/results/ihp-sg13g2/vireo/base/6_final.odb
+ODB ?= build/flow/results/ihp-sg13g2/vireo/eco/6_final.odb
 OPENROAD ?= openroad
 POWER_DIR ?= build/power
 SHIFT_VCD ?= build/gatesim/scan_shift.vcd

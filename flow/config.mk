@@ -87,7 +87,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(VIREO_FLOW_DIR)/antenna_macros.tcl
 # of the breaking nets ahead of each round.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(VIREO_FLOW_DIR)/drt_antennas.tcl
-# Filler only: decap cells are left out.
+# Decap cells go into the wide whitespace gaps ahead of detailed routing, for
+# the Activ density rule; the fill after routing is filler cells only, since
+# decap cells placed after routing would sit under Metal1 wires that the
+# router laid without them.
+export PRE_DETAIL_ROUTE_TCL = $(VIREO_FLOW_DIR)/decaps.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The stock metric reports trace from clock-selecting inputs and do not end.
 export SKIP_REPORT_METRICS = 1

@@ -1,7 +1,9 @@
 # ECO ON THE ROUTED DATABASE
 # Reads 6_final.odb of ECO_WORK, which it never rebuilds, and writes the
 # flow variant eco beside it: 6_1_fill.odb from the ECO, then the flow's
-# own final report and GDS merge (6_final.odb, .sdc, .def, .v, .spef, .gds).
+# own final report and GDS merge (6_final.odb, .sdc, .def, .v, .spef, .gds)
+# and a copy of the scan chain list. The eco variant is the final database:
+# the GDS, the views, sign-off and the own checks read it (make final).
 ECO_WORK    ?= $(CURDIR)/build/flow
 ECO_THREADS ?= 4
 FLOW_HOME   ?= /opt/orfs/flow
@@ -33,7 +35,23 @@ define eco_session
 		{ grep -h "ERROR\|^Error" $(ECO_LOGS)/$(1).log | tail -5; echo "eco: $(1) failed, see $(ECO_LOGS)/$(1).log"; exit 1; }
 endef
 
-.PHONY: eco eco-measure eco-timing
+.PHONY: eco eco-measure eco-timing final
+
+# THE FINAL DATABASE
+# The ECO runs again when the routed database, an ECO script, the flow
+# settings or an ECO setting differs in content from the last ECO run here;
+# a file of checksums beside its results records them.
+ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/scan_chains.txt \
+	$(sort $(wildcard $(CURDIR)/flow/eco*.tcl)) $(CURDIR)/flow/eco.mk $(CURDIR)/flow/config.mk \
+	$(CURDIR)/flow/checks.tcl $(CURDIR)/flow/rc.tcl $(sort $(wildcard $(CURDIR)/constraints/*))
+ECO_STAMP = $(ECO_RESULTS)/inputs.md5
+final: finish
+	@sums="$$(md5sum $(ECO_INPUTS) && echo $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(ECO_HOLD_MARGIN))" || exit 1; \
+	if [ -f $(ECO_STAMP) ] && [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$sums" = "$$(cat $(ECO_STAMP))" ]; then \
+		echo "eco: the final database is up to date"; \
+	else \
+		$(MAKE) --no-print-directory eco && echo "$$sums" > $(ECO_STAMP); \
+	fi
 
 eco:
 	@test -f $(ECO_SOURCE)/6_final.odb || { echo "eco: $(ECO_SOURCE)/6_final.odb is missing"; exit 1; }
@@ -64,6 +82,7 @@ eco:
 		ECO_REPLAY="$(ECO_RESULTS)/changes/electrical.tcl $(ECO_HOLD_CHANGES)" ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb)
 	@grep -h "FLW-1000" $(ECO_LOGS)/eco_route.log; grep -h "DRT-0199" $(ECO_LOGS)/eco_route.log | tail -1
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_SOURCE)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) do-6_report do-gds > $(ECO_LOGS)/eco_finish.log 2>&1 || \
 		{ tail -20 $(ECO_LOGS)/eco_finish.log; exit 1; }

@@ -5,10 +5,17 @@ read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
 # EDITS
-# Fillers come out so that new and larger cells find room. The router
-# watches from the start of the edits, so that it takes up every net they
-# touch.
-remove_fillers
+# Filler cells come out so that new and larger cells find room; the decap
+# cells placed ahead of detailed routing stay. The router watches from the
+# start of the edits, so that it takes up every net they touch.
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+utl::info FLW 1004 "$fillers filler cells removed."
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -47,6 +54,9 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         dict set nets [$net getName] $net
     }
+}
+foreach net $::eco_moved_nets {
+    dict set nets [$net getName] $net
 }
 set rerouted 0
 dict for {name net} $nets {

@@ -164,6 +164,26 @@ proc eco_insert {cell driver loads location name} {
     return [get_full_name $inst]
 }
 
+# A register clock pin moved from the net it is on to another clock net,
+# named as the database names it. Both nets lose their extracted
+# parasitics, as a split net does, and the routing session routes both
+# again.
+set ::eco_moved_nets {}
+proc eco_move_sink {pin net} {
+    set sta_pin [get_pins $pin]
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    set new [[ord::get_db_block] findNet $net]
+    if {$new eq "NULL"} {
+        utl::error FLW 976 "Clock net $net is not in the design."
+    }
+    set old [$iterm getNet]
+    lappend ::eco_split [get_full_name [get_nets -of_objects $sta_pin]]
+    $iterm disconnect
+    $iterm connect $new
+    lappend ::eco_split [get_full_name [get_nets -of_objects $sta_pin]]
+    lappend ::eco_moved_nets $old $new
+}
+
 # A driver as a later session finds it: a buffer made here by its number.
 proc eco_driver_spec {pin} {
     set cell [get_cells -quiet -of_objects $pin]

@@ -56,8 +56,10 @@ proc buffer_location {driver} {
 # SIZING
 # The driver of each net is sized up to the weakest cell that clears the
 # net with the margin. Nets that no size clears, and nets driven by an SRAM,
-# are left for a buffer. Nets whose setup slack is under the setup margin
-# are not touched. Returns what was done, "buffer", or why nothing was.
+# are left for a buffer. On a net whose setup slack is under the setup
+# margin a size is taken only if the slack through the driver does not
+# fall, and no buffer goes in. Returns what was done, "buffer", or why
+# nothing was.
 proc size_net {net} {
     global margin setup_margin changes
     set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -70,20 +72,21 @@ proc size_net {net} {
     }
     set driver [lindex $drivers 0]
     set slack [setup_slack $driver]
-    if {$slack < $setup_margin} {
-        return [format "left: setup slack %.3f ns under the %.2f ns margin" $slack $setup_margin]
-    }
+    set critical [expr {$slack < $setup_margin}]
     set cell [get_cells -of_objects $driver]
     set master [[[sta::sta_to_db_pin $driver] getInst] getMaster]
     if {[$master getType] eq "CORE"} {
         foreach candidate [eco_stronger_cells $master] {
             replace_cell $cell $candidate
-            if {[eco_net_clean $net $margin]} {
+            if {[eco_net_clean $net $margin] && (!$critical || [setup_slack $driver] >= $slack)} {
                 puts $changes "replace_cell {[get_full_name $cell]} $candidate"
-                return "sized [$master getName] to $candidate"
+                return "sized [$master getName] to $candidate[expr {$critical ? [format { at setup slack %.3f ns, no worse} $slack] : {}}]"
             }
         }
         replace_cell $cell [$master getName]
+    }
+    if {$critical} {
+        return [format "left: setup slack %.3f ns under the %.2f ns margin, and no size clears the net without losing slack" $slack $setup_margin]
     }
     return buffer
 }
@@ -114,6 +117,73 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     if {!$worked} break
 }
+
+# CLOCK PINS FAR OUT ON A TRUNK
+# The tree builder hangs a few registers straight on a trunk net. One far
+# from the trunk's driver sees the trunk's slow edge: in run 14,
+# u_field_corr xy_men[0] took 230 ps at typical against sign-off's 150 ps,
+# 490 um from its driver. Such a register moves to the nearest leaf buffer
+# on the same trunk, which gives it the latency of the registers around it.
+# Slew is read here at the slow corner, where it is higher than at typical
+# (265 ps against 230 for that pin), against the typical limit less the
+# margin.
+set clock_slew_limit [expr {0.150 * (1.0 - $margin)}]
+set block [ord::get_db_block]
+set clock_before 0
+set clock_moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaves {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set out NULL
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set out [$other getNet] }
+        }
+        set clock_out [expr {$out ne "NULL" && [$out getSigType] eq "CLOCK"}]
+        if {!$clock_out && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend sinks $iterm
+        } elseif {$clock_out} {
+            foreach load [$out getITerms] {
+                if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK" && ![[[$load getInst] getMaster] isBlock]} {
+                    # A leaf at the kit's fanout limit of 8 takes no more.
+                    if {[eco_fanout $out] < 8} { lappend leaves [list $inst $out] }
+                    break
+                }
+            }
+        }
+    }
+    if {![llength $leaves]} continue
+    foreach iterm $sinks {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            utl::error FLW 984 "Clock pin $name is not found by the timer."
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew <= $clock_slew_limit} continue
+        incr clock_before
+        lassign [$iterm getAvgXY] found x y
+        set best {}
+        foreach leaf $leaves {
+            lassign $leaf inst out
+            lassign [$inst getLocation] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $out] }
+        }
+        lassign $best distance out
+        set command [list eco_move_sink [get_full_name $pin] [$out getName]]
+        eval $command
+        puts $changes $command
+        incr clock_moved
+        utl::info FLW 985 [format "%s: clock slew %.0f ps at slow, moved to %s, %.0f um away." \
+            [get_full_name $pin] [expr {$slew * 1000}] [$out getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+    }
+}
+utl::info FLW 986 "$clock_moved of $clock_before register clock pins over [format %.0f [expr {$clock_slew_limit * 1000}]] ps at slow moved from trunk nets to leaves."
 
 # BUFFERS
 # The estimator is brought back to the extraction, which still fits every

@@ -1,7 +1,7 @@
 VIREO_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PYTHON_EXE ?= python3
 
-GDS_IN   ?= $(VIREO_ROOT)/build/flow/results/ihp-sg13g2/vireo/base/6_final.gds
+GDS_IN   ?= $(VIREO_ROOT)/build/flow/results/ihp-sg13g2/vireo/eco/6_final.gds
 GDS_OUT  ?= $(VIREO_ROOT)/build/gds/vireo.gds
 GDS_SEAL  = $(GDS_OUT:.gds=_seal.gds)
 GDS_JOBS ?= 4

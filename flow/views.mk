@@ -5,7 +5,7 @@
 VIEWS       ?= build/views
 VIEWS_WORK  ?= $(CURDIR)/build/flow
 VIEWS_GDS   ?= $(GDS_OUT)
-VIEWS_ODB    = $(VIEWS_WORK)/results/ihp-sg13g2/vireo/base/6_final.odb
+VIEWS_ODB    = $(VIEWS_WORK)/results/ihp-sg13g2/vireo/eco/6_final.odb
 VIEWS_LOGS   = $(VIEWS_WORK)/logs/ihp-sg13g2/vireo/base
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES   = func shift capture mbist

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/vireo/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/vireo/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/vireo/eco/6_final.odb"
 gds = "build/gds/vireo.gds"
 
 # CORNER VIEWS OF THE PADS

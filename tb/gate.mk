@@ -4,7 +4,7 @@
 # cannot read the kit's primitives. The scan run of about 7,700 clk cycles
 # takes five minutes on the placed netlist and longer with a clock tree.
 
-GATE_RESULTS ?= build/flow/results/ihp-sg13g2/vireo/base
+GATE_RESULTS ?= build/flow/results/ihp-sg13g2/vireo/eco
 NETLIST      ?= $(GATE_RESULTS)/6_final.v
 CHAINS       ?= $(GATE_RESULTS)/scan_chains.txt
 SCAN_VCD     ?= build/gatesim/scan_shift.vcd
