@@ -36,15 +36,16 @@ foreach row $rows {
     set box [$row getBBox]
     dict lappend row_index [$box yMin] $row
 }
-# Rows by y, so that each instance looks only at the rows it overlaps.
-set row_ys [lsort -integer [dict keys $row_index]]
-set row_height [[[lindex $rows 0] getSite] getHeight]
+# Rows by y, so that each instance looks only at the rows it overlaps. The
+# flow sources this file inside a procedure, so the procedure below reads
+# the rows from the global namespace.
+set ::decap_row_index $row_index
+set ::decap_row_ys [lsort -integer [dict keys $row_index]]
 proc rows_between {yMin yMax} {
-    global row_index row_ys
     set found {}
-    foreach y $row_ys {
+    foreach y $::decap_row_ys {
         if {$y >= $yMax} break
-        foreach row [dict get $row_index $y] {
+        foreach row [dict get $::decap_row_index $y] {
             if {[[$row getBBox] yMax] > $yMin} { lappend found $row }
         }
     }
