@@ -89,6 +89,7 @@ localparam real SPI_HALF = 20.0;
 
 real clk_period = 8.333;
 longint cycle = 0;
+bit vec_clk_held = 1'b0;          // vec_clk stops low while set
 
 initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -98,7 +99,7 @@ end
 
 initial begin
     #7.7;
-    forever #(VEC_HALF) vec_clk = ~vec_clk;
+    forever #(VEC_HALF) if (vec_clk || !vec_clk_held) vec_clk = ~vec_clk;
 end
 
 always @(posedge clk) cycle <= cycle + 1;
@@ -420,6 +421,91 @@ task automatic wait_settled();
     longint after;
     after = spi_last_edge + 44;
     while (frames.size() == 0 || frame_edges[$] - 33 < after) @(posedge clk);
+endtask
+
+// TEST MODE HOST
+// In test mode the vector port and the SPI slave run on group 0's clock, so the bench drives them between
+// its pulses. Pulses count from the first clk edge after rst_n rises.
+longint clk_pulses = 0;
+bit shift_pulse = 1'b0;           // the last pulse came with scan_en high
+bit [4:0] group3_pins = '0;       // head_frame, laser_fire, laser_delay[6:4]
+bit [1:0] group0_pins = '0;       // vec_ready, spi_miso
+longint vec_ready_moved = -1;     // pulse after which vec_ready last changed
+longint head_frame_rose = -1;     // pulse after which head_frame last rose in shift
+
+always @(posedge clk) begin
+    if (test_mode && rst_n) begin
+        clk_pulses++;
+        shift_pulse = scan_en;
+    end
+end
+
+// Pin registers of groups 0 and 3 in shift
+always @(negedge clk) begin
+    if (test_mode && rst_n && clk_pulses > 0) begin
+        if (shift_pulse && {head_frame, laser_fire, laser_delay[6:4]} != group3_pins && (clk_pulses - 1) % 4 != 3)
+            fail($sformatf("head_frame, laser_fire or laser_delay[6:4] changed after shift pulse %0d, not one of group 3",
+                           clk_pulses - 1));
+        if (shift_pulse && {vec_ready, spi_miso} != group0_pins && (clk_pulses - 1) % 4 != 0)
+            fail($sformatf("vec_ready or spi_miso changed after shift pulse %0d, not one of group 0", clk_pulses - 1));
+        if (vec_ready != group0_pins[1]) vec_ready_moved = clk_pulses - 1;
+        if (shift_pulse && head_frame && !group3_pins[4]) head_frame_rose = clk_pulses - 1;
+    end
+    group3_pins = {head_frame, laser_fire, laser_delay[6:4]};
+    group0_pins = {vec_ready, spi_miso};
+end
+
+// Half a clk period ahead of group 0's next pulse
+task automatic before_group0_pulse();
+    do @(negedge clk); while (scan_en && clk_pulses % 4 != 0);
+endtask
+
+task automatic wait_group0_period(input longint period);
+    while (clk_pulses / 4 < period) before_group0_pulse();
+endtask
+
+task automatic test_spi_transfer(input int edges, input bit [39:0] send, output bit [39:0] received,
+                                 output longint last_edge);
+    received = '0;
+    last_edge = -1;
+    before_group0_pulse();
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < edges; i++) begin
+        spi_mosi = send[39 - i];
+        received[39 - i] = spi_miso;
+        last_edge = clk_pulses;
+        before_group0_pulse();
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    before_group0_pulse();
+endtask
+
+task automatic test_reg_write(input bit [6:0] address, input bit [15:0] value, output longint last_edge);
+    bit [39:0] received;
+    test_spi_transfer(24, {1'b0, address, value, 16'h0000}, received, last_edge);
+endtask
+
+task automatic test_reg_read(input bit [6:0] address, output bit [15:0] value);
+    bit [39:0] received;
+    longint last_edge;
+    test_spi_transfer(32, {1'b1, address, 32'h0000_0000}, received, last_edge);
+    value = received[23:8];
+endtask
+
+task automatic test_send_record(input bit [63:0] record);
+    int k;
+    k = 0;
+    while (k < 4) begin
+        before_group0_pulse();
+        vec_valid = vec_ready;
+        if (vec_ready) begin
+            vec_data = record[16 * k +: 16];
+            k++;
+        end
+    end
+    before_group0_pulse();
+    vec_valid = 1'b0;
 endtask
 
 // FIELD CORRECTION OF THE BENCH
@@ -752,11 +838,146 @@ task automatic run_long_moves();
 endtask
 
 // RUN: RESETS
+// Shift groups seen at the pins. In the RTL, group 0 holds the registers and the vector port, group 1 the
+// profile generator and group 3 the head link and pulse outputs.
+task automatic check_shift_groups();
+    bit [15:0] value;
+    bit chains_tied;
+    longint last_edge;
+    longint shift_from;
+    longint target;
+    int write_delay;
+
+    // Test mode is entered under rst_n. Stopping vec_clk, which test mode leaves unused, idles the functional host.
+    link_on = 1'b0;
+    vec_clk_held = 1'b1;
+    wait (!vec_clk);
+    vec_valid = 1'b0;
+    vec_data = 16'h0000;
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    repeat (4) @(posedge clk);
+    #(0.37 * clk_period);
+    clk_pulses = 0;
+    rst_n = 1'b1;
+
+    // Until the chains are stitched each scan output follows its scan input and every flop keeps its function
+    // in shift. A stitched netlist shifts chain data instead, and only the pin check applies.
+    @(negedge clk);
+    vec_data = 16'h00A5;
+    #1.0;
+    chains_tied = {laser_delay[3:0], head_data} == 8'hA5;
+    vec_data = 16'h005A;
+    #1.0;
+    chains_tied &= {laser_delay[3:0], head_data} == 8'h5A;
+    vec_data = 16'h0000;
+
+    // Move held in capture
+    if (chains_tied) begin
+        test_reg_write(R_CONTROL, GRID_VALID | HOLD, last_edge);
+        test_send_record(record_of(CENTRE_XY + 2000, CENTRE_XY, CENTRE_Z, 0, 1'b0, 1'b1));
+        repeat (300) @(posedge clk);
+        test_reg_read(R_STATUS, value);
+        if ((value & (BUSY | MOVING)) != BUSY)
+            fail($sformatf("STATUS 0x%04h with a move held in test mode", value));
+    end
+
+    @(negedge clk);
+    scan_en = 1'b1;
+    shift_from = clk_pulses;
+
+    if (chains_tied) begin
+        // vec_ready follows GRID_VALID through the two-flop synchronizer and its own register, three group 0
+        // pulses later, which times the landing of a CONTROL write.
+        test_reg_write(R_CONTROL, 16'h0000, last_edge);
+        repeat (12) before_group0_pulse();
+        write_delay = int'(vec_ready_moved / 4 - 3 - last_edge / 4);
+        if (vec_ready) fail("vec_ready high after GRID_VALID was cleared in shift");
+        if (write_delay < 1 || write_delay > 4)
+            fail($sformatf("a CONTROL write reached the core %0d group 0 pulses after its last SPI edge", write_delay));
+
+        // Motion starts at the group 1 pulse that ends frame count 31. Group 0 takes the clk pulse before it,
+        // so GRID_VALID set in that shift period must start the move.
+        for (int k = 0; k < 40 && head_frame_rose < shift_from; k++) before_group0_pulse();
+        if (head_frame_rose < shift_from) begin
+            fail("no head_frame in 40 shift periods");
+        end else begin
+            target = head_frame_rose / 4 + 31;
+            while (target - write_delay - 23 <= clk_pulses / 4 + 1) target += 32;
+            wait_group0_period(target - write_delay - 24);
+            test_reg_write(R_CONTROL, GRID_VALID, last_edge);
+            repeat (2) before_group0_pulse();
+            test_reg_read(R_STATUS, value);
+            if (!vec_ready || vec_ready_moved / 4 - 3 != target)
+                fail($sformatf("GRID_VALID set in shift period %0d, planned for %0d", vec_ready_moved / 4 - 3, target));
+            else if (!(value & MOVING))
+                fail($sformatf("no motion after GRID_VALID was set in shift period %0d, at a frame start", target));
+        end
+    end else begin
+        repeat (64) before_group0_pulse();
+    end
+
+    // Functional mode through rst_n
+    @(negedge clk);
+    scan_en = 1'b0;
+    #1.0;
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    vec_clk_held = 1'b0;
+    chip_reset(10);
+    #(23.3);
+endtask
+
+// The vec_clk domain leaves reset two vec_clk edges after rst_n rises. With GRID_VALID set while vec_clk
+// stands, vec_ready therefore takes two edges more from the restart after a reset than without one.
+task automatic vec_ready_edges(output int edges);
+    edges = 0;
+    vec_clk_held = 1'b0;
+    do begin
+        @(posedge vec_clk);
+        edges++;
+        #1.0;
+    end while (!vec_ready && edges < 40);
+endtask
+
+task automatic check_vec_release();
+    int running;
+    int released;
+
+    // Domain running
+    reg_write(R_CONTROL, 16'h0000);
+    repeat (8) @(posedge vec_clk);
+    vec_clk_held = 1'b1;
+    wait (!vec_clk);
+    reg_write(R_CONTROL, GRID_VALID);
+    repeat (8) @(posedge clk);
+    vec_ready_edges(running);
+
+    // Domain released by rst_n
+    reg_write(R_CONTROL, 16'h0000);
+    repeat (8) @(posedge vec_clk);
+    vec_clk_held = 1'b1;
+    wait (!vec_clk);
+    chip_reset(10);
+    #(31.7);
+    reg_write(R_CONTROL, GRID_VALID);
+    repeat (8) @(posedge clk);
+    vec_ready_edges(released);
+
+    if (running >= 40 || released >= 40)
+        fail("vec_ready did not rise after GRID_VALID was set");
+    else if (released != running + 2)
+        fail($sformatf("vec_ready rose %0d vec_clk edges after rst_n and %0d without it, where the release takes 2",
+                       released, running));
+endtask
+
 task automatic run_resets();
     bit [15:0] value;
     bit [55:0] position;
     longint taken;
     watchdog_cycles = 40000;
+    check_shift_groups();
     motion_setup();
     reg_write(R_CONTROL, GRID_VALID);
 
@@ -831,6 +1052,7 @@ task automatic run_resets();
     check_rest(position, "end of the second job");
     reg_check(R_QUEUE_LEVEL, 16'h0000, "QUEUE_LEVEL after the second job");
     print_interval();
+    check_vec_release();
 endtask
 
 // RUN: SPI
