@@ -451,7 +451,11 @@ flop's setup and the skew between ``A_CLK`` and the flop. ``A_DOUT`` may drive
 at most 64 fF, which is about 350 um of wire, while the data pins of the queue
 macro span 763 um. The capture flops are therefore placed under the pins they
 capture. These figures are estimates until the placement run reports the
-``A_DOUT`` capacitance and the read slack.
+``A_DOUT`` capacitance and the read slack. From there a capture flop drives
+the field correction's interpolator over up to about 1 mm of wire (321 fF
+routed in run 14, against 300 fF allowed for ``sg13g2_sdfrbpq_1``), so the
+capture flops are the drive-2 cell ``sg13g2_sdfrbpq_2``, which allows 600 fF
+and has the same ``D`` capacitance.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
@@ -767,6 +771,15 @@ writes and the frames and pulses that must follow. The testbench
   the first pulse must come one spacing into each mark.
 * ``resets``: ``rst_n`` in mid-traffic, then an access in the first cycle
   after release, including an SPI write and read-back in the first transfer.
+  The run opens in test mode. In shift the pins of group 0 (``vec_ready``,
+  ``spi_miso``) and of group 3 (``head_frame``, ``laser_fire``,
+  ``laser_delay[6:4]``) may change only after their own group's pulses, and
+  ``GRID_VALID`` written in the shift period of a frame start must start the
+  move at group 1's next pulse. On a netlist with stitched chains only the
+  pin rule applies. The run ends with ``vec_clk`` stopped while
+  ``GRID_VALID`` is set. After ``rst_n`` rises, ``vec_ready`` must take
+  exactly two more ``vec_clk`` edges from the restart than with the domain
+  already running, which are the two synchronizer stages.
 * ``spi``: every register, ``spi_cs_n`` raised half a period after the last
   edge at several ``clk`` phases, short transfers and a W1C write meeting a
   core set. Every write must arrive and read back.

@@ -165,16 +165,6 @@ driver = "sg13g2_buf_4"
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
-module = "reset_sync"
-text = ["assign rst_n_out = test_mode ? rst_n_in : stage2;"]
-reason = "the bypass arm is taken only with test_mode high, and the functional bench holds test_mode low in every run"
-
-[[coverage.exclude]]
-module = "vireo_core"
-text = ["assign head_data = test_mode ? scan_out[3:0] : head_data_q;"]
-reason = "the scan-out arm of the head_data mux is selected only with test_mode high, which the functional bench never drives"
-
-[[coverage.exclude]]
 module = "mbist_collar"
 text = ["else if (read_capture & mismatch)"]
 reason = "the sticky fail is set only when an SRAM returns wrong data. The bench runs fault-free SRAM models and may not reach inside the design to corrupt one."
