@@ -134,6 +134,7 @@ signoff: views
 		$(MAKE) --no-print-directory $$check EM_WORKLOADS="functional shift capture mbist" || status=1; \
 	done; \
 	$(MAKE) --no-print-directory report-by-mode REPORT_RUN="$(REPORT_RUN)" || status=1; \
+	grep -q "^PASS eco" $(ECO_REPORTS)/summary.txt || { echo "signoff: the ECO summary did not pass"; status=1; }; \
 	exit $$status
 
 .PHONY: views picture signoff

@@ -16,7 +16,8 @@ ECO_SETUP_MARGIN      ?= 0.30
 ECO_ELECTRICAL_MARGIN ?= 0.10
 ECO_HOLD_MARGIN       ?= 0.05
 
-ECO_SOURCE  = $(ECO_WORK)/results/ihp-sg13g2/vireo/base
+ECO_FROM   ?= base
+ECO_SOURCE  = $(ECO_WORK)/results/ihp-sg13g2/vireo/$(ECO_FROM)
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/vireo/eco
 ECO_REPORTS = $(ECO_WORK)/reports/ihp-sg13g2/vireo/eco
 ECO_LOGS    = $(ECO_WORK)/logs/ihp-sg13g2/vireo/eco
@@ -35,16 +36,22 @@ define eco_session
 		{ grep -h "ERROR\|^Error" $(ECO_LOGS)/$(1).log | tail -5; echo "eco: $(1) failed, see $(ECO_LOGS)/$(1).log"; exit 1; }
 endef
 
-.PHONY: eco eco-measure eco-timing final
+.PHONY: eco eco-round eco-measure eco-timing final
 
 # THE FINAL DATABASE
 # The ECO runs again when the routed database, an ECO script, the flow
 # settings or an ECO setting differs in content from the last ECO run here;
-# a file of checksums beside its results records them.
+# a file of checksums beside its results records them. Rerouting can push a
+# net next to an edit over a limit (run 14: one SRAM address pin at 0.614 ns
+# against 0.595 after its neighbours' buffers were sized), so a round whose
+# summary fails is followed by a second round on its output, kept as
+# eco_round1. Misses left after that stay in the summary, make signoff
+# fails on them, and the sign-off run judges the database as it is.
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/scan_chains.txt \
 	$(sort $(wildcard $(CURDIR)/flow/eco*.tcl)) $(CURDIR)/flow/eco.mk $(CURDIR)/flow/config.mk \
 	$(CURDIR)/flow/checks.tcl $(CURDIR)/flow/rc.tcl $(sort $(wildcard $(CURDIR)/constraints/*))
 ECO_STAMP = $(ECO_RESULTS)/inputs.md5
+ECO_ROUND1 = $(addsuffix _round1,$(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS))
 final: finish
 	@sums="$$(md5sum $(ECO_INPUTS) && echo $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(ECO_HOLD_MARGIN))" || exit 1; \
 	if [ -f $(ECO_STAMP) ] && [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$sums" = "$$(cat $(ECO_STAMP))" ]; then \
@@ -53,7 +60,20 @@ final: finish
 		$(MAKE) --no-print-directory eco && echo "$$sums" > $(ECO_STAMP); \
 	fi
 
+# Both rounds. A database with misses left still counts as made.
 eco:
+	rm -rf $(ECO_ROUND1)
+	@if ! $(MAKE) --no-print-directory eco-round; then \
+		test -f $(ECO_REPORTS)/summary.txt || exit 1; \
+		echo "eco: the first round left misses, a second round runs on its output"; \
+		for dir in $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS); do mv $$dir $${dir}_round1; done; \
+		$(MAKE) --no-print-directory eco-round ECO_FROM=eco_round1 || { test -f $(ECO_REPORTS)/summary.txt || exit 1; \
+			echo "eco: misses remain after two rounds, see $(ECO_REPORTS)/summary.txt"; }; \
+	fi
+	@test -f $(ECO_RESULTS)/6_final.gds || { echo "eco: $(ECO_RESULTS)/6_final.gds is missing"; exit 1; }
+
+# One round.
+eco-round:
 	@test -f $(ECO_SOURCE)/6_final.odb || { echo "eco: $(ECO_SOURCE)/6_final.odb is missing"; exit 1; }
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS)/changes $(ECO_REPORTS) $(ECO_LOGS)
