@@ -11,8 +11,10 @@ FLOW_HOME   ?= /opt/orfs/flow
 # A net may take a buffer while its setup slack in the functional mode at
 # the slow corner keeps ECO_SETUP_MARGIN (ns). Repaired nets keep
 # ECO_ELECTRICAL_MARGIN of each slew and capacitance limit in hand, and
-# repaired hold endpoints ECO_HOLD_MARGIN (ns).
+# repaired hold endpoints ECO_HOLD_MARGIN (ns). Paths under ECO_SETUP_TARGET
+# (ns) of setup slack at the slow corner get larger cells.
 ECO_SETUP_MARGIN      ?= 0.30
+ECO_SETUP_TARGET      ?= 0.03
 ECO_ELECTRICAL_MARGIN ?= 0.10
 ECO_HOLD_MARGIN       ?= 0.05
 
@@ -53,7 +55,7 @@ ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/s
 ECO_STAMP = $(ECO_RESULTS)/inputs.md5
 ECO_ROUND1 = $(addsuffix _round1,$(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS))
 final: finish
-	@sums="$$(md5sum $(ECO_INPUTS) && echo $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(ECO_HOLD_MARGIN))" || exit 1; \
+	@sums="$$(md5sum $(ECO_INPUTS) && echo $(ECO_SETUP_MARGIN) $(ECO_SETUP_TARGET) $(ECO_ELECTRICAL_MARGIN) $(ECO_HOLD_MARGIN))" || exit 1; \
 	if [ -f $(ECO_STAMP) ] && [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$sums" = "$$(cat $(ECO_STAMP))" ]; then \
 		echo "eco: the final database is up to date"; \
 	else \
@@ -85,8 +87,8 @@ eco-round:
 	@$(call eco_session,eco_electrical,$(ECO_THREADS),RUN_SCRIPT=$(CURDIR)/flow/eco_electrical.tcl \
 		ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(ECO_RESULTS)/before \
 		ECO_CHANGES=$(ECO_RESULTS)/changes/electrical.tcl \
-		ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
-	@grep -h "FLW-098[123]" $(ECO_LOGS)/eco_electrical.log
+		ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET))
+	@grep -h "FLW-098[1-7]" $(ECO_LOGS)/eco_electrical.log
 	@replay=$(ECO_RESULTS)/changes/electrical.tcl; for mode in $(ECO_MODES); do \
 		echo "eco: hold in $$mode"; \
 		$(call eco_session,eco_hold_$$mode,$(ECO_THREADS),RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl \

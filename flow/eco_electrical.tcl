@@ -118,6 +118,52 @@ for {set round 1} {$round <= 4} {incr round} {
     if {!$worked} break
 }
 
+# SETUP
+# Paths that still miss setup at the slow corner get larger cells, no
+# buffers, one resize at a time on the worst path, each kept only if the
+# worst slack rises, until ECO_SETUP_TARGET or no resize helps. In run 16
+# the capture flops' paths into the field correction's interpolator missed
+# by 0.172 ns on the routed database. repair_timing is not used here,
+# since its resizing stopped the session in the global router's callback.
+# The path's drivers are listed first, because a resize leaves the path
+# itself stale.
+proc worst_setup {} {
+    expr {[sta::worst_slack_cmd max] * 1e9}
+}
+set setup_before [worst_setup]
+set setup_resized 0
+while {[worst_setup] < $::env(ECO_SETUP_TARGET) && $setup_resized < 50} {
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set worst [worst_setup]
+    set best {}
+    set drivers {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} { lappend drivers [get_full_name $pin] }
+    }
+    foreach name $drivers {
+        set pin [get_pins $name]
+        set cell [get_cells -of_objects $pin]
+        set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+        if {[$master getType] ne "CORE"} continue
+        foreach candidate [eco_stronger_cells $master] {
+            replace_cell $cell $candidate
+            set slack [worst_setup]
+            if {$slack > $worst + 0.001 && ($best eq {} || $slack > [lindex $best 0])} {
+                set best [list $slack $cell $candidate]
+            }
+        }
+        replace_cell $cell [$master getName]
+    }
+    if {$best eq {}} break
+    lassign $best slack cell candidate
+    replace_cell $cell $candidate
+    puts $changes "replace_cell {[get_full_name $cell]} $candidate"
+    incr setup_resized
+}
+utl::info FLW 987 [format "Setup at slow: %.3f to %.3f ns, %d cells resized." \
+    $setup_before [worst_setup] $setup_resized]
+
 # CLOCK PINS FAR OUT ON A TRUNK
 # The tree builder hangs a few registers straight on a trunk net. One far
 # from the trunk's driver sees the trunk's slow edge: in run 14,

@@ -69,7 +69,7 @@ foreach kind {slew capacitance fanout} {
 }
 
 # SLACK
-# Setup may not lose more than the rerouting noise, and hold must be met.
+# Setup may not lose more than the rerouting noise, and both must be met.
 set setup_noise 0.010
 puts ""
 puts [format "%-8s %-6s %9s %9s %9s %9s" mode corner "setup" "after" "hold" "after"]
@@ -82,6 +82,9 @@ foreach mode $modes {
         puts [format "%-8s %-6s %9.3f %9.3f %9.3f %9.3f" $mode $corner $setup_was $setup_now $hold_was $hold_now]
         if {$setup_now < $setup_was - $setup_noise} {
             fail [format "setup in %s at %s fell from %.3f to %.3f ns" $mode $corner $setup_was $setup_now]
+        }
+        if {$setup_now < 0.0} {
+            fail [format "setup in %s at %s is %.3f ns" $mode $corner $setup_now]
         }
         if {$hold_now < 0.0} {
             fail [format "hold in %s at %s is %.3f ns" $mode $corner $hold_now]
