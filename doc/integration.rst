@@ -9,9 +9,11 @@ the pins and in the registers is defined in the Vireo-GSC interface, and the
 reasons behind the sizes and budgets are in the Vireo-GSC specification.
 
 Positions and figures are those of run 14 (``runs/14_outline_53.rst``), the
-closing ``make signoff`` at the 2,690 um die, and of the project's own checks
-on its routed results, unless another run is named. The design is not
-signed off. What is still open is listed at the end.
+first closing ``make signoff`` at the 2,690 um die, and of the project's own
+checks on its routed results, unless another run is named. Run 16
+(``runs/16_eco_closing.rst``) has the same floorplan and pads and adds the
+closing ECO, and the sign-off status at the end is run 16's. The design is
+not signed off. What is still open is listed at the end.
 
 Die
 ---
@@ -414,8 +416,9 @@ three corners. The scan-outs keep 8.59 ns of setup at the slow corner
 (``laser_delay[1]`` in shift), and the outputs keep at least 7.99 ns of hold
 at the fast corner (``head_clk`` in capture). In capture the port registers
 lie within 0.424 ns of their mean clock arrival at the slow corner, against
-0.5 ns. Capture misses setup only inside the core, on the two field
-correction paths that miss in func as well, which are listed at the end.
+0.5 ns. Run 14 missed setup in capture inside the core, on the two field
+correction paths that missed in func as well. After the ECO of run 16 setup
+is met in every mode, and the capture port registers lie within 0.335 ns.
 
 Three simulations drive run 14's routed netlist in the test modes. They run
 the functional cell models without back-annotated delays, so they check the
@@ -720,17 +723,14 @@ timing model takes arcs only from clocks defined on ports, so
 Estimated and unchecked
 -----------------------
 
-* The design is not signed off. Run 14's sign-off misses setup at the slow
-  corner in func, capture and mbist (-0.306 ns on two paths from one X/Y
-  capture flop into the field correction's interpolator), clock slew at the
-  typical corner (three clock pins over 150 ps, the worst at 230 ps), slew
-  at 11 and capacitance at 15 pins at the slow corner (SRAM inputs of the
-  X/Y banks, up to 1.085 ns against 0.595 ns, and capture flop outputs, up
-  to 338.6 fF against 300 fF) and one Activ coverage window beside the
-  keep-out. The top layer rule counts the 42 port nets on TopMetal2 at the
-  bond pads against the locked top layer Metal5, and ``make layers`` finds
-  no signal wire above Metal5 outside the pad and bond pad cells. Each miss
-  is listed in ``signoff/pending``.
+* The design is not signed off. Run 16's sign-off passes every check but
+  one: the top layer rule counts the 42 port nets on TopMetal2 at the bond
+  pads against the locked top layer Metal5. ``make layers`` finds no signal
+  wire above Metal5 outside the pad and bond pad cells. The row is listed in
+  ``signoff/pending``. The thinnest margins are hold at the fast corner
+  (+0.006 ns from ``vec_data`` into the vector FIFO entries) and setup at
+  the slow corner
+  (+0.072 ns in the planner cell loop).
 * The scan simulations and the protocol testbench have no back-annotated
   delays, so the tester's pin timing rests on the constraints alone. The
   capture multicycle paths rest on the protocol, which the testbench
@@ -738,7 +738,7 @@ Estimated and unchecked
 * The host's 9 ns budget for ``vec_ready`` is assumed.
 * The LEF and Liberty abstracts have not been compared with the sign-off
   timing, and the slow and fast SPEF carry the nominal extraction.
-* DRC ran the main deck and the density rules on run 14's GDS. The kit's
+* DRC ran the main deck and the density rules on run 16's GDS. The kit's
   extra rule sets were left out, and the 889 ``Pad.fR`` markers where a
   bond pad meets its I/O cell are not counted.
 * The antenna check could not judge the inputs of ``bondpad_70x70`` and

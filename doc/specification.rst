@@ -625,9 +625,9 @@ the same limits, since the report by mode gives IR drop for each:
 
 ``make shift-ir``, ``capture-ir`` and ``mbist-ir`` run one script with the
 sign-off check's corner, supply feed and limit, and ``make em`` reads the
-currents of all four. In run 14 the capture and mbist workloads set the
-limits' margins: 1.217% and 1.225% of drop on VSS, and 67.2% and 65.7% of
-the DC limit at 1.25 times in the Metal1 rails on VSS, against 70%.
+currents of all four. In run 16 the capture and mbist workloads set the
+limits' margins: 1.225% and 1.233% of drop on VSS, and 52.4% and 50.1% of
+the DC limit at 1.25 times in the Metal1 rails, against 70%.
 
 Scan
 ----

@@ -1,14 +1,14 @@
 Runs
 ====
 
-``signoff.csv`` holds the figures of the last recorded sign-off run (run 14),
+``signoff.csv`` holds the figures of the last recorded sign-off run (run 16),
 written by ``signoff run --record`` from ``make signoff``; the sign-off
 record check compares later runs with it.
 
 Each row is one run that decided something. Up to run 06, slack is setup at
 the slow corner in func mode with 5% derates, 250 ps uncertainty and ideal
 clocks, hold is before the clock tree, and overflow is global placement's
-estimate of overflowed routing tiles. Runs 07, 08, 10, 11 and 14 give the
+estimate of overflowed routing tiles. Runs 07, 08, 10, 11, 14 and 16 give the
 sign-off figures on the routed database and global route's overflow, and
 runs 09, 12 and 15 estimates before routing.
 
@@ -159,3 +159,12 @@ runs 09, 12 and 15 estimates before routing.
      - not run
      - not run
      - 52.97% planned
+   * - closing run with the ECO stage (``16_eco_closing.rst``)
+     - ce2a8a6, flow of c21c423, ECO of bee3e1c, sign-off of 5ecc6bd
+     - full sign-off after the ECO, recorded in ``signoff.csv``; SIGNOFF OPEN on the top-layer tool row only
+     - +0.072 func, capture and mbist; +0.095 shift (before the ECO -0.172, 2 endpoints)
+     - 0.0
+     - +0.006 (fast); met in every mode, output pins included
+     - 0 (global route)
+     - 0 router violations; main deck and density: 0 markers
+     - 1.266 mm2 cells, 52.90%
