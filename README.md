@@ -112,8 +112,8 @@ self-checks, the testbench with coverage and the mutant check through
 side. Then it runs `signoff run --early` on the stitched global placement,
 beside the rest of placement and the floorplan check with its four failing
 cases on the detailed placement. `CI_JOBS` (12 by default) sets how many
-threads they share. A clean clone of f513e49 passed it in 19 minutes at
-five threads, beside a sign-off run on the machine.
+threads they share. A clean clone of 1a048ce passed it in 13 minutes at
+twelve threads.
 
 | target | what it does |
 |---|---|
