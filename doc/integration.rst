@@ -8,11 +8,9 @@ corner of the process monitor and taking the hand-off views. Behaviour at
 the pins and in the registers is defined in the Vireo-GSC interface, and the
 reasons behind the sizes and budgets are in the Vireo-GSC specification.
 
-Positions and figures are those of run 14 (``runs/14_outline_53.rst``), the
-first closing ``make signoff`` at the 2,690 um die, and of the project's own
-checks on its routed results, unless another run is named. Run 16
-(``runs/16_eco_closing.rst``) has the same floorplan and pads and adds the
-closing ECO, and the sign-off status at the end is run 16's. The design is
+Positions and figures are those of release 1.0, which is run 17
+(``runs/17_release.rst``): ``make signoff`` from a clean checkout of commit
+1fc7b9d, and the project's own checks on its routed results. The design is
 not signed off. What is still open is listed at the end.
 
 Die
@@ -94,7 +92,7 @@ LEF abstract is its bond pad's 70 x 70 um square on TopMetal2. In the table,
 west and east pads are counted from north to south and north and south pads
 from west to east. The table is written from a routed database by
 ``make pads-table`` (``flow/report_pads.tcl``), and we run it again whenever
-a run moves the die or the pads. The copy below comes from run 14's
+a run moves the die or the pads. The copy below comes from run 17's
 database.
 
 .. include:: integration_pads.rst
@@ -192,11 +190,11 @@ board's delay line adds ``laser_delay[6]`` core cycles plus
 ``laser_delay[5:0] / 64`` of a core cycle to each pulse (interface, section
 "Pulses").
 
-In run 14 the sign-off port-budget rule passes in all four modes, and setup
+In run 17 the sign-off port-budget rule passes in all four modes, and setup
 and hold are met at every functional port at the three corners. The outputs
-keep at least 2.90 ns of setup (``vec_ready`` at the slow corner). Hold at
+keep at least 2.73 ns of setup (``vec_ready`` at the slow corner). Hold at
 the head and laser pins, the tight side against the board's 0 ns hold time,
-is met by 0.243 ns at the fast corner and 0.644 ns at the typical corner
+is met by 0.122 ns at the fast corner and 0.461 ns at the typical corner
 (``laser_delay[6]`` at both).
 
 Programming over SPI
@@ -299,7 +297,7 @@ enters at ``vec_data[i]`` on the west edge and leaves on the east edge, at
 4 to 7. Chain 4 therefore leaves at ``laser_delay[0]`` and chain 7 at
 ``laser_delay[3]``. The groups are cut along the data flow, and the
 specification, section "Scan", lists the blocks of each group. Chain
-lengths are those of run 14 (7,374 scan flops), as the flow writes them in
+lengths are those of run 17 (7,374 scan flops), as the flow writes them in
 ``scan_chains.txt`` beside the routed results.
 
 .. list-table::
@@ -410,17 +408,15 @@ After the capture pulses ``clk`` stops again, at least one period before the
 inputs change and ``scan_en`` rises for the next shift.
 
 The constraints of ``shift`` and ``capture`` set these windows at the pins,
-and the sign-off settings repeat them as port budgets. In run 14 every path
+and the sign-off settings repeat them as port budgets. In run 17 every path
 from an input and to an output meets setup and hold in both modes at the
-three corners. The scan-outs keep 8.59 ns of setup at the slow corner
-(``laser_delay[1]`` in shift), and the outputs keep at least 7.99 ns of hold
-at the fast corner (``head_clk`` in capture). In capture the port registers
-lie within 0.424 ns of their mean clock arrival at the slow corner, against
-0.5 ns. Run 14 missed setup in capture inside the core, on the two field
-correction paths that missed in func as well. After the ECO of run 16 setup
-is met in every mode, and the capture port registers lie within 0.335 ns.
+three corners, and setup and hold inside the core are met in both. The
+scan-outs keep 8.67 ns of setup at the slow corner (``laser_delay[1]`` in
+shift), and the outputs keep at least 8.00 ns of hold at the fast corner
+(``head_clk`` in capture). In capture the port registers lie within
+0.335 ns of their mean clock arrival, against 0.5 ns.
 
-Three simulations drive run 14's routed netlist in the test modes. They run
+Three simulations drive run 17's routed netlist in the test modes. They run
 the functional cell models without back-annotated delays, so they check the
 protocol and the function and leave the pin timing to the constraints.
 
@@ -429,7 +425,7 @@ protocol and the function and leave the pin timing to the constraints.
 
    * - simulation
      - what it does
-     - run 14
+     - run 17
    * - ``make scan-shift``
      - shifts random patterns through all eight chains and checks the bits
        at the scan-outs
@@ -478,7 +474,7 @@ the head holds its position and grid writes are refused. ``STATUS`` and
 
 After BIST every SRAM word is 0, the queue is empty and ``GRID_VALID`` is
 clear, so the host reloads the grids and sets ``GRID_VALID`` before the next
-job. BIST passes on run 14's final netlist in the sign-off gate-level runs.
+job. BIST passes on run 17's final netlist in the sign-off gate-level runs.
 The first March C- run of the bench's ``mbist`` test, simulated alone on that
 netlist (``make mbist-march``), takes 5,127 ``clk`` cycles and ends done
 with no SRAM in the fail map.
@@ -487,12 +483,12 @@ Process monitor keep-out
 ------------------------
 
 A 300 x 300 um box at the core's south-east corner is reserved for the
-analog process monitor. In run 14 it spans (2007.84, 381.78) to
+analog process monitor. In run 17 it spans (2007.84, 381.78) to
 (2307.84, 681.78), beside the east pads of ``laser_delay[4]`` to
 ``laser_delay[6]``. It has no rows, a hard placement blockage and routing
 blockages on Metal1 to Metal5, and fill keeps 5 um clear of it on every
-layer. In run 14's routed database no instance and none of the 1,080,746
-signal wire shapes lies inside it.
+layer. In run 17's routed database no instance lies inside it, and in its
+GDS no shape on any layer from Activ to Metal5 does.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +506,7 @@ signal wire shapes lies inside it.
    * - TopMetal2
      - four VDD and four VSS straps, 6 um wide, running west to east
 
-In run 14 the straps lie at these offsets from the box's south-west corner
+In run 17 the straps lie at these offsets from the box's south-west corner
 (the straps' west or south edges):
 
 .. list-table::
@@ -542,11 +538,11 @@ grid leaves free inside the box. No pad and no core port is set aside for
 it, and all 64 pads are in use, so any signal of the monitor needs a pad or
 a port that the present netlist does not have.
 
-The density rules count the box, which takes no fill. In run 14 the
-800 x 800 um window from (1600, 400) to (2400, 1200), which holds most of
-the box, has 24.64% Activ coverage against the 25% minimum of rule
-AFil.g2, 2,298 um\ :sup:`2` short. Activ that the monitor draws in the box
-counts toward that window.
+The density rules count the box, which takes no fill. The 800 x 800 um
+window from (1600, 400) to (2400, 1200), which holds most of the box, is
+the sparsest in Activ. In run 14 it had 24.64% against the 25% minimum of
+rule AFil.g2. Decap cells in the row gaps raise it to 26.68% in run 17, and
+Activ that the monitor draws in the box counts toward it too.
 
 IR drop
 -------
@@ -572,88 +568,18 @@ same grid by ``make shift-ir``, ``make capture-ir`` and ``make mbist-ir``:
 * mbist: the first March C- run of the bench's ``mbist`` test
   (``make mbist-march``).
 
-.. list-table::
-   :header-rows: 1
-
-   * - workload
-     - rail
-     - worst drop
-     - at 1.25 times
-     - worst point (um)
-   * - functional, 86.6 mW in the grid
-     - VDD
-     - 8.53 mV, 0.711%
-     - 0.89%
-     - (1689.8, 1595.2), Metal1
-   * - functional
-     - VSS
-     - 11.5 mV, 0.962%
-     - 1.20%
-     - (799.0, 1576.7), Metal1
-   * - shift, 55.4 mW in the grid
-     - VDD
-     - 5.06 mV, 0.422%
-     - 0.53%
-     - (1255.6, 1345.5), Metal1
-   * - shift
-     - VSS
-     - 6.85 mV, 0.571%
-     - 0.71%
-     - (957.1, 1689.7), Metal1
-   * - capture, 114.3 mW in the grid
-     - VDD
-     - 11.0 mV, 0.917%
-     - 1.15%
-     - (1690.3, 1595.2), Metal1
-   * - capture
-     - VSS
-     - 14.6 mV, 1.217%
-     - 1.52%
-     - (807.1, 1576.3), Metal1
-   * - mbist, 119.4 mW in the grid
-     - VDD
-     - 11.1 mV, 0.925%
-     - 1.16%
-     - (1690.3, 1595.2), Metal1
-   * - mbist
-     - VSS
-     - 14.7 mV, 1.225%
-     - 1.53%
-     - (963.6, 1690.0), Metal1
-
-The worst drop is on VSS under the mbist and capture workloads, 1.53% and
-1.52% at 1.25 times against 2%. The functional workload, the larger of the
-two that the requirement names, comes to 1.20%.
+The drop of each rail in each mode, and the current density, are tabled in
+the Vireo-GSC report by mode, which ``make signoff`` writes from the same
+run. In run 17 the worst drop is 1.233% on VSS under mbist, 1.54% at 1.25
+times against 2%. The functional workload, the larger of the two that the
+requirement names, comes to 0.958% (1.20% at 1.25 times).
 
 Current density is taken by ``make em`` on every grid segment and via at
 1.25 times each workload's current, as a share of the technology LEF's DC
-limit, against 70%. It peaks on the Metal1 rails:
+limit, against 70%. It peaks on the Metal1 rails, at 52.4% under capture, and
+every other layer stays lower.
 
-.. list-table::
-   :header-rows: 1
-
-   * - workload
-     - VDD, Metal1
-     - VSS, Metal1
-   * - functional
-     - 38.4%
-     - 51.3%
-   * - shift
-     - 22.8%
-     - 30.4%
-   * - capture
-     - 49.7%
-     - 67.2%
-   * - mbist
-     - 46.5%
-     - 65.7%
-
-Every other layer stays under 24% (TopMetal1 of VSS under mbist, 23.2%). The
-worst VSS rail segment of every workload lies at (412.7, 585.9), in the rows
-just above the segment queue, and under capture it is within 3 points of
-the limit.
-
-The figures leave out the pads' own current (27.4 mW of the 114.0 mW
+The figures leave out the pads' own current (27.4 mW of the 113.8 mW
 functional power), the ``IOVDD`` and ``IOVSS`` rails, which feed no core
 logic, and everything outside the bond pads (bond wires, package and
 board). They are static, and the activity comes from simulations without
@@ -662,21 +588,22 @@ back-annotated delays, so glitch power is left out.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views/`` from the routed
-database and the sealed GDS, and reads each one back with a tool that takes
-it in. It depends on ``make finish`` and ``make gds``, and ``make signoff``
-runs it. In run 14 every view was written and read back without a failure.
+``make views`` writes the views into ``build/views/`` from the final
+database (after the ECO) and the sealed GDS, and reads each one back with a
+tool that takes it in. It depends on ``make final`` and ``make gds``, and
+``make signoff`` runs it. In run 17 every view was written and read back
+without a failure.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - needed
-     - written by ``make views`` in run 14
+     - written by ``make views`` in run 17
      - read back by
    * - GDS
      - sealed and filled, top cell ``vireo``
-     - ``vireo.gds``, 2,690 x 2,690 um, 316 cells on 58 layers
+     - ``vireo.gds``, 2,690 x 2,690 um, 317 cells on 58 layers
      - KLayout
    * - LEF abstract
      - size, pins, obstructions
@@ -698,7 +625,7 @@ runs it. In run 14 every view was written and read back without a failure.
    * - SPEF
      - slow, typical and fast
      - ``vireo_slow.spef``, ``vireo_typ.spef`` and ``vireo_fast.spef``
-     - OpenSTA on ``vireo.v``, 86,567 nets with every loaded one annotated
+     - OpenSTA on ``vireo.v``, 86,532 nets with every loaded one annotated
    * - SDC
      - func, shift, capture and mbist
      - ``vireo_func.sdc``, ``vireo_shift.sdc``, ``vireo_capture.sdc`` and
@@ -723,14 +650,20 @@ timing model takes arcs only from clocks defined on ports, so
 Estimated and unchecked
 -----------------------
 
-* The design is not signed off. Run 16's sign-off passes every check but
+* The design is not signed off. Run 17's sign-off passes every check but
   one: the top layer rule counts the 42 port nets on TopMetal2 at the bond
-  pads against the locked top layer Metal5. ``make layers`` finds no signal
-  wire above Metal5 outside the pad and bond pad cells. The row is listed in
-  ``signoff/pending``. The thinnest margins are hold at the fast corner
-  (+0.006 ns from ``vec_data`` into the vector FIFO entries) and setup at
-  the slow corner
-  (+0.072 ns in the planner cell loop).
+  pads against the locked top layer Metal5. The release run of the sign-off
+  command, which allows nothing open, fails on the same item. ``make
+  layers`` finds no signal wire above Metal5 outside the pad and bond pad
+  cells. The row is listed in ``signoff/pending``. The thinnest margins are
+  hold at the fast corner (+0.006 ns from ``vec_data`` into the vector FIFO
+  entries) and setup at the slow corner (+0.072 ns in the planner cell
+  loop).
+* The clock slew limit of sign-off (150 ps at typical) covers the 7,379
+  register clock pins and leaves out the nine SRAM clock pins. On
+  sign-off's typical extraction those reach 171 ps (``u_z_0``) and 166 ps
+  (``u_xy_3``), under the 476 ps limit of the SRAMs' Liberty views, which
+  the electrical check holds them to.
 * The scan simulations and the protocol testbench have no back-annotated
   delays, so the tester's pin timing rests on the constraints alone. The
   capture multicycle paths rest on the protocol, which the testbench
@@ -738,7 +671,7 @@ Estimated and unchecked
 * The host's 9 ns budget for ``vec_ready`` is assumed.
 * The LEF and Liberty abstracts have not been compared with the sign-off
   timing, and the slow and fast SPEF carry the nominal extraction.
-* DRC ran the main deck and the density rules on run 16's GDS. The kit's
+* DRC ran the main deck and the density rules on run 17's GDS. The kit's
   extra rule sets were left out, and the 889 ``Pad.fR`` markers where a
   bond pad meets its I/O cell are not counted.
 * The antenna check could not judge the inputs of ``bondpad_70x70`` and

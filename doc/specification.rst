@@ -738,6 +738,20 @@ further RTL change. From here an RTL change needs a reason from a report, a
 review finding or a failing test, written in its commit message, and CI
 runs the coverage check.
 
+Release 1.0
+-----------
+
+Release 1.0 is the design that ``make signoff`` builds from a clean
+checkout of commit 1fc7b9d, with eight flow threads and eight ECO threads.
+That run is run 17, and its hand-off views, recorded figures and report by
+mode are the release's. Later commits change only documents, the run record
+and the recorded figures.
+
+Release 1.0 is not signed off. Sign-off of run 17 leaves one item open, the
+locked top layer of Metal5, which the sign-off command applies to the 42
+signal ports on the TopMetal2 bond pads as well, and the release run of the
+command allows nothing open. The own layer check stands in for that item.
+
 Verification plan
 -----------------
 

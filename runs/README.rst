@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the figures of the last recorded sign-off run (run 16),
+``signoff.csv`` holds the figures of the last recorded sign-off run (run 17, equal to run 16's),
 written by ``signoff run --record`` from ``make signoff``; the sign-off
 record check compares later runs with it.
 
@@ -162,6 +162,15 @@ runs 09, 12 and 15 estimates before routing.
    * - closing run with the ECO stage (``16_eco_closing.rst``)
      - ce2a8a6, flow of c21c423, ECO of bee3e1c, sign-off of 5ecc6bd
      - full sign-off after the ECO, recorded in ``signoff.csv``; SIGNOFF OPEN on the top-layer tool row only
+     - +0.072 func, capture and mbist; +0.095 shift (before the ECO -0.172, 2 endpoints)
+     - 0.0
+     - +0.006 (fast); met in every mode, output pins included
+     - 0 (global route)
+     - 0 router violations; main deck and density: 0 markers
+     - 1.266 mm2 cells, 52.90%
+   * - release run, release 1.0 (``17_release.rst``)
+     - ce2a8a6, every stage of 1fc7b9d in one ``make signoff``
+     - full sign-off after the ECO, recorded in ``signoff.csv`` (no figure changed); SIGNOFF OPEN on the top-layer tool row only, and ``--release`` FAIL on the same item
      - +0.072 func, capture and mbist; +0.095 shift (before the ECO -0.172, 2 endpoints)
      - 0.0
      - +0.006 (fast); met in every mode, output pins included

@@ -9,49 +9,50 @@ code. It is built in IHP SG13G2 as one flat level (`vireo`) with a 120 MHz
 core, nine SRAMs and a 64-pad ring, and has four modes (func, shift, capture
 and mbist).
 
-The design is **not signed off**, because the sign-off command's top-layer
+This is release 1.0: `make signoff` from a clean checkout of commit
+1fc7b9d, run 17 (`runs/17_release.rst`), with the RTL frozen at ce2a8a6.
+Release 1.0 is **not signed off**, because the sign-off command's top-layer
 rule counts the 42 bond pads of this level, which sit on TopMetal2 (a
-'tool:' row in `signoff/pending`, with `make layers` standing in). Every
-other check passes on run 16. Run 16 built the design at the 53% outline
-from RTL to a routed GDS with seal ring and fill in a clean clone: flow
-stages of commit c21c423, the ECO stage of bee3e1c, the sign-off run of
-5ecc6bd with `--record` (RTL frozen at ce2a8a6). The own checks ran on the
-same database. The figures below are from run 16 unless the row names
-another run.
+'tool:' row in `signoff/pending`, with `make layers` standing in). Sign-off
+of run 17 gives OPEN with every other check passing, and
+`signoff run --release` on the same database, which allows nothing open,
+fails on that item alone. The figures below are from run 17 and its own
+checks, unless the row names another run. Run 17 repeats run 16, the
+closing run, figure for figure.
 
-![routed design, run 16](runs/routed.png)
+![routed design, run 17](runs/routed.png)
 
 ## Targets and results
 
-Run records are in `runs/`. Run 16 is `runs/16_eco_closing.rst`.
+Run records are in `runs/`. Run 17 is `runs/17_release.rst`.
 
 | target | measured | where |
 |---|---|---|
-| 120 MHz core at the slow corner, 5% OCV, 250 ps setup uncertainty, every mode | met; func, capture and mbist +0.072 ns (planner cell loop, `g_cell[5]` to `g_cell[5].e[1]`), shift +0.095 ns | run 16, sign-off slack |
-| hold at every corner in every mode | met; worst +0.006 ns at fast in func and mbist (`vec_data` into the `vec_fifo` entries); head and laser pins +0.122 ns fast | run 16, sign-off slack |
-| port budgets at the pins (vector 9 ns, SPI 18/20 ns, head and laser 7.5 ns, 10 pF; tester windows of the shift-rate protocol) | the sign-off port-budget rule passes in all four modes | run 16, sign-off sdc |
-| port registers within 0.5 ns of the mean | 0.335 ns at worst (capture) | run 16, sign-off clocks |
-| clock pin slew at typical, 150 ps | 128 ps at worst, 0 of 7,379 pins over | run 16, sign-off clocks |
-| one segment every 10 cycles, a point every 32, pulses every 12, latency 13 fixed | `segment_cycles` 9.598, `point_cycles` 32, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | run 16, sign-off goals |
-| bench on the synthesized and routed netlists, memory BIST on the final netlist | 24 of 24 gate-level runs pass, BIST among them; March C- on the final netlist, 5,127 cycles, fail map 0 | run 16, sign-off gatesim and `make mbist-march` |
-| full scan, eight chains within 5% | 7,374 scan flops in chains of 911 to 928; scan shift through all chains of the routed netlist, 8,154 bits, 0 errors | run 16, `make scan-shift` |
-| test protocol at the pins | 3 patterns through shift, stop, strobe and capture on the routed netlist, 22,035 unloaded bits and 51 strobed outputs equal to the RTL, 0 protocol failures | run 16, `make scan-protocol` |
-| no control output unknown after reset | 17 of 17 output bits known | run 16, `make four-state` |
-| hold buffers under 8% of cell area | 0.82% | run 16, `make hold-area` |
-| core utilization 53% | 52.90% routed | run 16, `make utilization` |
-| die area 7.0 to 7.3 mm2 | 7.236 mm2, 2,690 um square | run 16, sign-off goals |
-| static IR drop under 1.6% at 1.0 times | func 0.958% VSS, 0.724% VDD; shift 0.569% VSS, 0.417% VDD; capture 1.225% VSS, 0.925% VDD; mbist 1.233% VSS, 0.942% VDD | run 16, sign-off ir and `make shift-ir capture-ir mbist-ir` |
-| current density under 70% of the DC limit at 1.25 times | worst Metal1 rails: capture 52.4% (VDD), mbist 50.1% (VSS), func 40.3%, shift 24.1% | run 16, `make em` |
-| slew, capacitance and fanout | met at every corner in every mode (37 of 37 items) | run 16, sign-off electrical |
-| signals on Metal1 to Metal5 | no signal or clock wire above Metal5 outside the pad and bond-pad cells (86,490 nets, 1,221,074 shapes); the sign-off check counts the bond pads and fails | run 16, `make layers`; sign-off routing |
-| keep-out, pad sides, SRAM orientation and channels, rail vias, chains, routing layers | all 79 floorplan check items pass | run 16, `make check-floorplan` |
-| coverage 90% of lines and branches | 100% of both (1,331 lines, 671 branches), with 10 points excluded with reasons | run 16, sign-off coverage |
-| mutants | 30 of 30 caught, control 20 of 20 | run 16, sign-off mutants |
-| LVS of the sealed and filled GDS | 26 of 26 items pass, 502,320 instances and 87,371 nets compared | run 16, sign-off lvs |
-| DRC of the sealed and filled GDS | main deck and density rules pass (591 rules, 0 markers); the 889 Pad.fR markers where the kit's bond pad meets its I/O cell are not counted, and the kit's extra rule sets are left out as at a release | run 16, sign-off drc |
-| antennas | 0 nets over a rule, after two repair rounds in detailed routing | run 16, sign-off antenna |
-| about 31,000 cells | 73,941 logic cells with `PLANNER_CELLS = 16`; the specification corrects the planned size | run 16, sign-off size |
-| power | 113.8 mW on the workload at typical | run 16, sign-off power |
+| 120 MHz core at the slow corner, 5% OCV, 250 ps setup uncertainty, every mode | met; func, capture and mbist +0.072 ns (planner cell loop, `g_cell[5]` to `g_cell[5].e[1]`), shift +0.095 ns | run 17, sign-off slack |
+| hold at every corner in every mode | met; worst +0.006 ns at fast in func and mbist (`vec_data` into the `vec_fifo` entries); head and laser pins +0.122 ns fast | run 17, sign-off slack |
+| port budgets at the pins (vector 9 ns, SPI 18/20 ns, head and laser 7.5 ns, 10 pF; tester windows of the shift-rate protocol) | the sign-off port-budget rule passes in all four modes | run 17, sign-off sdc |
+| port registers within 0.5 ns of the mean | 0.335 ns at worst (capture) | run 17, sign-off clocks |
+| clock pin slew at typical, 150 ps | 128 ps at worst, 0 of 7,379 pins over | run 17, sign-off clocks |
+| one segment every 10 cycles, a point every 32, pulses every 12, latency 13 fixed | `segment_cycles` 9.598, `point_cycles` 32, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | run 17, sign-off goals |
+| bench on the synthesized and routed netlists, memory BIST on the final netlist | 24 of 24 gate-level runs pass, BIST among them; March C- on the final netlist, 5,127 cycles, fail map 0 | run 17, sign-off gatesim and `make mbist-march` |
+| full scan, eight chains within 5% | 7,374 scan flops in chains of 911 to 928; scan shift through all chains of the routed netlist, 8,154 bits, 0 errors | run 17, `make scan-shift` |
+| test protocol at the pins | 3 patterns through shift, stop, strobe and capture on the routed netlist, 22,035 unloaded bits and 51 strobed outputs equal to the RTL, 0 protocol failures | run 17, `make scan-protocol` |
+| no control output unknown after reset | 17 of 17 output bits known | run 17, `make four-state` |
+| hold buffers under 8% of cell area | 0.82% | run 17, `make hold-area` |
+| core utilization 53% | 52.90% routed | run 17, `make utilization` |
+| die area 7.0 to 7.3 mm2 | 7.236 mm2, 2,690 um square | run 17, sign-off goals |
+| static IR drop under 1.6% at 1.0 times | func 0.958% VSS, 0.724% VDD; shift 0.569% VSS, 0.417% VDD; capture 1.225% VSS, 0.925% VDD; mbist 1.233% VSS, 0.942% VDD | run 17, sign-off ir and `make shift-ir capture-ir mbist-ir` |
+| current density under 70% of the DC limit at 1.25 times | worst Metal1 rails: capture 52.4% (VDD), mbist 50.1% (VSS), func 40.3%, shift 24.1% | run 17, `make em` |
+| slew, capacitance and fanout | met at every corner in every mode (37 of 37 items) | run 17, sign-off electrical |
+| signals on Metal1 to Metal5 | no signal or clock wire above Metal5 outside the pad and bond-pad cells (86,490 nets, 1,221,074 shapes); the sign-off check counts the bond pads and fails | run 17, `make layers`; sign-off routing |
+| keep-out, pad sides, SRAM orientation and channels, rail vias, chains, routing layers | all 79 floorplan check items pass | run 17, `make check-floorplan` |
+| coverage 90% of lines and branches | 100% of both (1,331 lines, 671 branches), with 10 points excluded with reasons | run 17, sign-off coverage |
+| mutants | 30 of 30 caught, control 20 of 20 | run 17, sign-off mutants |
+| LVS of the sealed and filled GDS | 26 of 26 items pass, 502,320 instances and 87,371 nets compared | run 17, sign-off lvs |
+| DRC of the sealed and filled GDS | main deck and density rules pass (591 rules, 0 markers); the 889 Pad.fR markers where the kit's bond pad meets its I/O cell are not counted, and the kit's extra rule sets are left out as at a release | run 17, sign-off drc |
+| antennas | 0 nets over a rule, after two repair rounds in detailed routing | run 17, sign-off antenna |
+| about 31,000 cells | 73,941 logic cells with `PLANNER_CELLS = 16`; the specification corrects the planned size | run 17, sign-off size |
+| power | 113.8 mW on the workload at typical | run 17, sign-off power |
 
 ## What is closed and what is open
 
@@ -68,7 +69,7 @@ Closed:
 - the clock tree with balanced group trees, generator registers and test
   clock taps,
 - the closing ECO on the routed database (`make final`, part of
-  `make signoff`), which in run 16 took setup from -0.172 to +0.072 ns,
+  `make signoff`), which in runs 16 and 17 took setup from -0.172 to +0.072 ns,
   cleared slew on 11 SRAM inputs and capacitance on one net, and moved five
   register clock pins off trunk nets, in one round with no router
   violations,
@@ -82,12 +83,13 @@ Closed:
 Open:
 - the locked top layer (Metal5), which the sign-off command also applies to
   the bond pads; `make layers` stands in for it and passes,
-- release 1.0: `signoff run --release` allows nothing open, so it cannot
-  pass while the tool row stands,
+- release 1.0 as signed off: `signoff run --release` on run 17's database
+  fails on the top-layer item alone (28 checks pass), since a release
+  allows nothing open,
 - the thinnest margins are hold at the fast corner (+0.006 ns from
   `vec_data` into the vector FIFO entries in func and mbist) and setup at
   the slow corner (+0.072 ns in the planner cell loop); antenna repair
-  still needs two detailed-routing rounds (15 nets, then 1), whose nets
+  still needs two detailed-routing rounds (in run 16, 15 nets then 1), whose nets
   share no unit.
 
 ## Hand-off views
