@@ -121,10 +121,10 @@ picture: $(GDS_OUT)
 # Rebuilds every result from the checkout to GDS, then runs the sign-off
 # command and the project's own layout and simulation scripts.
 # SIGNOFF_FLAGS: --record writes the run's figures to runs/signoff.csv.
-# The report by mode names the run by its commit unless REPORT_RUN is given.
+# The report by mode names the run by its commit unless REPORT_RUN is given
+# (flow/checks.mk).
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
-REPORT_RUN ?= make signoff of $(shell git rev-parse --short HEAD)
 OWN_CHECKS = scan-shift four-state scan-capture mbist-march utilization hold-area \
 	shift-ir capture-ir mbist-ir em layers check-floorplan scan-protocol
 signoff: views

@@ -56,10 +56,12 @@ em:
 
 # REPORT BY MODE
 # Written from a sign-off folder and the outputs of the IR targets and em in
-# POWER_DIR. REPORT_RUN names the run of the sign-off folder, and OWN_RUN
-# what made POWER_DIR if that is not the same run.
+# POWER_DIR. REPORT_RUN names the run of the sign-off folder, by default the
+# checkout's commit, and OWN_RUN what made POWER_DIR if that is not the same
+# run.
 SIGNOFF_DIR ?= build/signoff/vireo
-REPORT_RUN ?=
+REPORT_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null)
+REPORT_RUN ?= $(if $(REPORT_COMMIT),make signoff of $(REPORT_COMMIT))
 OWN_RUN ?= $(REPORT_RUN)
 
 .PHONY: report-by-mode

@@ -2,11 +2,26 @@ Release run
 ===========
 
 ``make signoff`` from a clean clone of commit 1fc7b9d, with eight flow
-threads and eight ECO threads (``make signoff ECO_THREADS=8 NUM_CORES=8``),
+threads and eight ECO threads and the run's name for the report by mode::
+
+    make signoff ECO_THREADS=8 NUM_CORES=8 REPORT_RUN='run 17, the release run, make signoff of 1fc7b9d'
+
 and then ``signoff run signoff/vireo.toml --release`` on the same database
 with its own output folder. This run is release 1.0. Every stage ran in
 one pass, from synthesis through the ECO, the sealed GDS, the views, the
-sign-off run and the own checks, and ``make signoff`` exited 0.
+sign-off run and the own checks, and ``make signoff`` exited 0. The name
+given in ``REPORT_RUN`` is the one in the header of the report by mode.
+
+Without ``REPORT_RUN`` on the command line, the same command from a clean
+checkout of 1fc7b9d fails in its last step after every check has passed,
+and exits 2::
+
+    report-by-mode FAIL: REPORT_RUN names no run, for example REPORT_RUN='run 14'
+
+``flow/checks.mk`` set an empty default before the Makefile's default to
+the commit could apply. The default is now set once, in ``flow/checks.mk``,
+to ``make signoff of`` and the checkout's commit, so the release command
+runs as documented from the commit that made that change on.
 
 The flow stages, the ECO scripts and the RTL are those of run 16, which
 was pieced together from three commits. Run 17 shows that the checkout
