@@ -6,10 +6,11 @@ They were given only the requirements and the plan, worked concrete cases
 through it (area and pin counts, timing budgets across boundaries and corners,
 clocks, power and the design's own hazards) and reported only faults they
 could show with a failing case. Further cases, S1 to S8, were added later.
-S1 to S5 were fixed in the plan, and S6 to S8, found in the reference model
-after the RTL freeze, are restrictions of the interface. The last column
-names the run of ``tb/vireo_tb.sv``, of the model's tests or of the flow that
-must show the fix.
+S1 to S5 were fixed in the plan. S6 to S8, found in the reference model
+after the RTL freeze, were restrictions of the interface in release 1.0 and
+are fixed by release 1.1's functional ECO. The last column names the run of
+``tb/vireo_tb.sv``, of the model's tests or of the flow that must show the
+fix.
 
 .. list-table::
    :header-rows: 1
@@ -147,15 +148,19 @@ must show the fix.
        interface asks for one launch per crossing. One half-rate edge cannot
        carry two fine codes, so no RTL could meet that text.
      - minor
-     - None in the frozen RTL. The interface now requires ``SPACING`` of
-       at least 12 x 2^-16 unit whenever a LASER segment is sent.
-     - model test ``SpacingZeroTest``; no bench case
+     - Release 1.0: none; the interface requires ``SPACING`` of at least
+       12 x 2^-16 unit. Release 1.1: a ``SPACING`` below 12 is refused, and
+       counted steps of at most ``P`` keep due pulses 12 cycles apart.
+     - release 1.1 bench ``unserved`` (case ``zero_spacing_merge``); model
+       test ``UnservedTest``
    * - S7 LASER segment at zero spacing
      - At ``SPACING`` 0, ``P`` is 0, so a LASER segment of non-zero length
        gets ``vc`` = 0 and the motion never ends.
      - minor
-     - The same restriction on ``SPACING``.
-     - model test ``SpacingZeroTest``
+     - Release 1.0: the same restriction. Release 1.1: a ``SPACING`` below
+       12 is refused, so ``P`` is at least 1.
+     - release 1.1 bench ``unserved`` (case ``zero_spacing_stall``); model
+       test ``UnservedTest``
    * - S8 first step of a mark above the spacing
      - With ``SPACING`` below about 0.03 unit after 1-unit segments, the
        first arc step of a mark entered from a faster move can exceed
@@ -163,8 +168,90 @@ must show the fix.
        is negative. Found by a random search of the model; 2,511 jobs with
        ``SPACING`` of 1 unit or more found no bad code.
      - minor
-     - Not fixed. The interface states the range that was searched.
-     - none
+     - Release 1.0: none; the interface states the range that was searched.
+       Release 1.1: at a segment end the velocity is clamped to the next
+       segment's range and the carried part of the step cut to its ``vc``,
+       so no counted step exceeds ``P``.
+     - release 1.1 bench ``unserved`` (case ``fast_entry``); model test
+       ``UnservedTest``
+
+Release 1.1
+-----------
+
+The plan of the functional ECO (the cause of S8, the change, the argument
+for the accepted range, the register rules, the physical ECO) was reviewed
+before its RTL was settled by a reviewer who had no part in it, with the
+requirements, the specification and the plan. The reviewer worked the
+failing cases, the register write orders, the new logic's timing at the
+slow corner, scan and BIST through the change, and ran the model, a bench of
+the register file alone, a bench of the motion units against the model
+(389 random jobs, 22.1 million cycles) and OpenSTA on both synthesized
+netlists. E5 was found while planning the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 8 30 12
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1 end test on the velocity loop
+     - The planned select of cell 1's range comes from the segment end test
+       (``rem <= vv``, which starts at ``v``) and fed the bound operand of
+       both 38-bit compares. Synthesis put it in series ahead of the carry
+       chains: slack at synthesis fell by 0.75 to 1.05 ns on ``v``,
+       ``vv_k``, ``rise``, ``rise_k`` and ``s``, whose release 1.0 slack
+       after the clock tree is 0.20 to 0.39 ns.
+     - serious
+     - Both ranges compared side by side from registers (cell 1's floor as
+       ``CREEP`` and ``vc`` apart), the end test picking the results as
+       gates. Written as a mux, Yosys shared one adder between the ranges
+       and the loss was still 0.5 to 0.7 ns; as gates, every endpoint is at
+       or above release 1.0 at synthesis.
+     - STA of both netlists (specification, Release 1.1); the ECO's
+       sign-off setup
+   * - E2 carried distance not counted
+     - The first plan clamped only the velocity. The step that ends a fast
+       move still carried up to its ``vc`` into the mark uncounted:
+       ``SPACING`` 804, a mark entered 15 spacings deep, 5,935 pulses where
+       its length gives 5,950, with nothing at the pins.
+     - serious
+     - The carried part is cut to the next segment's ``vc`` and counted by
+       the pulse path when that segment is a LASER segment; the step that
+       ends a mark counts only the part inside it. A mark gets exactly one
+       pulse for each whole spacing of its length.
+     - model test ``UnservedTest`` (pulses per mark of every case); bench
+       ``unserved``
+   * - E3 documents of release 1.0
+     - The interface kept the ``CREEP`` rule and the head-only clamp, and
+       gave no order for the ``SPACING`` halves: written ``SPACING_HI``
+       first from reset, 0x0000_0800 becomes 0x0010_0800 with only
+       ``CFG_REFUSED`` set.
+     - serious
+     - The interface describes release 1.1 (refusals, write order, clamp,
+       carry, counted steps) and lists release 1.0's differences.
+     - bench ``unserved`` (planning writes in both orders)
+   * - E4 model tests of release 1.0
+     - Two model tests still expected release 1.0's behaviour at
+       ``SPACING`` 0, and the generator's pulses-per-mark check failed on
+       the new cases.
+     - minor
+     - Tests rewritten for release 1.1 (``UnservedTest``); with E2 fixed
+       the generator's check passes.
+     - ``make model`` on the patched copy, in CI
+   * - E5 values that stop a segment
+     - A ``SPEEDn`` of 0 gives every segment of that class ``vc`` = 0, which
+       never ends, as S7 does for LASER segments; ``ACCEL`` 0 with
+       ``CREEP`` 0 leaves the velocity at 0.
+     - minor
+     - ``ACCEL`` 0 and ``SPEEDn`` 0 are refused like a ``SPACING`` below 12.
+     - bench ``unserved`` (planning writes)
+
+The reviewer also noted what was not checked: the full bench, gate-level
+runs and mutants on the patched RTL, a ``CORE_FLUSH`` in the middle of a mark
+(reasoned only) and a proof of the liveness argument.
 
 Checked and found to hold
 -------------------------

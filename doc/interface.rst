@@ -2,9 +2,11 @@ Vireo-GSC interface
 ===================
 
 This note defines what is seen at the pins and in the registers of the
-Vireo-GSC, closely enough to write a testbench from it. Numbers in the
-arithmetic sections are exact. The reference model in ``model/`` implements
-the same rules and is the tie-breaker where a sentence here is unclear.
+Vireo-GSC release 1.1, closely enough to write a testbench from it. Numbers in
+the arithmetic sections are exact. The reference model of release 1.1 (the
+model in ``model/`` with ``eco/release_1_1.patch`` applied) implements the
+same rules and is the tie-breaker where a sentence here is unclear. Release
+1.0 differs in the points listed at the end of this note.
 
 Ports
 -----
@@ -249,7 +251,8 @@ Registers
      - ``ACCEL``
      - RW, planning
      - 0x0100
-     - ``A``, acceleration limit, LSB 2^-24 unit per cycle squared
+     - ``A``, acceleration limit, LSB 2^-24 unit per cycle squared; 0 is
+       refused
    * - 0x11
      - ``JERK_SHIFT``
      - RW, planning
@@ -265,15 +268,13 @@ Registers
      - ``CREEP``
      - RW, planning
      - 0x0100
-     - lowest velocity inside a segment, LSB 2^-16 unit per cycle; must
-       not exceed ``floor(SPACING / 12)``, or the first steps of a mark
-       entered from a faster move can bring two pulses closer than 12
-       cycles
+     - lowest velocity inside a segment, LSB 2^-16 unit per cycle
    * - 0x14
      - ``SPACING_LO``
      - RW, planning
      - 0x0000
-     - pulse spacing bits 15:0, LSB 2^-16 unit
+     - pulse spacing bits 15:0, LSB 2^-16 unit; a ``SPACING`` below 12 is
+       refused
    * - 0x15
      - ``SPACING_HI``
      - RW, planning
@@ -283,7 +284,8 @@ Registers
      - ``SPEED0`` to ``SPEED15``
      - RW, planning
      - 0x1000
-     - cruise velocity of each speed class, LSB 2^-12 unit per cycle
+     - cruise velocity of each speed class, LSB 2^-12 unit per cycle; 0 is
+       refused
    * - 0x30
      - ``GRID_POINTS``
      - RW, planning
@@ -322,11 +324,23 @@ to them are ignored. Values outside a field's stated range are clamped to the
 range (``GRID_POINTS`` to 3..43, ``GRID_SHIFT`` to 14..19).
 
 Planning registers are written only while the motion pipeline is idle
-(``STATUS.BUSY`` clear). A write at other times is refused: the register keeps
-its value and ``STATUS.CFG_REFUSED`` is set. ``BUSY`` is set while the segment
+(``STATUS.BUSY`` clear), and only with values that the pipeline can serve. A
+write at other times, and a write that would leave ``SPACING`` below 12,
+``ACCEL`` at 0 or a ``SPEEDn`` at 0, is refused: the register keeps its value
+and ``STATUS.CFG_REFUSED`` is set. ``BUSY`` is set while the segment
 queue holds a record, the intake or planner holds a segment, or the profile
-generator runs. A write of ``SPACING_LO`` or ``SPACING_HI`` also reloads the
-arc accumulator (see Pulses).
+generator runs. A write of ``SPACING_LO`` or ``SPACING_HI`` that is taken also
+reloads the arc accumulator (see Pulses).
+
+``SPACING`` is judged as the 32-bit value that the write would leave, with the
+other half as it stands. A host therefore writes the two halves in an order
+that never passes through a value below 12: ``SPACING_LO`` first when the new
+``SPACING_HI`` is 0, and ``SPACING_HI`` first otherwise. Both orders are
+accepted wherever neither step falls below 12. In the other order one half is
+refused, so the register holds a mix of the old and new halves (writing
+0x0000_0800 from the reset value 0x0010_0000 with ``SPACING_HI`` first leaves
+0x0010_0800) and ``CFG_REFUSED`` is the only sign. A host should read
+``STATUS`` after configuring and clear ``CFG_REFUSED``.
 
 ``GRID_INDEX`` advances after each ``GRID_DZ`` write: ``gx`` counts up, and
 after ``GRID_POINTS - 1`` it returns to 0 and ``gy`` counts up. Grid data
@@ -354,6 +368,17 @@ Requests on one resource
      - the bit stays set
    * - planning write while ``BUSY``
      - refused, ``CFG_REFUSED`` set
+   * - planning write that would leave ``SPACING`` below 12, ``ACCEL`` at 0 or
+       a ``SPEEDn`` at 0
+     - refused, ``CFG_REFUSED`` set, the arc accumulator is not reloaded
+   * - ``SPACING_LO`` and ``SPACING_HI`` writes
+     - each judged on the 32-bit value it would leave; the order is free
+       where neither step falls below 12
+   * - planning write and a record still in the vector FIFO or receiver
+     - the record's segment takes the values in force when the intake takes
+       it, so the order is free
+   * - ``CREEP`` and ``SPACING``
+     - independent; any ``CREEP`` is taken with any ``SPACING``
    * - ``GRID_VALID`` write while BIST runs
      - ignored; BIST clears the bit when it ends
    * - ``BIST_START`` while BIST runs
@@ -491,36 +516,57 @@ segment):
    ``a' = min(a + j, amax)``; else if ``dn``, ``a' = max(a - j, -amax)``;
    else ``a`` moves by ``j`` towards 0 without crossing it.
 3. Velocity: ``v' = v + a'``, clamped to
-   ``[min(CREEP, vc) << 16, vc << 16]``; when clamped, ``a' = 0``.
+   ``[min(CREEP, vc) << 16, vc << 16]``; when clamped, ``a' = 0``. Here
+   ``vc`` is that of the segment that runs in the next cycle: the head's, or
+   cell 1's in a cycle in which the segment ends and motion goes on (step 4).
 4. Position: ``s + vv``. If ``s + vv >= L << 16`` the segment ends and the
-   planner shifts. With a valid cell 1 and no STOP flag,
-   ``s' = s + vv - (L << 16)`` and motion goes on with the next segment.
-   Otherwise motion stops: ``s``, ``v``, ``a`` and the decision stages clear,
-   and the arc step is ``(L << 16) - s``, or 0 if a carried ``s`` already
-   reaches the end.
+   planner shifts. With a valid cell 1 and no STOP flag, motion goes on with
+   cell 1's segment, entered at ``s' = min(s + vv - (L << 16), vc1)``, where
+   ``vc1`` is cell 1's ``vc``: the part of the step beyond the end is cut to
+   the next segment's velocity. Otherwise motion stops: ``s``, ``v``, ``a``
+   and the decision stages clear.
 
-The arc step ``darc`` is ``vv`` in all other running cycles. Because ``vc``
-never exceeds ``P``, twelve arc steps never exceed one spacing.
+The arc step ``darc`` is the distance that the pulse path counts in a
+running cycle, and a cycle is a marking cycle if it counts any:
+
+- in a cycle in which the segment goes on, ``vv``, and the cycle marks if
+  the head is a LASER segment;
+- in a cycle that ends the segment and goes on, ``(L << 16) - s`` if the
+  head is a LASER segment, plus ``s'`` if cell 1's segment is, and the cycle
+  marks if either is;
+- in a cycle that stops motion, ``(L << 16) - s``, or 0 if ``s`` already
+  reaches the end, and the cycle marks if the head is a LASER segment.
+
+So a mark counts exactly the length of its LASER segments. No counted step
+exceeds the ``vc`` of the LASER segment it lies in: inside a segment the
+velocity is held to its own range, its first step to the range chosen at
+the end of the segment before it, and the part carried into it to its
+``vc``. Since ``vc`` never exceeds ``P``, twelve counted steps never exceed
+one spacing.
 
 Pulses
 ~~~~~~
 
 The arc accumulator ``r`` (40-bit signed) holds minus the distance to the next
-pulse, in ``[-SPACING, 0)``. In a running cycle of a LASER segment,
-``t = r + darc``; if ``t >= 0`` a pulse is due, ``r' = t - SPACING``, and the
-fine code is ``63 - floor(64 * t / darc)``. Otherwise ``r' = t``. In all
-other cycles, and on a spacing write, a flush or ``rst_n``, ``r = -SPACING``,
-so the first pulse of a mark comes one spacing after the mark starts.
+pulse, in ``[-SPACING, 0)``. In a marking cycle, ``t = r + darc``; if
+``t >= 0`` a pulse is due, ``r' = t - SPACING``, and the fine code is
+``63 - floor(64 * t / darc)``. Otherwise ``r' = t``. In all other cycles, and
+on a spacing write, a flush or ``rst_n``, ``r = -SPACING``, so the first pulse
+of a mark comes one spacing after the mark starts, and a mark of length ``L``
+gets ``floor((L << 16) / SPACING)`` pulses.
+
+Because every counted step is at most ``P`` and ``P`` is less than
+``SPACING``, a crossing leaves ``0 <= t < darc``, so ``r'`` stays in
+``[-SPACING, 0)`` and the fine code in 0 to 63. Between two crossings the
+counted steps, both ends included, sum to more than ``SPACING``, which is at
+least ``12 * P``, so due pulses are at least 12 cycles apart and each is
+launched.
 
 A pulse due at clk edge n (the edge that writes ``r'``) is launched at the
 first half-rate edge m with ``m >= n + 12``: ``laser_fire`` is high from edge
 m to edge m + 2, ``laser_delay[5:0]`` is the fine code and ``laser_delay[6]``
-is 1 if ``m = n + 12``. ``laser_delay`` is 0 while ``laser_fire`` is low, and
-the fine code is 0 if ``SPACING`` is 0. ``SPACING`` must be at least 12
-(LSB 2^-16 unit) whenever a LASER segment is sent: at 0 a LASER segment
-never ends, and pulses due on consecutive cycles are launched as one. The
-reference model has been searched for fine codes outside 0 to 63 with
-``SPACING`` of 1 unit or more only. The board adds ``laser_delay[6]`` core cycles plus
+is 1 if ``m = n + 12``. ``laser_delay`` is 0 while ``laser_fire`` is low.
+The board adds ``laser_delay[6]`` core cycles plus
 ``laser_delay[5:0] / 64`` of a core cycle, so every pulse leaves a fixed
 13 cycles plus the fine delay after the true crossing.
 
@@ -649,3 +695,27 @@ first capture pulse comes at least one period after the capture strobe, so
 ``clk`` stays stopped for at least five periods after the last shift pulse.
 After the capture pulses ``clk`` stops again, at least one period before
 the inputs change and ``scan_en`` rises for the next shift.
+
+Release 1.0
+-----------
+
+Release 1.0 differs from release 1.1 only in the planning registers and the
+motion at a segment end. A host that drives both releases keeps to the rules
+of release 1.0 below, which release 1.1 also serves.
+
+- Release 1.0 takes ``SPACING`` below 12, ``ACCEL`` 0 and ``SPEEDn`` 0. At a
+  ``SPACING`` below 12 a LASER segment of non-zero length gets ``vc`` = 0 and
+  never ends, and at 0 pulses due on consecutive cycles are launched as one.
+  A ``SPEEDn`` of 0 stops every segment of that class in the same way.
+- Release 1.0 clamps ``v'`` to the head's range in every cycle and carries
+  ``s + vv - (L << 16)`` into the next segment uncut. Its pulse path counts
+  ``vv`` in the cycles of LASER segments only, so the part of a step that
+  enters a mark is not counted, and the step that ends a mark is counted in
+  full.
+- A mark entered from a faster move therefore starts at up to the previous
+  segment's ``vc``. Below a ``SPACING`` of about 0.03 unit the first counted
+  step can exceed ``SPACING`` and a fine code fall outside 0 to 63, and with
+  ``CREEP`` above ``SPACING`` two pulses can be due within 12 cycles, of
+  which release 1.0 launches one. Release 1.0 is served only with
+  ``SPACING`` of at least 1 unit, ``CREEP`` of at most ``floor(SPACING / 12)``
+  and no ``SPEEDn`` or ``ACCEL`` of 0.

@@ -752,6 +752,110 @@ locked top layer of Metal5, which the sign-off command applies to the 42
 signal ports on the TopMetal2 bond pads as well, and the release run of the
 command allows nothing open. The own layer check stands in for that item.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO. It answers S6, S7 and S8
+of the design review and the rule on ``CREEP``, with which one register value
+from the host could hang the motion or misplace pulses. Release 1.0's RTL,
+constraints and flow scripts are left as they are, and ``make signoff`` still
+builds its database. The change is the patch ``eco/release_1_1.patch`` (RTL,
+model, bench and cases), which ``make eco11-src`` applies to a copy, and the
+ECO scripts in ``eco/``, which edit release 1.0's final database.
+
+Cause
+~~~~~
+
+S7 and S6 follow from ``SPACING`` below 12: ``P = floor(SPACING / 12)`` is 0,
+so a LASER segment of non-zero length has ``vc`` = 0 and never ends, and at 0
+every marking cycle crosses. S8 and the ``CREEP`` case have one cause, found
+in the model. Release 1.0 clamps ``v'`` to the head's range, also in the
+cycle that ends the head, and carries the whole overshoot into the next
+segment. The braking law (decisions three cycles late, a jerk-limited ramp,
+the look-ahead ``lu << k``) does not bring a segment's end below the next
+segment's ``vc``, and the creep floor of a fast move lies above the ``vc`` of
+a slow mark when ``CREEP`` does. A mark's first step is therefore bounded
+only by the previous segment's ``vc`` (up to 0xFFFFF), whatever ``SPACING``
+is. A random search of the model gave, for example, ``SPACING`` 1620,
+``CREEP`` 16, ``ACCEL`` 0x2000 and ``JERK_SHIFT`` 5: a 108-unit move entering a
+1-unit mark at ``vv`` = 4535 where ``P`` is 135, with a fine code of -614 and
+pulse gaps of 1, 2 and 8 cycles. No refusal of register values can cure this,
+so the pulse path is fixed at its cause.
+
+Change
+~~~~~~
+
+* The profile generator clamps ``v'`` to cell 1's range in a cycle that ends
+  the head and goes on, and cuts the part of the step carried into cell 1 to
+  cell 1's ``vc``. The pulse path counts the part of each step that lies in
+  LASER segments, so a mark counts exactly its length (interface, Profile
+  generator and Pulses). Both ranges are compared side by side from
+  registers and the end test picks the result as gates, because Yosys shares
+  one adder between muxed compares and puts the end test ahead of it.
+* The planner passes cell 1's LASER flag to the profile generator.
+* The register file refuses a planning write that would leave ``SPACING``
+  below 12, ``ACCEL`` at 0 or a ``SPEEDn`` at 0, as it refuses a write while
+  busy. ``CREEP`` no longer has a rule.
+
+No flop is added or removed, so scan chains and BIST are unchanged. The
+interface derives the guarantee for every accepted value from its own
+arithmetic: every counted step is at most ``P``, so ``r`` stays in range,
+fine codes stay in 0 to 63, pulses are at least 12 cycles apart and a mark
+gets one pulse for each whole spacing of its length. Every segment of
+non-zero length has ``vc`` of at least 1 and a velocity that cannot rest at
+0, so it ends. A search of 1,500 random jobs of the model (``SPACING`` 12 to
+70,000, ``CREEP`` up to ``P``, four ``ACCEL`` values, ``JERK_SHIFT`` 2 to 9)
+found no violation of these properties; it supports the argument and is not
+the guarantee.
+
+Timing at synthesis, slow corner, ideal clocks, worst slack in ns of the
+profile generator's one-cycle loop (OpenSTA on the synthesized netlists):
+
+=============  ===========  ========================  ===========
+endpoints      release 1.0  muxed compares (dropped)  release 1.1
+=============  ===========  ========================  ===========
+``v``          2.792        2.146                     2.797
+``vv_k``       2.537        1.953                     2.590
+``rise_k``     2.389        1.902                     2.651
+``a_plus``     2.763        2.048                     2.798
+``s``          2.561        2.601                     2.975
+=============  ===========  ========================  ===========
+
+Physical ECO
+~~~~~~~~~~~~
+
+The patched copy is synthesized with the release's settings
+(``make eco11-synth``). ``eco/cones.py`` flattens both netlists as the
+database names them and finds the registers whose next state changed: a cone
+of the same structure is unchanged, the others are simulated on 4,096 random
+vectors, and those that agree are given to z3, which proves them equal,
+proves them different or leaves them undecided in ten seconds. Undecided
+registers agree on every vector and keep their release cones; sign-off's
+equivalence check against the patched netlist judges the result. The fan-in
+cones of the changed registers are copied from the patched netlist into
+release 1.0's final database (``eco/functional.tcl``), the gates left without
+a load are swept, and each new cell is placed at the centre of the placed
+cells it joins. The release's ECO routing script then legalizes only the new
+cells, reroutes their nets and the nets that lost a load, repairs antennas and
+puts back the fill, and the release's closing ECO repairs slew, capacitance,
+hold and setup on the result (``make eco11``).
+
+Release 1.1 has its own sign-off configuration, ``signoff/vireo_eco.toml``,
+with the same locked limits, a ``[frozen]`` table against release 1.0's final
+database (ports, pins, pin order, outline, clock tree and placement, with the
+removed and moved cells listed by ``make eco11-frozen`` and their reason),
+and these targets, set before its first run:
+
+=========================  =========================================
+target                     bound
+=========================  =========================================
+cells added                at most 8,000
+cells removed              at most 8,000
+nets rerouted              at most 20,000
+setup slack, every mode    at least +0.072 ns (release 1.0)
+hold slack, every mode     at least +0.006 ns (release 1.0)
+=========================  =========================================
+
 Verification plan
 -----------------
 
@@ -817,6 +921,14 @@ writes and the frames and pulses that must follow. The testbench
 * ``spacing``: spacing writes during motion and while idle. A write while busy
   is refused with ``CFG_REFUSED``, and an accepted one reloads the
   accumulator.
+* ``unserved`` (release 1.1): the planning writes of ``planning_writes``
+  (``SPACING`` in both orders across 12 and 65536, ``ACCEL`` 0, every
+  ``SPEEDn`` at 0, ``CREEP`` at both ends) checked against the model's
+  ``planning_write``, then the cases of S7 (``zero_spacing_stall``), S6
+  (``zero_spacing_merge``), S8 (``fast_entry``) and ``CREEP`` above
+  ``SPACING`` (``creep_entry``), each after a chip reset and compared with the
+  model. In release 1.1's bench ``pulse_phase`` plays inside ``spacing``,
+  from reset, since the bench allows 12 runs.
 * ``intake_range``: a corner on every step of the corner table, frame samples
   that fall before the next end point has been read, moves whose squared
   lengths give the top square-root digits 2, 3 and 5, a negative acceleration

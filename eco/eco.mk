@@ -1,0 +1,113 @@
+# RELEASE 1.1: FUNCTIONAL ECO ON RELEASE 1.0
+# Release 1.0's sources stay as they are. The patch is applied to a copy in
+# ECO11_SRC, which is synthesized with the release's settings; the changed
+# registers' cones are then copied into release 1.0's final database, which is
+# routed again where they touch it and repaired by the release's closing ECO.
+ECO11_DIR   ?= $(CURDIR)/build/eco11
+ECO11_SRC    = $(ECO11_DIR)/src
+ECO11_PATCH  = $(CURDIR)/eco/release_1_1.patch
+ECO11_COPY   = rtl model tb tests design.json
+ECO11_SYNTH  = $(ECO11_DIR)/synth
+ECO11_WORK   = $(ECO11_DIR)/work
+ECO11_NEW    = $(ECO11_SYNTH)/results/ihp-sg13g2/vireo/base/1_2_yosys.v
+ECO11_OLD    = $(CURDIR)/build/flow/results/ihp-sg13g2/vireo/base/1_2_yosys.v
+ECO11_START  = $(CURDIR)/build/flow/results/ihp-sg13g2/vireo/eco
+ECO11_EDIT   = $(ECO11_WORK)/results/ihp-sg13g2/vireo/base
+ECO11_FINAL  = $(ECO11_WORK)/results/ihp-sg13g2/vireo/eco
+ECO11_LOGS   = $(ECO11_WORK)/logs/ihp-sg13g2/vireo/base
+ECO11_THREADS ?= 8
+ECO11_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO11_GDS    = $(ECO11_DIR)/gds/vireo.gds
+
+.PHONY: eco11-src eco11-synth eco11-cones eco11-edit eco11 eco11-frozen eco11-gds eco11-views eco11-bench eco11-bench-r10
+
+# PATCHED COPY
+# Made again whenever the patch or a copied source differs in content from
+# the copy's record.
+eco11-src:
+	@sums="$$(cd $(CURDIR) && find $(ECO11_COPY) -type f | sort | xargs md5sum && md5sum eco/release_1_1.patch)"; \
+	if [ -f $(ECO11_SRC)/.sources.md5 ] && [ "$$sums" = "$$(cat $(ECO11_SRC)/.sources.md5)" ]; then \
+		echo "eco11: the patched copy is up to date"; \
+	else \
+		rm -rf $(ECO11_SRC) && mkdir -p $(ECO11_SRC) && cp -a $(ECO11_COPY) $(ECO11_SRC)/ && \
+		patch -d $(ECO11_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO11_PATCH) && \
+		sed -e 's#"\(rtl\|tb\|tests\|model\)/#"build/eco11/src/\1/#' \
+			-e 's#"\(+test=[a-z_0-9]*\)"#"\1 +cases=build/eco11/src/tests/cases"#' \
+			$(ECO11_SRC)/design.json > $(ECO11_DIR)/design.json && \
+		sed -e 's#"build/eco11/src/rtl/#"rtl/#' $(ECO11_DIR)/design.json > $(ECO11_DIR)/design_r10.json && \
+		echo "$$sums" > $(ECO11_SRC)/.sources.md5 && echo "eco11: patch applied to a new copy"; \
+	fi
+
+# SYNTHESIS
+eco11-synth: eco11-src
+	$(FLOW) synth WORK_HOME=$(ECO11_SYNTH) VIREO_RTL=$(ECO11_SRC)/rtl
+
+# CONES
+# Both netlists flattened as the database is, as Yosys JSON, and the edit
+# script that eco/cones.py writes from them.
+# The I/O and SRAM views give the pin directions of the pads and macros.
+ECO11_SRAM_LIBS = $(foreach size,64 32 16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+ECO11_IO_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+ECO11_READ_LIBS = $(foreach lib,$(ECO11_LIB) $(ECO11_IO_LIB) $(ECO11_SRAM_LIBS),read_liberty -lib $(lib);)
+ECO11_FLATTEN = hierarchy -top vireo; setattr -mod -unset keep_hierarchy; flatten -separator /
+eco11-cones: eco11-synth
+	@mkdir -p $(ECO11_DIR)/cones
+	yosys -q -p "$(ECO11_READ_LIBS) read_verilog $(ECO11_OLD); $(ECO11_FLATTEN); write_json $(ECO11_DIR)/cones/release.json"
+	yosys -q -p "$(ECO11_READ_LIBS) read_verilog $(ECO11_NEW); $(ECO11_FLATTEN); write_json $(ECO11_DIR)/cones/patched.json"
+	$(PYTHON) eco/cones.py --old $(ECO11_DIR)/cones/release.json --new $(ECO11_DIR)/cones/patched.json \
+		--liberty $(ECO11_LIB) --jobs $(ECO11_THREADS) --tcl $(ECO11_DIR)/cones/cones.tcl --report $(ECO11_DIR)/cones/cones.txt
+
+# EDIT AND ROUTING
+# The release's ECO routing script runs the edit as its replay: new cells are
+# legalized with every other cell locked, their nets and the nets that lost a
+# load are routed again, antennas repaired and fill put back.
+ECO11_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ECO11_WORK) FLOW_VARIANT=base
+eco11-edit: eco11-cones
+	@test -f $(ECO11_START)/6_final.odb || { echo "eco11: release 1.0's final database $(ECO11_START)/6_final.odb is missing (make final)"; exit 1; }
+	rm -rf $(ECO11_EDIT) $(ECO11_LOGS) $(ECO11_WORK)/reports/ihp-sg13g2/vireo/base
+	mkdir -p $(ECO11_EDIT) $(ECO11_LOGS) $(ECO11_WORK)/reports/ihp-sg13g2/vireo/base
+	$(ECO11_ORFS) run SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" NUM_CORES=$(ECO11_THREADS) RUN_LOG_NAME_STEM=eco11_edit \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_ODB=$(ECO11_START)/6_final.odb ECO_REPLAY=$(CURDIR)/eco/functional.tcl \
+		ECO11_CONES=$(ECO11_DIR)/cones/cones.tcl ECO_OUT=$(ECO11_EDIT)/6_1_fill.odb \
+		ECO_REPORTS=$(ECO11_WORK)/reports/ihp-sg13g2/vireo/base > /dev/null 2>&1 || \
+		{ grep -h "ERROR\|^Error" $(ECO11_LOGS)/eco11_edit.log | tail -5; echo "eco11: edit failed, see $(ECO11_LOGS)/eco11_edit.log"; exit 1; }
+	@grep -h "FLW-11[01][0-9]\|FLW-1000" $(ECO11_LOGS)/eco11_edit.log
+	cp $(ECO11_START)/6_final.sdc $(ECO11_EDIT)/6_1_fill.sdc
+	cp $(ECO11_START)/6_final.sdc $(ECO11_EDIT)/6_final.sdc
+	cp $(ECO11_START)/scan_chains.txt $(ECO11_EDIT)/scan_chains.txt
+	$(ECO11_ORFS) NUM_CORES=$(ECO11_THREADS) do-6_report do-gds > $(ECO11_LOGS)/eco11_finish.log 2>&1 || \
+		{ tail -20 $(ECO11_LOGS)/eco11_finish.log; exit 1; }
+
+# REPAIR
+# The release's closing ECO, unchanged, on the edited database: slew and
+# capacitance, hold in each mode, setup by sizing, incremental routing and
+# the final GDS, into the eco variant of ECO11_WORK.
+eco11: eco11-edit
+	$(MAKE) --no-print-directory eco ECO_WORK=$(ECO11_WORK) ECO_THREADS=$(ECO11_THREADS)
+
+# FROZEN TABLE
+# The start cells that the ECO removed or moved, for the [frozen] table of
+# signoff/vireo_eco.toml.
+ECO11_CELLS = CELLS_ODB=$(1) CELLS_OUT=$(2) openroad -no_init -no_splash -exit $(CURDIR)/eco/list_cells.tcl > /dev/null
+eco11-frozen:
+	$(call ECO11_CELLS,$(ECO11_START)/6_final.odb,$(ECO11_DIR)/cells_start.txt)
+	$(call ECO11_CELLS,$(ECO11_FINAL)/6_final.odb,$(ECO11_DIR)/cells_final.txt)
+	$(PYTHON) eco/frozen.py --start $(ECO11_DIR)/cells_start.txt --final $(ECO11_DIR)/cells_final.txt \
+		--out $(ECO11_DIR)/frozen.toml
+
+eco11-gds:
+	$(MAKE) --no-print-directory gds GDS_IN=$(ECO11_FINAL)/6_final.gds GDS_OUT=$(ECO11_GDS)
+
+eco11-views:
+	$(MAKE) --no-print-directory views-only VIEWS=$(ECO11_DIR)/views VIEWS_WORK=$(ECO11_WORK) VIEWS_GDS=$(ECO11_GDS)
+
+# BENCH
+# The patched bench on the patched RTL, and the same bench on release 1.0's
+# RTL, where the new cases must fail.
+eco11-bench: eco11-src
+	$(SIGNOFF) run signoff/vireo_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco11_bench
+
+eco11-bench-r10: eco11-src
+	$(SIGNOFF) run signoff/vireo_eco.toml -D design_file=design_r10.json --only design,bench -j $(SIGNOFF_JOBS) \
+		--out build/signoff/eco11_bench_r10
