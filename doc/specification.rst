@@ -826,19 +826,32 @@ Physical ECO
 
 The patched copy is synthesized with the release's settings
 (``make eco11-synth``). ``eco/cones.py`` flattens both netlists as the
-database names them and finds the registers whose next state changed: a cone
-of the same structure is unchanged, the others are simulated on 4,096 random
-vectors, and those that agree are given to z3, which proves them equal,
-proves them different or leaves them undecided in ten seconds. Undecided
-registers agree on every vector and keep their release cones; sign-off's
-equivalence check against the patched netlist judges the result. The fan-in
-cones of the changed registers are copied from the patched netlist into
-release 1.0's final database (``eco/functional.tcl``), the gates left without
-a load are swept, and each new cell is placed at the centre of the placed
-cells it joins. The release's ECO routing script then legalizes only the new
-cells, reroutes their nets and the nets that lost a load, repairs antennas and
-puts back the fill, and the release's closing ECO repairs slew, capacitance,
-hold and setup on the result (``make eco11``).
+database names them and finds the registers whose next state changed. A
+cone of the same structure in both netlists is unchanged. The others are
+simulated on 65,536 random vectors, in which each bus of leaves takes, block
+by block, random bits, all zeros, all ones, a small number or one hot value,
+so that compares with zero and small constants are met. A bus with one
+changed bit is taken as changed whole, since the patched cone of an
+unchanged bit is still correct. The other registers of the modules with a
+change go to z3, which proves them equal or different or leaves them
+undecided in ten seconds; those, and the registers of other modules, agree
+on every vector and keep their release cones. Sign-off's equivalence check
+against the patched netlist judges the result. On the release netlist and
+the patched one this gives 611 changed registers (``v``, ``vv_k``, ``s``,
+``rem`` and the acceleration terms of the profile generator, ``step`` and
+``marking`` of the pulse path, and ``ACCEL``, ``SPACING``, the ``SPEEDn``
+registers, the reload strobe and ``CFG_REFUSED`` of the register file) and
+6,165 cells in their cones; z3 proved 556 registers equal and left 45
+undecided (squares and products of the profile generator's decision stages,
+which the patch does not touch).
+
+The fan-in cones of the changed registers are copied from the patched
+netlist into release 1.0's final database (``eco/functional.tcl``), the gates
+left without a load are swept, and each new cell is placed at the centre of
+the placed cells it joins. The release's ECO routing script then legalizes
+only the new cells, reroutes their nets and the nets that lost a load,
+repairs antennas and puts back the fill, and the release's closing ECO
+repairs slew, capacitance, hold and setup on the result (``make eco11``).
 
 Release 1.1 has its own sign-off configuration, ``signoff/vireo_eco.toml``,
 with the same locked limits, a ``[frozen]`` table against release 1.0's final

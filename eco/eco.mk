@@ -19,7 +19,8 @@ ECO11_THREADS ?= 8
 ECO11_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO11_GDS    = $(ECO11_DIR)/gds/vireo.gds
 
-.PHONY: eco11-src eco11-synth eco11-cones eco11-edit eco11 eco11-frozen eco11-gds eco11-views eco11-bench eco11-bench-r10
+.PHONY: eco11-src eco11-synth eco11-cones eco11-edit eco11 eco11-frozen eco11-gds eco11-views eco11-bench eco11-bench-r10 \
+	eco11-signoff eco11-own
 
 # PATCHED COPY
 # Made again whenever the patch or a copied source differs in content from
@@ -37,6 +38,8 @@ eco11-src:
 		sed -e 's#"build/eco11/src/rtl/#"rtl/#' $(ECO11_DIR)/design.json > $(ECO11_DIR)/design_r10.json && \
 		echo "$$sums" > $(ECO11_SRC)/.sources.md5 && echo "eco11: patch applied to a new copy"; \
 	fi
+	@test -f $(ECO11_DIR)/frozen.toml || printf '%s\n' '[frozen]' 'except = []' \
+		'reason = "no ECO database has been compared with release 1.0 yet (make eco11-frozen)"' > $(ECO11_DIR)/frozen.toml
 
 # SYNTHESIS
 eco11-synth: eco11-src
@@ -111,3 +114,30 @@ eco11-bench: eco11-src
 eco11-bench-r10: eco11-src
 	$(SIGNOFF) run signoff/vireo_eco.toml -D design_file=design_r10.json --only design,bench -j $(SIGNOFF_JOBS) \
 		--out build/signoff/eco11_bench_r10
+
+# SIGN-OFF
+# The ECO database is judged as release 1.0's: the sign-off run of
+# signoff/vireo_eco.toml, then every own check on the same database, with
+# the report by mode written from both. ECO11_REPORT_RUN names the run.
+ECO11_SIGNOFF = build/signoff/vireo_eco
+# The scan protocol's reference is the patched RTL.
+ECO11_OWN = ODB=$(ECO11_FINAL)/6_final.odb GATE_RESULTS=$(ECO11_FINAL) GATE_DIR=$(ECO11_DIR)/gatesim \
+	POWER_DIR=$(ECO11_DIR)/power FUNC_IR=$(ECO11_SIGNOFF)/ir SCAN_VCD=$(ECO11_DIR)/gatesim/scan_shift.vcd \
+	SHIFT_VCD=$(ECO11_DIR)/gatesim/scan_shift.vcd PROTOCOL_RTL="$(sort $(wildcard $(ECO11_SRC)/rtl/*.v))" \
+	EM_WORKLOADS="functional shift capture mbist"
+ECO11_REPORT_RUN ?= $(if $(REPORT_COMMIT),make eco11-signoff of $(REPORT_COMMIT))
+eco11-signoff:
+	status=0; \
+	$(SIGNOFF) run signoff/vireo_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO11_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory eco11-own || status=1; \
+	$(MAKE) --no-print-directory report-by-mode SIGNOFF_DIR=$(ECO11_SIGNOFF) POWER_DIR=$(ECO11_DIR)/power \
+		REPORT_RUN="$(ECO11_REPORT_RUN)" || status=1; \
+	exit $$status
+
+# The own checks alone; em reads the sign-off run's functional currents.
+eco11-own:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(ECO11_OWN) || status=1; \
+	done; \
+	exit $$status
