@@ -20,7 +20,7 @@ ECO11_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 ECO11_GDS    = $(ECO11_DIR)/gds/vireo.gds
 
 .PHONY: eco11-src eco11-synth eco11-cones eco11-edit eco11 eco11-frozen eco11-gds eco11-views eco11-bench eco11-bench-r10 \
-	eco11-signoff eco11-own
+	eco11-signoff eco11-own eco11-release
 
 # PATCHED COPY
 # Made again whenever the patch or a copied source differs in content from
@@ -61,7 +61,9 @@ eco11-cones: eco11-synth
 		--liberty $(ECO11_LIB) --jobs $(ECO11_THREADS) --tcl $(ECO11_DIR)/cones/cones.tcl --report $(ECO11_DIR)/cones/cones.txt
 
 # EDIT AND ROUTING
-# The release's ECO routing script runs the edit as its replay: new cells are
+# eco/route.tcl, the release's ECO routing script with the flow's routing
+# layers and a plain global route of the edited nets, runs the edit as its
+# replay: new cells are
 # legalized with every other cell locked, their nets and the nets that lost a
 # load are routed again, antennas repaired and fill put back.
 ECO11_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -71,7 +73,7 @@ eco11-edit: eco11-cones
 	rm -rf $(ECO11_EDIT) $(ECO11_LOGS) $(ECO11_WORK)/reports/ihp-sg13g2/vireo/base
 	mkdir -p $(ECO11_EDIT) $(ECO11_LOGS) $(ECO11_WORK)/reports/ihp-sg13g2/vireo/base
 	$(ECO11_ORFS) run SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" NUM_CORES=$(ECO11_THREADS) RUN_LOG_NAME_STEM=eco11_edit \
-		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_ODB=$(ECO11_START)/6_final.odb ECO_REPLAY=$(CURDIR)/eco/functional.tcl \
+		RUN_SCRIPT=$(CURDIR)/eco/route.tcl ECO_ODB=$(ECO11_START)/6_final.odb ECO_REPLAY=$(CURDIR)/eco/functional.tcl \
 		ECO11_CONES=$(ECO11_DIR)/cones/cones.tcl ECO_OUT=$(ECO11_EDIT)/6_1_fill.odb \
 		ECO_REPORTS=$(ECO11_WORK)/reports/ihp-sg13g2/vireo/base > /dev/null 2>&1 || \
 		{ grep -h "ERROR\|^Error" $(ECO11_LOGS)/eco11_edit.log | tail -5; echo "eco11: edit failed, see $(ECO11_LOGS)/eco11_edit.log"; exit 1; }
@@ -121,7 +123,7 @@ eco11-bench-r10: eco11-src
 # the report by mode written from both. ECO11_REPORT_RUN names the run.
 ECO11_SIGNOFF = build/signoff/vireo_eco
 # The scan protocol's reference is the patched RTL.
-ECO11_OWN = ODB=$(ECO11_FINAL)/6_final.odb GATE_RESULTS=$(ECO11_FINAL) GATE_DIR=$(ECO11_DIR)/gatesim \
+ECO11_OWN = ODB=$(ECO11_FINAL)/6_final.odb PLACED=$(ECO11_FINAL)/6_final.odb GATE_RESULTS=$(ECO11_FINAL) GATE_DIR=$(ECO11_DIR)/gatesim \
 	POWER_DIR=$(ECO11_DIR)/power FUNC_IR=$(ECO11_SIGNOFF)/ir SCAN_VCD=$(ECO11_DIR)/gatesim/scan_shift.vcd \
 	SHIFT_VCD=$(ECO11_DIR)/gatesim/scan_shift.vcd PROTOCOL_RTL="$(sort $(wildcard $(ECO11_SRC)/rtl/*.v))" \
 	EM_WORKLOADS="functional shift capture mbist"
@@ -141,3 +143,14 @@ eco11-own:
 		$(MAKE) --no-print-directory $$check $(ECO11_OWN) || status=1; \
 	done; \
 	exit $$status
+
+# RELEASE 1.1 FROM A CLEAN CHECKOUT
+# Release 1.0's final database first (make final, as make signoff builds
+# it), then every step of the ECO and its sign-off.
+eco11-release:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco11
+	$(MAKE) --no-print-directory eco11-frozen
+	$(MAKE) --no-print-directory eco11-gds
+	$(MAKE) --no-print-directory eco11-views
+	$(MAKE) --no-print-directory eco11-signoff

@@ -137,6 +137,12 @@ twelve threads.
 | `make report-by-mode` (`REPORT_RUN=`), `make pads-table` (`ODB=`) | the generated `doc/report_by_mode.rst` and `doc/integration_pads.rst` |
 | `make final`, `make eco` (`ECO_WORK=`) | the closing ECO on the routed database, into the `eco` flow variant that the GDS, views, sign-off and own checks read: sizing and buffers for slew and capacitance, sizing for setup, register clock pins moved off trunk nets, delay cells for hold, incremental routing, and a second round if the first one's summary fails; `final` runs it only when its inputs change in content |
 | `make signoff` | everything from a clean checkout to GDS and views, ECO included, then `signoff run`, every own check and the report by mode |
+| `make eco11-src`, `make eco11-synth` | release 1.1's patched copy of the RTL, model, bench and cases in `build/eco11/src`, and its synthesis with the release's settings |
+| `make eco11-bench`, `make eco11-bench-r10` | release 1.1's bench on the patched RTL, and the same bench on release 1.0's RTL, where the new cases fail |
+| `make eco11` | the functional ECO on release 1.0's final database: changed registers' cones, edit, incremental routing, then the release's closing ECO |
+| `make eco11-frozen`, `make eco11-gds`, `make eco11-views` | the `[frozen]` exception list, the sealed and filled GDS and the hand-off views of release 1.1 |
+| `make eco11-signoff`, `make eco11-own` | sign-off of release 1.1 (`signoff/vireo_eco.toml`) with every own check, or the own checks alone |
+| `make eco11-release` | release 1.1 from a clean checkout: `make final`, then every step above |
 | `make ci` | the CI set above |
 
 The tools come with the machine image: OpenROAD-flow-scripts in
@@ -153,6 +159,7 @@ may be a link to a cache folder.
 | `tests/cases/` | expected data written by the model, and floorplan failure cases |
 | `constraints/` | SDC by mode, built from clock, I/O and crossing pieces |
 | `flow/` | ORFS configuration, flow hooks and own checks |
+| `eco/` | release 1.1: the patch on release 1.0, and the scripts of the functional ECO |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes and the report by mode |
 | `runs/` | run table, run records and pictures |
