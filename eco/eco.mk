@@ -20,7 +20,7 @@ ECO11_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 ECO11_GDS    = $(ECO11_DIR)/gds/vireo.gds
 
 .PHONY: eco11-src eco11-synth eco11-cones eco11-edit eco11 eco11-frozen eco11-gds eco11-views eco11-bench eco11-bench-r10 \
-	eco11-signoff eco11-own eco11-release
+	eco11-signoff eco11-own eco11-release eco11-antennas
 
 # PATCHED COPY
 # Made again whenever the patch or a copied source differs in content from
@@ -74,10 +74,19 @@ eco11-edit: eco11-cones
 	mkdir -p $(ECO11_EDIT) $(ECO11_LOGS) $(ECO11_WORK)/reports/ihp-sg13g2/vireo/base
 	$(ECO11_ORFS) run SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" NUM_CORES=$(ECO11_THREADS) RUN_LOG_NAME_STEM=eco11_edit \
 		RUN_SCRIPT=$(CURDIR)/eco/route.tcl ECO_ODB=$(ECO11_START)/6_final.odb ECO_REPLAY=$(CURDIR)/eco/functional.tcl \
-		ECO11_CONES=$(ECO11_DIR)/cones/cones.tcl ECO_OUT=$(ECO11_EDIT)/6_1_fill.odb \
+		ECO11_CONES=$(ECO11_DIR)/cones/cones.tcl ECO_OUT=$(ECO11_EDIT)/6_1_routed.odb \
 		ECO_REPORTS=$(ECO11_WORK)/reports/ihp-sg13g2/vireo/base > /dev/null 2>&1 || \
 		{ grep -h "ERROR\|^Error" $(ECO11_LOGS)/eco11_edit.log | tail -5; echo "eco11: edit failed, see $(ECO11_LOGS)/eco11_edit.log"; exit 1; }
 	@grep -h "FLW-11[01][0-9]\|FLW-1000" $(ECO11_LOGS)/eco11_edit.log
+	$(MAKE) --no-print-directory eco11-antennas
+
+# Antennas and fill, in a session of their own on the routed edit.
+eco11-antennas:
+	$(ECO11_ORFS) run SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" NUM_CORES=$(ECO11_THREADS) RUN_LOG_NAME_STEM=eco11_antennas \
+		RUN_SCRIPT=$(CURDIR)/eco/antennas.tcl ECO_ROUTED=$(ECO11_EDIT)/6_1_routed.odb ECO_OUT=$(ECO11_EDIT)/6_1_fill.odb \
+		ECO_REPORTS=$(ECO11_WORK)/reports/ihp-sg13g2/vireo/base > /dev/null 2>&1 || \
+		{ grep -h "ERROR\|^Error" $(ECO11_LOGS)/eco11_antennas.log | tail -5; echo "eco11: antennas failed, see $(ECO11_LOGS)/eco11_antennas.log"; exit 1; }
+	@grep -h "FLW-112[0-9]" $(ECO11_LOGS)/eco11_antennas.log
 	cp $(ECO11_START)/6_final.sdc $(ECO11_EDIT)/6_1_fill.sdc
 	cp $(ECO11_START)/6_final.sdc $(ECO11_EDIT)/6_final.sdc
 	cp $(ECO11_START)/scan_chains.txt $(ECO11_EDIT)/scan_chains.txt

@@ -78,25 +78,10 @@ set drc_report $::env(ECO_REPORTS)/eco_route_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
-# ANTENNAS
-# Rerouted long nets can break the ratio again, so diodes are repaired and
-# the router run again, three times at most.
-for {set pass 0} {[check_antennas] && $pass < 3} {incr pass} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-if {[check_antennas]} {
-    utl::error FLW 1001 "Antenna violations remain after three repairs."
-}
+# Antennas and fill follow in a session of their own (eco/antennas.tcl):
+# repair_antennas stopped this session with a segmentation fault in diode
+# placement after the first detailed route of run 18.
 if {[file exists $drc_report] && [file size $drc_report] > 0} {
     utl::error FLW 1002 "The router left violations in $drc_report."
 }
-if {![design_is_routed]} {
-    utl::error FLW 1003 "The design has unrouted nets."
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 write_db $::env(ECO_OUT)

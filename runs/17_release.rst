@@ -21,7 +21,17 @@ and exits 2::
 ``flow/checks.mk`` set an empty default before the Makefile's default to
 the commit could apply. The default is now set once, in ``flow/checks.mk``,
 to ``make signoff of`` and the checkout's commit, so the release command
-runs as documented from the commit that made that change on.
+runs as documented from the commit that made that change on. Without
+``REPORT_RUN``, the step now names the checkout (``make -n report-by-mode``
+at 26769be)::
+
+    python3 flow/report_by_mode.py --signoff build/signoff/vireo --power build/power \
+        --run "make signoff of 26769be" --own-run "make signoff of 26769be" --out doc/report_by_mode.rst
+
+and with the default taken away (``REPORT_COMMIT=``, as outside a git
+checkout) it still fails with the message above. The step itself has not
+run on a sign-off folder since the change, because no sign-off folder of
+release 1.0 was at hand on the machine that made it.
 
 The flow stages, the ECO scripts and the RTL are those of run 16, which
 was pieced together from three commits. Run 17 shows that the checkout

@@ -20,6 +20,19 @@ fails on that item alone. The figures below are from run 17 and its own
 checks, unless the row names another run. Run 17 repeats run 16, the
 closing run, figure for figure.
 
+Release 1.1 is release 1.0 with one functional ECO, which makes every
+register value that the chip accepts behave as the interface says (S6, S7
+and S8 of the design review, and the old rule on `CREEP`). Release 1.0's
+RTL, constraints and flow scripts are unchanged; the RTL, model and bench
+change is the patch `eco/release_1_1.patch`, applied by make to a copy, and
+the ECO scripts in `eco/` edit release 1.0's final database. The change is
+closed at RTL: release 1.1's bench passes on the patched RTL, its new cases
+fail on release 1.0's RTL, and coverage and mutants pass (runs listed
+below). The physical ECO is open: its database is being built (run 18,
+`runs/18_release_1_1_eco.rst`), and release 1.1 has not yet been through
+the closing repair, the GDS or its sign-off, so no release 1.1 database is
+handed off yet.
+
 ![routed design, run 17](runs/routed.png)
 
 ## Targets and results
@@ -54,6 +67,27 @@ Run records are in `runs/`. Run 17 is `runs/17_release.rst`.
 | about 31,000 cells | 73,941 logic cells with `PLANNER_CELLS = 16`; the specification corrects the planned size | run 17, sign-off size |
 | power | 113.8 mW on the workload at typical | run 17, sign-off power |
 
+## Release 1.1
+
+The targets of the ECO are in `signoff/vireo_eco.toml`, set before its
+first run: at most 8,000 cells added and 8,000 removed, at most 20,000 nets
+rerouted, and setup and hold in every mode no worse than release 1.0's
+(+0.072 ns and +0.006 ns).
+
+| item | result | where |
+|---|---|---|
+| release 1.1 bench on the patched RTL, 12 runs with `unserved` | 17 of 17 items pass; `segment_cycles` 9.598, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | `make eco11-bench` at 0e9492b |
+| the same bench on release 1.0's RTL | 6 of 12 runs fail: `unserved` on each new case (S7 a segment never ends, S6 5 pulses due and 2 launched, S8 640 pulses where 645 are due, `CREEP` 67 where 72) and on 28 planning writes, and the 5 runs whose cases the change regenerated | `make eco11-bench-r10` at 0e9492b |
+| coverage and mutants on the patched RTL | 100% of 1,338 lines and 685 branches; 30 of 30 mutants caught, control 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` of `signoff/vireo_eco.toml` at 0e9492b |
+| model self-checks of release 1.1 | 30 of 30 pass, in CI | `make ci` (`ci-eco11`) |
+| timing at synthesis, slow corner | the profile generator's loop endpoints at or above release 1.0 (`v` 2.797 ns against 2.792) | specification, Release 1.1 |
+| changed registers and their cones | 611 registers, 6,165 cells copied, 4,733 release cells swept | run 18 |
+| ECO database, sign-off, own checks, views | not yet built | run 18 is open |
+
+Release 1.0 is built by `make signoff`. Release 1.1 is built by
+`make eco11-release`, which makes release 1.0's final database with
+`make final` and then runs the ECO, its GDS, views and sign-off.
+
 ## What is closed and what is open
 
 Closed:
@@ -81,6 +115,8 @@ Closed:
 - a full sign-off run with its figures recorded (`runs/signoff.csv`).
 
 Open:
+- release 1.1's physical ECO: the edited database's routing (run 18), the
+  closing repair, the GDS, the views, its sign-off and own checks,
 - the locked top layer (Metal5), which the sign-off command also applies to
   the bond pads; `make layers` stands in for it and passes,
 - release 1.0 as signed off: `signoff run --release` on run 17's database
