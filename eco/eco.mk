@@ -20,7 +20,7 @@ ECO11_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 ECO11_GDS    = $(ECO11_DIR)/gds/vireo.gds
 
 .PHONY: eco11-src eco11-synth eco11-cones eco11-edit eco11 eco11-frozen eco11-gds eco11-views eco11-bench eco11-bench-r10 \
-	eco11-signoff eco11-own eco11-release eco11-antennas
+	eco11-signoff eco11-own eco11-release eco11-antennas eco11-finish
 
 # PATCHED COPY
 # Made again whenever the patch or a copied source differs in content from
@@ -63,9 +63,9 @@ eco11-cones: eco11-synth
 # EDIT AND ROUTING
 # eco/route.tcl, the release's ECO routing script with the flow's routing
 # layers and a plain global route of the edited nets, runs the edit as its
-# replay: new cells are
-# legalized with every other cell locked, their nets and the nets that lost a
-# load are routed again, antennas repaired and fill put back.
+# replay: new cells are legalized with every other cell locked, and their
+# nets and the nets that lost a load are routed again. Antennas and fill
+# follow in a session of their own, then the flow's final report.
 ECO11_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ECO11_WORK) FLOW_VARIANT=base
 eco11-edit: eco11-cones
@@ -79,6 +79,7 @@ eco11-edit: eco11-cones
 		{ grep -h "ERROR\|^Error" $(ECO11_LOGS)/eco11_edit.log | tail -5; echo "eco11: edit failed, see $(ECO11_LOGS)/eco11_edit.log"; exit 1; }
 	@grep -h "FLW-11[01][0-9]\|FLW-1000" $(ECO11_LOGS)/eco11_edit.log
 	$(MAKE) --no-print-directory eco11-antennas
+	$(MAKE) --no-print-directory eco11-finish
 
 # Antennas and fill, in a session of their own on the routed edit.
 eco11-antennas:
@@ -87,6 +88,9 @@ eco11-antennas:
 		ECO_REPORTS=$(ECO11_WORK)/reports/ihp-sg13g2/vireo/base > /dev/null 2>&1 || \
 		{ grep -h "ERROR\|^Error" $(ECO11_LOGS)/eco11_antennas.log | tail -5; echo "eco11: antennas failed, see $(ECO11_LOGS)/eco11_antennas.log"; exit 1; }
 	@grep -h "FLW-112[0-9]" $(ECO11_LOGS)/eco11_antennas.log
+
+# The flow's final report and GDS merge of the edited database.
+eco11-finish:
 	cp $(ECO11_START)/6_final.sdc $(ECO11_EDIT)/6_1_fill.sdc
 	cp $(ECO11_START)/6_final.sdc $(ECO11_EDIT)/6_final.sdc
 	cp $(ECO11_START)/scan_chains.txt $(ECO11_EDIT)/scan_chains.txt

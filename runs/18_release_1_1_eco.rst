@@ -80,16 +80,33 @@ stopped the session with a segmentation fault::
      3# grt::RepairAntennas::setDiodeLoc(...)
 
 Its global router had been set up again with no nets (minimum degree
-2147483647), so the repair ran without routes. ``eco/route.tcl`` now writes
-the routed database before antennas, and ``eco/antennas.tcl`` repairs them in
-a session of its own: a diode beside every gate pin that the check names,
-the diodes alone legalized, the nets routed again, three rounds at most.
+2147483647), so the repair ran without routes. ``eco/route.tcl`` now ends
+after detailed routing and writes the routed database, and
+``eco/antennas.tcl`` repairs antennas in a session of its own: a diode beside
+every gate pin that the check names, the diodes alone legalized, the nets
+routed again, three rounds at most. On the routed edit of the second
+attempt (detailed routing 13,112, 4,929, 5,107, 215, 4, 1, 1 and 0
+violations) it took two rounds::
+
+    [INFO FLW-1122] Round 0: 43 gate pins on 38 nets, 43 diodes in all.
+    [INFO FLW-1122] Round 1: 2 gate pins on 2 nets, 45 diodes in all.
+    [INFO ANT-0002] Found 0 net violations.
+
+and detailed routing ended with 0 violations after each round. Fill went
+back in, and the flow's final report and GDS merge wrote the edited
+database (``build/eco11/work/results/ihp-sg13g2/vireo/base/6_final.odb``).
 
 Open
 ----
 
-* The antenna session, the final report and GDS of the edited database, and
-  the release's closing ECO on it (``make eco11``) have not finished in this
-  run.
-* No timing, sign-off, own check or view of release 1.1 exists yet, so the
-  targets of ``signoff/vireo_eco.toml`` are not measured.
+* The release's closing ECO on the edited database (``make eco`` with
+  ``ECO_WORK=build/eco11/work``, the last step of ``make eco11``) has not
+  run, so slew, capacitance, hold and setup of release 1.1 are not yet
+  measured or repaired.
+* No GDS with seal ring and fill, no view, no sign-off run and no own check
+  of release 1.1 exists yet, so none of the targets of
+  ``signoff/vireo_eco.toml`` is measured.
+* ``make eco11`` has not yet run in one pass with the present scripts: this
+  run reached the edited database in three sessions (edit and routing, the
+  antenna session, the final report), started by hand after the fixes
+  above.

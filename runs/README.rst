@@ -179,10 +179,10 @@ runs 09, 12 and 15 estimates before routing.
      - 1.266 mm2 cells, 52.90%
    * - release 1.1 ECO, first run (``18_release_1_1_eco.rst``)
      - release 1.0's database, patched copy of 0e9492b
-     - edit and detailed routing of the edited nets; antennas, closing ECO and sign-off open
+     - edited database with antennas repaired (45 diodes) and fill; closing ECO and sign-off open
      -
      -
      -
      - 33 (global route of the 7,273 edited nets)
-     - 0 router violations before the antenna repair
+     - 0 router violations
      - 6,165 cells added, 4,733 removed

@@ -28,10 +28,10 @@ change is the patch `eco/release_1_1.patch`, applied by make to a copy, and
 the ECO scripts in `eco/` edit release 1.0's final database. The change is
 closed at RTL: release 1.1's bench passes on the patched RTL, its new cases
 fail on release 1.0's RTL, and coverage and mutants pass (runs listed
-below). The physical ECO is open: its database is being built (run 18,
-`runs/18_release_1_1_eco.rst`), and release 1.1 has not yet been through
-the closing repair, the GDS or its sign-off, so no release 1.1 database is
-handed off yet.
+below). The physical ECO is open: run 18 (`runs/18_release_1_1_eco.rst`) built
+the edited database, routed with 0 router violations and 0 antenna
+violations, but release 1.1 has not yet been through the closing repair,
+the GDS or its sign-off, so no release 1.1 database is handed off yet.
 
 ![routed design, run 17](runs/routed.png)
 
@@ -82,7 +82,8 @@ rerouted, and setup and hold in every mode no worse than release 1.0's
 | model self-checks of release 1.1 | 30 of 30 pass, in CI | `make ci` (`ci-eco11`) |
 | timing at synthesis, slow corner | the profile generator's loop endpoints at or above release 1.0 (`v` 2.797 ns against 2.792) | specification, Release 1.1 |
 | changed registers and their cones | 611 registers, 6,165 cells copied, 4,733 release cells swept | run 18 |
-| ECO database, sign-off, own checks, views | not yet built | run 18 is open |
+| edited database | 0 router violations, 45 diodes, 0 antenna violations | run 18 |
+| closing repair, timing, GDS, sign-off, own checks, views | not yet run | open |
 
 Release 1.0 is built by `make signoff`. Release 1.1 is built by
 `make eco11-release`, which makes release 1.0's final database with
@@ -115,8 +116,9 @@ Closed:
 - a full sign-off run with its figures recorded (`runs/signoff.csv`).
 
 Open:
-- release 1.1's physical ECO: the edited database's routing (run 18), the
-  closing repair, the GDS, the views, its sign-off and own checks,
+- release 1.1's physical ECO after the edit of run 18: the closing repair,
+  the GDS, the views, its sign-off and own checks, and one pass of
+  `make eco11-release` from a clean checkout,
 - the locked top layer (Metal5), which the sign-off command also applies to
   the bond pads; `make layers` stands in for it and passes,
 - release 1.0 as signed off: `signoff run --release` on run 17's database
