@@ -841,17 +841,45 @@ the patched one this gives 611 changed registers (``v``, ``vv_k``, ``s``,
 ``rem`` and the acceleration terms of the profile generator, ``step`` and
 ``marking`` of the pulse path, and ``ACCEL``, ``SPACING``, the ``SPEEDn``
 registers, the reload strobe and ``CFG_REFUSED`` of the register file) and
-6,165 cells in their cones; z3 proved 556 registers equal and left 45
-undecided (squares and products of the profile generator's decision stages,
-which the patch does not touch).
+6,165 cells in their cones; z3 proved 556 to 558 registers equal and left
+43 to 45 undecided (squares and products of the profile generator's decision
+stages, which the patch does not touch). The counts moved between runs on
+the same netlists, since each proof has ten seconds of a loaded machine; the
+same holds for the proofs of matches below, so two runs of ``make
+eco11-cones`` need not copy the same cells.
 
-The fan-in cones of the changed registers are copied from the patched
-netlist into release 1.0's final database (``eco/functional.tcl``), the gates
-left without a load are swept, and each new cell is placed at the centre of
-the placed cells it joins. The release's ECO routing script then legalizes
-only the new cells, reroutes their nets and the nets that lost a load,
-repairs antennas and puts back the fill, and the release's closing ECO
-repairs slew, capacitance, hold and setup on the result (``make eco11``).
+The new cones are not copied whole. A net of a changed register's new cone
+that takes the same values on every random vector as a release net, or their
+complement, is a candidate, and z3 is asked to prove the two equal (two
+seconds each). A proved net is not copied: the new logic joins the release
+net, driven by the release's own placed and sized cell, through an inverter
+for a complement, and the copy stops there. A candidate that z3 refutes or
+leaves open is copied with its fan-in, which may bring further candidates.
+In run 19's last trials 998 matches were proved and 223 refuted or left
+open, and 3,255 of the 6,165 cells were copied, with 199 inverters. Without the proofs,
+matches on the vectors alone joined the ``SPEEDn`` registers' new refusal to
+release nets that differ from it only when a write meets a value of 0, and
+sign-off's equivalence check found 123 registers different.
+
+The copied cells are added to release 1.0's final database
+(``eco/functional.tcl``), the gates left without a load are swept, and the
+synthesis buffers among the copies are removed, as the flow removes them
+from its own netlist. ``eco/place.tcl`` then places the new cells: each
+starts at the centre of its nets, found pass by pass, and the global placer
+spreads them at the flow's density with every release cell locked. They are
+legalized with every other cell locked, and repaired for slew, capacitance,
+fanout and setup at the slow corner in func on placement parasitics, in two
+rounds, each followed by the removal of strings of rebuffer cells and a new
+legalization. ``eco/route.tcl`` routes the nets of new, resized and moved
+cells and the nets that lost a load, ``eco/antennas.tcl`` repairs antennas
+and puts back the fill, and the release's closing ECO repairs slew,
+capacitance, hold and setup on the routed result (``make eco11``).
+
+The repair does not yet reach setup at placement: on the best trial the
+worst slack is some 1.2 to 1.4 ns short at the slow corner, on the
+profile generator's acceleration terms, velocity and remaining distance,
+and on ``step`` of the pulse path (``runs/19_release_1_1_placement.rst``).
+No repaired edit has been routed.
 
 Release 1.1 has its own sign-off configuration, ``signoff/vireo_eco.toml``,
 with the same locked limits, a ``[frozen]`` table against release 1.0's final

@@ -271,9 +271,10 @@ def smt_definitions(cones, bits, prefix, leaves, lines):
             stack.pop()
 
 
-def prove_unchanged(old_cones, new_cones, old_d, new_d, registers, z3, timeout, jobs):
+def prove_unchanged(old_cones, new_cones, old_d, new_d, registers, z3, timeout, jobs, inverted=()):
     """Registers whose D z3 proves equal, and those it proves different, in
-    jobs processes that share the registers out."""
+    jobs processes that share the registers out. For a name in inverted the
+    new bit is proved equal to the old bit's complement."""
     if not registers or timeout == 0:
         return set(), set()
 
@@ -286,7 +287,8 @@ def prove_unchanged(old_cones, new_cones, old_d, new_d, registers, z3, timeout, 
         lines += ['(declare-const %s Bool)' % name for name in leaves.values()]
         lines += body
         for name in chunk:
-            lines.append('(push)(assert (not (= o%s n%s)))(check-sat)(pop)' % (old_d[name], new_d[name]))
+            lines.append('(push)(assert (not (= o%s %s)))(check-sat)(pop)' % (
+                old_d[name], ('(not n%s)' if name in inverted else 'n%s') % new_d[name]))
         result = subprocess.run([z3, '-in', '-smt2'], input='\n'.join(lines), capture_output=True, text=True)
         answers = result.stdout.split()
         if len(answers) != len(chunk) or any(a not in ('sat', 'unsat', 'unknown') for a in answers):
@@ -359,6 +361,9 @@ def main():
     parser.add_argument('--timeout', type=int, default=10, help='seconds for each proof')
     parser.add_argument('--jobs', type=int, default=8)
     parser.add_argument('--prefix', default='eco11')
+    parser.add_argument('--match-timeout', type=int, default=2, help='seconds for each proof of a match')
+    parser.add_argument('--rare', type=int, default=16,
+                        help='a net with fewer ones or zeros on the vectors is always copied')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -447,10 +452,94 @@ def main():
     report.extend('undecided %s' % name for name in undecided)
 
     # CONES TO COPY
-    cells = set()
+    # A net of a changed register's new cone that takes the same values on
+    # every random vector as a net of the release netlist is not copied: the
+    # new logic joins the release net, driven by the release's own placed
+    # and sized cell, and the copy stops there. Only the logic that the
+    # release has nowhere is copied. Nets that take one value on all but
+    # --rare vectors are always copied, since a rare condition is where two
+    # different functions can agree on every vector. The equivalence check of
+    # sign-off proves the result.
+    old_by_value = {}
+    for bit, value in old_memo.items():
+        ones = bin(value).count('1')
+        if ones < args.rare or ones > args.vectors - args.rare:
+            continue
+        # A buffer of the release netlist is not in the database: its input
+        # net, which the flow joined to its loads, stands for it.
+        source = bit
+        while old_cones.leaf_of(source) is None and old.cells[old.drivers[source][1]]['type'].startswith('sg13g2_buf'):
+            buffer = old.cells[old.drivers[source][1]]
+            source = next(bits[0] for pin, bits in buffer['connections'].items()
+                          if buffer['port_directions'].get(pin) == 'input')
+        leaf = old_cones.leaf_of(source)
+        if leaf is not None:
+            if leaf[0] != 'reg':
+                continue
+        else:
+            leaf = ('cell',) + tuple(old.drivers[source][1:])
+        old_by_value.setdefault(value, leaf)
+    # A match found on the vectors is taken only once z3 proves it (within
+    # --match-timeout seconds); the cone is copied through a match that z3
+    # refutes or leaves open, which may bring more matches to prove.
+    old_bit_of = {}
+    for bit in old_memo:
+        old_bit_of.setdefault(old_memo[bit], bit)
+    proved_match = {}
+    rejected = set()
+    while True:
+        cells = set()
+        reused = {}
+        inverted = {}
+        candidates = {}
+        for register in changed:
+            stack = [new_d[register]]
+            seen = set()
+            while stack:
+                bit = stack.pop()
+                if bit in seen or new_cones.leaf_of(bit) is not None:
+                    continue
+                seen.add(bit)
+                value = new_cones.evaluate(bit, values, new_memo)
+                for flip, table in ((False, reused), (True, inverted)):
+                    key = value ^ values['mask'] if flip else value
+                    if key in old_by_value and (bit, flip) not in rejected:
+                        if (bit, flip) in proved_match:
+                            table[bit] = old_by_value[key]
+                        else:
+                            candidates[(bit, flip)] = old_bit_of[key]
+                        break
+                if bit in reused or bit in inverted or any((bit, flip) in candidates for flip in (False, True)):
+                    continue
+                cell_name = new.drivers[bit][1]
+                if cell_name in cells:
+                    continue
+                cells.add(cell_name)
+                cell = new.cells[cell_name]
+                for pin, bits in cell['connections'].items():
+                    if cell['port_directions'].get(pin) == 'input':
+                        stack.extend(bits)
+        if not candidates:
+            break
+        names = ['m%d' % index for index in range(len(candidates))]
+        pairs = list(candidates.items())
+        old_bits = {name: pair[1] for name, pair in zip(names, pairs)}
+        new_bits = {name: pair[0][0] for name, pair in zip(names, pairs)}
+        flipped = {name for name, pair in zip(names, pairs) if pair[0][1]}
+        proved, _ = prove_unchanged(old_cones, new_cones, old_bits, new_bits, names, args.z3,
+                                    args.match_timeout, args.jobs, flipped)
+        for name, pair in zip(names, pairs):
+            if name in proved:
+                proved_match[pair[0]] = pair[1]
+            else:
+                rejected.add(pair[0])
+    report.append('%d matches found on the vectors proved by z3, %d refuted or left open' % (
+        len(proved_match), len(rejected)))
+    whole = set()
     for register in changed:
-        new_cones.cone(new_d[register], cells)
-    report.append('%d cells in the copied cones' % len(cells))
+        new_cones.cone(new_d[register], whole)
+    report.append('%d cells in the new cones of the changed registers; %d release nets of the same values '
+                  'joined, %d more through an inverter, %d cells copied' % (len(whole), len(reused), len(inverted), len(cells)))
 
     # NETS
     # Each net inside the copied cones is new. A leaf net is found in the
@@ -461,6 +550,13 @@ def main():
     def map_bit(bit, output):
         nonlocal serial
         if bit in bit_net:
+            return
+        if bit in reused:
+            bit_net[bit] = 'eco11_pin_net %s %s' % (tcl_quote(reused[bit][1]), reused[bit][2])
+            return
+        if bit in inverted:
+            serial += 1
+            bit_net[bit] = 'eco11_new_net %s_net%d' % (args.prefix, serial)
             return
         leaf = new_cones.leaf_of(bit)
         if leaf is None or output:
@@ -481,6 +577,17 @@ def main():
     for register in changed:
         map_bit(new_d[register], False)
 
+    # PLACEMENT HINTS
+    # A new cell whose cone has the same structure as a release cell's is
+    # given that cell's name: the edit places it where the release placed
+    # that cell, if the cell is still in the database.
+    old_cell_of = {}
+    for bit, digest in old_hashes.items():
+        driver = old.drivers.get(bit)
+        if driver is not None and driver[0] == 'cell' and digest not in old_cell_of:
+            old_cell_of[digest] = driver[1]
+    hinted = 0
+
     tcl = ['set nets [dict create]']
     for bit, command in sorted(bit_net.items(), key=lambda item: str(item[0])):
         tcl.append('dict set nets b%s [%s]' % (bit, command))
@@ -489,9 +596,25 @@ def main():
         serial += 1
         pins = ' '.join('%s b%s' % (pin, bits[0]) for pin, bits in sorted(cell['connections'].items()))
         tcl.append('eco11_cell %s_%d %s {%s}' % (args.prefix, serial, cell['type'], pins))
+        outputs = sorted(bits[0] for pin, bits in cell['connections'].items()
+                         if cell['port_directions'].get(pin) == 'output')
+        digest = new_hashes.get(outputs[0]) if outputs else None
+        if digest in old_cell_of:
+            tcl.append('eco11_hint %s_%d %s' % (args.prefix, serial, tcl_quote(old_cell_of[digest])))
+            hinted += 1
+    # Each net joined through an inverter gets one, driven from the release
+    # net.
+    for bit in sorted(inverted, key=str):
+        if bit not in bit_net:
+            continue
+        kind, name, pin = inverted[bit]
+        serial += 1
+        tcl.append('dict set nets i%d [eco11_pin_net %s %s]' % (serial, tcl_quote(name), pin))
+        tcl.append('eco11_cell %s_%d sg13g2_inv_1 {A i%d Y b%s}' % (args.prefix, serial, serial, bit))
     for register in changed:
         tcl.append('eco11_move_d %s b%s' % (tcl_quote(register), new_d[register]))
 
+    report.append('%d of the %d new cells have the structure of a release cell and are placed at it' % (hinted, len(cells)))
     with open(args.tcl, 'w') as stream:
         stream.write('# Generated by eco/cones.py from %s and %s; not edited by hand.\n' % (args.old, args.new))
         stream.write('\n'.join(tcl) + '\n')

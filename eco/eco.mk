@@ -15,12 +15,17 @@ ECO11_START  = $(CURDIR)/build/flow/results/ihp-sg13g2/vireo/eco
 ECO11_EDIT   = $(ECO11_WORK)/results/ihp-sg13g2/vireo/base
 ECO11_FINAL  = $(ECO11_WORK)/results/ihp-sg13g2/vireo/eco
 ECO11_LOGS   = $(ECO11_WORK)/logs/ihp-sg13g2/vireo/base
-ECO11_THREADS ?= 8
+ECO11_THREADS ?= 12
+# Setup margin (ns) of the repair of the copied cones on placement
+# parasitics, ahead of their routing and the closing ECO.
+ECO11_SETUP_MARGIN ?= 0.25
+# Longest wire (um) of a net of the copied cones after that repair.
+ECO11_WIRE_LENGTH ?= 300
 ECO11_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO11_GDS    = $(ECO11_DIR)/gds/vireo.gds
 
 .PHONY: eco11-src eco11-synth eco11-cones eco11-edit eco11 eco11-frozen eco11-gds eco11-views eco11-bench eco11-bench-r10 \
-	eco11-signoff eco11-own eco11-release eco11-antennas eco11-finish
+	eco11-signoff eco11-own eco11-release eco11-place eco11-route eco11-antennas eco11-finish
 
 # PATCHED COPY
 # Made again whenever the patch or a copied source differs in content from
@@ -58,35 +63,51 @@ eco11-cones: eco11-synth
 	yosys -q -p "$(ECO11_READ_LIBS) read_verilog $(ECO11_OLD); $(ECO11_FLATTEN); write_json $(ECO11_DIR)/cones/release.json"
 	yosys -q -p "$(ECO11_READ_LIBS) read_verilog $(ECO11_NEW); $(ECO11_FLATTEN); write_json $(ECO11_DIR)/cones/patched.json"
 	$(PYTHON) eco/cones.py --old $(ECO11_DIR)/cones/release.json --new $(ECO11_DIR)/cones/patched.json \
-		--liberty $(ECO11_LIB) --jobs $(ECO11_THREADS) --tcl $(ECO11_DIR)/cones/cones.tcl --report $(ECO11_DIR)/cones/cones.txt
+		--liberty $(ECO11_LIB) --rare 16 --jobs $(ECO11_THREADS) --tcl $(ECO11_DIR)/cones/cones.tcl --report $(ECO11_DIR)/cones/cones.txt
 
-# EDIT AND ROUTING
-# eco/route.tcl, the release's ECO routing script with the flow's routing
-# layers and a plain global route of the edited nets, runs the edit as its
-# replay: new cells are legalized with every other cell locked, and their
-# nets and the nets that lost a load are routed again. Antennas and fill
-# follow in a session of their own, then the flow's final report.
+# EDIT, REPAIR AND ROUTING
+# eco/place.tcl runs the edit (eco/functional.tcl) on release 1.0's final
+# database, legalizes the new cells with every other cell locked, repairs
+# the copied cones for slew, capacitance, fanout and setup, and removes the
+# wires of the nets it touched (6_1_placed.odb). eco/route.tcl routes those
+# nets by a plain global route and the detailed router (6_1_routed.odb).
+# Antennas and fill follow in a session of their own, then the flow's final
+# report. Each stage reads the database of the one before, so a stage can be
+# run again alone.
 ECO11_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ECO11_WORK) FLOW_VARIANT=base
+ECO11_RUN = $(ECO11_ORFS) run SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" NUM_CORES=$(ECO11_THREADS) \
+	ECO_REPORTS=$(ECO11_WORK)/reports/ihp-sg13g2/vireo/base
+# $(1) names the session's log, $(2) holds its settings.
+define eco11_session
+	$(ECO11_RUN) RUN_LOG_NAME_STEM=$(1) $(2) > /dev/null 2>&1 || \
+		{ grep -h "ERROR\|^Error" $(ECO11_LOGS)/$(1).log | tail -5; echo "eco11: $(1) failed, see $(ECO11_LOGS)/$(1).log"; exit 1; }
+endef
 eco11-edit: eco11-cones
 	@test -f $(ECO11_START)/6_final.odb || { echo "eco11: release 1.0's final database $(ECO11_START)/6_final.odb is missing (make final)"; exit 1; }
 	rm -rf $(ECO11_EDIT) $(ECO11_LOGS) $(ECO11_WORK)/reports/ihp-sg13g2/vireo/base
 	mkdir -p $(ECO11_EDIT) $(ECO11_LOGS) $(ECO11_WORK)/reports/ihp-sg13g2/vireo/base
-	$(ECO11_ORFS) run SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" NUM_CORES=$(ECO11_THREADS) RUN_LOG_NAME_STEM=eco11_edit \
-		RUN_SCRIPT=$(CURDIR)/eco/route.tcl ECO_ODB=$(ECO11_START)/6_final.odb ECO_REPLAY=$(CURDIR)/eco/functional.tcl \
-		ECO11_CONES=$(ECO11_DIR)/cones/cones.tcl ECO_OUT=$(ECO11_EDIT)/6_1_routed.odb \
-		ECO_REPORTS=$(ECO11_WORK)/reports/ihp-sg13g2/vireo/base > /dev/null 2>&1 || \
-		{ grep -h "ERROR\|^Error" $(ECO11_LOGS)/eco11_edit.log | tail -5; echo "eco11: edit failed, see $(ECO11_LOGS)/eco11_edit.log"; exit 1; }
-	@grep -h "FLW-11[01][0-9]\|FLW-1000" $(ECO11_LOGS)/eco11_edit.log
+	$(MAKE) --no-print-directory eco11-place
+	$(MAKE) --no-print-directory eco11-route
 	$(MAKE) --no-print-directory eco11-antennas
 	$(MAKE) --no-print-directory eco11-finish
 
+eco11-place:
+	$(call eco11_session,eco11_place,RUN_SCRIPT=$(CURDIR)/eco/place.tcl ECO_ODB=$(ECO11_START)/6_final.odb \
+		ECO_REPLAY=$(CURDIR)/eco/functional.tcl ECO11_CONES=$(ECO11_DIR)/cones/cones.tcl \
+		ECO11_SETUP_MARGIN=$(ECO11_SETUP_MARGIN) ECO11_WIRE_LENGTH=$(ECO11_WIRE_LENGTH) \
+		ECO_OUT=$(ECO11_EDIT)/6_1_placed.odb)
+	@grep -h "FLW-10[01][0-9]\|FLW-110[0-9]" $(ECO11_LOGS)/eco11_place.log
+
+eco11-route:
+	$(call eco11_session,eco11_route,RUN_SCRIPT=$(CURDIR)/eco/route.tcl ECO_ODB=$(ECO11_EDIT)/6_1_placed.odb \
+		ECO_OUT=$(ECO11_EDIT)/6_1_routed.odb)
+	@grep -h "DRT-0199" $(ECO11_LOGS)/eco11_route.log | tail -1
+
 # Antennas and fill, in a session of their own on the routed edit.
 eco11-antennas:
-	$(ECO11_ORFS) run SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" NUM_CORES=$(ECO11_THREADS) RUN_LOG_NAME_STEM=eco11_antennas \
-		RUN_SCRIPT=$(CURDIR)/eco/antennas.tcl ECO_ROUTED=$(ECO11_EDIT)/6_1_routed.odb ECO_OUT=$(ECO11_EDIT)/6_1_fill.odb \
-		ECO_REPORTS=$(ECO11_WORK)/reports/ihp-sg13g2/vireo/base > /dev/null 2>&1 || \
-		{ grep -h "ERROR\|^Error" $(ECO11_LOGS)/eco11_antennas.log | tail -5; echo "eco11: antennas failed, see $(ECO11_LOGS)/eco11_antennas.log"; exit 1; }
+	$(call eco11_session,eco11_antennas,RUN_SCRIPT=$(CURDIR)/eco/antennas.tcl ECO_ROUTED=$(ECO11_EDIT)/6_1_routed.odb \
+		ECO_OUT=$(ECO11_EDIT)/6_1_fill.odb)
 	@grep -h "FLW-112[0-9]" $(ECO11_LOGS)/eco11_antennas.log
 
 # The flow's final report and GDS merge of the edited database.

@@ -13,6 +13,11 @@ proc eco11_inst {name} {
     dict get $::eco11_insts $name
 }
 
+proc eco11_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 set ::eco11_new_cells {}
 set ::eco11_old_d {}
 set ::eco11_touched {}
@@ -61,6 +66,15 @@ proc eco11_cell {name master_name pins} {
     }
     lappend ::eco11_new_cells $inst
     return $inst
+}
+
+# A new cell with the structure of a release cell starts where the release
+# placed that cell, if the cell is still in the database.
+set ::eco11_hints [dict create]
+proc eco11_hint {name old} {
+    if {![dict exists $::eco11_insts $old]} return
+    set inst [[ord::get_db_block] findInst $name]
+    dict set ::eco11_hints $inst [eco11_centre [dict get $::eco11_insts $old]]
 }
 
 proc eco11_move_d {name bit} {
@@ -158,13 +172,15 @@ dict for {name net} $lost {
 # PLACEMENT
 # Each new cell starts at the centre of the placed cells it connects to,
 # with cells that join only other new cells taken in later passes.
-proc eco11_centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
-set spot [dict create]
-set pending $::eco11_new_cells
+set spot $::eco11_hints
+set pending {}
+foreach inst $::eco11_new_cells {
+    if {![dict exists $spot $inst]} {
+        lappend pending $inst
+    }
+}
+utl::info FLW 1115 "[dict size $spot] new cells start at the release cell of the same structure."
 for {set pass 0} {$pass < 50 && [llength $pending]} {incr pass} {
     set next {}
     set found [dict create]
@@ -201,6 +217,84 @@ for {set pass 0} {$pass < 50 && [llength $pending]} {incr pass} {
 }
 if {[llength $pending]} {
     utl::error FLW 1112 "[llength $pending] new cells join nothing placed."
+}
+
+# Those starting spots scatter a cone: a gate between a register in one unit
+# and a register in another lands halfway, and the next gate of the same
+# chain elsewhere, so that run 18's nets of one or two loads carried 30 to
+# 75 fF and its cones lost 13 ns of setup at the slow corner. Each new cell
+# is therefore moved, pass by pass, to the mean of the centres of its nets,
+# the centre of a net taken over its other pins (placed cells where they
+# are, new cells where the last pass put them), until a pass moves cells
+# by 0.05 um on average. Nets of more than 30 pins, such as selects with
+# hundreds of loads, are left out of the mean.
+set net_pins 30
+set links [dict create]
+dict for {inst place} $spot {
+    if {[dict exists $::eco11_hints $inst]} continue
+    set entries {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] > $net_pins} continue
+        set fixed_x 0
+        set fixed_y 0
+        set fixed 0
+        set movable {}
+        foreach other $iterms {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst} continue
+            if {[dict exists $spot $neighbour]} {
+                lappend movable $neighbour
+            } else {
+                lassign [eco11_centre $neighbour] x y
+                set fixed_x [expr {$fixed_x + $x}]
+                set fixed_y [expr {$fixed_y + $y}]
+                incr fixed
+            }
+        }
+        if {$fixed + [llength $movable]} {
+            lappend entries [list $fixed_x $fixed_y $fixed $movable]
+        }
+    }
+    dict set links $inst $entries
+}
+foreach {inst place} $spot {
+    lassign $place x y
+    set px($inst) $x
+    set py($inst) $y
+}
+for {set pass 0} {$pass < 200} {incr pass} {
+    set shift 0.0
+    dict for {inst entries} $links {
+        if {![llength $entries]} continue
+        set sx 0.0
+        set sy 0.0
+        foreach entry $entries {
+            lassign $entry fixed_x fixed_y fixed movable
+            set nx $fixed_x
+            set ny $fixed_y
+            foreach other $movable {
+                set nx [expr {$nx + $px($other)}]
+                set ny [expr {$ny + $py($other)}]
+            }
+            set count [expr {$fixed + [llength $movable]}]
+            set sx [expr {$sx + double($nx) / $count}]
+            set sy [expr {$sy + double($ny) / $count}]
+        }
+        set x [expr {$sx / [llength $entries]}]
+        set y [expr {$sy / [llength $entries]}]
+        set shift [expr {$shift + abs($x - $px($inst)) + abs($y - $py($inst))}]
+        set px($inst) $x
+        set py($inst) $y
+    }
+    if {$shift < 0.05 * [$block getDbUnitsPerMicron] * [dict size $links]} break
+}
+utl::info FLW 1114 [format "Net-centre placement of the new cells stopped after %d passes, moving %.2f um a cell in the last." \
+    [expr {$pass + 1}] [expr {$shift / [dict size $links] / [$block getDbUnitsPerMicron]}]]
+dict for {inst place} $spot {
+    dict set spot $inst [list [expr {round($px($inst))}] [expr {round($py($inst))}]]
 }
 dict for {inst place} $spot {
     lassign $place x y

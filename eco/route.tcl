@@ -1,72 +1,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(VIREO_FLOW_DIR)/eco_checks.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
-set block [ord::get_db_block]
 
-# The flow's routing layers and adjustments, which a new session lacks
+# ROUTING OF THE EDITED NETS
+# eco/place.tcl removed the wires of every net on a new, resized or moved
+# cell and of every net that lost a load. The flow's routing layers and
+# adjustments, which a new session lacks, are set first.
 source $::env(VIREO_FLOW_DIR)/fastroute.tcl
-
-# EDITS
-# Filler cells come out so that new and larger cells find room; the decap
-# cells placed ahead of detailed routing stay.
-set fillers 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-        odb::dbInst_destroy $inst
-        incr fillers
-    }
-}
-utl::info FLW 1004 "$fillers filler cells removed."
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-eco_replay $::env(ECO_REPLAY)
-
-# LEGALIZATION
-# Only new and resized cells move. Every other cell is locked around the
-# placer and given back its status after.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ROUTING
-# The wires of every net on a cell that is new, resized or moved are
-# removed, and the router routes those nets again from the new guides.
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        dict set nets [$net getName] $net
-    }
-}
-foreach net $::eco_moved_nets {
-    dict set nets [$net getName] $net
-}
-set rerouted 0
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-utl::info FLW 1000 "$changed cells new, resized or moved; wires of $rerouted of their [dict size $nets] nets removed."
 
 # Thousands of edited nets sent the incremental router into maze passes that
 # had not ended after 45 minutes, so the nets without wires are routed by a

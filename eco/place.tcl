@@ -1,0 +1,249 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(VIREO_FLOW_DIR)/checks.tcl
+source $::env(VIREO_FLOW_DIR)/eco_checks.tcl
+# The copied cones are repaired at the slow corner in the functional mode,
+# as the flow repairs the whole design; the other corners and modes are
+# judged and repaired by the closing ECO after routing.
+set ::env(CORNERS) slow
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+
+# EDITS
+# Filler cells come out so that new and larger cells find room; the decap
+# cells placed ahead of detailed routing stay.
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+utl::info FLW 1004 "$fillers filler cells removed."
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+eco_replay $::env(ECO_REPLAY)
+
+# SYNTHESIS BUFFERS
+# The copied cones carry the buffers that ABC put into the patched netlist
+# (599 of 6,165 cells in run 19's first trials), which the flow removes from
+# release 1.0's netlist before placement (REMOVE_ABC_BUFFERS). Left in, the
+# repair buffered their nets again, and a path of the velocity loop carried
+# both kinds. They are removed here too. The nets that lost a load are kept
+# by name, since a removal merges two nets into one.
+set moved_nets {}
+foreach net $::eco_moved_nets {
+    lappend moved_nets [$net getName]
+}
+set abc_buffers {}
+foreach inst $::eco11_new_cells {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend abc_buffers [$inst getName]
+    }
+}
+# remove_buffers takes instance names; given none, or names it cannot
+# find, it removes every buffer of the design, the clock tree's too, so the
+# count is checked.
+if {[llength $abc_buffers]} {
+    set count [llength [$block getInsts]]
+    remove_buffers {*}$abc_buffers
+    if {$count - [llength [$block getInsts]] != [llength $abc_buffers]} {
+        utl::error FLW 1007 "remove_buffers took [expr {$count - [llength [$block getInsts]]}] cells for [llength $abc_buffers] synthesis buffers."
+    }
+}
+utl::info FLW 1008 "[llength $abc_buffers] synthesis buffers of the copied cones removed."
+# The edited netlist, before placement and repair, for an early
+# equivalence check.
+write_db [file join [file dirname $::env(ECO_OUT)] 6_1_edited.odb]
+
+# LEGALIZATION
+# Only new and resized cells move. Every other cell is locked around the
+# placer and given back its status after.
+proc eco11_legalize {placed} {
+    set locked [eco11_lock $placed]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# HELD NETS
+# The placer and the repair may size and buffer any cell and net but the
+# nets of the ports, which are held (dont_touch) until the repair ends.
+# Holding the release's other nets as well (run 19's trials 9 to 12) made
+# the repair stop whenever one of its moves rewired a cell on a held net
+# (ODB-0372), even with pin swaps, clones, buffer removals and its last pass
+# left out. Release 1.0's own paths meet setup on these parasitics (worst
+# slack 0.000 ns), so the repair has no cause to work on them.
+read_sdc_strictly $::env(VIREO_ROOT)/constraints/vireo_func.sdc
+source $::env(VIREO_FLOW_DIR)/rc.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set touched_nets {}
+foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched_nets [$net getName] $net
+    }
+}
+set held {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+utl::info FLW 1009 "[dict size $touched_nets] nets of new cells; [llength $held] port nets are held."
+
+# GLOBAL PLACEMENT OF THE NEW CELLS
+# The net-centre spots of eco/functional.tcl pull a cone together at one
+# point. Legalized from there, cells moved by up to 145 um, and the nets of
+# one or two loads on the worst path, a borrow chain, carried 40 to 70 fF
+# (9.6 ns of setup lost at the slow corner before repair). The new cells are
+# therefore spread from those spots by the global placer at the flow's
+# density, timing-driven, with every release cell locked, and only then
+# legalized.
+proc eco11_lock {placed} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    return $locked
+}
+set locked [eco11_lock $placed]
+estimate_parasitics -placement
+global_placement -skip_initial_place -skip_io -density $::env(PLACE_DENSITY) -timing_driven
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+eco11_legalize $placed
+
+# TIMING REPAIR OF THE COPIED CONES
+# The patched netlist is synthesis output, without the buffering and sizing
+# that the flow's placement and routing stages gave release 1.0: its cones
+# hold nets of up to 283 loads, and on the first routed edit (run 18) the
+# functional mode missed setup by 24 ns at the slow corner on 360 endpoints.
+# The new cells are therefore repaired for slew, capacitance, fanout and
+# setup on placement parasitics before any of their nets is routed. Their
+# nets are also held to ECO11_WIRE_LENGTH (um) each: the step path into the
+# pulse path crosses some 450 um, which release 1.0 had 4.7 ns of slack
+# for at synthesis and release 1.1 has 2.1 ns. Hold is left to the closing
+# ECO.
+set cells_before [llength [$block getInsts]]
+estimate_parasitics -placement
+utl::info FLW 1010 [format "Before repair: worst setup slack %.3f ns, total negative slack %.1f ns." \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+sta::redirect_file_begin $::env(ECO_REPORTS)/eco11_edit_paths.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+sta::redirect_file_end
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(ECO11_WIRE_LENGTH)
+utl::info FLW 1011 [format "After electrical repair: worst setup slack %.3f ns, total negative slack %.1f ns." \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+
+# Setup repair strings rebuffer cells on side paths, each string slower than
+# the path it was meant to mend (37 in one string into the profile
+# generator's s[2] in run 19's trials). As in the flow's tree stage, strings
+# of three or more of the new cells go, and the paths are sized again.
+proc eco11_rebuffer_driver {net placed} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match rebuffer* [$inst getName]] && ![dict exists $placed [$inst getName]]} {
+            return $inst
+        }
+    }
+    return NULL
+}
+proc eco11_remove_strings {placed} {
+    set block [ord::get_db_block]
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || [dict exists $placed [$inst getName]]} continue
+        set members [list $inst]
+        set input NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        while {$input ne "NULL"} {
+            set driver [eco11_rebuffer_driver $input $placed]
+            if {$driver eq "NULL"} break
+            lappend members $driver
+            set input NULL
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+            }
+        }
+        if {[llength $members] >= 3} {
+            foreach member $members { dict set chained [$member getName] 1 }
+        }
+    }
+    set chained [dict keys $chained]
+    utl::info FLW 1014 "[llength $chained] new rebuffer cells in strings of three or more removed."
+    if {[llength $chained]} {
+        set count [llength [$block getInsts]]
+        remove_buffers {*}$chained
+        if {$count - [llength [$block getInsts]] != [llength $chained]} {
+            utl::error FLW 1015 "remove_buffers took [expr {$count - [llength [$block getInsts]]}] cells for [llength $chained] rebuffer cells."
+        }
+        estimate_parasitics -placement
+        repair_timing -setup -setup_margin $::env(ECO11_SETUP_MARGIN) -sequence "sizeup" -verbose
+    }
+}
+
+# Two rounds of setup repair, each legalized and measured again.
+foreach round {1 2} {
+    repair_timing -setup -setup_margin $::env(ECO11_SETUP_MARGIN) -verbose
+    eco11_remove_strings $placed
+    eco11_legalize $placed
+    estimate_parasitics -placement
+    utl::info FLW 1012 [format "Setup repair, round %d, legalized: worst setup slack %.3f ns, total negative slack %.1f ns, %d cells added." \
+        $round [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [expr {[llength [$block getInsts]] - $cells_before}]]
+}
+foreach object $held {
+    $object setDoNotTouch 0
+}
+# The worst paths left, for the run record.
+sta::redirect_file_begin $::env(ECO_REPORTS)/eco11_repair_paths.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+sta::redirect_file_end
+
+# ROUTING
+# The wires of every net on a cell that is new, resized or moved are
+# removed, and the router routes those nets again from the new guides.
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] $net
+    }
+}
+foreach name $moved_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set nets $name $net
+    }
+}
+set rerouted 0
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+utl::info FLW 1000 "$changed cells new, resized or moved; wires of $rerouted of their [dict size $nets] nets removed."
+
+write_db $::env(ECO_OUT)

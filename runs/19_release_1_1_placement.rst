@@ -1,0 +1,134 @@
+Release 1.1 ECO, placement and repair of the copied logic
+========================================================
+
+Run 18 routed the edited database without repairing the copied logic. Its
+timing, measured at the start of the release's closing ECO on the routed
+and extracted edit, missed setup by 24.28 ns at the slow corner in func (360
+endpoints), with slews up to 5.5 ns on nets of up to 283 loads. The patched
+netlist is synthesis output: the flow's placement, tree and routing stages,
+which buffered and sized release 1.0's netlist, never saw it. The closing
+ECO sizes for setup only and adds no buffer on a path short of its margin,
+so it was stopped, and the repair was moved ahead of routing.
+
+This run is the series of trials that followed, each a new ``make
+eco11-place`` (``eco/place.tcl``, with ``eco/functional.tcl`` as its edit)
+on release 1.0's final database at twelve threads, on the patched copy of
+0e9492b. Every figure is setup at the slow corner in func, on placement
+parasitics, read in the same session. No trial was routed.
+
+Scale of the placement figures
+------------------------------
+
+Release 1.0's final database, read the same way (placement parasitics of
+every net, slow corner, func), gives a worst setup slack of 0.000 ns and
+no negative slack; sign-off on its extracted routing gives +0.072 ns. The
+placement figures below are therefore within about 0.1 ns of what routing
+would give.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - before repair, WNS / TNS (ns)
+     - after repair and legalization, WNS / TNS (ns)
+   * - 1
+     - repair with every release cell held (dont_touch)
+     - -11.077 / -2451.0
+     - stopped: ``repair_design`` cannot buffer ahead of a held load (RSZ-3006)
+   * - 2
+     - release cells on the new nets free
+     - -11.077 / -2451.0
+     - -4.546 / -1060.4 before legalization, 534 cells added
+   * - 3
+     - new cells moved pass by pass to the centre of their nets
+     - -9.572 / -1636.7
+     - stopped; legalization had moved cells by up to 145 um
+   * - 4
+     - global placement of the new cells, release cells locked, density 0.6
+     - -2.323 / -480.0
+     - -1.711 / -280.8 before legalization
+   * - 5
+     - timing-driven placement, wires of new nets held to 300 um
+     - -2.323 / -480.0
+     - -1.981 / -350.8
+   * - 6
+     - synthesis buffers of the copied cones removed
+     - -1009.050
+     - ``remove_buffers`` was given objects it did not find and removed all
+       11,900 buffers of the design, the clock tree's too; the script now
+       passes names and checks the count
+   * - 7
+     - as 6, by name (599 buffers)
+     - -11.931 / -2856.0
+     - -2.157 / -349.4
+   * - 8
+     - density 0.95
+     - -11.580 / -2752.4
+     - -2.881 / -440.1
+   * - 9
+     - release nets of the same values joined in place of copies (3,233
+       cells copied)
+     - -11.190 / -2962.3
+     - stopped: a pin swap in the repair met a held net (ODB-0372)
+   * - 10
+     - repair without pin swaps, gate clones or buffer removals
+     - -11.190 / -2962.3
+     - -2.560 / -164.1; the worst path ran through a string of 37 rebuffer
+       cells that the repair had left
+   * - 11
+     - release cells sizable, strings of rebuffer cells removed, two rounds
+     - -11.190 / -2962.3
+     - round 1 -1.196 / -108.1 before legalization; round 2 stopped at
+       ODB-0372 in the repair's last pass
+   * - 12
+     - every match of trial 9 proved by z3 (998 proved, 223 refuted or left
+       open; 3,454 cells copied), no last pass
+     - -10.409 / -2644.0
+     - round 1 -1.396 / -240.1; round 2 stopped at ODB-0372 at -1.295 ns, with the last pass left out
+
+The timing-driven option of the global placer changed no figure (trials 4
+and 5 start from the same -2.323 ns); with stronger net weights at more
+overflow points the first round ended at -1.590 ns against -1.196 (stopped,
+not listed).
+
+What the paths show
+-------------------
+
+* Trial 10's repaired database, timed without any wire parasitics, has a
+  worst slack of +1.149 ns. The loss is in the wires and their buffering,
+  not in the depth of the copied logic.
+* In trial 5 the nets driven by new cells averaged 23.3 um of half-perimeter
+  wirelength, against 22.3 um for the profile generator's nets in release
+  1.0. The copied logic is as compact as the release's on average; the
+  critical paths are not.
+* The worst endpoints are the profile generator's ``rise_k``, ``fall``,
+  ``rise``, ``v``, ``vv_k``, ``rem`` and acceleration terms, and
+  ``step`` of the pulse path. A typical path (trial 10, into
+  ``rise_k[16]``) runs through the release's carry chain of ``v`` (20
+  stages, 4.2 ns, release cells) and then 22 copied stages with strings of
+  fanout buffers (3.6 ns), where release 1.0 needed 2.6 ns after the same
+  chain. The select that clears the acceleration terms (``zero_next``) is
+  on every such path and drives about a hundred registers.
+* ``step`` of the pulse path sits some 450 um from the profile generator.
+  Release 1.0 had 4.7 ns of slack on that path at synthesis; the patch,
+  which adds the LASER part of the carry, leaves 2.1 ns.
+* The random-vector matching of trial 9 joined nets that differ: sign-off's
+  equivalence check on trial 10's placed database (``--only equiv``) found
+  123 of 7,381 registers different (the ``SPEEDn`` registers, whose new
+  refusal differs from the release only when a write meets a value of 0).
+  Matches are therefore proved by z3 since trial 12, and the equivalence
+  check on the edited database of trial 13 (``6_1_edited.odb``, written
+  before placement) passes, 6 of 6 items.
+
+What was not done
+-----------------
+
+No trial met timing at placement, so none was routed: the antenna repair,
+fill, the closing ECO, the GDS, frozen, sign-off and the own checks of
+release 1.1 were not run on any of them. Run 18's routed edit, which
+equivalence passed (6 of 6 items on its database, with the placeholder
+frozen list failing only on placement), stays the last routed one.

@@ -28,10 +28,13 @@ change is the patch `eco/release_1_1.patch`, applied by make to a copy, and
 the ECO scripts in `eco/` edit release 1.0's final database. The change is
 closed at RTL: release 1.1's bench passes on the patched RTL, its new cases
 fail on release 1.0's RTL, and coverage and mutants pass (runs listed
-below). The physical ECO is open: run 18 (`runs/18_release_1_1_eco.rst`) built
-the edited database, routed with 0 router violations and 0 antenna
-violations, but release 1.1 has not yet been through the closing repair,
-the GDS or its sign-off, so no release 1.1 database is handed off yet.
+below). The physical ECO is open. Run 18 (`runs/18_release_1_1_eco.rst`)
+routed an edit of the copied cones without repairing them, and missed setup
+by 24 ns. Run 19 (`runs/19_release_1_1_placement.rst`) moved placement and
+repair ahead of routing and joins the copied logic to release nets that z3
+proves equal, which halves the copy; its best trial is still 1.2 to 1.4 ns
+short of setup at placement, so no repaired edit has been routed, and no
+release 1.1 database is handed off yet.
 
 ![routed design, run 17](runs/routed.png)
 
@@ -81,9 +84,10 @@ rerouted, and setup and hold in every mode no worse than release 1.0's
 | coverage and mutants on the patched RTL | 100% of 1,338 lines and 685 branches; 30 of 30 mutants caught, control 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` of `signoff/vireo_eco.toml` at 0e9492b |
 | model self-checks of release 1.1 | 30 of 30 pass, in CI | `make ci` (`ci-eco11`) |
 | timing at synthesis, slow corner | the profile generator's loop endpoints at or above release 1.0 (`v` 2.797 ns against 2.792) | specification, Release 1.1 |
-| changed registers and their cones | 611 registers, 6,165 cells copied, 4,733 release cells swept | run 18 |
-| edited database | 0 router violations, 45 diodes, 0 antenna violations | run 18 |
-| closing repair, timing, GDS, sign-off, own checks, views | not yet run | open |
+| changed registers and their cones | 611 registers; run 18 copied all 6,165 cells of their new cones and swept 4,733 release cells; run 19 joins the new logic to 998 release nets that z3 proves equal and copies 3,255 cells | runs 18 and 19 |
+| equivalence with the patched netlist | passes on run 18's routed edit (6 of 6 items); failed on run 19's trial 10, whose matches were not proved (123 `SPEEDn` registers) | `signoff run --only equiv`, runs 18 and 19 |
+| setup at placement after the repair of the copied logic, slow corner, func | not met: worst -1.2 to -1.4 ns on the profile generator's acceleration terms, `v`, `vv_k`, `rem` and the pulse path's `step` (release 1.0 reads 0.000 ns the same way) | run 19 |
+| routing, closing repair, GDS, sign-off, own checks, views of a repaired edit | not yet run | open |
 
 Release 1.0 is built by `make signoff`. Release 1.1 is built by
 `make eco11-release`, which makes release 1.0's final database with
@@ -116,9 +120,10 @@ Closed:
 - a full sign-off run with its figures recorded (`runs/signoff.csv`).
 
 Open:
-- release 1.1's physical ECO after the edit of run 18: the closing repair,
-  the GDS, the views, its sign-off and own checks, and one pass of
-  `make eco11-release` from a clean checkout,
+- release 1.1's physical ECO: setup at placement after the repair of the
+  copied logic (run 19's best trial is 1.2 to 1.4 ns short), then routing,
+  the closing repair, the GDS, the views, its sign-off and own checks, and
+  one pass of `make eco11-release` from a clean checkout,
 - the locked top layer (Metal5), which the sign-off command also applies to
   the bond pads; `make layers` stands in for it and passes,
 - release 1.0 as signed off: `signoff run --release` on run 17's database
@@ -177,7 +182,7 @@ twelve threads.
 | `make signoff` | everything from a clean checkout to GDS and views, ECO included, then `signoff run`, every own check and the report by mode |
 | `make eco11-src`, `make eco11-synth` | release 1.1's patched copy of the RTL, model, bench and cases in `build/eco11/src`, and its synthesis with the release's settings |
 | `make eco11-bench`, `make eco11-bench-r10` | release 1.1's bench on the patched RTL, and the same bench on release 1.0's RTL, where the new cases fail |
-| `make eco11` | the functional ECO on release 1.0's final database: changed registers' cones, edit, incremental routing, then the release's closing ECO |
+| `make eco11` | the functional ECO on release 1.0's final database: changed registers and the logic to copy (`eco11-cones`), edit, placement and repair (`eco11-place`), routing (`eco11-route`), antennas and fill (`eco11-antennas`), the flow's final report (`eco11-finish`), then the release's closing ECO; each stage reads the database of the one before and can be run again alone |
 | `make eco11-frozen`, `make eco11-gds`, `make eco11-views` | the `[frozen]` exception list, the sealed and filled GDS and the hand-off views of release 1.1 |
 | `make eco11-signoff`, `make eco11-own` | sign-off of release 1.1 (`signoff/vireo_eco.toml`) with every own check, or the own checks alone |
 | `make eco11-release` | release 1.1 from a clean checkout: `make final`, then every step above |
