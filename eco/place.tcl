@@ -59,7 +59,7 @@ utl::info FLW 1008 "[llength $abc_buffers] synthesis buffers of the copied cones
 write_db [file join [file dirname $::env(ECO_OUT)] 6_1_edited.odb]
 
 # LEGALIZATION
-# Only new and resized cells move. Every other cell is locked around the
+# Only new, resized and moved cells move. Every other cell is locked around the
 # placer and given back its status after.
 proc eco11_legalize {placed} {
     set locked [eco11_lock $placed]
@@ -71,13 +71,13 @@ proc eco11_legalize {placed} {
 }
 
 # HELD NETS
-# The placer and the repair may size and buffer any cell and net but the
-# nets of the ports, which are held (dont_touch) until the repair ends.
-# Holding the release's other nets as well (run 19's trials 9 to 12) made
-# the repair stop whenever one of its moves rewired a cell on a held net
-# (ODB-0372), even with pin swaps, clones, buffer removals and its last pass
-# left out. Release 1.0's own paths meet setup on these parasitics (worst
-# slack 0.000 ns), so the repair has no cause to work on them.
+# The nets between release cells alone and the nets of the ports are held
+# (dont_touch) through the electrical repair, which otherwise buffered 1,254
+# release nets on placement parasitics (run 19, trial 13). The setup repair
+# then runs with only the ports' nets held, since its moves stopped on held
+# release nets (ODB-0372) even with pin swaps, clones, buffer removals and
+# its last pass left out; it works only on failing paths, and release 1.0's
+# own paths meet setup on these parasitics (worst slack 0.000 ns).
 read_sdc_strictly $::env(VIREO_ROOT)/constraints/vireo_func.sdc
 source $::env(VIREO_FLOW_DIR)/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -90,15 +90,21 @@ foreach inst [$block getInsts] {
         dict set touched_nets [$net getName] $net
     }
 }
-set held {}
+set port_nets {}
 foreach port [$block getBTerms] {
     set net [$port getNet]
     if {$net ne "NULL" && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
-        lappend held $net
+        lappend port_nets $net
     }
 }
-utl::info FLW 1009 "[dict size $touched_nets] nets of new cells; [llength $held] port nets are held."
+set release_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched_nets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend release_nets $net
+}
+utl::info FLW 1009 "[dict size $touched_nets] nets of new cells; [llength $release_nets] release nets and [llength $port_nets] port nets held."
 
 # GLOBAL PLACEMENT OF THE NEW CELLS
 # The net-centre spots of eco/functional.tcl pull a cone together at one
@@ -112,7 +118,7 @@ proc eco11_lock {placed} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+        if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -120,6 +126,7 @@ proc eco11_lock {placed} {
     return $locked
 }
 set locked [eco11_lock $placed]
+
 estimate_parasitics -placement
 global_placement -skip_initial_place -skip_io -density $::env(PLACE_DENSITY) -timing_driven
 foreach inst $locked {
@@ -146,6 +153,9 @@ sta::redirect_file_begin $::env(ECO_REPORTS)/eco11_edit_paths.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
 sta::redirect_file_end
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(ECO11_WIRE_LENGTH)
+foreach net $release_nets {
+    $net setDoNotTouch 0
+}
 utl::info FLW 1011 [format "After electrical repair: worst setup slack %.3f ns, total negative slack %.1f ns." \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 
@@ -208,8 +218,8 @@ foreach round {1 2} {
         $round [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
         [expr {[llength [$block getInsts]] - $cells_before}]]
 }
-foreach object $held {
-    $object setDoNotTouch 0
+foreach net $port_nets {
+    $net setDoNotTouch 0
 }
 # The worst paths left, for the run record.
 sta::redirect_file_begin $::env(ECO_REPORTS)/eco11_repair_paths.rpt
