@@ -867,19 +867,22 @@ synthesis buffers among the copies are removed, as the flow removes them
 from its own netlist. ``eco/place.tcl`` then places the new cells: each
 starts at the centre of its nets, found pass by pass, and the global placer
 spreads them at the flow's density with every release cell locked. They are
-legalized with every other cell locked, and repaired for slew, capacitance,
-fanout and setup at the slow corner in func on placement parasitics, in two
-rounds, each followed by the removal of strings of rebuffer cells and a new
-legalization. ``eco/route.tcl`` routes the nets of new, resized and moved
+legalized with every other cell locked, repaired for slew, capacitance and
+fanout, and then for setup at the slow corner in func on placement
+parasitics, in two rounds, each followed by the removal of strings of
+rebuffer cells and a new legalization. The setup repair may size release
+cells on the failing paths, which then move in legalization. ``eco/route.tcl`` routes the nets of new, resized and moved
 cells and the nets that lost a load, ``eco/antennas.tcl`` repairs antennas
 and puts back the fill, and the release's closing ECO repairs slew,
 capacitance, hold and setup on the routed result (``make eco11``).
 
-The repair does not yet reach setup at placement: on the best trial the
-worst slack is some 1.2 to 1.4 ns short at the slow corner, on the
-profile generator's acceleration terms, velocity and remaining distance,
-and on ``step`` of the pulse path (``runs/19_release_1_1_placement.rst``).
-No repaired edit has been routed.
+The repair does not yet reach setup at placement: with the scripts as they
+stand the worst slack is 1.316 ns short at the slow corner in func (run 19,
+trial 15), on the profile generator's acceleration terms, velocity and
+remaining distance, and on ``step`` of the pulse path
+(``runs/19_release_1_1_placement.rst``). No repaired edit has been routed.
+The electrical repair holds the release's nets (dont_touch); the setup
+repair holds only the ports' nets.
 
 Release 1.1 has its own sign-off configuration, ``signoff/vireo_eco.toml``,
 with the same locked limits, a ``[frozen]`` table against release 1.0's final

@@ -90,10 +90,36 @@ Trials
      - -10.409 / -2644.0
      - round 1 -1.396 / -240.1; round 2 stopped at ODB-0372 at -1.295 ns, with the last pass left out
 
+   * - 13
+     - as 12, with only the ports' nets held
+     - -10.409 / -2644.0
+     - the electrical repair buffered 1,254 release nets (2,299 buffers);
+       round 1 -1.438 / -173.5; stopped
+   * - 14
+     - as 13, with the release nets held through the electrical repair,
+       and the profile generator's 11,750 combinational release cells
+       placed again with the new cells
+     - -11.421 / -3031.5
+     - round 1 -3.297 / -271.6; stopped
+   * - 15
+     - as 13, with the release nets held through the electrical repair only
+       (the scripts as committed)
+     - -10.409 / -2644.0
+     - round 1 -1.215 / -128.0; round 2 reached -0.774 / -94.6 in the
+       repair, then -1.316 / -119.6 once 43 rebuffer cells in strings were
+       removed and the cells legalized; 659 cells added
+
 The timing-driven option of the global placer changed no figure (trials 4
-and 5 start from the same -2.323 ns); with stronger net weights at more
-overflow points the first round ended at -1.590 ns against -1.196 (stopped,
-not listed).
+and 5 start from the same -2.323 ns). One more trial, not listed, gave the
+placer stronger net weights at more overflow points and lowered the floor
+of the vector matching at once; its first round ended at -1.590 ns against
+-1.196 for trial 11, and the two changes were not separated. Trial 14 shows
+that placing the release's own logic again, from its place and without the
+flow's timing-driven start, loses more than it gains. Trial 15 is what the
+scripts as committed do. Each round loses about half a nanosecond between
+the repair and the legalized result: the repair's new and larger cells land
+among locked release cells, and the legalizer moves them away from the
+paths they were sized for.
 
 What the paths show
 -------------------
@@ -123,6 +149,30 @@ What the paths show
   Matches are therefore proved by z3 since trial 12, and the equivalence
   check on the edited database of trial 13 (``6_1_edited.odb``, written
   before placement) passes, 6 of 6 items.
+
+What could close it
+-------------------
+
+These were not tried, and are listed with what each would cost:
+
+* Useful skew is no help on the worst paths, which are loops of the
+  profile generator (``v``, ``vv_k`` and the acceleration terms feed each
+  other).
+* The select that clears the acceleration terms could be duplicated in the
+  patch (one copy for each group of registers), so that no fanout tree of
+  about a hundred loads sits on the loop. That is an RTL change of release
+  1.1: bench, coverage and mutants run again, and synthesis and the cones
+  follow.
+* The global placer could start from the release's own positions of the
+  swept cells where a copied cell takes over the function of one. Matching
+  by cone structure found 9 such cells of 3,255 (``eco11_hint``), since ABC
+  maps the patched logic differently; matching by function on the vectors,
+  as for the joined nets, is the next step.
+* The end of each copied cone could be pulled to its register before the
+  global placer runs, so that the last gate does not drive a long wire into
+  a locked register (0.04 to 0.1 pF on the worst paths).
+* Room could be kept for the repair: sites around the new cells left free
+  of fill and decap before it, so that legalization does not undo it.
 
 What was not done
 -----------------
