@@ -871,14 +871,15 @@ legalized with every other cell locked, repaired for slew, capacitance and
 fanout, and then for setup at the slow corner in func on placement
 parasitics, in two rounds, each followed by the removal of strings of
 rebuffer cells and a new legalization. The setup repair may size release
-cells on the failing paths, which then move in legalization. ``eco/route.tcl`` routes the nets of new, resized and moved
+cells on the failing paths, and in its legalization release cells other
+than registers and the clock network may give way to the repair's cells. ``eco/route.tcl`` routes the nets of new, resized and moved
 cells and the nets that lost a load, ``eco/antennas.tcl`` repairs antennas
 and puts back the fill, and the release's closing ECO repairs slew,
 capacitance, hold and setup on the routed result (``make eco11``).
 
 The repair does not yet reach setup at placement: with the scripts as they
-stand the worst slack is 1.316 ns short at the slow corner in func (run 19,
-trial 15), on the profile generator's acceleration terms, velocity and
+stand the worst slack is 1.137 ns short at the slow corner in func (run 19,
+trial 17), on the profile generator's acceleration terms, velocity and
 remaining distance, and on ``step`` of the pulse path
 (``runs/19_release_1_1_placement.rst``). No repaired edit has been routed.
 The electrical repair holds the release's nets (dont_touch); the setup

@@ -70,6 +70,36 @@ proc eco11_legalize {placed} {
     check_placement -verbose
 }
 
+# In the repair rounds, release cells other than registers and the clock
+# network's cells may give way to the repair's cells (ECO11_YIELD = 1);
+# registers that the repair resized move too.
+proc eco11_legalize_repair {placed} {
+    if {!$::env(ECO11_YIELD)} {
+        eco11_legalize $placed
+        return
+    }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set master [$inst getMaster]
+        set keep [expr {[$master isSequential] || [$master getType] ne "CORE"}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set keep 1 }
+        }
+        set name [$inst getName]
+        if {$keep && [dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [$master getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
 # HELD NETS
 # The nets between release cells alone and the nets of the ports are held
 # (dont_touch) through the electrical repair, which otherwise buffered 1,254
@@ -212,7 +242,7 @@ proc eco11_remove_strings {placed} {
 foreach round {1 2} {
     repair_timing -setup -setup_margin $::env(ECO11_SETUP_MARGIN) -verbose
     eco11_remove_strings $placed
-    eco11_legalize $placed
+    eco11_legalize_repair $placed
     estimate_parasitics -placement
     utl::info FLW 1012 [format "Setup repair, round %d, legalized: worst setup slack %.3f ns, total negative slack %.1f ns, %d cells added." \
         $round [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \

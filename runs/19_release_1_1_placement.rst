@@ -103,11 +103,24 @@ Trials
      - round 1 -3.297 / -271.6; stopped
    * - 15
      - as 13, with the release nets held through the electrical repair only
-       (the scripts as committed)
      - -10.409 / -2644.0
      - round 1 -1.215 / -128.0; round 2 reached -0.774 / -94.6 in the
        repair, then -1.316 / -119.6 once 43 rebuffer cells in strings were
        removed and the cells legalized; 659 cells added
+   * - 16
+     - as 15, with release cells other than registers and the clock
+       network free to give way in the repair's legalization
+     - -10.409 / -2644.0
+     - round 1 -1.210 / -126.6; round 2 reached -0.815 in the repair, then
+       the placement check failed: six registers that the repair had sized
+       up stayed locked and overlapped
+   * - 17
+     - as 16, with resized registers free to move (the scripts as
+       committed)
+     - -10.409 / -2644.0
+     - round 1 -1.210 / -126.6; round 2 -1.137 / -89.9; 683 cells added,
+       5,148 cells new, resized or moved, wires of 3,463 of their 7,437
+       nets removed
 
 The timing-driven option of the global placer changed no figure (trials 4
 and 5 start from the same -2.323 ns). One more trial, not listed, gave the
@@ -115,11 +128,12 @@ placer stronger net weights at more overflow points and lowered the floor
 of the vector matching at once; its first round ended at -1.590 ns against
 -1.196 for trial 11, and the two changes were not separated. Trial 14 shows
 that placing the release's own logic again, from its place and without the
-flow's timing-driven start, loses more than it gains. Trial 15 is what the
-scripts as committed do. Each round loses about half a nanosecond between
-the repair and the legalized result: the repair's new and larger cells land
-among locked release cells, and the legalizer moves them away from the
-paths they were sized for.
+flow's timing-driven start, loses more than it gains. In trial 15 each
+round lost about half a nanosecond between the repair and the legalized
+result: the repair's new and larger cells landed among locked release
+cells, and the legalizer moved them away from the paths they were sized
+for. Letting the release's combinational cells give way (trial 17, what the
+scripts as committed do) keeps part of it: -1.137 ns against -1.316.
 
 What the paths show
 -------------------
@@ -172,7 +186,8 @@ These were not tried, and are listed with what each would cost:
   global placer runs, so that the last gate does not drive a long wire into
   a locked register (0.04 to 0.1 pF on the worst paths).
 * Room could be kept for the repair: sites around the new cells left free
-  of fill and decap before it, so that legalization does not undo it.
+  of decap before it, so that legalization undoes less of it.
+* More rounds: the second round gained 0.07 ns over the first in trial 17.
 
 What was not done
 -----------------

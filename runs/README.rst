@@ -188,10 +188,10 @@ runs 09, 12 and 15 estimates before routing.
      - 6,165 cells added, 4,733 removed
    * - release 1.1 ECO, placement and repair (``19_release_1_1_placement.rst``)
      - release 1.0's database, patched copy of 0e9492b
-     - placement and repair of the copied logic, fifteen trials; not routed
-     - -1.316 (trial 15; placement parasitics, slow corner, func)
-     - -119.6
+     - placement and repair of the copied logic, seventeen trials; not routed
+     - -1.137 (trial 17; placement parasitics, slow corner, func)
+     - -89.9
      -
      -
      -
-     - 3,454 cells copied, 2,270 release cells swept, 659 added by the repair (trial 15)
+     - 3,454 cells copied, 2,270 release cells swept, 683 added by the repair (trial 17)

@@ -32,7 +32,7 @@ below). The physical ECO is open. Run 18 (`runs/18_release_1_1_eco.rst`)
 routed an edit of the copied cones without repairing them, and missed setup
 by 24 ns. Run 19 (`runs/19_release_1_1_placement.rst`) moved placement and
 repair ahead of routing and joins the copied logic to release nets that z3
-proves equal, which halves the copy; its trials are still 1.2 to 1.4 ns
+proves equal, which halves the copy; its trials are still 1.1 to 1.4 ns
 short of setup at placement, so no repaired edit has been routed, and no
 release 1.1 database is handed off yet.
 
@@ -86,7 +86,7 @@ rerouted, and setup and hold in every mode no worse than release 1.0's
 | timing at synthesis, slow corner | the profile generator's loop endpoints at or above release 1.0 (`v` 2.797 ns against 2.792) | specification, Release 1.1 |
 | changed registers and their cones | 611 registers; run 18 copied all 6,165 cells of their new cones and swept 4,733 release cells; run 19 joins the new logic to 998 release nets that z3 proves equal and copies 3,255 cells | runs 18 and 19 |
 | equivalence with the patched netlist | passes on run 18's routed edit (6 of 6 items); failed on run 19's trial 10, whose matches were not proved (123 `SPEEDn` registers) | `signoff run --only equiv`, runs 18 and 19 |
-| setup at placement after the repair of the copied logic, slow corner, func | not met: worst -1.316 ns, total -119.6 ns (trial 15, the scripts as committed), on the profile generator's acceleration terms, `v`, `vv_k`, `rem` and the pulse path's `step`; release 1.0 reads 0.000 ns the same way | run 19 |
+| setup at placement after the repair of the copied logic, slow corner, func | not met: worst -1.137 ns, total -89.9 ns (trial 17, the scripts as committed), on the profile generator's acceleration terms, `v`, `vv_k`, `rem` and the pulse path's `step`; release 1.0 reads 0.000 ns the same way | run 19 |
 | routing, closing repair, GDS, sign-off, own checks, views of a repaired edit | not yet run | open |
 
 Release 1.0 is built by `make signoff`. Release 1.1 is built by
@@ -121,7 +121,7 @@ Closed:
 
 Open:
 - release 1.1's physical ECO: setup at placement after the repair of the
-  copied logic (run 19: 1.316 ns short, trial 15), then routing,
+  copied logic (run 19: 1.137 ns short, trial 17), then routing,
   the closing repair, the GDS, the views, its sign-off and own checks, and
   one pass of `make eco11-release` from a clean checkout,
 - the locked top layer (Metal5), which the sign-off command also applies to
