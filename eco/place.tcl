@@ -238,8 +238,8 @@ proc eco11_remove_strings {placed} {
     }
 }
 
-# Two rounds of setup repair, each legalized and measured again.
-foreach round {1 2} {
+# ECO11_ROUNDS rounds of setup repair, each legalized and measured again.
+for {set round 1} {$round <= $::env(ECO11_ROUNDS)} {incr round} {
     repair_timing -setup -setup_margin $::env(ECO11_SETUP_MARGIN) -verbose
     eco11_remove_strings $placed
     eco11_legalize_repair $placed
