@@ -30,7 +30,7 @@ ECO11_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 ECO11_GDS    = $(ECO11_DIR)/gds/vireo.gds
 
 .PHONY: eco11-src eco11-synth eco11-cones eco11-edit eco11 eco11-frozen eco11-gds eco11-views eco11-bench eco11-bench-r10 \
-	eco11-signoff eco11-own eco11-release eco11-place eco11-route eco11-antennas eco11-finish
+	eco11-signoff eco11-own eco11-release eco11-picture eco11-place eco11-route eco11-antennas eco11-finish
 
 # PATCHED COPY
 # Made again whenever the patch or a copied source differs in content from
@@ -139,6 +139,15 @@ eco11-frozen:
 	$(call ECO11_CELLS,$(ECO11_FINAL)/6_final.odb,$(ECO11_DIR)/cells_final.txt)
 	$(PYTHON) eco/frozen.py --start $(ECO11_DIR)/cells_start.txt --final $(ECO11_DIR)/cells_final.txt \
 		--out $(ECO11_DIR)/frozen.toml
+
+# PICTURE
+# Where the placed edit's cells are, against release 1.0's final database:
+# runs/eco11_placed.png, made by eco/picture.py.
+eco11-picture:
+	$(call ECO11_CELLS,$(ECO11_START)/6_final.odb,$(ECO11_DIR)/cells_start.txt)
+	$(call ECO11_CELLS,$(ECO11_EDIT)/6_1_placed.odb,$(ECO11_DIR)/cells_placed.txt)
+	klayout -b -r eco/picture.py -rd start=$(ECO11_DIR)/cells_start.txt -rd final=$(ECO11_DIR)/cells_placed.txt \
+		-rd output=runs/eco11_placed.png
 
 eco11-gds:
 	$(MAKE) --no-print-directory gds GDS_IN=$(ECO11_FINAL)/6_final.gds GDS_OUT=$(ECO11_GDS)

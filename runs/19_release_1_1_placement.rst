@@ -135,6 +135,19 @@ cells, and the legalizer moved them away from the paths they were sized
 for. Letting the release's combinational cells give way (trial 17, what the
 scripts as committed do) keeps part of it: -1.137 ns against -1.316.
 
+Where the cells went
+--------------------
+
+.. image:: eco11_placed.png
+
+Trial 17's placed edit against release 1.0's final database (``make
+eco11-picture``, drawn by ``eco/picture.py``, each cell a 3 um mark at its
+origin): 3,974 new cells in red (the copies and the repair's buffers), 1,174
+release cells resized or moved in blue, 100,262 release cells in place in
+grey, filler left out. The new cells sit in two clusters over the profile
+generator's datapath; the upper one is a ring around release cells that
+stayed locked.
+
 What the paths show
 -------------------
 

@@ -87,6 +87,7 @@ rerouted, and setup and hold in every mode no worse than release 1.0's
 | changed registers and their cones | 611 registers; run 18 copied all 6,165 cells of their new cones and swept 4,733 release cells; run 19 joins the new logic to 998 release nets that z3 proves equal and copies 3,255 cells | runs 18 and 19 |
 | equivalence with the patched netlist | passes on run 18's routed edit (6 of 6 items); failed on run 19's trial 10, whose matches were not proved (123 `SPEEDn` registers) | `signoff run --only equiv`, runs 18 and 19 |
 | setup at placement after the repair of the copied logic, slow corner, func | not met: worst -1.137 ns, total -89.9 ns (trial 17, the scripts as committed), on the profile generator's acceleration terms, `v`, `vv_k`, `rem` and the pulse path's `step`; release 1.0 reads 0.000 ns the same way | run 19 |
+| where the new cells are | 3,974 new cells (red) in two clusters over the profile generator, 1,174 release cells resized or moved (blue): `runs/eco11_placed.png` | run 19, trial 17, `make eco11-picture` |
 | routing, closing repair, GDS, sign-off, own checks, views of a repaired edit | not yet run | open |
 
 Release 1.0 is built by `make signoff`. Release 1.1 is built by
@@ -183,6 +184,7 @@ twelve threads.
 | `make eco11-src`, `make eco11-synth` | release 1.1's patched copy of the RTL, model, bench and cases in `build/eco11/src`, and its synthesis with the release's settings |
 | `make eco11-bench`, `make eco11-bench-r10` | release 1.1's bench on the patched RTL, and the same bench on release 1.0's RTL, where the new cases fail |
 | `make eco11` | the functional ECO on release 1.0's final database: changed registers and the logic to copy (`eco11-cones`), edit, placement and repair (`eco11-place`), routing (`eco11-route`), antennas and fill (`eco11-antennas`), the flow's final report (`eco11-finish`), then the release's closing ECO; each stage reads the database of the one before and can be run again alone |
+| `make eco11-picture` | `runs/eco11_placed.png`, where the placed edit's cells are against release 1.0's database |
 | `make eco11-frozen`, `make eco11-gds`, `make eco11-views` | the `[frozen]` exception list, the sealed and filled GDS and the hand-off views of release 1.1 |
 | `make eco11-signoff`, `make eco11-own` | sign-off of release 1.1 (`signoff/vireo_eco.toml`) with every own check, or the own checks alone |
 | `make eco11-release` | release 1.1 from a clean checkout: `make final`, then every step above |
