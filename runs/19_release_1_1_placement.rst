@@ -121,6 +121,11 @@ Trials
      - round 1 -1.210 / -126.6; round 2 -1.137 / -89.9; 683 cells added,
        5,148 cells new, resized or moved, wires of 3,463 of their 7,437
        nets removed
+   * - 18
+     - as 17, four rounds (``ECO11_ROUNDS=4``)
+     - -10.409 / -2644.0
+     - rounds 1 and 2 equal to trial 17's to the last digit; round 3
+       -1.208 / -96.8, 721 cells added; stopped before round 4
 
 The timing-driven option of the global placer changed no figure (trials 4
 and 5 start from the same -2.323 ns). One more trial, not listed, gave the
@@ -180,27 +185,27 @@ What the paths show
 What could close it
 -------------------
 
-These were not tried, and are listed with what each would cost:
+None of these was tried in this run:
 
-* Useful skew is no help on the worst paths, which are loops of the
-  profile generator (``v``, ``vv_k`` and the acceleration terms feed each
-  other).
 * The select that clears the acceleration terms could be duplicated in the
   patch (one copy for each group of registers), so that no fanout tree of
   about a hundred loads sits on the loop. That is an RTL change of release
   1.1: bench, coverage and mutants run again, and synthesis and the cones
   follow.
-* The global placer could start from the release's own positions of the
-  swept cells where a copied cell takes over the function of one. Matching
-  by cone structure found 9 such cells of 3,255 (``eco11_hint``), since ABC
-  maps the patched logic differently; matching by function on the vectors,
-  as for the joined nets, is the next step.
+* The global placer could start each copied cell where the release placed
+  a swept cell that did the same work. Matching by cone structure paired 9
+  of 3,255 (``eco11_hint``), since ABC maps the patched logic differently,
+  so this needs another way to pair them.
 * The end of each copied cone could be pulled to its register before the
   global placer runs, so that the last gate does not drive a long wire into
   a locked register (0.04 to 0.1 pF on the worst paths).
 * Room could be kept for the repair: sites around the new cells left free
   of decap before it, so that legalization undoes less of it.
-* More rounds: the second round gained 0.07 ns over the first in trial 17.
+
+Useful skew is left out: the worst paths are loops of the profile
+generator (``v``, ``vv_k`` and the acceleration terms feed each other).
+More rounds of the repair, as it stands, do not help: the third round of
+trial 18 lost 0.07 ns against the second.
 
 What was not done
 -----------------

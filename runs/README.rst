@@ -188,7 +188,7 @@ runs 09, 12 and 15 estimates before routing.
      - 6,165 cells added, 4,733 removed
    * - release 1.1 ECO, placement and repair (``19_release_1_1_placement.rst``)
      - release 1.0's database, patched copy of 0e9492b
-     - placement and repair of the copied logic, seventeen trials; not routed
+     - placement and repair of the copied logic, eighteen trials; not routed
      - -1.137 (trial 17; placement parasitics, slow corner, func)
      - -89.9
      -
