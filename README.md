@@ -85,7 +85,7 @@ rerouted, and setup and hold in every mode no worse than release 1.0's
 | model self-checks of release 1.1 | 30 of 30 pass, in CI | `make ci` (`ci-eco11`) |
 | timing at synthesis, slow corner | the profile generator's loop endpoints at or above release 1.0 (`v` 2.797 ns against 2.792) | specification, Release 1.1 |
 | changed registers and their cones | 611 registers; run 18 copied all 6,165 cells of their new cones and swept 4,733 release cells; run 19 joins the new logic to 998 release nets that z3 proves equal and copies 3,255 cells | runs 18 and 19 |
-| equivalence with the patched netlist | passes on run 18's routed edit and on run 19's edit with proved matches (trial 13, before placement), 6 of 6 items each; failed on run 19's trial 10, whose matches were not proved (123 `SPEEDn` registers) | `signoff run --only equiv` of `signoff/vireo_eco.toml` on each database, runs 18 and 19 |
+| equivalence with the patched netlist | passes on run 18's routed edit and on run 19's edit with proved matches (trial 13, before placement), 6 of 6 items each; failed on run 19's trial 10, whose matches were not proved (123 `SPEEDn` registers) | `signoff run --only equiv` of a copy of `signoff/vireo_eco.toml` with `files.odb` set to each database, runs 18 and 19 |
 | setup at placement after the repair of the copied logic, slow corner, func | not met: worst -1.137 ns, total -89.9 ns (trial 17, the scripts as committed), on the profile generator's acceleration terms, `v`, `vv_k`, `rem` and the pulse path's `step`; release 1.0 reads 0.000 ns the same way | run 19, trial 17, `make eco11-place` with the scripts of 29c0cff |
 | where the new cells are | 3,974 new cells (red) in two clusters over the profile generator, 1,174 release cells resized or moved (blue): `runs/eco11_placed.png` | run 19, trial 17, `make eco11-picture` at cf64847 |
 | routing, closing repair, GDS, sign-off, own checks, views of a repaired edit | not yet run | open |
