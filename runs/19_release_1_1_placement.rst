@@ -185,7 +185,7 @@ What the paths show
 What could close it
 -------------------
 
-None of these was tried in this run:
+None of these was tried to the end in this run:
 
 * The select that clears the acceleration terms could be duplicated in the
   patch (one copy for each group of registers), so that no fanout tree of
@@ -200,7 +200,9 @@ None of these was tried in this run:
   global placer runs, so that the last gate does not drive a long wire into
   a locked register (0.04 to 0.1 pF on the worst paths).
 * Room could be kept for the repair: sites around the new cells left free
-  of decap before it, so that legalization undoes less of it.
+  of decap before it, so that legalization undoes less of it. A first try
+  at this removed no decap cell at all, for a cause not found in the time
+  left, and was taken out of the scripts.
 
 Useful skew is left out: the worst paths are loops of the profile
 generator (``v``, ``vv_k`` and the acceleration terms feed each other).
