@@ -26,6 +26,9 @@ ECO11_WIRE_LENGTH ?= 300
 ECO11_YIELD ?= 1
 # Rounds of setup repair, each legalized.
 ECO11_ROUNDS ?= 2
+# A new cell that drives only release registers is put at their centre:
+# 1 after the global placement of the new cells, 2 before it and held, 0 not.
+ECO11_PULL_ENDS ?= 1
 ECO11_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO11_GDS    = $(ECO11_DIR)/gds/vireo.gds
 
@@ -100,7 +103,7 @@ eco11-edit: eco11-cones
 eco11-place:
 	$(call eco11_session,eco11_place,RUN_SCRIPT=$(CURDIR)/eco/place.tcl ECO_ODB=$(ECO11_START)/6_final.odb \
 		ECO_REPLAY=$(CURDIR)/eco/functional.tcl ECO11_CONES=$(ECO11_DIR)/cones/cones.tcl \
-		ECO11_SETUP_MARGIN=$(ECO11_SETUP_MARGIN) ECO11_WIRE_LENGTH=$(ECO11_WIRE_LENGTH) ECO11_YIELD=$(ECO11_YIELD) ECO11_ROUNDS=$(ECO11_ROUNDS) \
+		ECO11_SETUP_MARGIN=$(ECO11_SETUP_MARGIN) ECO11_WIRE_LENGTH=$(ECO11_WIRE_LENGTH) ECO11_YIELD=$(ECO11_YIELD) ECO11_ROUNDS=$(ECO11_ROUNDS) ECO11_PULL_ENDS=$(ECO11_PULL_ENDS) \
 		ECO_OUT=$(ECO11_EDIT)/6_1_placed.odb)
 	@grep -h "FLW-10[01][0-9]\|FLW-110[0-9]" $(ECO11_LOGS)/eco11_place.log
 

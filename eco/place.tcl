@@ -24,6 +24,24 @@ set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+# The pins of each routed net, so that a net whose pins change without any
+# of its cells changing (a pin swap of the repair, two nets merged by a
+# buffer removal) is routed again too.
+proc eco11_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set net_pins {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set net_pins [$net getName] [eco11_net_pins $net]
+}
 eco_replay $::env(ECO_REPLAY)
 
 # SYNTHESIS BUFFERS
@@ -155,12 +173,76 @@ proc eco11_lock {placed} {
     }
     return $locked
 }
+
+# CONE ENDS
+# The global placer leaves a cone's last gate where the density allows, and
+# on the worst path of run 19's trials (into the profile generator's
+# rise_k[16]) such a gate drove 39 fF of wire to its register alone (0.54 ns
+# at the slow corner). A new cell whose loads are all register pins of
+# release cells is therefore put at the centre of those registers, either
+# after the global placement, so that the legalization finds it the nearest
+# free site (ECO11_PULL_ENDS = 1, run 19, trial 20: worst slack -0.911
+# against -1.218 ns), or before it and held there (ECO11_PULL_ENDS = 2),
+# so that the placer puts the rest of each cone between its sources and its
+# ends.
+proc eco11_pull_ends {placed} {
+    set block [ord::get_db_block]
+    set pulled 0
+    set pulled_insts {}
+    set distance 0.0
+    foreach inst [$block getInsts] {
+        if {[dict exists $placed [$inst getName]] || [[$inst getMaster] isSequential]} continue
+        set loads {}
+        set ok 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} { set ok 0; break }
+            foreach load [$net getITerms] {
+                if {$load eq $iterm} continue
+                set sink [$load getInst]
+                if {![[$sink getMaster] isSequential] || ![dict exists $placed [$sink getName]]} { set ok 0; break }
+                lappend loads $sink
+            }
+            if {[llength [$net getBTerms]]} { set ok 0 }
+        }
+        if {!$ok || ![llength $loads]} continue
+        set sx 0.0
+        set sy 0.0
+        foreach sink $loads {
+            lassign [$sink getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set x [expr {round($sx / [llength $loads])}]
+        set y [expr {round($sy / [llength $loads])}]
+        lassign [$inst getLocation] x0 y0
+        set distance [expr {$distance + abs($x - $x0) + abs($y - $y0)}]
+        $inst setLocation $x $y
+        lappend pulled_insts $inst
+        incr pulled
+    }
+    set um [expr {[[ord::get_db_tech] getDbUnitsPerMicron]}]
+    utl::info FLW 1018 [format "%d cone ends put at their registers, %.1f um each on average." \
+        $pulled [expr {$pulled ? $distance / $pulled / $um : 0.0}]]
+    return $pulled_insts
+}
 set locked [eco11_lock $placed]
+if {$::env(ECO11_PULL_ENDS) == 2} {
+    foreach inst [eco11_pull_ends $placed] {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 
 estimate_parasitics -placement
 global_placement -skip_initial_place -skip_io -density $::env(PLACE_DENSITY) -timing_driven
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+
+if {$::env(ECO11_PULL_ENDS) == 1} {
+    eco11_pull_ends $placed
 }
 eco11_legalize $placed
 
@@ -193,10 +275,16 @@ utl::info FLW 1011 [format "After electrical repair: worst setup slack %.3f ns, 
 # the path it was meant to mend (37 in one string into the profile
 # generator's s[2] in run 19's trials). As in the flow's tree stage, strings
 # of three or more of the new cells go, and the paths are sized again.
+# The repair names its cells inside the module of the pin it mends
+# (u_core/u_profile_gen/rebuffer30906), so the name is matched after the
+# last '/'.
+proc eco11_is_rebuffer {inst} {
+    return [string match rebuffer* [lindex [split [$inst getName] /] end]]
+}
 proc eco11_rebuffer_driver {net placed} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match rebuffer* [$inst getName]] && ![dict exists $placed [$inst getName]]} {
+        if {[$iterm isOutputSignal] && [eco11_is_rebuffer $inst] && ![dict exists $placed [$inst getName]]} {
             return $inst
         }
     }
@@ -206,7 +294,7 @@ proc eco11_remove_strings {placed} {
     set block [ord::get_db_block]
     set chained {}
     foreach inst [$block getInsts] {
-        if {![string match rebuffer* [$inst getName]] || [dict exists $placed [$inst getName]]} continue
+        if {![eco11_is_rebuffer $inst] || [dict exists $placed [$inst getName]]} continue
         set members [list $inst]
         set input NULL
         foreach iterm [$inst getITerms] {
@@ -285,5 +373,18 @@ dict for {name net} $nets {
     }
 }
 utl::info FLW 1000 "$changed cells new, resized or moved; wires of $rerouted of their [dict size $nets] nets removed."
+# Nets that kept their wires although their pins changed: the repair swaps
+# the inputs of release cells that it does not resize or move (run 19,
+# trial 19: the detailed router stopped with DRT-0206 on ten such nets,
+# whose wires still ended on the old pin).
+set repinned 0
+foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || [$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $net_pins $name] && [dict get $net_pins $name] eq [eco11_net_pins $net]} continue
+    odb::dbWire_destroy [$net getWire]
+    incr repinned
+}
+utl::info FLW 1019 "$repinned more nets whose pins changed, with no cell of theirs new, resized or moved, lost their wires."
 
 write_db $::env(ECO_OUT)
