@@ -195,6 +195,30 @@ class Cones:
                     stack.extend(bits)
         return cells
 
+    def depth(self, bit, memo):
+        """Logic levels from the leaves to a net; buffers count none."""
+        stack = [bit]
+        while stack:
+            top = stack[-1]
+            if top in memo:
+                stack.pop()
+                continue
+            if self.leaf_of(top) is not None:
+                memo[top] = 0
+                stack.pop()
+                continue
+            cell = self.module.cells[self.module.drivers[top][1]]
+            inputs = [b for p, bits in cell['connections'].items()
+                      if cell['port_directions'].get(p) == 'input' for b in bits]
+            pending = [b for b in inputs if b not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            level = 0 if cell['type'].startswith('sg13g2_buf') else 1
+            memo[top] = level + max([memo[b] for b in inputs] or [0])
+            stack.pop()
+        return memo[bit]
+
     def evaluate(self, bit, values, memo):
         """Bit-parallel value of a net; values maps leaves to random words."""
         if bit in memo:
@@ -366,6 +390,9 @@ def main():
                         help='a net with fewer ones or zeros on the vectors is always copied')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--depth-slack', type=int, default=None,
+                        help='join a release net only if it is at most this many logic levels deeper than the '
+                             'new net it stands for; none: any depth')
     args = parser.parse_args()
 
     random.seed(args.seed)
@@ -461,6 +488,7 @@ def main():
     # different functions can agree on every vector. The equivalence check of
     # sign-off proves the result.
     old_by_value = {}
+    old_source = {}
     for bit, value in old_memo.items():
         ones = bin(value).count('1')
         if ones < args.rare or ones > args.vectors - args.rare:
@@ -479,6 +507,7 @@ def main():
         else:
             leaf = ('cell',) + tuple(old.drivers[source][1:])
         old_by_value.setdefault(value, leaf)
+        old_source.setdefault(value, source)
     # A match found on the vectors is taken only once z3 proves it (within
     # --match-timeout seconds); the cone is copied through a match that z3
     # refutes or leaves open, which may bring more matches to prove.
@@ -487,6 +516,23 @@ def main():
         old_bit_of.setdefault(old_memo[bit], bit)
     proved_match = {}
     rejected = set()
+    # A release net deeper than the new net it would stand for lengthens
+    # every path through it: the new logic after the join was synthesized
+    # for the new net's depth (run 19: the release's carry chain of v, then
+    # ten copied levels that the patched netlist has after a shorter chain).
+    # With --depth-slack such a net is not joined, and the new logic is
+    # copied instead.
+    old_depths, new_depths = {}, {}
+    too_deep = set()
+
+    def deep(bit, key):
+        if args.depth_slack is None:
+            return False
+        if old_cones.depth(old_source[key], old_depths) > new_cones.depth(bit, new_depths) + args.depth_slack:
+            too_deep.add(bit)
+            return True
+        return False
+
     while True:
         cells = set()
         reused = {}
@@ -503,7 +549,7 @@ def main():
                 value = new_cones.evaluate(bit, values, new_memo)
                 for flip, table in ((False, reused), (True, inverted)):
                     key = value ^ values['mask'] if flip else value
-                    if key in old_by_value and (bit, flip) not in rejected:
+                    if key in old_by_value and (bit, flip) not in rejected and not deep(bit, key):
                         if (bit, flip) in proved_match:
                             table[bit] = old_by_value[key]
                         else:
@@ -535,6 +581,9 @@ def main():
                 rejected.add(pair[0])
     report.append('%d matches found on the vectors proved by z3, %d refuted or left open' % (
         len(proved_match), len(rejected)))
+    if args.depth_slack is not None:
+        report.append('%d nets not joined to a release net more than %d levels deeper' % (
+            len(too_deep), args.depth_slack))
     whole = set()
     for register in changed:
         new_cones.cone(new_d[register], whole)

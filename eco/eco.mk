@@ -16,6 +16,9 @@ ECO11_EDIT   = $(ECO11_WORK)/results/ihp-sg13g2/vireo/base
 ECO11_FINAL  = $(ECO11_WORK)/results/ihp-sg13g2/vireo/eco
 ECO11_LOGS   = $(ECO11_WORK)/logs/ihp-sg13g2/vireo/base
 ECO11_THREADS ?= 12
+# A release net joins the new logic only if it is at most this many logic
+# levels deeper than the new net it stands for (eco/cones.py --depth-slack).
+ECO11_DEPTH_SLACK ?= 0
 # Setup margin (ns) of the repair of the copied cones on placement
 # parasitics, ahead of their routing and the closing ECO.
 ECO11_SETUP_MARGIN ?= 0.25
@@ -71,7 +74,7 @@ eco11-cones: eco11-synth
 	yosys -q -p "$(ECO11_READ_LIBS) read_verilog $(ECO11_OLD); $(ECO11_FLATTEN); write_json $(ECO11_DIR)/cones/release.json"
 	yosys -q -p "$(ECO11_READ_LIBS) read_verilog $(ECO11_NEW); $(ECO11_FLATTEN); write_json $(ECO11_DIR)/cones/patched.json"
 	$(PYTHON) eco/cones.py --old $(ECO11_DIR)/cones/release.json --new $(ECO11_DIR)/cones/patched.json \
-		--liberty $(ECO11_LIB) --rare 16 --jobs $(ECO11_THREADS) --tcl $(ECO11_DIR)/cones/cones.tcl --report $(ECO11_DIR)/cones/cones.txt
+		--liberty $(ECO11_LIB) --rare 16 --depth-slack $(ECO11_DEPTH_SLACK) --jobs $(ECO11_THREADS) --tcl $(ECO11_DIR)/cones/cones.tcl --report $(ECO11_DIR)/cones/cones.txt
 
 # EDIT, REPAIR AND ROUTING
 # eco/place.tcl runs the edit (eco/functional.tcl) on release 1.0's final

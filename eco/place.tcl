@@ -26,7 +26,8 @@ foreach inst [$block getInsts] {
 }
 # The pins of each routed net, so that a net whose pins change without any
 # of its cells changing (a pin swap of the repair, two nets merged by a
-# buffer removal) is routed again too.
+# buffer removal) is routed again too. The edit (eco/functional.tcl) runs
+# in this scope, so the names stay apart from its variables.
 proc eco11_net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -37,10 +38,10 @@ proc eco11_net_pins {net} {
     }
     return [lsort $pins]
 }
-set net_pins {}
+set eco11_start_pins {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    dict set net_pins [$net getName] [eco11_net_pins $net]
+    dict set eco11_start_pins [$net getName] [eco11_net_pins $net]
 }
 eco_replay $::env(ECO_REPLAY)
 
@@ -381,7 +382,7 @@ set repinned 0
 foreach net [$block getNets] {
     if {[$net getWire] eq "NULL" || [$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $net_pins $name] && [dict get $net_pins $name] eq [eco11_net_pins $net]} continue
+    if {[dict exists $eco11_start_pins $name] && [dict get $eco11_start_pins $name] eq [eco11_net_pins $net]} continue
     odb::dbWire_destroy [$net getWire]
     incr repinned
 }
