@@ -29,6 +29,9 @@ ECO11_WIRE_LENGTH ?= 300
 ECO11_YIELD ?= 1
 # Rounds of setup repair, each legalized.
 ECO11_ROUNDS ?= 2
+# 1: strings of three or more rebuffer cells that the repair leaves are
+# removed after each round.
+ECO11_STRINGS ?= 0
 # A new cell that drives only release registers is put at their centre:
 # 1 after the global placement of the new cells, 2 before it and held, 0 not.
 ECO11_PULL_ENDS ?= 1
@@ -106,7 +109,7 @@ eco11-edit: eco11-cones
 eco11-place:
 	$(call eco11_session,eco11_place,RUN_SCRIPT=$(CURDIR)/eco/place.tcl ECO_ODB=$(ECO11_START)/6_final.odb \
 		ECO_REPLAY=$(CURDIR)/eco/functional.tcl ECO11_CONES=$(ECO11_DIR)/cones/cones.tcl \
-		ECO11_SETUP_MARGIN=$(ECO11_SETUP_MARGIN) ECO11_WIRE_LENGTH=$(ECO11_WIRE_LENGTH) ECO11_YIELD=$(ECO11_YIELD) ECO11_ROUNDS=$(ECO11_ROUNDS) ECO11_PULL_ENDS=$(ECO11_PULL_ENDS) \
+		ECO11_SETUP_MARGIN=$(ECO11_SETUP_MARGIN) ECO11_WIRE_LENGTH=$(ECO11_WIRE_LENGTH) ECO11_YIELD=$(ECO11_YIELD) ECO11_ROUNDS=$(ECO11_ROUNDS) ECO11_PULL_ENDS=$(ECO11_PULL_ENDS) ECO11_STRINGS=$(ECO11_STRINGS) \
 		ECO_OUT=$(ECO11_EDIT)/6_1_placed.odb)
 	@grep -h "FLW-10[01][0-9]\|FLW-110[0-9]" $(ECO11_LOGS)/eco11_place.log
 

@@ -275,7 +275,10 @@ utl::info FLW 1011 [format "After electrical repair: worst setup slack %.3f ns, 
 # Setup repair strings rebuffer cells on side paths, each string slower than
 # the path it was meant to mend (37 in one string into the profile
 # generator's s[2] in run 19's trials). As in the flow's tree stage, strings
-# of three or more of the new cells go, and the paths are sized again.
+# of three or more of the new cells can go (ECO11_STRINGS = 1), and the
+# paths are sized again. Once the strings were found by name, their removal
+# lost more than it gained (trial 22: from -0.579 to -0.657 ns in the first
+# round and from -0.375 to -0.649 in the second), so by default they stay.
 # The repair names its cells inside the module of the pin it mends
 # (u_core/u_profile_gen/rebuffer30906), so the name is matched after the
 # last '/'.
@@ -330,7 +333,9 @@ proc eco11_remove_strings {placed} {
 # ECO11_ROUNDS rounds of setup repair, each legalized and measured again.
 for {set round 1} {$round <= $::env(ECO11_ROUNDS)} {incr round} {
     repair_timing -setup -setup_margin $::env(ECO11_SETUP_MARGIN) -verbose
-    eco11_remove_strings $placed
+    if {$::env(ECO11_STRINGS)} {
+        eco11_remove_strings $placed
+    }
     eco11_legalize_repair $placed
     estimate_parasitics -placement
     utl::info FLW 1012 [format "Setup repair, round %d, legalized: worst setup slack %.3f ns, total negative slack %.1f ns, %d cells added." \
