@@ -31,7 +31,7 @@ ECO11_YIELD ?= 1
 ECO11_ROUNDS ?= 2
 # 1: strings of three or more rebuffer cells that the repair leaves are
 # removed after each round.
-ECO11_STRINGS ?= 0
+ECO11_STRINGS ?= 1
 # A new cell that drives only release registers is put at their centre:
 # 1 after the global placement of the new cells, 2 before it and held, 0 not.
 ECO11_PULL_ENDS ?= 1

@@ -275,10 +275,11 @@ utl::info FLW 1011 [format "After electrical repair: worst setup slack %.3f ns, 
 # Setup repair strings rebuffer cells on side paths, each string slower than
 # the path it was meant to mend (37 in one string into the profile
 # generator's s[2] in run 19's trials). As in the flow's tree stage, strings
-# of three or more of the new cells can go (ECO11_STRINGS = 1), and the
-# paths are sized again. Once the strings were found by name, their removal
-# lost more than it gained (trial 22: from -0.579 to -0.657 ns in the first
-# round and from -0.375 to -0.649 in the second), so by default they stay.
+# of three or more of the new cells go (ECO11_STRINGS = 1), and the paths
+# are sized again. Before legalization the removal reads worse (trial 22:
+# from -0.579 to -0.657 ns in the first round), but the strings do not
+# survive the legalization: kept, the first round ended at -1.899 ns
+# (trial 23) against -0.696 with them removed.
 # The repair names its cells inside the module of the pin it mends
 # (u_core/u_profile_gen/rebuffer30906), so the name is matched after the
 # last '/'.
