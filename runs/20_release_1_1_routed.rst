@@ -1,0 +1,94 @@
+Release 1.1 ECO, placement trials 19 to 23 and the first routed repaired edit
+===========================================================================
+
+Run 19 ended 1.137 ns short of setup at placement (trial 17). This run
+continues its numbering of trials, each a ``make eco11-place`` on release
+1.0's final database (rebuilt in run 18 and unchanged since), read on
+placement parasitics at the slow corner in the functional mode, where
+release 1.0 reads 0.000 ns. Then the scripts as committed ran to a routed
+database and through the closing ECO.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - after electrical repair, WNS / TNS (ns)
+     - after setup repair and legalization, WNS / TNS (ns)
+   * - 19
+     - rebuffer strings matched after the last '/' of the name (commit
+       7569a99); until then the removal had never found one, since the
+       repair names its cells inside the module of the pin it mends
+     - -5.175 / -1162.2
+     - round 1 -1.167 / -67.7 (20 cells removed); round 2 -1.218 / -70.0
+       (177 removed); 653 cells added
+   * - 20
+     - as 19, with each new cell that drives only release registers put at
+       their centre after the global placement (``ECO11_PULL_ENDS=1``)
+     - -5.144 / -1161.7
+     - round 1 -0.979 / -82.4; round 2 -0.911 / -93.0; 628 cells added
+   * - 21
+     - as 20, with the cone ends put at their registers before the global
+       placement and held through it (``ECO11_PULL_ENDS=2``)
+     - -4.028 / -733.5
+     - round 1 -1.211 / -118.9; stopped
+   * - 22
+     - as 20, with no release net joined that is deeper than the new net it
+       stands for (``eco/cones.py --depth-slack 0``: 545 nets not joined,
+       4,007 cells copied instead of 3,454)
+     - -4.079 / -745.7
+     - round 1 -0.696 / -76.2; round 2 -0.723 / -37.5; 781 cells added
+   * - 23
+     - as 22, with the rebuffer strings kept (``ECO11_STRINGS=0``)
+     - -4.079 / -745.7
+     - round 1 -1.899 / -288.4, 919 cells added; stopped
+
+What the trials show
+--------------------
+
+* Trial 19: the worst path of trial 17 ran through a string of 17
+  rebuffer cells of the repair (1.8 ns), which the removal had not found.
+  Found and removed, the string no longer limits; the total negative slack
+  halves, the worst slack hardly moves.
+* Trial 20: on trial 19's worst path the last gate, an ``o21ai_1``, drove
+  39 fF of wire to its register alone (0.54 ns). With the 609 cone ends at
+  their registers (34 um each on average), the worst slack gains 0.31 ns.
+  Held there through the global placement instead (trial 21), they pull the
+  rest of each cone apart, and the result is worse.
+* Trial 22: the worst path of trial 20 ran through the release's carry
+  chain of ``v`` (20 stages) and then ten copied stages of the velocity
+  clamp, which the patched netlist has after a chain of its own that is
+  shorter. Joining the new logic to a release net only where the release
+  net is no deeper than the new one copies 553 more cells and gains
+  0.19 ns; the total negative slack falls to -37.5 ns.
+* Trial 23: before legalization, the removal of rebuffer strings reads as
+  a loss (trial 22: -0.579 to -0.657 ns in round 1, -0.375 to -0.649 in
+  round 2), but strings kept do not survive the legalization. They stay
+  removed.
+* The worst endpoints of trial 22 are ``step`` of the pulse path (from
+  ``v[26]``, some 450 um away, where a ``nand3_1`` drives 55 fF of wire)
+  and ``rise_k`` of the profile generator (from ``CREEP``, through the new
+  cell-1 floor compare).
+
+A bug found on the way: the first routing of trial 19's database stopped
+with DRT-0206 on ten nets of release cells that the repair had not resized
+or moved but whose inputs it had swapped; their wires still ended on the
+old pin. The placement script now compares the pins of every routed net
+with those at the start and removes the wires of each net that changed.
+Its first version counted 80,700 changed nets, because the edit, sourced
+in the same scope, reused the variable's name; that database was not
+routed.
+
+Where the cells went
+--------------------
+
+.. image:: eco11_placed.png
+
+The placed edit of the scripts as committed (trial 22's settings, ``make
+eco11-picture``, drawn by ``eco/picture.py``): 4,809 new cells in red,
+1,535 release cells resized or moved in blue, 99,223 release cells in place
+in grey. Against trial 17 (run 19) the new cells form one denser cluster
+over the profile generator, and the cone ends sit at their registers.
