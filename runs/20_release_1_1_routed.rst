@@ -92,3 +92,41 @@ eco11-picture``, drawn by ``eco/picture.py``): 4,809 new cells in red,
 1,535 release cells resized or moved in blue, 99,223 release cells in place
 in grey. Against trial 17 (run 19) the new cells form one denser cluster
 over the profile generator, and the cone ends sit at their registers.
+
+Routing and the closing ECO
+---------------------------
+
+The scripts of commit 5795d22 (trial 22's settings) then ran from the cones
+to the closing ECO, each stage from the database of the one before (``make
+eco11-cones eco11-place eco11-route eco11-antennas eco11-finish``, then
+``make eco ECO_WORK=build/eco11/work ECO_THREADS=12``):
+
+* ``eco11-cones``: 611 changed registers, 1,129 matches proved, 545 nets
+  not joined for depth, 4,007 cells copied, as in trial 22. Placement
+  repeated trial 22 to the last digit: -0.723 / -37.5 ns after round 2,
+  781 cells added; 6,344 cells new, resized or moved; wires of 4,065 of
+  their 8,874 nets removed, and of 456 more nets whose pins the repair had
+  swapped (``FLW-1019``).
+* ``eco11-route``: global route of the nets without wires (704,952 um),
+  detailed routing from 3,226 violations to 0 in 17 minutes.
+* ``eco11-antennas``: 5 nets over the rule, 5 diodes, then 0; detailed
+  routing again ended with 0 violations.
+* The closing ECO's first measurement of the routed edit, with extracted
+  parasitics, read setup -1.104 ns at the slow corner in func, capture and
+  mbist, 0.38 ns worse than the placement estimate. It sized 7 cells
+  (-1.040 ns), found no slew, capacitance or fanout pin over a limit at any
+  corner, and no hold endpoint under zero in any mode (worst +0.009 ns at
+  the fast corner in func and mbist). Its second round changed nothing and
+  it stopped with the three setup misses, as it should.
+
+::
+
+    mode     corner     setup     after      hold     after
+    func     slow      -1.104    -1.040     0.186     0.186
+    func     fast       4.464     4.476     0.009     0.009
+    shift    slow       0.356     0.356     0.186     0.186
+    shift    fast       3.302     3.302     0.051     0.051
+    capture  slow      -1.104    -1.040     0.186     0.186
+    mbist    slow      -1.104    -1.040     0.186     0.186
+    mbist    fast       4.464     4.476     0.009     0.009
+    detailed_route: 0 violations at the end
