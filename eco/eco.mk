@@ -141,13 +141,15 @@ eco11: eco11-edit
 
 # FROZEN TABLE
 # The start cells that the ECO removed or moved, for the [frozen] table of
-# signoff/vireo_eco.toml.
+# signoff/vireo_eco.toml. Fill and diode cells are left out: the
+# check does not count them, and listed they fail it as names that match
+# no change (run 20: the 13,751 fill cells and one diode).
 ECO11_CELLS = CELLS_ODB=$(1) CELLS_OUT=$(2) openroad -no_init -no_splash -exit $(CURDIR)/eco/list_cells.tcl > /dev/null
 eco11-frozen:
 	$(call ECO11_CELLS,$(ECO11_START)/6_final.odb,$(ECO11_DIR)/cells_start.txt)
 	$(call ECO11_CELLS,$(ECO11_FINAL)/6_final.odb,$(ECO11_DIR)/cells_final.txt)
 	$(PYTHON) eco/frozen.py --start $(ECO11_DIR)/cells_start.txt --final $(ECO11_DIR)/cells_final.txt \
-		--out $(ECO11_DIR)/frozen.toml
+		--physical 'sg13g2_fill_*' sg13g2_antennanp --out $(ECO11_DIR)/frozen.toml
 
 # PICTURE
 # Where the placed edit's cells are, against release 1.0's final database:

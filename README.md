@@ -28,13 +28,16 @@ change is the patch `eco/release_1_1.patch`, applied by make to a copy, and
 the ECO scripts in `eco/` edit release 1.0's final database. The change is
 closed at RTL: release 1.1's bench passes on the patched RTL, its new cases
 fail on release 1.0's RTL, and coverage and mutants pass (runs listed
-below). The physical ECO is open. Run 18 (`runs/18_release_1_1_eco.rst`)
+below). The physical ECO is open on setup. Run 18 (`runs/18_release_1_1_eco.rst`)
 routed an edit of the copied cones without repairing them, and missed setup
 by 24 ns. Run 19 (`runs/19_release_1_1_placement.rst`) moved placement and
 repair ahead of routing and joins the copied logic to release nets that z3
-proves equal, which halves the copy; its trials are still 1.1 to 1.4 ns
-short of setup at placement, so no repaired edit has been routed, and no
-release 1.1 database is handed off yet.
+proves equal. Run 20 (`runs/20_release_1_1_routed.rst`) brought setup at
+placement from -1.137 to -0.723 ns and routed the repaired edit through the
+closing ECO, the GDS and sign-off: setup misses by 1.040 ns at the slow
+corner in func, capture and mbist, on paths that the change made; the
+other results are in the table below. No release 1.1 database is handed
+off yet.
 
 ![routed design, run 17](runs/routed.png)
 
