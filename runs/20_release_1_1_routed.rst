@@ -130,3 +130,83 @@ eco11-cones eco11-place eco11-route eco11-antennas eco11-finish``, then
     mbist    slow      -1.104    -1.040     0.186     0.186
     mbist    fast       4.464     4.476     0.009     0.009
     detailed_route: 0 violations at the end
+
+GDS and sign-off
+----------------
+
+``make eco11-frozen`` and ``make eco11-gds`` (seal ring, then the own fill
+in 477 s) followed, then ``signoff run signoff/vireo_eco.toml -j 8`` on the
+ECO database and its GDS, in 57 minutes. Its verdict is SIGNOFF FAIL::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  coverage     8 of 8 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   37 of 37 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          26 of 26 items passed
+    FAIL  slack        81 of 84 items passed
+            fail setup/func/slow_1p08V_125C: -1.0404 ns (at least 0),
+            u_core/u_profile_gen/v[26]$_DFF_PN0_/Q to u_core/u_pulse_sync/step[19]$_DFF_PN0_/D;
+            188 of 15481 endpoints miss, by 54.71 ns in all
+            (the same in capture and mbist)
+    FAIL  frozen       6 of 7 items passed
+    ERROR power, ir    power.workload names no run of the patched bench
+    OPEN  routing      5 of 6 items passed (the top-layer tool row)
+    FAIL  goals        12 of 13 items passed (setup_slack_ns -1.0404, target 0.072)
+    FAIL  record       17 of 20 items passed (figures against release 1.0's record)
+
+The other checks (lock, design, size, structure, crossings, grid, macros,
+parasitics, corners, clocks, sdc, constrained, exceptions, rtl) pass. Hold
+is met in every mode at every corner, and so is setup in shift.
+
+Two of the failures were the configuration's, and were mended after the
+run:
+
+* ``frozen``: ``eco/frozen.py`` listed the 13,751 fill cells that the
+  ECO's new fill replaced and one removed diode, which the check does not
+  count (13,752 names that match no change). They are now left out; ``make
+  eco11-frozen`` lists 2,948 removed and 1,195 moved cells, and ``signoff
+  run --only frozen`` on the same database passes, 7 of 7 items.
+* ``power`` and ``ir``: the patched bench's runs also carry the patched
+  cases, so the workload is named ``test=workload,cases=cases`` now.
+
+``record`` compares with the figures that ``runs/signoff.csv`` holds for
+release 1.0, which this database is not; release 1.1 has no recorded run,
+since it does not pass.
+
+Own checks on the same database
+-------------------------------
+
+Each with the ECO database's paths (``ECO11_OWN`` of ``eco/eco.mk``):
+
+* scan shift: 8 chains of 922, 922, 928, 928, 911, 911, 926 and 926 flops
+  (7,374), 8,154 bits checked at the scan-outs, 0 errors;
+* four-state: 17 of 17 output bits known;
+* scan capture: 7,374 flops loaded, 2 capture pulses, 1,534 flops changed,
+  0 unknown, 0 errors;
+* March C- on the final netlist: 5,127 cycles, fail map 0;
+* utilization 53.52% (band 53 +- 2), hold cells 0.81% of cell area;
+* IR drop: shift 0.578% VSS, 0.425% VDD; capture 1.233% VSS, 0.933% VDD;
+  mbist 1.233% VSS, 0.942% VDD (limit 1.6%);
+* layers: 88,351 signal and clock nets, none above Metal5 outside the pad
+  and bond-pad cells;
+* floorplan check: every item passes.
+
+Current density (``make em``) needs the functional currents of sign-off's
+``ir``, which did not run; the scan protocol test was still running when
+this record was written.
+
+What is open
+------------
+
+Setup at the slow corner in func, capture and mbist: -1.040 ns, 188
+endpoints, all on paths that the change made (the pulse path's ``step``
+from ``v``, the profile generator's ``rise_k`` from ``CREEP`` through the
+new cell-1 floor). The routed edit reads 0.38 ns worse than the placement
+estimate, where release 1.0 read the same on both, so closing at placement
+needs a margin as well. The views of release 1.1 were not written, and
+``make eco11-release`` has not run in one pass from a clean checkout.

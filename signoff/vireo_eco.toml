@@ -222,9 +222,11 @@ reason = "the acceleration grows only while the decision stage sees lu below vc,
 # FUNCTIONAL WORKLOAD
 # The densest stream gives the activity for power and IR drop. The supply nets
 # are fed at their block pins on the bond pads of the ten core supply pads.
+# The patched bench's runs also name the patched cases (eco/eco.mk), so the
+# workload is named by both plusargs.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
