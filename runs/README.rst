@@ -195,3 +195,12 @@ runs 09, 12 and 15 estimates before routing.
      -
      -
      - 3,454 cells copied, 2,270 release cells swept, 683 added by the repair (trial 17)
+   * - release 1.1 ECO, routed repaired edit (``20_release_1_1_routed.rst``)
+     - release 1.0's database, patched copy of 0e9492b, scripts of 5795d22
+     - placement trials 19 to 23, then routing, antennas, closing ECO, GDS and sign-off; SIGNOFF FAIL on setup
+     - -1.040 (slow corner; func, capture and mbist)
+     - -54.71
+     - +0.009 (fast corner; func and mbist)
+     -
+     - 0 router violations
+     - 4,809 cells added, 2,948 removed, 1,195 moved (without fill and diodes)

@@ -87,15 +87,25 @@ rerouted, and setup and hold in every mode no worse than release 1.0's
 | coverage and mutants on the patched RTL | 100% of 1,338 lines and 685 branches; 30 of 30 mutants caught, control 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` of `signoff/vireo_eco.toml` at 0e9492b |
 | model self-checks of release 1.1 | 30 of 30 pass, in CI | `make ci` (`ci-eco11`) |
 | timing at synthesis, slow corner | the profile generator's loop endpoints at or above release 1.0 (`v` 2.797 ns against 2.792) | specification, Release 1.1 |
-| changed registers and their cones | 611 registers; run 18 copied all 6,165 cells of their new cones and swept 4,733 release cells; run 19 joins the new logic to 998 release nets that z3 proves equal and copies 3,255 cells | runs 18 and 19 |
-| equivalence with the patched netlist | passes on run 18's routed edit and on run 19's edit with proved matches (trial 13, before placement), 6 of 6 items each; failed on run 19's trial 10, whose matches were not proved (123 `SPEEDn` registers) | `signoff run --only equiv` of a copy of `signoff/vireo_eco.toml` with `files.odb` set to each database, runs 18 and 19 |
-| setup at placement after the repair of the copied logic, slow corner, func | not met: worst -1.137 ns, total -89.9 ns (trial 17, the scripts as committed), on the profile generator's acceleration terms, `v`, `vv_k`, `rem` and the pulse path's `step`; release 1.0 reads 0.000 ns the same way | run 19, trial 17, `make eco11-place` with the scripts of 29c0cff |
-| where the new cells are | 3,974 new cells (red) in two clusters over the profile generator, 1,174 release cells resized or moved (blue): `runs/eco11_placed.png` | run 19, trial 17, `make eco11-picture` at cf64847 |
-| routing, closing repair, GDS, sign-off, own checks, views of a repaired edit | not yet run | open |
+| changed registers and their cones | 611 registers; run 20 joins the new logic to 906 release nets that z3 proves equal and that are no deeper than the new ones (223 more through an inverter), and copies 4,007 cells | run 20, `make eco11-cones` at e0c7591 |
+| setup at placement after the repair of the copied logic, slow corner, func | -0.723 ns worst, -37.5 ns total (run 19 ended at -1.137 ns); release 1.0 reads 0.000 ns the same way | run 20, trial 22, `make eco11-place` with the scripts of 5795d22 |
+| where the new cells are | 4,809 new cells (red) in one cluster over the profile generator, 1,535 release cells resized or moved (blue): `runs/eco11_placed.png` | run 20, `make eco11-picture` at c0b05ad |
+| routing and antennas of the edit | 0 violations after detailed routing; 5 antenna diodes, then 0 nets over the rule | run 20, `make eco11-route eco11-antennas` at 5795d22 |
+| setup after the closing ECO, slow corner | **not met**: -1.040 ns in func, capture and mbist (188 endpoints; the pulse path's `step` from `v`, the profile generator's `rise_k` from `CREEP`); shift +0.356 ns | run 20, sign-off slack |
+| hold, every mode and corner | met; worst +0.009 ns at fast in func and mbist | run 20, sign-off slack and the closing ECO |
+| slew, capacitance, fanout | met at every corner in every mode (37 of 37 items) | run 20, sign-off electrical |
+| equivalence with the patched netlist | 6 of 6 items pass on the routed ECO database | run 20, sign-off equiv |
+| bench and gate-level runs | bench 17 of 17; 24 of 24 gate-level runs on the ECO netlists | run 20, sign-off bench and gatesim |
+| DRC and LVS of the sealed and filled GDS | DRC 3 of 3 items (main deck and density), LVS 26 of 26 | run 20, sign-off drc and lvs |
+| frozen against release 1.0 | 2,948 cells removed and 1,195 moved, listed with the reason; 7 of 7 items pass (the sign-off run listed fill cells too, which the check does not count, and failed) | run 20, `signoff run --only frozen` after cd59089 |
+| scan, BIST and own checks on the ECO database | scan shift 8,154 bits, 0 errors (chains of 911 to 928); scan capture 0 errors; March C- fail map 0; four-state 17 of 17; utilization 53.52%; hold cells 0.81%; IR drop shift 0.578%, capture 1.233%, mbist 1.233%; layers and floorplan check pass | run 20, own checks |
+| power, functional IR drop, current density | not measured in the sign-off run, whose configuration named the release's workload run, which the patched bench names otherwise (mended in 8a94725) | run 20 |
+| views of release 1.1, `make eco11-release` in one pass | not run | open |
 
 Release 1.0 is built by `make signoff`. Release 1.1 is built by
 `make eco11-release`, which makes release 1.0's final database with
-`make final` and then runs the ECO, its GDS, views and sign-off.
+`make final` and then runs the ECO, its GDS, views and sign-off; its
+sign-off fails on setup (run 20).
 
 ## What is closed and what is open
 
@@ -124,10 +134,11 @@ Closed:
 - a full sign-off run with its figures recorded (`runs/signoff.csv`).
 
 Open:
-- release 1.1's physical ECO: setup at placement after the repair of the
-  copied logic (run 19: 1.137 ns short, trial 17), then routing,
-  the closing repair, the GDS, the views, its sign-off and own checks, and
-  one pass of `make eco11-release` from a clean checkout,
+- release 1.1's physical ECO: setup at the slow corner in func, capture
+  and mbist (run 20: -1.040 ns after the closing ECO, 188 endpoints, all on
+  paths that the change made), then the views, power, functional IR drop
+  and current density of the ECO database, and one pass of
+  `make eco11-release` from a clean checkout,
 - the locked top layer (Metal5), which the sign-off command also applies to
   the bond pads; `make layers` stands in for it and passes,
 - release 1.0 as signed off: `signoff run --release` on run 17's database
