@@ -1,5 +1,5 @@
 Release 1.1 ECO, placement trials 19 to 23 and the first routed repaired edit
-===========================================================================
+=============================================================================
 
 Run 19 ended 1.137 ns short of setup at placement (trial 17). This run
 continues its numbering of trials, each a ``make eco11-place`` on release
