@@ -196,9 +196,14 @@ Each with the ECO database's paths (``ECO11_OWN`` of ``eco/eco.mk``):
   and bond-pad cells;
 * floorplan check: every item passes.
 
-Current density (``make em``) needs the functional currents of sign-off's
-``ir``, which did not run; the scan protocol test was still running when
-this record was written.
+* scan protocol: 3 patterns, 51 strobed outputs and 22,035 unloaded bits
+  equal to the patched RTL, 0 compare, load or protocol failures.
+
+With the workload named again (8a94725), ``signoff run --only power,ir``
+on the same database passed: 114.7 mW at typical, functional IR drop
+0.960% (2 of 2 items). ``make em`` from its currents passed in all four
+workloads; the worst are the Metal1 rails, capture 52.6% (VDD), mbist
+50.2% (VSS), func 40.4%, shift 24.2% of the limit (70%).
 
 What is open
 ------------
