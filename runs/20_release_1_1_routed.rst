@@ -213,5 +213,14 @@ endpoints, all on paths that the change made (the pulse path's ``step``
 from ``v``, the profile generator's ``rise_k`` from ``CREEP`` through the
 new cell-1 floor). The routed edit reads 0.38 ns worse than the placement
 estimate, where release 1.0 read the same on both, so closing at placement
-needs a margin as well. The views of release 1.1 were not written, and
+needs a margin as well. ``make eco11-views`` wrote the hand-off views of
+the ECO database in 7 minutes and read each back (LEF, Liberty and SPEF at
+three corners, netlist, five SDC files, GDS); they are not a release, since
+sign-off fails. The report by mode was not regenerated from this run, and
 ``make eco11-release`` has not run in one pass from a clean checkout.
+
+What could close setup, not tried here: repair with a margin that covers
+the 0.38 ns between the placement estimate and the routed edit; a stronger
+driver or a buffer on the 450 um crossing into ``step`` (a ``nand3_1``,
+which the kit has in one size only, drives it); and the duplicated clear
+select of run 19's list.

@@ -101,7 +101,8 @@ rerouted, and setup and hold in every mode no worse than release 1.0's
 | scan, BIST and own checks on the ECO database | scan shift 8,154 bits, 0 errors (chains of 911 to 928); scan capture 0 errors; March C- fail map 0; four-state 17 of 17; utilization 53.52%; hold cells 0.81%; IR drop shift 0.578%, capture 1.233%, mbist 1.233%; layers and floorplan check pass | run 20, own checks |
 | power, functional IR drop, current density | 114.7 mW on the workload at typical; functional IR drop 0.960% (limit 1.6%); worst current density Metal1 rails, capture 52.6% (VDD), mbist 50.2%, func 40.4%, shift 24.2% (limit 70%) | run 20, `signoff run --only power,ir` of 8a94725 (the sign-off run's configuration named the release's workload run) and `make em` |
 | test protocol at the pins | 3 patterns, 22,035 unloaded bits and 51 strobed outputs equal to the patched RTL, 0 protocol failures | run 20, `make scan-protocol` |
-| views of release 1.1, `make eco11-release` in one pass | not run | open |
+| hand-off views of the ECO database | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, SDC per mode and for the abstract, each read back by its consumer | run 20, `make eco11-views` (7 min) |
+| report by mode, interface and integration notes naming release 1.1, `make eco11-release` in one pass | not done: release 1.1 does not pass sign-off | open |
 
 Release 1.0 is built by `make signoff`. Release 1.1 is built by
 `make eco11-release`, which makes release 1.0's final database with
@@ -137,8 +138,9 @@ Closed:
 Open:
 - release 1.1's physical ECO: setup at the slow corner in func, capture
   and mbist (run 20: -1.040 ns after the closing ECO, 188 endpoints, all on
-  paths that the change made), then the views of the ECO database, and
-  one pass of `make eco11-release` from a clean checkout,
+  paths that the change made), then the report by mode from the ECO's
+  run, the documents naming release 1.1, and one pass of
+  `make eco11-release` from a clean checkout,
 - the locked top layer (Metal5), which the sign-off command also applies to
   the bond pads; `make layers` stands in for it and passes,
 - release 1.0 as signed off: `signoff run --release` on run 17's database
