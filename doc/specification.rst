@@ -855,8 +855,13 @@ seconds each). A proved net is not copied: the new logic joins the release
 net, driven by the release's own placed and sized cell, through an inverter
 for a complement, and the copy stops there. A candidate that z3 refutes or
 leaves open is copied with its fan-in, which may bring further candidates.
-In run 19's last trials 998 matches were proved and 223 refuted or left
-open, and 3,255 of the 6,165 cells were copied, with 199 inverters. Without the proofs,
+A release net that is deeper, in logic levels from the registers, than
+the new net it would stand for is not joined (``--depth-slack 0``): the new
+logic after it was synthesized for the new net's depth, and joined to the
+release's longer carry chain of ``v`` it made the worst path 0.19 ns longer
+at placement (run 20, trials 20 and 22). In run 20, 1,129 matches were
+proved and 217 refuted or left open, 545 nets were not joined for depth,
+and 4,007 of the 6,165 cells were copied. Without the proofs,
 matches on the vectors alone joined the ``SPEEDn`` registers' new refusal to
 release nets that differ from it only when a write meets a value of 0, and
 sign-off's equivalence check found 123 registers different.
@@ -870,18 +875,23 @@ spreads them at the flow's density with every release cell locked. They are
 legalized with every other cell locked, repaired for slew, capacitance and
 fanout, and then for setup at the slow corner in func on placement
 parasitics, in two rounds, each followed by the removal of strings of
-rebuffer cells and a new legalization. The setup repair may size release
+rebuffer cells and a new legalization. Before the first legalization, each
+new cell that drives only release registers is put at their centre, so that
+it does not drive a long wire into a locked register. The setup repair may size release
 cells on the failing paths, and in its legalization release cells other
 than registers and the clock network may give way to the repair's cells. ``eco/route.tcl`` routes the nets of new, resized and moved
-cells and the nets that lost a load, ``eco/antennas.tcl`` repairs antennas
+cells, the nets that lost a load and the nets whose pins the repair swapped, ``eco/antennas.tcl`` repairs antennas
 and puts back the fill, and the release's closing ECO repairs slew,
 capacitance, hold and setup on the routed result (``make eco11``).
 
-The repair does not yet reach setup at placement: with the scripts as they
-stand the worst slack is 1.137 ns short at the slow corner in func (run 19,
-trial 17), on the profile generator's acceleration terms, velocity and
-remaining distance, and on ``step`` of the pulse path
-(``runs/19_release_1_1_placement.rst``). No repaired edit has been routed.
+Setup is not met. At placement the worst slack is -0.723 ns at the slow
+corner in func (run 20, trial 22); on the routed edit, after the closing
+ECO, sign-off reads -1.040 ns in func, capture and mbist, on 188 endpoints
+of paths that the change made: ``step`` of the pulse path, 450 um from the
+profile generator, and the acceleration terms of the profile generator
+(``runs/20_release_1_1_routed.rst``). Every other check of sign-off and
+every own check passes on that database, apart from the top-layer item
+that release 1.0 also leaves open.
 The electrical repair holds the release's nets (dont_touch); the setup
 repair holds only the ports' nets.
 
