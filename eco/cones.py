@@ -106,6 +106,7 @@ class Module:
         self.name = name
         self.cells = module['cells']
         self.ports = module['ports']
+        self.netnames = module.get('netnames', {})
         self.drivers = {}
         self.sinks = {}
         self.port_of_bit = {}
@@ -165,10 +166,14 @@ class Cones:
         self.functions = functions
         self.sequential = sequential
         self.rename = rename if rename is not None else {}
+        # Cut nets (--cut) stand as leaves: bit -> ('cut', name, inverted).
+        self.cuts = {}
 
     def leaf_of(self, bit):
         if isinstance(bit, str):
             return ('const', bit)
+        if bit in self.cuts:
+            return self.cuts[bit]
         driver = self.module.drivers.get(bit)
         if driver is None:
             raise SystemExit('%s: bit %s has no driver' % (self.module.name, bit))
@@ -227,6 +232,11 @@ class Cones:
         if leaf is not None:
             if leaf[0] == 'const':
                 value = values['mask'] if leaf[1] == '1' else 0
+            elif leaf[0] == 'cut':
+                base = ('cut', leaf[1])
+                if base not in values:
+                    values[base] = random.getrandbits(values['width'])
+                value = values[base] ^ (values['mask'] if leaf[2] else 0)
             else:
                 if leaf not in values:
                     values[leaf] = leaf_word(leaf, values)
@@ -274,6 +284,10 @@ def smt_definitions(cones, bits, prefix, leaves, lines):
             if leaf is not None:
                 if leaf[0] == 'const':
                     term = 'true' if leaf[1] == '1' else 'false'
+                elif leaf[0] == 'cut':
+                    term = leaves.setdefault(('cut', leaf[1]), 'leaf%d' % len(leaves))
+                    if leaf[2]:
+                        term = '(not %s)' % term
                 else:
                     term = leaves.setdefault(leaf, 'leaf%d' % len(leaves))
                 lines.append('(define-fun %s%s () Bool %s)' % (prefix, bit, term))
@@ -390,6 +404,10 @@ def main():
                         help='a net with fewer ones or zeros on the vectors is always copied')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--cut', action='append', default=[], metavar='NET=FUNCTION',
+                        help='a net of the patched netlist that drives the release nets of FUNCTION, an '
+                             'expression in | & ^ ~ of nets of the patched netlist that stands for the '
+                             'release function the net replaces; the logic behind those release nets is kept')
     parser.add_argument('--depth-slack', type=int, default=None,
                         help='join a release net only if it is at most this many logic levels deeper than the '
                              'new net it stands for; none: any depth')
@@ -435,6 +453,82 @@ def main():
     elif unmatched or left:
         raise SystemExit('registers without a match: new %s, release %s' % (unmatched[:5], left[:5]))
     new_d = {rename.get(name, name): bit for name, bit in new_d.items()}
+
+    # CUTS
+    # A patched function that the release computes in one net of its own
+    # (release 1.1: the clear of the profile generator's acceleration state,
+    # which now also follows cell 1's range) need not be copied with all the
+    # logic behind it. The release nets that take the release function (or
+    # its complement) on every random vector are cut: their loads move to
+    # the new net (through an inverter for the complement), and both nets
+    # stand as one free leaf in the cones, so that a register whose logic
+    # behind the cut is unchanged keeps its release cone. FUNCTION is given
+    # in nets of the patched netlist that the patch keeps by name. The
+    # equivalence check of sign-off proves the result.
+    cuts = []
+
+    def named(name):
+        index = 0
+        if name not in new.netnames:
+            match = re.match(r'(.*)\[(\d+)\]$', name)
+            if match and match.group(1) in new.netnames:
+                name = match.group(1)
+                index = int(match.group(2)) - new.netnames[name].get('offset', 0)
+            else:
+                raise SystemExit('--cut: no net %s in the patched netlist' % name)
+        bits = new.netnames[name]['bits']
+        if new.netnames[name].get('upto'):
+            bits = bits[::-1]
+        if not 0 <= index < len(bits):
+            raise SystemExit('--cut: no bit %d of %s in the patched netlist' % (index, name))
+        return bits[index]
+
+    # Cuts are applied in their order, each on the netlists as the ones
+    # before it left them, so a later cut may be a function of an earlier.
+    # The values of all release nets are taken again only for a function
+    # with an operator after a cut: a net equal to one register, or to its
+    # complement, depends on no other register and keeps its values.
+    def release_values():
+        found = {}
+        memo = {}
+        for bit, driver in old.drivers.items():
+            if driver[0] != 'cell':
+                continue
+            leaf = old_cones.leaf_of(bit)
+            if leaf is not None and leaf[0] != 'reg':
+                continue
+            if leaf is None and old.cells[driver[1]]['type'].startswith('sg13g2_buf'):
+                continue
+            value = old_cones.evaluate(bit, values, memo)
+            ones = bin(value).count('1')
+            if args.rare <= ones <= args.vectors - args.rare:
+                found.setdefault(value, []).append(bit)
+        return found
+
+    old_all = None
+    for index, spec in enumerate(args.cut):
+        net, _, function = spec.partition('=')
+        if old_all is None or (cuts and re.search(r'[|&^~(]', function)):
+            old_all = release_values()
+        new_values = {}
+        names = re.findall(r'[A-Za-z_][\w/\[\]$.]*', function)
+        expression = re.sub(r'[A-Za-z_][\w/\[\]$.]*', lambda m: 'v[%r]' % m.group(0), function)
+        target = eval(expression, {}, {'v': {name: new_cones.evaluate(named(name), values, new_values)
+                                               for name in names}}) & values['mask']
+        found = [(bit, inverted) for inverted, key in ((False, target), (True, target ^ values['mask']))
+                 for bit in old_all.get(key, [])]
+        if not found:
+            raise SystemExit('--cut %s: no release net takes the values of %s' % (net, function))
+        new_bit = named(net)
+        cuts.append((net, new_bit, found))
+        new_cones.cuts[new_bit] = ('cut', 'cut%d' % index, False)
+        for bit, inverted in found:
+            old_cones.cuts[bit] = ('cut', 'cut%d' % index, inverted)
+        report.append('cut %s: %d release nets (%d inverted) of %s: %s' % (
+            net, len(found), sum(1 for _, inverted in found if inverted), function,
+            ' '.join('%s%s/%s' % ('~' if inverted else '', old.drivers[bit][1], old.drivers[bit][2])
+                     for bit, inverted in found)))
+    cut_roots = [new_bit for _, new_bit, _ in cuts]
 
     # CHANGED REGISTERS
     # A register whose cone has the same structure in both netlists is
@@ -538,9 +632,16 @@ def main():
         reused = {}
         inverted = {}
         candidates = {}
-        for register in changed:
-            stack = [new_d[register]]
+        for root in [new_d[register] for register in changed] + cut_roots:
+            stack = [root]
             seen = set()
+            if root in new_cones.cuts:
+                # The cut net's own driver and cone are new logic.
+                cell_name = new.drivers[root][1]
+                cells.add(cell_name)
+                cell = new.cells[cell_name]
+                stack = [bits[0] for pin, bits in cell['connections'].items()
+                         if cell['port_directions'].get(pin) == 'input']
             while stack:
                 bit = stack.pop()
                 if bit in seen or new_cones.leaf_of(bit) is not None:
@@ -608,7 +709,7 @@ def main():
             bit_net[bit] = 'eco11_new_net %s_net%d' % (args.prefix, serial)
             return
         leaf = new_cones.leaf_of(bit)
-        if leaf is None or output:
+        if leaf is None or output or leaf[0] == 'cut':
             serial += 1
             bit_net[bit] = 'eco11_new_net %s_net%d' % (args.prefix, serial)
         elif leaf[0] == 'reg':
@@ -662,6 +763,21 @@ def main():
         tcl.append('eco11_cell %s_%d sg13g2_inv_1 {A i%d Y b%s}' % (args.prefix, serial, serial, bit))
     for register in changed:
         tcl.append('eco11_move_d %s b%s' % (tcl_quote(register), new_d[register]))
+    # Each cut release net gives its loads to the new net, or to an inverter
+    # of it for a release net of the complement.
+    for net, new_bit, found in cuts:
+        inverter = None
+        for bit, inverted in found:
+            _, cell_name, pin = old.drivers[bit]
+            target = 'b%s' % new_bit
+            if inverted:
+                if inverter is None:
+                    serial += 1
+                    inverter = 'c%d' % serial
+                    tcl.append('dict set nets %s [eco11_new_net %s_net%d]' % (inverter, args.prefix, serial))
+                    tcl.append('eco11_cell %s_%d sg13g2_inv_1 {A b%s Y %s}' % (args.prefix, serial, new_bit, inverter))
+                target = inverter
+            tcl.append('eco11_move_loads %s %s %s' % (tcl_quote(cell_name), pin, target))
 
     report.append('%d of the %d new cells have the structure of a release cell and are placed at it' % (hinted, len(cells)))
     with open(args.tcl, 'w') as stream:

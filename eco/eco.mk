@@ -19,6 +19,16 @@ ECO11_THREADS ?= 12
 # A release net joins the new logic only if it is at most this many logic
 # levels deeper than the new net it stands for (eco/cones.py --depth-slack).
 ECO11_DEPTH_SLACK ?= 0
+# Cuts (eco/cones.py --cut NET=FUNCTION): release nets of FUNCTION give
+# their loads to the patched netlist's NET, and the release logic behind
+# them is kept instead of copied. None by default. Tried in run 21: the
+# profile generator's clear of the acceleration state (180 or so registers)
+# as one cut, with the patch keeping that clear and the tests it is made of
+# by name (trial 27), and with the floor register's loads moved to the
+# floor that the segment end picks as well (trial 28). Both cut as
+# intended, but setup at placement came out worse than without cuts (-1.312
+# and -3.502 ns against -0.495; runs/21_release_1_1_pulse_sum.rst).
+ECO11_CUTS ?=
 # Setup margin (ns) of the repair of the copied cones on placement
 # parasitics, ahead of their routing and the closing ECO.
 ECO11_SETUP_MARGIN ?= 0.25
@@ -77,7 +87,8 @@ eco11-cones: eco11-synth
 	yosys -q -p "$(ECO11_READ_LIBS) read_verilog $(ECO11_OLD); $(ECO11_FLATTEN); write_json $(ECO11_DIR)/cones/release.json"
 	yosys -q -p "$(ECO11_READ_LIBS) read_verilog $(ECO11_NEW); $(ECO11_FLATTEN); write_json $(ECO11_DIR)/cones/patched.json"
 	$(PYTHON) eco/cones.py --old $(ECO11_DIR)/cones/release.json --new $(ECO11_DIR)/cones/patched.json \
-		--liberty $(ECO11_LIB) --rare 16 --depth-slack $(ECO11_DEPTH_SLACK) --jobs $(ECO11_THREADS) --tcl $(ECO11_DIR)/cones/cones.tcl --report $(ECO11_DIR)/cones/cones.txt
+		--liberty $(ECO11_LIB) --rare 16 --depth-slack $(ECO11_DEPTH_SLACK) $(foreach cut,$(ECO11_CUTS),--cut '$(cut)') \
+		--jobs $(ECO11_THREADS) --tcl $(ECO11_DIR)/cones/cones.tcl --report $(ECO11_DIR)/cones/cones.txt
 
 # EDIT, REPAIR AND ROUTING
 # eco/place.tcl runs the edit (eco/functional.tcl) on release 1.0's final

@@ -87,8 +87,37 @@ proc eco11_move_d {name bit} {
     if {$old ne "NULL"} { lappend ::eco11_old_d [$old getName] }
 }
 
+# A cut release net (eco/cones.py --cut) gives its loads, other than the
+# new cells, antenna diodes and the scan input of the next flop of a chain,
+# to the new net that replaces it; the release net is then swept like a
+# register input that moved, which leaves a register's output in place.
+set ::eco11_cut_loads 0
+proc eco11_move_loads {name pin bit} {
+    upvar #0 nets nets
+    set iterm [[eco11_inst $name] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old eq "NULL"} {
+        utl::error FLW 1106 "Cut net at $name/$pin has no net in the database."
+    }
+    set new [dict get $nets $bit]
+    foreach load [$old getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        if {[lsearch -exact $::eco11_new_cells $inst] >= 0} continue
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        if {[[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "SCD"} continue
+        $load disconnect
+        $load connect $new
+        incr ::eco11_cut_loads
+    }
+    if {[llength [$old getBTerms]]} {
+        utl::error FLW 1107 "Cut net [$old getName] drives a port."
+    }
+    lappend ::eco11_old_d [$old getName]
+}
+
 source $::env(ECO11_CONES)
-utl::info FLW 1110 "[llength $::eco11_new_cells] cells copied, [llength $::eco11_old_d] register inputs moved."
+utl::info FLW 1110 "[llength $::eco11_new_cells] cells copied, [llength $::eco11_old_d] register inputs and cut nets moved, $::eco11_cut_loads loads of cut nets moved."
 
 # SWEEP
 # Starting from the nets that the moved D pins left, a net with no load but
