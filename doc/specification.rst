@@ -792,6 +792,18 @@ Change
   generator and Pulses). Both ranges are compared side by side from
   registers and the end test picks the result as gates, because Yosys shares
   one adder between muxed compares and puts the end test ahead of it.
+* The step that the pulse path takes at an end that goes on is picked from
+  sums of registers rather than added after the cut: the carried part's low
+  bits are ``vc`` when cut and ``vv - rem`` otherwise, and with both segments
+  LASER and the head not passed the sum is ``rem + vc`` when cut and ``vv``
+  otherwise. The cut ``s_over > vc`` is read from one carry-save sum of
+  registers, ``vv + ~rem + ~vc + 1``, whose bits 38:37 hold the cut plus the
+  carry out of ``s_over``, which is the segment end's own compare. The
+  first form of the patch (run 20) had three carry chains in series on this
+  path. Yosys' ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` proved
+  the profile generator of the patch with and without this change
+  equivalent (2,337 of 2,337 equivalence points), and the same script
+  found 20 points unproven when the ``~stop_past`` term was dropped.
 * The planner passes cell 1's LASER flag to the profile generator.
 * The register file refuses a planning write that would leave ``SPACING``
   below 12, ``ACCEL`` at 0 or a ``SPEEDn`` at 0, as it refuses a write while
@@ -811,15 +823,24 @@ the guarantee.
 Timing at synthesis, slow corner, ideal clocks, worst slack in ns of the
 profile generator's one-cycle loop (OpenSTA on the synthesized netlists):
 
-=============  ===========  ========================  ===========
-endpoints      release 1.0  muxed compares (dropped)  release 1.1
-=============  ===========  ========================  ===========
-``v``          2.792        2.146                     2.797
-``vv_k``       2.537        1.953                     2.590
-``rise_k``     2.389        1.902                     2.651
-``a_plus``     2.763        2.048                     2.798
-``s``          2.561        2.601                     2.975
-=============  ===========  ========================  ===========
+=============  ===========  ========================  ===========  ===========
+endpoints      release 1.0  muxed compares (dropped)  run 20       release 1.1
+=============  ===========  ========================  ===========  ===========
+``v``          2.792        2.146                     2.797        2.701
+``vv_k``       2.537        1.953                     2.590        2.463
+``rise_k``     2.389        1.902                     2.651        2.341
+``a_plus``     2.763        2.048                     2.798        2.661
+``s``          2.561        2.601                     2.975        2.979
+``rem``        3.046                                  2.949        2.653
+``step``       5.099                                  2.634        3.230
+=============  ===========  ========================  ===========  ===========
+
+The column run 20 is the patch before the pulse path's step was picked from
+sums of registers; ``step`` is the pulse path's register of the step, 450
+um from the profile generator in release 1.0's placement. The endpoints
+that the change does not touch moved by up to 0.3 ns between the two
+syntheses of the patch (``rise_k``), which is the spread of Yosys and ABC
+on a changed module rather than a change of logic.
 
 Physical ECO
 ~~~~~~~~~~~~
@@ -865,6 +886,25 @@ and 4,007 of the 6,165 cells were copied. Without the proofs,
 matches on the vectors alone joined the ``SPEEDn`` registers' new refusal to
 release nets that differ from it only when a write meets a value of 0, and
 sign-off's equivalence check found 123 registers different.
+
+In run 21, on the patch as it now stands, 1,115 matches were proved and 102
+refuted or left open, 482 nets were not joined for depth, and 3,879 of the
+6,155 cells of the 611 changed registers' cones were copied.
+
+``eco/cones.py`` can also cut (``--cut NET=FUNCTION``, ``ECO11_CUTS`` in
+``eco/eco.mk``, none by default). The release nets that take the values of
+``FUNCTION``, written in nets of the patched netlist, or their complement,
+give their loads to the patched netlist's ``NET`` (through an inverter for
+the complement), and both sides stand as one free leaf in the comparison of
+the registers, so a register whose logic behind the cut is unchanged keeps
+its release cone. Cuts are applied in order, so a later one may be a
+function of an earlier. In the database the loads move, other than new
+cells, antenna diodes and the scan input of the next flop of a chain, and
+the release net is swept. Run 21 tried the profile generator's clear of the
+acceleration state as a cut, which left 473 changed registers and 3,340
+copied cells, and with the loads of the floor register ``low_vc`` moved to
+the floor that the segment end picks as well, 2,995 copied cells. Both made
+setup at placement worse (see Setup below), and neither is used.
 
 The copied cells are added to release 1.0's final database
 (``eco/functional.tcl``), the gates left without a load are swept, and the
