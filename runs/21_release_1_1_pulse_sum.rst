@@ -1,0 +1,111 @@
+Release 1.1 ECO, placement trials 25 to 29 and the routed edit of the new patch
+===============================================================================
+
+Run 20 ended 1.040 ns short of setup at sign-off, on two groups of paths
+that the change made: ``step`` of the pulse path and the profile
+generator's acceleration state (``rise_k``, ``rise``, ``a_plus``,
+``a_minus``, ``fall``, ``vv_k``, ``v``: 180 of the 188 endpoints). This run
+reads both at synthesis first, then tries changes at placement, numbering
+its trials on from run 20. Each trial is a ``make eco11-place`` on release
+1.0's final database (unchanged since run 18), read on placement parasitics
+at the slow corner in func, where release 1.0 reads 0.000 ns.
+
+At synthesis
+------------
+
+OpenSTA on the synthesized netlists with ideal clocks and wires, slow
+corner, worst slack in ns of each register group of the profile generator
+and the pulse path (``specification``, Release 1.1, has the table):
+
+* ``step`` had 5.099 ns in release 1.0 and 2.634 ns with run 20's patch:
+  the step counted at a segment end that goes on was the sum of the head's
+  rest and the carry into cell 1, behind three carry chains in series
+  (``vv - rem``, the cut ``s_over > vc``, then the sum). The patch now picks
+  it from sums of registers (``vv``, ``vc``, ``vv - rem``, ``rem + vc``), with
+  the cut read from one carry-save sum of registers: 3.230 ns. Yosys'
+  ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` proved the new profile
+  generator equal to run 20's (2,337 of 2,337 points); with ``~stop_past``
+  dropped from the pick, the same script left 20 points unproven.
+* The acceleration state is no deeper at synthesis than in release 1.0
+  (``rise_k`` 2.651 ns with run 20's patch against 2.389). Its loss is
+  physical: on run 20's sign-off path the release's clamp tests end at
+  9.11 ns and the copied clamp and clear logic takes 3.0 ns more to
+  ``rise_k``, through cells placed up to 200 um apart.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - cones
+     - after electrical repair, WNS / TNS (ns)
+     - after setup repair and legalization, WNS / TNS (ns)
+   * - 25
+     - the floor and ceiling tests take the bounds that the segment end
+       picks, one test each, instead of five tests side by side with the
+       pick after them (equivalent, proved as above)
+     - 611 changed, 3,827 copied
+     - -6.499 / -1232.9
+     - round 1 -2.167 / -330.0; round 2 -1.411 / -197.9; 608 cells added
+   * - 26
+     - run 20's tests side by side, and the pulse path's step from sums of
+       registers (the patch of commit 4f2f92b)
+     - 611 changed, 3,879 copied
+     - -5.533 / -946.8
+     - round 1 -1.912 / -207.5; round 2 -0.495 / -15.3; 634 cells added
+   * - 27
+     - as 26, with the clear of the acceleration state (``zero_next``) behind
+       a boundary that synthesis keeps, its tests kept by name, and the
+       release's nets of that clear cut (``eco/cones.py --cut``): the logic
+       behind it stays release 1.0's
+     - 473 changed, 3,340 copied
+     - -4.998 / -1750.5
+     - round 1 -1.224 / -143.4; round 2 -1.312 / -191.1; 607 cells added
+   * - 28
+     - as 27, with the floor test of 25 behind a boundary, and the loads of
+       the release's floor register ``low_vc`` cut onto the picked floor, so
+       that the release's floor test serves release 1.1
+     - 473 changed, 2,995 copied
+     - -7.798 / -1419.2
+     - round 1 -3.502 / -615.6; stopped
+   * - 29
+     - as 26, with a setup margin of 0.5 ns instead of 0.25 in the repair
+       and three rounds instead of two (``ECO11_SETUP_MARGIN=0.5
+       ECO11_ROUNDS=3``)
+     - as 26
+     - -5.533 / -946.8
+     - round 1 -1.905 / -208.0; round 2 -0.522 / -16.1; round 3 -0.579 /
+       -19.4; 666 cells added
+
+What the trials show
+--------------------
+
+* Trial 26: ``step`` leaves the worst paths; the worst slack gains 0.23 ns
+  on run 20's -0.723 and the total negative slack falls from -37.5 to
+  -15.3 ns. The worst endpoints are now ``rise_k``, ``vv_k``, ``a_plus`` and
+  ``a_minus``, through the release's floor test (``_13330_``) and the copied
+  clamp and clear logic, where a ``nand3_1`` drives 45 fF (0.55 ns).
+* Trial 25 picks the bounds ahead of the tests, as the first version of
+  the patch did (the column "muxed compares" of the specification's table).
+  At synthesis the acceleration state lost 0.35 ns (``rise_k`` 2.298 ns).
+  In trial 28's netlist, where the same pick stands behind a boundary, the
+  end test (a 20-bit compare of ``rem`` with ``vv``) reaches the pick at
+  4.47 ns, later than the carry of ``v + a'`` reaches bit 16. And the new
+  tests no longer join the release's placed floor test, so they are copied.
+* Trial 27: the cut works as meant: 138 registers of the acceleration state
+  keep their release logic, and four loads of the release's clear nets
+  (the roots of the flow's buffer tree) move to the new clear. But with the
+  boundary and the kept names Yosys built the new tests of cell 1's range
+  as slower chains: they end at 11.08 ns on the worst path, where the
+  release's floor test ends at 9.72 ns in trial 26. At synthesis the
+  acceleration state reads 1.373 ns (``rise_k``) in this netlist, but that
+  logic is the release's in the database.
+* Trial 28: moving the floor register's loads onto the picked floor puts
+  the end test, and its 83-load select, in front of the release's floor
+  test: worst -3.502 ns after the first round; the trial was stopped.
+
+Cuts therefore stay in ``eco/cones.py`` as an option (``ECO11_CUTS``, none
+by default), and the patch of trial 26 goes on.
