@@ -924,14 +924,20 @@ cells, the nets that lost a load and the nets whose pins the repair swapped, ``e
 and puts back the fill, and the release's closing ECO repairs slew,
 capacitance, hold and setup on the routed result (``make eco11``).
 
-Setup is not met. At placement the worst slack is -0.723 ns at the slow
-corner in func (run 20, trial 22); on the routed edit, after the closing
-ECO, sign-off reads -1.040 ns in func, capture and mbist, on 188 endpoints
-of paths that the change made: ``step`` of the pulse path, 450 um from the
-profile generator, and the acceleration terms of the profile generator
-(``runs/20_release_1_1_routed.rst``). Every other check of sign-off and
-every own check passes on that database, apart from the top-layer item
-that release 1.0 also leaves open.
+Setup is not met. In run 20 sign-off read -1.040 ns in func, capture and
+mbist on 188 endpoints (``runs/20_release_1_1_routed.rst``). With the
+pulse path's step picked from sums of registers (run 21,
+``runs/21_release_1_1_pulse_sum.rst``), ``step`` leaves the failing paths:
+the worst slack at placement is -0.495 ns (trial 26), the routed edit reads
+-0.742 ns and, after the closing ECO, sign-off reads -0.610 ns on 85
+endpoints (20.32 ns in all), every one in the profile generator's
+acceleration state and velocity (``rise_k``, ``a_plus``, ``vv_k`` and their
+neighbours), from ``CREEP`` and ``v`` through the release's floor test and
+the copied clamp and clear logic. Hold at the fast corner in func and
+mbist reads +0.0054 ns, 0.6 ps under release 1.0's +0.006 ns, on
+``vec_data`` into the vector FIFO, which the change does not touch. Every
+other check of sign-off and every own check passes on that database, apart
+from the top-layer item that release 1.0 also leaves open.
 The electrical repair holds the release's nets (dont_touch); the setup
 repair holds only the ports' nets.
 

@@ -109,3 +109,91 @@ What the trials show
 
 Cuts therefore stay in ``eco/cones.py`` as an option (``ECO11_CUTS``, none
 by default), and the patch of trial 26 goes on.
+
+Routing and the closing ECO
+---------------------------
+
+Trial 26's placed database (the patch of 4f2f92b, ``eco/cones.py`` and
+``eco/place.tcl`` as in run 20, cones and placement with 7 threads) was
+carried on with 6 threads: ``make eco11-route eco11-antennas eco11-finish``,
+then ``make eco ECO_WORK=build/eco11/work ECO_THREADS=6``.
+
+* ``eco11-place``: 4,085 cells copied, 611 register inputs moved, 2,834
+  cells and 2,834 nets swept, 200 synthesis buffers of the copies removed,
+  609 cone ends put at their registers (38.4 um each on average); 5,598
+  cells new, resized or moved, wires of 3,476 of their 7,995 nets removed,
+  and of 73 more nets whose pins the repair swapped.
+* ``eco11-route``: global route of those nets (638,294 um), detailed
+  routing from 7,205 violations to 0 (21 minutes).
+* ``eco11-antennas``: 9 nets over the rule, 9 diodes, then 0; detailed
+  routing again from 74 violations to 0.
+* The closing ECO read setup -0.742 ns at the slow corner in func, capture
+  and mbist on the routed edit, 0.25 ns worse than the placement estimate
+  (run 20: 0.38 ns). Its first round sized 10 cells (estimated -0.585 ns,
+  -0.598 ns once routed), its second sized 4 more and read -0.610 ns after
+  routing, and it stopped with the misses, as it should. No slew,
+  capacitance or fanout pin is over a limit at any corner, and no hold
+  endpoint under zero (worst +0.005 ns at the fast corner in func and
+  mbist). Run time 42 minutes for the second round.
+
+::
+
+    mode     corner     setup     after      hold     after
+    func     slow      -0.598    -0.610     0.186     0.186
+    func     typ        2.754     2.739     0.081     0.081
+    func     fast       4.604     4.593     0.005     0.005
+    shift    slow       0.342     0.343     0.186     0.186
+    shift    fast       3.300     3.300     0.051     0.054
+    capture  slow      -0.598    -0.610     0.186     0.186
+    capture  fast       4.604     4.593     0.051     0.054
+    mbist    slow      -0.598    -0.610     0.186     0.186
+    mbist    fast       4.604     4.593     0.005     0.005
+    detailed_route: 0 violations at the end
+
+``make eco11-frozen`` then listed 2,834 removed, 837 moved and 4,519 added
+cells, and ``make eco11-gds`` wrote the sealed and filled GDS (fill in 381
+s).
+
+Sign-off
+--------
+
+``signoff run signoff/vireo_eco.toml -j 10`` on that database and its GDS,
+in 56 minutes. Its verdict is SIGNOFF FAIL::
+
+    PASS  equiv        6 of 6 items passed (7,381 registers proved equal)
+    PASS  bench        17 of 17 items passed
+    PASS  coverage     8 of 8 items passed (1,341 of 1,341 lines, 691 of 691 branches)
+    PASS  mutants      2 of 2 items passed (30 of 30, control 20 of 20)
+    PASS  gatesim      24 of 24 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  electrical   37 of 37 items passed
+    PASS  power        5 of 5 items passed (114.7 mW on the workload, typical)
+    PASS  ir           2 of 2 items passed (VSS 0.960%, VDD 0.725%)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          26 of 26 items passed
+    FAIL  slack        81 of 84 items passed
+            fail setup/func/slow_1p08V_125C: -0.61006 ns (at least 0),
+            u_core/u_cfg_regs/creep_q[0]$_DFFE_PN0P_/Q to u_core/u_profile_gen/rise_k[19]$_DFF_PN0_/D;
+            85 of 15481 endpoints miss, by 20.32 ns in all
+            (the same in capture and mbist)
+    OPEN  routing      5 of 6 items passed (the top-layer tool row)
+    FAIL  goals        11 of 13 items passed
+            fail setup_slack_ns: -0.61006 (at least 0.072)
+            fail hold_slack_ns: 0.005426 (at least 0.006)
+    FAIL  record       19 of 21 items passed (setup and wire length against release 1.0's record)
+
+The other checks (lock, design, size, structure, crossings, placement,
+antenna, grid, macros, parasitics, corners, clocks, sdc, constrained,
+exceptions, rtl) pass. Figures: 4,519 cells added, 2,834 removed, 328
+resized, 837 moved, 11,666 nets rerouted, utilization 52.1% as the sign-off
+command counts it, wire length 3,636,160 um.
+
+Against run 20 the failing endpoints fall from 188 to 85 and their total
+from 54.71 to 20.32 ns; ``step`` of the pulse path is no longer among them.
+All 85 are in the profile generator's acceleration state and velocity. The
+worst paths run from ``CREEP`` and ``v`` through the release's floor test
+and then the copied clamp and clear logic. Hold is met everywhere; its
+worst, +0.0054 ns at the fast corner in func and mbist, is ``vec_data[2]``
+into ``u_vec_fifo/g_entry[4].entry_q[50]``, a path the change does not touch,
+0.6 ps under release 1.0's +0.006 ns, which the closing ECO does not repair
+since it is above zero.
