@@ -197,3 +197,46 @@ worst, +0.0054 ns at the fast corner in func and mbist, is ``vec_data[2]``
 into ``u_vec_fifo/g_entry[4].entry_q[50]``, a path the change does not touch,
 0.6 ps under release 1.0's +0.006 ns, which the closing ECO does not repair
 since it is above zero.
+
+Own checks on the same database
+-------------------------------
+
+Each with the ECO database's paths (``make eco11-own``; the mbist IR drop
+and current density ran again once March C- had written the mbist
+activity, since the first attempt ran beside it and found no mbist
+workload):
+
+* scan shift: 8 chains of 922, 922, 928, 928, 911, 911, 926 and 926 flops,
+  8,154 bits checked at the scan-outs, 0 errors;
+* four-state: 17 of 17 output bits known;
+* scan capture: 7,374 flops loaded, 2 capture pulses, 1,534 flops changed,
+  0 unknown, 0 errors;
+* March C- on the final netlist: 5,127 cycles, fail map 0;
+* utilization 53.41% (band 53 +- 2), hold cells 0.81% of cell area;
+* IR drop: shift 0.577% VSS, 0.423% VDD; capture 1.233% VSS, 0.933% VDD;
+  mbist 1.233% VSS, 0.942% VDD (limit 1.6%);
+* current density: worst capture Metal1 VDD 52.6%, mbist 50.2%, functional
+  40.4% (limit 70%);
+* layers: 88,175 signal and clock nets, none above Metal5 outside the pad
+  and bond-pad cells;
+* floorplan check: every item passes;
+* scan protocol: 3 patterns, 51 strobed outputs and 22,035 unloaded bits
+  equal to the patched RTL, 0 compare, load or protocol failures.
+
+``make eco11-views`` wrote GDS, LEF, Liberty and SPEF at each corner, the
+netlist and the SDC of each mode and of the abstract, and read each back.
+
+What is open
+------------
+
+Setup at the slow corner in func, capture and mbist (-0.610 ns, 85
+endpoints), and hold 0.6 ps under the ECO's target on ``vec_data`` into the
+vector FIFO. The paths that fail all run from the release's floor test
+(``_13330_``, placed by release 1.0) through the copied clamp and clear
+logic to the acceleration state's registers; at synthesis that logic has
+the release's depth, so what is missing is placement quality of the copied
+clamp and clear logic, or a way to keep the release's clear logic (trial
+27) without slowing the new tests of cell 1's range. Not tried: a hold
+repair with margin on the vector FIFO path; duplicating the new clear per
+register group; copying the tests of cell 1's range with the structure of
+the release's floor test.

@@ -204,3 +204,12 @@ runs 09, 12 and 15 estimates before routing.
      -
      - 0 router violations
      - 4,809 cells added, 2,948 removed, 1,195 moved (without fill and diodes)
+   * - release 1.1 ECO, pulse-path step from sums of registers (``21_release_1_1_pulse_sum.rst``)
+     - release 1.0's database, patch of 4f2f92b, ECO scripts of 5795d22
+     - placement trials 25 to 29, then routing, antennas, closing ECO, GDS and sign-off of trial 26; SIGNOFF FAIL on setup
+     - -0.610 (slow corner; func, capture and mbist)
+     - -20.32
+     - +0.005 (fast corner; func and mbist)
+     -
+     - 0 router violations
+     - 4,519 cells added, 2,834 removed, 328 resized, 837 moved, 11,666 nets rerouted

@@ -34,10 +34,14 @@ by 24 ns. Run 19 (`runs/19_release_1_1_placement.rst`) moved placement and
 repair ahead of routing and joins the copied logic to release nets that z3
 proves equal. Run 20 (`runs/20_release_1_1_routed.rst`) brought setup at
 placement from -1.137 to -0.723 ns and routed the repaired edit through the
-closing ECO, the GDS and sign-off: setup misses by 1.040 ns at the slow
-corner in func, capture and mbist, on paths that the change made; the
-other results are in the table below. No release 1.1 database is handed
-off yet.
+closing ECO, the GDS and sign-off: setup missed by 1.040 ns. Run 21
+(`runs/21_release_1_1_pulse_sum.rst`) picks the pulse path's step from
+sums of registers in the patch (proved equivalent to the previous patch)
+and tried cuts that keep release logic; the new patch's edit signs off at
+-0.610 ns setup at the slow corner in func, capture and mbist, on 85
+endpoints of the profile generator's acceleration state; the other
+results are in the table below. No release 1.1 database is handed off
+yet.
 
 ![routed design, run 17](runs/routed.png)
 
@@ -82,32 +86,32 @@ rerouted, and setup and hold in every mode no worse than release 1.0's
 
 | item | result | where |
 |---|---|---|
-| release 1.1 bench on the patched RTL, 12 runs with `unserved` | 17 of 17 items pass; `segment_cycles` 9.598, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | `make eco11-bench` at 0e9492b |
-| the same bench on release 1.0's RTL | 6 of 12 runs fail: `unserved` on each new case (S7 a segment never ends, S6 5 pulses due and 2 launched, S8 640 pulses where 645 are due, `CREEP` 67 where 72) and on 28 planning writes, and the 5 runs whose cases the change regenerated | `make eco11-bench-r10` at 0e9492b |
-| coverage and mutants on the patched RTL | 100% of 1,338 lines and 685 branches; 30 of 30 mutants caught, control 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` of `signoff/vireo_eco.toml` at 0e9492b |
+| release 1.1 bench on the patched RTL, 12 runs with `unserved` | 17 of 17 items pass; `segment_cycles` 9.598, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | run 21, sign-off bench, patch of 4f2f92b |
+| the same bench on release 1.0's RTL | 6 of 12 runs fail: `unserved` on each new case (S7 a segment never ends, S6 5 pulses due and 2 launched, S8 640 pulses where 645 are due, `CREEP` 67 where 72) and on 28 planning writes, and the 5 runs whose cases the change regenerated | `make eco11-bench-r10` at 0e9492b (release 1.0's RTL and the bench and cases are unchanged since) |
+| coverage and mutants on the patched RTL | 100% of 1,341 lines and 691 branches; 30 of 30 mutants caught, control 20 of 20 | run 21, sign-off coverage and mutants |
+| the patch's pulse-path step against the previous patch | profile generators proved equivalent by Yosys `equiv_*` (2,337 of 2,337 points); 20 points unproven with one term dropped | run 21 |
 | model self-checks of release 1.1 | 30 of 30 pass, in CI | `make ci` (`ci-eco11`) |
-| timing at synthesis, slow corner | the profile generator's loop endpoints at or above release 1.0 (`v` 2.797 ns against 2.792) | specification, Release 1.1 |
-| changed registers and their cones | 611 registers; run 20 joins the new logic to 906 release nets that z3 proves equal and that are no deeper than the new ones (223 more through an inverter), and copies 4,007 cells | run 20, `make eco11-cones` at e0c7591 |
-| setup at placement after the repair of the copied logic, slow corner, func | -0.723 ns worst, -37.5 ns total (run 19 ended at -1.137 ns); release 1.0 reads 0.000 ns the same way | run 20, trial 22, `make eco11-place` with the scripts of 5795d22 |
-| where the new cells are | 4,809 new cells (red) in one cluster over the profile generator, 1,535 release cells resized or moved (blue): `runs/eco11_placed.png` | run 20, `make eco11-picture` at c0b05ad |
-| routing and antennas of the edit | 0 violations after detailed routing; 5 antenna diodes, then 0 nets over the rule | run 20, `make eco11-route eco11-antennas` at 5795d22 |
-| setup after the closing ECO, slow corner | **not met**: -1.040 ns in func, capture and mbist (188 endpoints; the pulse path's `step` from `v`, the profile generator's `rise_k` from `CREEP`); shift +0.356 ns | run 20, sign-off slack |
-| hold, every mode and corner | met; worst +0.009 ns at fast in func and mbist | run 20, sign-off slack and the closing ECO |
-| slew, capacitance, fanout | met at every corner in every mode (37 of 37 items) | run 20, sign-off electrical |
-| equivalence with the patched netlist | 6 of 6 items pass on the routed ECO database | run 20, sign-off equiv |
-| bench and gate-level runs | bench 17 of 17; 24 of 24 gate-level runs on the ECO netlists | run 20, sign-off bench and gatesim |
-| DRC and LVS of the sealed and filled GDS | DRC 3 of 3 items (main deck and density), LVS 26 of 26 | run 20, sign-off drc and lvs |
-| frozen against release 1.0 | 2,948 cells removed and 1,195 moved, listed with the reason; 7 of 7 items pass (the sign-off run listed fill cells too, which the check does not count, and failed) | run 20, `signoff run --only frozen` after cd59089 |
-| scan, BIST and own checks on the ECO database | scan shift 8,154 bits, 0 errors (chains of 911 to 928); scan capture 0 errors; March C- fail map 0; four-state 17 of 17; utilization 53.52%; hold cells 0.81%; IR drop shift 0.578%, capture 1.233%, mbist 1.233%; layers and floorplan check pass | run 20, own checks |
-| power, functional IR drop, current density | 114.7 mW on the workload at typical; functional IR drop 0.960% (limit 1.6%); worst current density Metal1 rails, capture 52.6% (VDD), mbist 50.2%, func 40.4%, shift 24.2% (limit 70%) | run 20, `signoff run --only power,ir` of 8a94725 (the sign-off run's configuration named the release's workload run) and `make em` |
-| test protocol at the pins | 3 patterns, 22,035 unloaded bits and 51 strobed outputs equal to the patched RTL, 0 protocol failures | run 20, `make scan-protocol` |
-| hand-off views of the ECO database | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, SDC per mode and for the abstract, each read back by its consumer | run 20, `make eco11-views` (7 min) |
+| timing at synthesis, slow corner | `step` 3.230 ns (run 20's patch 2.634, release 1.0 5.099); the loop endpoints within 0.3 ns of release 1.0 (`v` 2.701 ns against 2.792) | specification, Release 1.1 |
+| changed registers and their cones | 611 registers; 1,115 release nets joined that z3 proves equal and that are no deeper than the new ones (206 of them through an inverter), 3,879 cells copied | run 21, trial 26 |
+| setup at placement after the repair of the copied logic, slow corner, func | -0.495 ns worst, -15.3 ns total (run 20: -0.723 ns); release 1.0 reads 0.000 ns the same way | run 21, trial 26 |
+| routing and antennas of the edit | 0 violations after detailed routing; 9 antenna diodes, then 0 nets over the rule | run 21, `make eco11-route eco11-antennas` |
+| setup after the closing ECO, slow corner | **not met**: -0.610 ns in func, capture and mbist (85 endpoints, 20.32 ns in all, all in the profile generator's acceleration state and velocity; run 20: -1.040 ns, 188); shift +0.343 ns | run 21, sign-off slack |
+| hold, every mode and corner | met; worst +0.0054 ns at fast in func and mbist (`vec_data[2]` into the vector FIFO, not touched by the change), 0.6 ps under the target of +0.006 ns | run 21, sign-off slack and goals |
+| slew, capacitance, fanout | met at every corner in every mode (37 of 37 items) | run 21, sign-off electrical |
+| equivalence with the patched netlist | 6 of 6 items pass on the routed ECO database (7,381 registers) | run 21, sign-off equiv |
+| bench and gate-level runs | bench 17 of 17; 24 of 24 gate-level runs on the ECO netlists | run 21, sign-off bench and gatesim |
+| DRC and LVS of the sealed and filled GDS | DRC 3 of 3 items (main deck and density), LVS 26 of 26 | run 21, sign-off drc and lvs |
+| frozen against release 1.0 | 4,519 cells added, 2,834 removed, 328 resized, 837 moved, 11,666 nets rerouted; removed and moved cells listed with the reason; 7 of 7 items pass | run 21, sign-off frozen |
+| power and functional IR drop | 114.7 mW on the workload at typical; IR drop VSS 0.960%, VDD 0.725% (limit 1.6%) | run 21, sign-off power and ir |
+| scan, BIST and own checks on the ECO database | scan shift 8,154 bits, 0 errors (chains of 911 to 928); scan capture 0 errors; March C- fail map 0; four-state 17 of 17; utilization 53.41%; hold cells 0.81%; IR drop shift 0.577%, capture 1.233%, mbist 1.233%; current density worst capture Metal1 52.6% (limit 70%); layers and floorplan check pass | run 21, own checks |
+| test protocol at the pins | 3 patterns, 22,035 unloaded bits and 51 strobed outputs equal to the patched RTL, 0 protocol failures | run 21, `make scan-protocol` |
+| hand-off views of the ECO database | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, SDC per mode and for the abstract, each read back by its consumer | run 21, `make eco11-views` |
 | report by mode, interface and integration notes naming release 1.1, `make eco11-release` in one pass | not done: release 1.1 does not pass sign-off | open |
 
 Release 1.0 is built by `make signoff`. Release 1.1 is built by
 `make eco11-release`, which makes release 1.0's final database with
 `make final` and then runs the ECO, its GDS, views and sign-off; its
-sign-off fails on setup (run 20).
+sign-off fails on setup (run 21).
 
 ## What is closed and what is open
 
@@ -137,8 +141,10 @@ Closed:
 
 Open:
 - release 1.1's physical ECO: setup at the slow corner in func, capture
-  and mbist (run 20: -1.040 ns after the closing ECO, 188 endpoints, all on
-  paths that the change made), then the report by mode from the ECO's
+  and mbist (run 21: -0.610 ns after the closing ECO, 85 endpoints, all in
+  the profile generator's acceleration state, which the change feeds
+  through the copied clamp and clear logic), hold 0.6 ps under the ECO's
+  target on a path it does not touch, then the report by mode from the ECO's
   run, the documents naming release 1.1, and one pass of
   `make eco11-release` from a clean checkout,
 - the locked top layer (Metal5), which the sign-off command also applies to
