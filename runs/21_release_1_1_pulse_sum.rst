@@ -240,3 +240,13 @@ clamp and clear logic, or a way to keep the release's clear logic (trial
 repair with margin on the vector FIFO path; duplicating the new clear per
 register group; copying the tests of cell 1's range with the structure of
 the release's floor test.
+
+Where the cells went
+--------------------
+
+.. image:: eco11_placed_21.png
+
+The placed edit of trial 26 (``make eco11-picture``, drawn by
+``eco/picture.py``, saved under this name so that run 20's picture stays):
+4,519 new cells in red, 1,079 release cells resized or moved in blue,
+99,793 release cells in place in grey.
