@@ -4,6 +4,50 @@ read_db $::env(ECO_ROUTED)
 set block [ord::get_db_block]
 source $::env(VIREO_FLOW_DIR)/fastroute.tcl
 
+# HOLD MARGIN
+# The delay cells of eco/hold.tcl, if any, are replayed and legalized with
+# every other cell locked, the nets they split lose their wires, and those
+# nets are routed again, as the closing ECO routes its own edits.
+if {[env_var_exists_and_non_empty ECO11_HOLD_REPLAY]} {
+    source $::env(VIREO_FLOW_DIR)/eco_checks.tcl
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    global_route -start_incremental
+    eco_replay $::env(ECO11_HOLD_REPLAY)
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    utl::info FLW 1126 "[llength $::eco_made] delay cells of the hold margin placed; wires of their [dict size $nets] nets removed."
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_REPORTS)/eco11_hold_drc.rpt -droute_end_iter 64 -verbose 1
+    set drc_report $::env(ECO_REPORTS)/eco11_hold_drc.rpt
+    if {[file exists $drc_report] && [file size $drc_report] > 0} {
+        utl::error FLW 1127 "The router left violations in $drc_report."
+    }
+}
+
 # ANTENNAS
 # repair_antennas stopped the routing session of run 18 with a segmentation
 # fault in diode placement, since that session's global router holds routes

@@ -45,11 +45,18 @@ ECO11_STRINGS ?= 1
 # A new cell that drives only release registers is put at their centre:
 # 1 after the global placement of the new cells, 2 before it and held, 0 not.
 ECO11_PULL_ENDS ?= 1
+# Levels of single-load cells pulled along behind each cone end, the end
+# itself being level 1 (eco/place.tcl).
+ECO11_PULL_DEPTH ?= 1
+# 1: release logic cells that drive a net of at most ECO11_FREE_FANOUT pins
+# which a new cell reads are placed again with the new cells (eco/place.tcl).
+ECO11_FREE_NEIGHBOURS ?= 0
+ECO11_FREE_FANOUT ?= 16
 ECO11_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO11_GDS    = $(ECO11_DIR)/gds/vireo.gds
 
 .PHONY: eco11-src eco11-synth eco11-cones eco11-edit eco11 eco11-frozen eco11-gds eco11-views eco11-bench eco11-bench-r10 \
-	eco11-signoff eco11-own eco11-release eco11-picture eco11-place eco11-route eco11-antennas eco11-finish
+	eco11-signoff eco11-own eco11-release eco11-picture eco11-place eco11-route eco11-setup eco11-hold eco11-antennas eco11-finish
 
 # PATCHED COPY
 # Made again whenever the patch or a copied source differs in content from
@@ -114,6 +121,8 @@ eco11-edit: eco11-cones
 	mkdir -p $(ECO11_EDIT) $(ECO11_LOGS) $(ECO11_WORK)/reports/ihp-sg13g2/vireo/base
 	$(MAKE) --no-print-directory eco11-place
 	$(MAKE) --no-print-directory eco11-route
+	$(if $(filter 1,$(ECO11_SETUP)),$(MAKE) --no-print-directory eco11-setup)
+	$(if $(filter 1,$(ECO11_HOLD)),$(MAKE) --no-print-directory eco11-hold)
 	$(MAKE) --no-print-directory eco11-antennas
 	$(MAKE) --no-print-directory eco11-finish
 
@@ -121,18 +130,76 @@ eco11-place:
 	$(call eco11_session,eco11_place,RUN_SCRIPT=$(CURDIR)/eco/place.tcl ECO_ODB=$(ECO11_START)/6_final.odb \
 		ECO_REPLAY=$(CURDIR)/eco/functional.tcl ECO11_CONES=$(ECO11_DIR)/cones/cones.tcl \
 		ECO11_SETUP_MARGIN=$(ECO11_SETUP_MARGIN) ECO11_WIRE_LENGTH=$(ECO11_WIRE_LENGTH) ECO11_YIELD=$(ECO11_YIELD) ECO11_ROUNDS=$(ECO11_ROUNDS) ECO11_PULL_ENDS=$(ECO11_PULL_ENDS) ECO11_STRINGS=$(ECO11_STRINGS) \
+		ECO11_FREE_NEIGHBOURS=$(ECO11_FREE_NEIGHBOURS) ECO11_FREE_FANOUT=$(ECO11_FREE_FANOUT) ECO11_PULL_DEPTH=$(ECO11_PULL_DEPTH) \
 		ECO_OUT=$(ECO11_EDIT)/6_1_placed.odb)
-	@grep -h "FLW-10[01][0-9]\|FLW-110[0-9]" $(ECO11_LOGS)/eco11_place.log
+	@grep -h "FLW-10[012][0-9]\|FLW-110[0-9]" $(ECO11_LOGS)/eco11_place.log
 
 eco11-route:
 	$(call eco11_session,eco11_route,RUN_SCRIPT=$(CURDIR)/eco/route.tcl ECO_ODB=$(ECO11_EDIT)/6_1_placed.odb \
 		ECO_OUT=$(ECO11_EDIT)/6_1_routed.odb)
 	@grep -h "DRT-0199" $(ECO11_LOGS)/eco11_route.log | tail -1
 
-# Antennas and fill, in a session of their own on the routed edit.
+# SETUP REPAIR OF THE ROUTED EDIT
+# eco/setup.tcl: setup repair with every move of repair_timing on an
+# extraction of the routed edit (slow corner, func), up to
+# ECO11_ROUTED_MARGIN (ns), and the incremental routing of what it changed,
+# into 6_1_setup.odb. ECO11_SETUP = 0 leaves the stage out.
+ECO11_SETUP ?= 1
+ECO11_ROUTED_MARGIN ?= 0.1
+ECO11_ROUTED_SEQUENCE ?= sizeup,swap
+ECO11_SETUP_DIR = $(ECO11_EDIT)/setup
+ECO11_REPAIRED = $(ECO11_EDIT)/$(if $(filter 1,$(ECO11_SETUP)),6_1_setup.odb,6_1_routed.odb)
+eco11-setup:
+	rm -rf $(ECO11_SETUP_DIR)
+	mkdir -p $(ECO11_SETUP_DIR)
+	$(call eco11_session,eco11_setup_extract,RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		ECO_ODB=$(ECO11_EDIT)/6_1_routed.odb ECO_SPEF_DIR=$(ECO11_SETUP_DIR))
+	$(call eco11_session,eco11_setup,RUN_SCRIPT=$(CURDIR)/eco/setup.tcl ECO_ODB=$(ECO11_EDIT)/6_1_routed.odb \
+		ECO_SPEF_DIR=$(ECO11_SETUP_DIR) ECO11_ROUTED_MARGIN=$(ECO11_ROUTED_MARGIN) \
+		ECO11_ROUTED_SEQUENCE=$(ECO11_ROUTED_SEQUENCE) ECO_OUT=$(ECO11_EDIT)/6_1_setup.odb)
+	@grep -h "FLW-114[0-9]" $(ECO11_LOGS)/eco11_setup.log; grep -h "DRT-0199" $(ECO11_LOGS)/eco11_setup.log | tail -1
+
+# HOLD MARGIN
+# eco/hold.tcl on an extraction of the routed edit: the endpoints from zero
+# to ECO11_HOLD_TARGET (ns) of hold slack at the fast corner in a mode get
+# the smallest delay cell, except those under ECO11_HOLD_GUARD (ns) of setup
+# slack at the slow corner in any mode. The closing ECO repairs only endpoints under
+# zero, and release 1.0's thinnest hold endpoint kept +0.006 ns, so the
+# rerouting around the edit could take it under release 1.0's figure (run
+# 21: +0.0054 ns). eco11-antennas replays the delay cells and routes them.
+# ECO11_HOLD = 0 leaves the stage out.
+ECO11_HOLD ?= 1
+ECO11_HOLD_TARGET ?= 0.02
+ECO11_HOLD_GUARD ?= 0.6
+ECO11_HOLD_DIR = $(ECO11_EDIT)/hold
+ECO11_HOLD_MODES = func shift capture mbist
+ECO11_HOLD_CHANGES = $(foreach mode,$(ECO11_HOLD_MODES),$(ECO11_HOLD_DIR)/hold_$(mode).tcl)
+ECO11_HOLD_GUARDS = $(foreach mode,$(ECO11_HOLD_MODES),$(ECO11_HOLD_DIR)/guard_$(mode).txt)
+eco11-hold:
+	rm -rf $(ECO11_HOLD_DIR)
+	mkdir -p $(ECO11_HOLD_DIR)
+	$(call eco11_session,eco11_hold_extract,RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		ECO_ODB=$(ECO11_REPAIRED) ECO_SPEF_DIR=$(ECO11_HOLD_DIR))
+	@for mode in $(ECO11_HOLD_MODES); do \
+		$(call eco11_session,eco11_guard_$$mode,RUN_SCRIPT=$(CURDIR)/eco/hold.tcl ECO11_HOLD_STEP=guard ECO_MODE=$$mode \
+			ECO_ODB=$(ECO11_REPAIRED) ECO_SPEF_DIR=$(ECO11_HOLD_DIR) \
+			ECO11_HOLD_GUARD=$(ECO11_HOLD_GUARD) ECO11_HOLD_GUARD_FILE=$(ECO11_HOLD_DIR)/guard_$$mode.txt); \
+		grep -h "FLW-1132" $(ECO11_LOGS)/eco11_guard_$$mode.log; \
+	done
+	@replay=; for mode in $(ECO11_HOLD_MODES); do \
+		$(call eco11_session,eco11_hold_$$mode,RUN_SCRIPT=$(CURDIR)/eco/hold.tcl ECO11_HOLD_STEP=hold ECO_MODE=$$mode \
+			ECO_ODB=$(ECO11_REPAIRED) ECO_SPEF_DIR=$(ECO11_HOLD_DIR) ECO_REPLAY="$$replay" \
+			ECO_CHANGES=$(ECO11_HOLD_DIR)/hold_$$mode.tcl ECO11_HOLD_TARGET=$(ECO11_HOLD_TARGET) \
+			ECO11_HOLD_GUARD_FILES="$(ECO11_HOLD_GUARDS)"); \
+		grep -h "FLW-113[67]" $(ECO11_LOGS)/eco11_hold_$$mode.log; \
+		replay="$$replay $(ECO11_HOLD_DIR)/hold_$$mode.tcl"; \
+	done
+
+# Antennas and fill, in a session of their own on the routed edit, after
+# the delay cells of the hold margin.
 eco11-antennas:
-	$(call eco11_session,eco11_antennas,RUN_SCRIPT=$(CURDIR)/eco/antennas.tcl ECO_ROUTED=$(ECO11_EDIT)/6_1_routed.odb \
-		ECO_OUT=$(ECO11_EDIT)/6_1_fill.odb)
+	$(call eco11_session,eco11_antennas,RUN_SCRIPT=$(CURDIR)/eco/antennas.tcl ECO_ROUTED=$(ECO11_REPAIRED) \
+		ECO11_HOLD_REPLAY="$(if $(filter 1,$(ECO11_HOLD)),$(ECO11_HOLD_CHANGES))" ECO_OUT=$(ECO11_EDIT)/6_1_fill.odb)
 	@grep -h "FLW-112[0-9]" $(ECO11_LOGS)/eco11_antennas.log
 
 # The flow's final report and GDS merge of the edited database.

@@ -163,11 +163,12 @@ utl::info FLW 1009 "[dict size $touched_nets] nets of new cells; [llength $relea
 # therefore spread from those spots by the global placer at the flow's
 # density, timing-driven, with every release cell locked, and only then
 # legalized.
-proc eco11_lock {placed} {
+proc eco11_lock {placed {free {}}} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+        if {[dict exists $free $name]} continue
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -226,9 +227,90 @@ proc eco11_pull_ends {placed} {
     set um [expr {[[ord::get_db_tech] getDbUnitsPerMicron]}]
     utl::info FLW 1018 [format "%d cone ends put at their registers, %.1f um each on average." \
         $pulled [expr {$pulled ? $distance / $pulled / $um : 0.0}]]
+
+    # CHAINS
+    # With ECO11_PULL_DEPTH above 1, a new cell whose output has one load,
+    # a cell pulled in the level before, goes to that cell, up to that many
+    # levels from the register. In trial 31 of run 22 the worst path ended
+    # in a nand3_1 driving 46 fF of wire (0.63 ns at the slow corner) to the
+    # cone end that had been put at rise_k[19]; pulled along, the gates of
+    # one bit stay at their register and the long wire is driven by the
+    # buffers of the select tree ahead of them.
+    set level $pulled_insts
+    for {set depth 2} {$depth <= $::env(ECO11_PULL_DEPTH)} {incr depth} {
+        set members {}
+        foreach inst $level { dict set members [$inst getName] $inst }
+        set next {}
+        set moved 0.0
+        foreach inst [$block getInsts] {
+            if {[dict exists $placed [$inst getName]] || [[$inst getMaster] isSequential]} continue
+            set loads {}
+            set outputs 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                incr outputs
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [llength [$net getBTerms]]} { set loads {}; break }
+                foreach load [$net getITerms] {
+                    if {$load ne $iterm} { lappend loads [$load getInst] }
+                }
+            }
+            if {$outputs != 1 || [llength $loads] != 1} continue
+            set sink [lindex $loads 0]
+            if {![dict exists $members [$sink getName]]} continue
+            lassign [$sink getLocation] x y
+            lassign [$inst getLocation] x0 y0
+            set moved [expr {$moved + abs($x - $x0) + abs($y - $y0)}]
+            $inst setLocation $x $y
+            lappend next $inst
+        }
+        utl::info FLW 1021 [format "Level %d: %d cells with one load put at it, %.1f um each on average." \
+            $depth [llength $next] [expr {[llength $next] ? $moved / [llength $next] / $um : 0.0}]]
+        lappend pulled_insts {*}$next
+        set level $next
+    }
     return $pulled_insts
 }
-set locked [eco11_lock $placed]
+# NEIGHBOURS
+# With ECO11_FREE_NEIGHBOURS = 1, the release's logic cells that drive a net
+# of at most ECO11_FREE_FANOUT pins which a new cell reads join the global
+# placement and the legalization, so that the release's tests that the
+# copied logic joins (the floor test of run 21's worst path, placed for the
+# clamp logic that the edit swept) can move towards it. Registers, the clock
+# network, and cells that are not core cells stay locked.
+proc eco11_neighbours {placed} {
+    set free {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $placed [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            if {[llength [$net getITerms]] > $::env(ECO11_FREE_FANOUT)} continue
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} continue
+                set cell [$other getInst]
+                set name [$cell getName]
+                if {![dict exists $placed $name] || [$cell getPlacementStatus] ne "PLACED"} continue
+                set master [$cell getMaster]
+                if {[$master isSequential] || [$master getType] ne "CORE"} continue
+                set clocked 0
+                foreach pin [$cell getITerms] {
+                    set pin_net [$pin getNet]
+                    if {$pin_net ne "NULL" && [$pin_net getSigType] eq "CLOCK"} { set clocked 1 }
+                }
+                if {!$clocked} { dict set free $name 1 }
+            }
+        }
+    }
+    utl::info FLW 1020 "[dict size $free] release logic cells next to the new cells join their placement."
+    return $free
+}
+set free {}
+if {$::env(ECO11_FREE_NEIGHBOURS)} {
+    set free [eco11_neighbours $placed]
+}
+set locked [eco11_lock $placed $free]
 if {$::env(ECO11_PULL_ENDS) == 2} {
     foreach inst [eco11_pull_ends $placed] {
         $inst setPlacementStatus LOCKED
