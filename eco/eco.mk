@@ -143,8 +143,11 @@ eco11-route:
 # eco/setup.tcl: setup repair with every move of repair_timing on an
 # extraction of the routed edit (slow corner, func), up to
 # ECO11_ROUTED_MARGIN (ns), and the incremental routing of what it changed,
-# into 6_1_setup.odb. ECO11_SETUP = 0 leaves the stage out.
-ECO11_SETUP ?= 1
+# into 6_1_setup.odb. Off by default (ECO11_SETUP = 0): in run 22 the
+# round read -0.738 ns on the routed edit and -0.531 ns after sizing 63 cells
+# and swapping 70 pins on placement estimates, but -0.770 ns on the
+# extraction once the 264 nets it touched were routed again.
+ECO11_SETUP ?= 0
 ECO11_ROUTED_MARGIN ?= 0.1
 ECO11_ROUTED_SEQUENCE ?= sizeup,swap
 ECO11_SETUP_DIR = $(ECO11_EDIT)/setup

@@ -24,7 +24,10 @@ source $::env(VIREO_FLOW_DIR)/eco_checks.tcl
 #   from the global routes of a net such as profile_gen's speed_up reaches
 #   one of its three pins), also with -skip_buffering and with the
 #   placement estimate set after the incremental mode. Sizing and pin swaps
-#   (the default sequence, sizeup,swap) run: -0.738 to -0.531 ns.
+#   (the default sequence, sizeup,swap) run: -0.738 to -0.531 ns on the
+#   placement estimate of the changed nets, but -0.770 ns on the extraction
+#   once they were routed again, so the round is off by default
+#   (ECO11_SETUP in eco/eco.mk).
 set ::env(CORNERS) slow
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
