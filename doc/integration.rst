@@ -11,7 +11,9 @@ reasons behind the sizes and budgets are in the Vireo-GSC specification.
 Positions and figures are those of release 1.0, which is run 17
 (``runs/17_release.rst``): ``make signoff`` from a clean checkout of commit
 1fc7b9d, and the project's own checks on its routed results. The design is
-not signed off. What is still open is listed at the end.
+not signed off. What is still open is listed at the end. Release 1.1, which
+changes the register rules and not the die, is described in its own
+section, "Release 1.1", near the end.
 
 Die
 ---
@@ -646,6 +648,51 @@ the project's scripts. The Liberty views model the chip in func. Their
 timing model takes arcs only from clocks defined on ports, so
 ``vireo_abstract.sdc`` leaves ``clk_half`` out, and ``head_clk`` and
 ``laser_clk`` have clock-to-output arcs from ``clk``.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO on its final database
+(Vireo-GSC specification, section "Release 1.1"). It is built by ``make
+eco11-release``, and its figures here are those of run 22
+(``runs/22_release_1_1_hold_margin.rst``). Release 1.1 is not signed off
+and is not handed off: its sign-off run misses setup at the slow corner.
+
+What stays as in release 1.0. The ECO's sign-off configuration compares
+the ECO database with release 1.0's final database and holds ports, pins,
+pin order, outline and clock tree to it, and the placement too, but for the
+cells that the ECO removed or moved, which it lists; in run 22 each of
+these items passes. The die, the pads and their pin positions, the supply
+connection, clocks and resets, the SPI protocol, the test pins and their
+protocol, the scan chains (no flop is added or removed) and the process
+monitor keep-out above therefore hold for release 1.1 as written.
+
+What changes for the host. The register file refuses a planning write that
+would leave ``SPACING`` below 12, ``ACCEL`` at 0 or a ``SPEEDn`` at 0, keeps
+the register's value and sets ``CFG_REFUSED``; ``CREEP`` has no rule. The
+Vireo-GSC interface gives the rules of release 1.1 and, in its section
+"Release 1.0", the rules that a host keeps to drive both releases.
+
+What was measured in run 22 on the ECO database:
+
+* setup at the slow corner: -0.591 ns in func, capture and mbist, on 85
+  endpoints inside the profile generator and the pulse path; +0.343 ns in
+  shift. The port budgets of the board timing section pass the sign-off
+  port-budget rule in all four modes;
+* hold at every corner in every mode: +0.054 ns at worst (fast, capture),
+  and +0.057 ns from ``vec_data`` into the vector FIFO, where release 1.0
+  has +0.006 ns: the ECO gave those entries a delay cell each;
+* power 114.7 mW on the workload at typical, functional IR drop 0.960%,
+  worst IR drop 1.233% on VSS under capture and mbist, current density at
+  most 52.6% of the limit (Metal1 under capture); each mode is tabled in
+  the Vireo-GSC report by mode, release 1.1;
+* DRC and LVS of the sealed and filled GDS, the bench on the ECO netlists
+  with memory BIST, scan shift, scan capture and the scan protocol pass.
+
+``make eco11-views`` writes the hand-off views of the table above from the
+ECO database into ``build/eco11/views/``, with the same names, and reads
+each back; in run 22 every view was written and read back. They carry the
+setup miss above.
 
 Estimated and unchecked
 -----------------------

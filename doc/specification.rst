@@ -920,9 +920,27 @@ new cell that drives only release registers is put at their centre, so that
 it does not drive a long wire into a locked register. The setup repair may size release
 cells on the failing paths, and in its legalization release cells other
 than registers and the clock network may give way to the repair's cells. ``eco/route.tcl`` routes the nets of new, resized and moved
-cells, the nets that lost a load and the nets whose pins the repair swapped, ``eco/antennas.tcl`` repairs antennas
-and puts back the fill, and the release's closing ECO repairs slew,
+cells, the nets that lost a load and the nets whose pins the repair swapped.
+``eco/hold.tcl`` then reads the routed edit's extraction, one mode and one
+corner a session: every register or macro endpoint with between zero and
+0.02 ns of hold at the fast corner in some mode gets the smallest delay cell
+(``sg13g2_dlygate4sd1_1``, about 0.3 ns at the slow corner) ahead of its pin,
+unless its setup slack at the slow corner is under 0.6 ns in some mode. The
+closing ECO repairs only endpoints under zero, and release 1.0 kept its
+thinnest endpoint at +0.006 ns, so rerouting around the edit could take
+it under release 1.0's figure (run 21: +0.0054 ns on a path the change does
+not touch). ``eco/antennas.tcl`` places and routes those cells, repairs
+antennas and puts back the fill, and the release's closing ECO repairs slew,
 capacitance, hold and setup on the routed result (``make eco11``).
+
+Three more steps were tried in run 22 and are left off by default. Placing
+the release's logic cells that drive the copied logic again with it
+(``ECO11_FREE_NEIGHBOURS``) and pulling the single-load cells behind each
+cone end to its register (``ECO11_PULL_DEPTH``) made setup at placement
+worse (-0.677 and -1.089 ns against -0.495). A setup repair on the routed
+edit's extraction (``eco/setup.tcl``, ``ECO11_SETUP``) could not buffer or
+clone there (RSZ-0074), and its sizing and pin swaps, estimated at
+-0.531 ns, read -0.770 ns once routed, against -0.738 ns without it.
 
 Setup is not met. In run 20 sign-off read -1.040 ns in func, capture and
 mbist on 188 endpoints (``runs/20_release_1_1_routed.rst``). With the
@@ -940,6 +958,17 @@ other check of sign-off and every own check passes on that database, apart
 from the top-layer item that release 1.0 also leaves open.
 The electrical repair holds the release's nets (dont_touch); the setup
 repair holds only the ports' nets.
+
+Run 22 (``runs/22_release_1_1_hold_margin.rst``) made release 1.0's
+database again from a clean checkout, which repeated its figures to the ps,
+and ran the same patch with the hold margin. The stage gave bit 50 of each of the
+eight vector FIFO entries (+0.0056 ns at worst) a delay cell, and sign-off
+reads hold at +0.054 ns at worst (the target, +0.006 ns, is met). Setup
+reads -0.591 ns in func, capture and mbist on 85 endpoints, all in the
+profile generator and the pulse path's step (``vv_k``, ``rise_k``, ``rise``,
+``a_plus``, ``a_minus``, ``rem``, ``step`` and ``v``), from planner cell 1's
+``vc``, ``speed_up``, ``v`` and ``CREEP`` through the tests of the two
+ranges and the copied clamp and clear logic.
 
 Release 1.1 has its own sign-off configuration, ``signoff/vireo_eco.toml``,
 with the same locked limits, a ``[frozen]`` table against release 1.0's final

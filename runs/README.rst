@@ -213,3 +213,12 @@ runs 09, 12 and 15 estimates before routing.
      -
      - 0 router violations
      - 4,519 cells added, 2,834 removed, 328 resized, 837 moved, 11,666 nets rerouted
+   * - release 1.1 ECO on a rebuilt release 1.0, hold margin (``22_release_1_1_hold_margin.rst``)
+     - release 1.0 rebuilt by ``make final`` from 82d5079, patch of 4f2f92b, ECO scripts of 794962e
+     - placement trials 30 to 32, a setup round on the routed edit (left off), the hold margin stage, then routing, antennas, closing ECO, GDS and sign-off of trial 30; SIGNOFF FAIL on setup
+     - -0.591 (slow corner; func, capture and mbist)
+     - -18.90
+     - +0.054 (fast corner; capture)
+     -
+     - 0 router violations
+     - 4,527 cells added, 2,834 removed, 332 resized, 837 moved, 11,690 nets rerouted

@@ -39,9 +39,13 @@ closing ECO, the GDS and sign-off: setup missed by 1.040 ns. Run 21
 sums of registers in the patch (proved equivalent to the previous patch)
 and tried cuts that keep release logic; the new patch's edit signs off at
 -0.610 ns setup at the slow corner in func, capture and mbist, on 85
-endpoints of the profile generator's acceleration state; the other
-results are in the table below. No release 1.1 database is handed off
-yet.
+endpoints of the profile generator's acceleration state. Run 22
+(`runs/22_release_1_1_hold_margin.rst`) made release 1.0's database again
+from a clean checkout (its figures repeated to the ps), added a hold-margin
+stage that meets the hold target, and tried two placement options and a
+setup repair on the routed edit, which are left off: setup signs off at
+-0.591 ns. The results are in the table below. No release 1.1 database is
+handed off yet.
 
 ![routed design, run 17](runs/routed.png)
 
@@ -86,32 +90,34 @@ rerouted, and setup and hold in every mode no worse than release 1.0's
 
 | item | result | where |
 |---|---|---|
-| release 1.1 bench on the patched RTL, 12 runs with `unserved` | 17 of 17 items pass; `segment_cycles` 9.598, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | run 21, sign-off bench, patch of 4f2f92b |
+| release 1.1 bench on the patched RTL, 12 runs with `unserved` | 17 of 17 items pass; `segment_cycles` 9.598, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | run 22, sign-off bench, patch of 4f2f92b |
 | the same bench on release 1.0's RTL | 6 of 12 runs fail: `unserved` on each new case (S7 a segment never ends, S6 5 pulses due and 2 launched, S8 640 pulses where 645 are due, `CREEP` 67 where 72) and on 28 planning writes, and the 5 runs whose cases the change regenerated | `make eco11-bench-r10` at 0e9492b (release 1.0's RTL and the bench and cases are unchanged since) |
-| coverage and mutants on the patched RTL | 100% of 1,341 lines and 691 branches; 30 of 30 mutants caught, control 20 of 20 | run 21, sign-off coverage and mutants |
+| coverage and mutants on the patched RTL | 100% of lines and branches; every mutant caught, control mutants too | run 22, sign-off coverage and mutants (run 21: 1,341 lines, 691 branches, 30 of 30 and 20 of 20) |
 | the patch's pulse-path step against the previous patch | profile generators proved equivalent by Yosys `equiv_*` (2,337 of 2,337 points); 20 points unproven with one term dropped | run 21 |
 | model self-checks of release 1.1 | 30 of 30 pass, in CI | `make ci` (`ci-eco11`) |
 | timing at synthesis, slow corner | `step` 3.230 ns (run 20's patch 2.634, release 1.0 5.099); the loop endpoints within 0.3 ns of release 1.0 (`v` 2.701 ns against 2.792) | specification, Release 1.1 |
-| changed registers and their cones | 611 registers; 1,115 release nets joined that z3 proves equal and that are no deeper than the new ones (206 of them through an inverter), 3,879 cells copied | run 21, trial 26 |
-| setup at placement after the repair of the copied logic, slow corner, func | -0.495 ns worst, -15.3 ns total (run 20: -0.723 ns); release 1.0 reads 0.000 ns the same way | run 21, trial 26 |
-| routing and antennas of the edit | 0 violations after detailed routing; 9 antenna diodes, then 0 nets over the rule | run 21, `make eco11-route eco11-antennas` |
-| setup after the closing ECO, slow corner | **not met**: -0.610 ns in func, capture and mbist (85 endpoints, 20.32 ns in all, all in the profile generator's acceleration state and velocity; run 20: -1.040 ns, 188); shift +0.343 ns | run 21, sign-off slack |
-| hold, every mode and corner | met; worst +0.0054 ns at fast in func and mbist (`vec_data[2]` into the vector FIFO, not touched by the change), 0.6 ps under the target of +0.006 ns | run 21, sign-off slack and goals |
-| slew, capacitance, fanout | met at every corner in every mode (37 of 37 items) | run 21, sign-off electrical |
-| equivalence with the patched netlist | 6 of 6 items pass on the routed ECO database (7,381 registers) | run 21, sign-off equiv |
-| bench and gate-level runs | bench 17 of 17; 24 of 24 gate-level runs on the ECO netlists | run 21, sign-off bench and gatesim |
-| DRC and LVS of the sealed and filled GDS | DRC 3 of 3 items (main deck and density), LVS 26 of 26 | run 21, sign-off drc and lvs |
-| frozen against release 1.0 | 4,519 cells added, 2,834 removed, 328 resized, 837 moved, 11,666 nets rerouted; removed and moved cells listed with the reason; 7 of 7 items pass | run 21, sign-off frozen |
-| power and functional IR drop | 114.7 mW on the workload at typical; IR drop VSS 0.960%, VDD 0.725% (limit 1.6%) | run 21, sign-off power and ir |
-| scan, BIST and own checks on the ECO database | scan shift 8,154 bits, 0 errors (chains of 911 to 928); scan capture 0 errors; March C- fail map 0; four-state 17 of 17; utilization 53.41%; hold cells 0.81%; IR drop shift 0.577%, capture 1.233%, mbist 1.233%; current density worst capture Metal1 52.6% (limit 70%); layers and floorplan check pass | run 21, own checks |
-| test protocol at the pins | 3 patterns, 22,035 unloaded bits and 51 strobed outputs equal to the patched RTL, 0 protocol failures | run 21, `make scan-protocol` |
-| hand-off views of the ECO database | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, SDC per mode and for the abstract, each read back by its consumer | run 21, `make eco11-views` |
-| report by mode, interface and integration notes naming release 1.1, `make eco11-release` in one pass | not done: release 1.1 does not pass sign-off | open |
+| changed registers and their cones | 611 registers; 1,115 release nets joined that z3 proves equal and that are no deeper than the new ones (206 of them through an inverter), 3,879 cells copied | runs 21 and 22 (trials 26 and 30) |
+| setup at placement after the repair of the copied logic, slow corner, func | -0.495 ns worst, -15.3 ns total (run 20: -0.723 ns); release 1.0 reads 0.000 ns the same way; placing the release cells that feed the copies again gave -0.677, pulling single-load cells to their registers -1.089 | run 22, trials 30 to 32 |
+| routing and antennas of the edit | 0 violations after detailed routing; 9 antenna diodes, then 0 nets over the rule | run 22, `make eco11-route eco11-antennas` |
+| setup after the closing ECO, slow corner | **not met**: -0.591 ns in func, capture and mbist (85 endpoints, 18.90 ns in all, all in the profile generator and the pulse path's step; run 21: -0.610 ns, run 20: -1.040 ns); shift +0.343 ns; a setup round on the routed edit (`eco/setup.tcl`) read -0.770 ns after rerouting and is left off | run 22, sign-off slack |
+| hold, every mode and corner | met, and the target of +0.006 ns too: worst +0.054 ns at fast in capture, +0.057 in func and mbist, after the hold-margin stage gave bit 50 of the eight vector FIFO entries a delay cell each (run 21: +0.0054 ns there) | run 22, sign-off slack and goals |
+| slew, capacitance, fanout | met at every corner in every mode (37 of 37 items) | run 22, sign-off electrical |
+| equivalence with the patched netlist | 6 of 6 items pass on the routed ECO database | run 22, sign-off equiv |
+| bench and gate-level runs | bench 17 of 17; 24 of 24 gate-level runs on the ECO netlists | run 22, sign-off bench and gatesim |
+| DRC and LVS of the sealed and filled GDS | DRC 3 of 3 items (main deck and density), LVS 26 of 26 | run 22, sign-off drc and lvs |
+| frozen against release 1.0 | 4,527 cells added, 2,834 removed, 332 resized, 837 moved, 11,690 nets rerouted; removed and moved cells listed with the reason; 7 of 7 items pass | run 22, sign-off frozen |
+| power and functional IR drop | 114.7 mW on the workload at typical; IR drop 0.960% (limit 1.6%) | run 22, sign-off power and ir |
+| scan, BIST and own checks on the ECO database | scan shift 8,154 bits, 0 errors (chains of 911 to 928); scan capture 0 errors; March C- fail map 0; four-state 17 of 17; utilization 53.41%; hold cells 0.82%; IR drop shift 0.577%, capture 1.233%, mbist 1.233%; current density worst capture Metal1 52.6% (limit 70%); layers and floorplan check pass | run 22, own checks |
+| test protocol at the pins | 3 patterns, 22,035 unloaded bits and 51 strobed outputs equal to the patched RTL, 0 protocol failures | run 22, `make scan-protocol` |
+| hand-off views of the ECO database | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, SDC per mode and for the abstract, each read back by its consumer | run 22, `make eco11-views` |
+| report by mode of release 1.1 | `doc/report_by_mode_1_1.rst`, from the sign-off run and own checks of run 22 (verdict FAIL) | run 22, `make eco11-report` |
+| interface and integration notes naming release 1.1 | the interface describes release 1.1 and lists what release 1.0 differs in; the integration notes have a section on release 1.1 | documents |
+| `make eco11-release` in one pass from a clean checkout | not done; run 22 ran its steps one by one on a clean build folder | open |
 
 Release 1.0 is built by `make signoff`. Release 1.1 is built by
 `make eco11-release`, which makes release 1.0's final database with
 `make final` and then runs the ECO, its GDS, views and sign-off; its
-sign-off fails on setup (run 21).
+sign-off fails on setup (run 22).
 
 ## What is closed and what is open
 
@@ -141,11 +147,10 @@ Closed:
 
 Open:
 - release 1.1's physical ECO: setup at the slow corner in func, capture
-  and mbist (run 21: -0.610 ns after the closing ECO, 85 endpoints, all in
-  the profile generator's acceleration state, which the change feeds
-  through the copied clamp and clear logic), hold 0.6 ps under the ECO's
-  target on a path it does not touch, then the report by mode from the ECO's
-  run, the documents naming release 1.1, and one pass of
+  and mbist (run 22: -0.591 ns after the closing ECO, 85 endpoints, all in
+  the profile generator and the pulse path's step, which the change feeds
+  through the tests of cell 1's range and the copied clamp and clear
+  logic), then a passing sign-off run recorded and one pass of
   `make eco11-release` from a clean checkout,
 - the locked top layer (Metal5), which the sign-off command also applies to
   the bond pads; `make layers` stands in for it and passes,
@@ -205,10 +210,10 @@ twelve threads.
 | `make signoff` | everything from a clean checkout to GDS and views, ECO included, then `signoff run`, every own check and the report by mode |
 | `make eco11-src`, `make eco11-synth` | release 1.1's patched copy of the RTL, model, bench and cases in `build/eco11/src`, and its synthesis with the release's settings |
 | `make eco11-bench`, `make eco11-bench-r10` | release 1.1's bench on the patched RTL, and the same bench on release 1.0's RTL, where the new cases fail |
-| `make eco11` | the functional ECO on release 1.0's final database: changed registers and the logic to copy (`eco11-cones`), edit, placement and repair (`eco11-place`), routing (`eco11-route`), antennas and fill (`eco11-antennas`), the flow's final report (`eco11-finish`), then the release's closing ECO; each stage reads the database of the one before and can be run again alone |
+| `make eco11` | the functional ECO on release 1.0's final database: changed registers and the logic to copy (`eco11-cones`), edit, placement and repair (`eco11-place`), routing (`eco11-route`), the hold margin (`eco11-hold`), antennas and fill (`eco11-antennas`), the flow's final report (`eco11-finish`), then the release's closing ECO; each stage reads the database of the one before and can be run again alone; `eco11-setup`, a setup round on the routed edit, is off (`ECO11_SETUP=0`) |
 | `make eco11-picture` | `runs/eco11_placed.png`, where the placed edit's cells are against release 1.0's database |
 | `make eco11-frozen`, `make eco11-gds`, `make eco11-views` | the `[frozen]` exception list, the sealed and filled GDS and the hand-off views of release 1.1 |
-| `make eco11-signoff`, `make eco11-own` | sign-off of release 1.1 (`signoff/vireo_eco.toml`) with every own check, or the own checks alone |
+| `make eco11-signoff`, `make eco11-own`, `make eco11-report` | sign-off of release 1.1 (`signoff/vireo_eco.toml`) with every own check and its report by mode, or the own checks alone, or the report alone (`ECO11_REPORT_RUN=`) |
 | `make eco11-release` | release 1.1 from a clean checkout: `make final`, then every step above |
 | `make ci` | the CI set above |
 
@@ -228,5 +233,5 @@ may be a link to a cache folder.
 | `flow/` | ORFS configuration, flow hooks and own checks |
 | `eco/` | release 1.1: the patch on release 1.0, and the scripts of the functional ECO |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review, integration notes and the report by mode |
+| `doc/` | specification, interface, design review, integration notes and the reports by mode of both releases |
 | `runs/` | run table, run records and pictures |
