@@ -252,7 +252,12 @@ from planner cell 1's ``vc`` and from ``speed_up`` through the tests of cell
 clear logic and its select tree, to the registers. The last gate before
 ``rise_k[19]`` in trials 30 and 31, a ``nand3_1`` that drives 45 fF of wire,
 is one cause that the repair does not mend; pulling it to its register
-(trial 32) made the rest slower. Not tried: a select tree built by hand per
+(trial 32) made the rest slower. Cell positions on the final database show
+the path's course: the release's floor test ends at (1204, 1391) um, the
+copied select logic that the acceleration state's registers share sits
+near (1230, 1600) um, and the gates of ``rise_k[19]`` go back down to its
+register at (1382, 1406) um, some 450 um of wire in all on the path's last
+ten stages. Not tried: a select tree built by hand per
 register group, and giving the copied tests of cell 1's range the carry
 structure of the release's tests.
 
