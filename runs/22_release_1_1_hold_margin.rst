@@ -97,7 +97,9 @@ and each took one ``sg13g2_dlygate4sd1_1``, which lifted the worst hold in func 
 ``make eco11-antennas`` placed and routed the eight cells (78 violations,
 then 0), added 9 antenna diodes in one round (then 0 nets over the rule,
 routing 102 violations, then 0) and put back the fill, and ``make
-eco11-finish`` wrote the flow's final report.
+eco11-finish`` wrote the flow's final report (both with 7 threads). These
+are the steps of ``make eco11`` with its defaults (``ECO11_SETUP=0``,
+``ECO11_HOLD=1``), run one at a time.
 
 The closing ECO
 ---------------
