@@ -52,11 +52,24 @@ ECO11_PULL_DEPTH ?= 1
 # which a new cell reads are placed again with the new cells (eco/place.tcl).
 ECO11_FREE_NEIGHBOURS ?= 0
 ECO11_FREE_FANOUT ?= 16
+# 1: each repair round after the first starts by giving a buffer to the
+# drivers on paths under the repair's margin whose stage takes more than
+# ECO11_DRIVER_DELAY (ns) into more than ECO11_DRIVER_CAP (fF) (eco/place.tcl).
+# Tried in run 23 (trial 34, at 0.35 ns and 25 fF): -0.641 ns after round 2
+# against -0.495 without; off.
+ECO11_DRIVER_BUFFERS ?= 0
+# 1: fanout trees of the electrical repair deeper than their loads need are
+# built again, balanced by place (eco/place.tcl, eco/trees.tcl). Tried in
+# run 23 (trial 36): -0.807 ns after round 2, -1.089 once routed; off.
+ECO11_TREES ?= 0
+# The limits of a weak driver, for eco/place.tcl and eco/drivers.tcl.
+ECO11_DRIVER_DELAY ?= 0.25
+ECO11_DRIVER_CAP ?= 15
 ECO11_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO11_GDS    = $(ECO11_DIR)/gds/vireo.gds
 
 .PHONY: eco11-src eco11-synth eco11-cones eco11-edit eco11 eco11-frozen eco11-gds eco11-views eco11-bench eco11-bench-r10 \
-	eco11-signoff eco11-own eco11-report eco11-release eco11-picture eco11-place eco11-route eco11-setup eco11-hold eco11-antennas eco11-finish
+	eco11-signoff eco11-own eco11-report eco11-release eco11-picture eco11-place eco11-route eco11-setup eco11-drivers eco11-hold eco11-antennas eco11-finish
 
 # PATCHED COPY
 # Made again whenever the patch or a copied source differs in content from
@@ -122,6 +135,7 @@ eco11-edit: eco11-cones
 	$(MAKE) --no-print-directory eco11-place
 	$(MAKE) --no-print-directory eco11-route
 	$(if $(filter 1,$(ECO11_SETUP)),$(MAKE) --no-print-directory eco11-setup)
+	$(if $(filter 1,$(ECO11_DRIVERS)),$(MAKE) --no-print-directory eco11-drivers)
 	$(if $(filter 1,$(ECO11_HOLD)),$(MAKE) --no-print-directory eco11-hold)
 	$(MAKE) --no-print-directory eco11-antennas
 	$(MAKE) --no-print-directory eco11-finish
@@ -131,6 +145,7 @@ eco11-place:
 		ECO_REPLAY=$(CURDIR)/eco/functional.tcl ECO11_CONES=$(ECO11_DIR)/cones/cones.tcl \
 		ECO11_SETUP_MARGIN=$(ECO11_SETUP_MARGIN) ECO11_WIRE_LENGTH=$(ECO11_WIRE_LENGTH) ECO11_YIELD=$(ECO11_YIELD) ECO11_ROUNDS=$(ECO11_ROUNDS) ECO11_PULL_ENDS=$(ECO11_PULL_ENDS) ECO11_STRINGS=$(ECO11_STRINGS) \
 		ECO11_FREE_NEIGHBOURS=$(ECO11_FREE_NEIGHBOURS) ECO11_FREE_FANOUT=$(ECO11_FREE_FANOUT) ECO11_PULL_DEPTH=$(ECO11_PULL_DEPTH) \
+		ECO11_DRIVER_BUFFERS=$(ECO11_DRIVER_BUFFERS) ECO11_TREES=$(ECO11_TREES) ECO11_DRIVER_DELAY=$(ECO11_DRIVER_DELAY) ECO11_DRIVER_CAP=$(ECO11_DRIVER_CAP) \
 		ECO_OUT=$(ECO11_EDIT)/6_1_placed.odb)
 	@grep -h "FLW-10[012][0-9]\|FLW-110[0-9]" $(ECO11_LOGS)/eco11_place.log
 
@@ -151,7 +166,8 @@ ECO11_SETUP ?= 0
 ECO11_ROUTED_MARGIN ?= 0.1
 ECO11_ROUTED_SEQUENCE ?= sizeup,swap
 ECO11_SETUP_DIR = $(ECO11_EDIT)/setup
-ECO11_REPAIRED = $(ECO11_EDIT)/$(if $(filter 1,$(ECO11_SETUP)),6_1_setup.odb,6_1_routed.odb)
+ECO11_ROUTED_EDIT = $(ECO11_EDIT)/$(if $(filter 1,$(ECO11_SETUP)),6_1_setup.odb,6_1_routed.odb)
+ECO11_REPAIRED = $(if $(filter 1,$(ECO11_DRIVERS)),$(ECO11_EDIT)/6_1_drivers.odb,$(ECO11_ROUTED_EDIT))
 eco11-setup:
 	rm -rf $(ECO11_SETUP_DIR)
 	mkdir -p $(ECO11_SETUP_DIR)
@@ -161,6 +177,36 @@ eco11-setup:
 		ECO_SPEF_DIR=$(ECO11_SETUP_DIR) ECO11_ROUTED_MARGIN=$(ECO11_ROUTED_MARGIN) \
 		ECO11_ROUTED_SEQUENCE=$(ECO11_ROUTED_SEQUENCE) ECO_OUT=$(ECO11_EDIT)/6_1_setup.odb)
 	@grep -h "FLW-114[0-9]" $(ECO11_LOGS)/eco11_setup.log; grep -h "DRT-0199" $(ECO11_LOGS)/eco11_setup.log | tail -1
+
+# WEAK DRIVERS OF LONG NETS ON THE ROUTED EDIT
+# eco/drivers.tcl on an extraction of the routed edit (slow corner, func):
+# ECO11_DRIVER_ROUNDS rounds, each giving a buffer to the drivers on paths
+# under ECO11_DRIVER_MARGIN (ns) whose stage takes more than
+# ECO11_DRIVER_DELAY (ns) into more than ECO11_DRIVER_CAP (fF); then
+# eco/route.tcl routes the nets they split (6_1_drivers.odb). On in run 23
+# (trial 39): the routed edit of trial 30 went from -0.738 to -0.510 ns at
+# the slow corner in func once routed again, with 172 buffers. The fanout
+# trees built again in the same stage (ECO11_DRIVER_TREES = 1, trial 42)
+# estimated -0.245 ns but read -0.708 ns once routed, and are left off.
+ECO11_DRIVERS ?= 1
+ECO11_DRIVER_ROUNDS ?= 3
+ECO11_DRIVER_MARGIN ?= 0.3
+# 1: the fanout trees on those paths are first built again, balanced
+# (eco/trees.tcl).
+ECO11_DRIVER_TREES ?= 0
+ECO11_DRIVERS_DIR = $(ECO11_EDIT)/drivers
+eco11-drivers:
+	rm -rf $(ECO11_DRIVERS_DIR)
+	mkdir -p $(ECO11_DRIVERS_DIR)
+	$(call eco11_session,eco11_drivers_extract,RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		ECO_ODB=$(ECO11_ROUTED_EDIT) ECO_SPEF_DIR=$(ECO11_DRIVERS_DIR))
+	$(call eco11_session,eco11_drivers,RUN_SCRIPT=$(CURDIR)/eco/drivers.tcl ECO_ODB=$(ECO11_ROUTED_EDIT) \
+		ECO_SPEF_DIR=$(ECO11_DRIVERS_DIR) ECO11_DRIVER_ROUNDS=$(ECO11_DRIVER_ROUNDS) ECO11_DRIVER_MARGIN=$(ECO11_DRIVER_MARGIN) ECO11_DRIVER_TREES=$(ECO11_DRIVER_TREES) \
+		ECO11_DRIVER_DELAY=$(ECO11_DRIVER_DELAY) ECO11_DRIVER_CAP=$(ECO11_DRIVER_CAP) ECO_OUT=$(ECO11_EDIT)/6_1_drivers_placed.odb)
+	@grep -h "FLW-115[0-9]\|FLW-1024" $(ECO11_LOGS)/eco11_drivers.log
+	$(call eco11_session,eco11_drivers_route,RUN_SCRIPT=$(CURDIR)/eco/route.tcl \
+		ECO_ODB=$(ECO11_EDIT)/6_1_drivers_placed.odb ECO_OUT=$(ECO11_EDIT)/6_1_drivers.odb)
+	@grep -h "DRT-0199" $(ECO11_LOGS)/eco11_drivers_route.log | tail -1
 
 # HOLD MARGIN
 # eco/hold.tcl on an extraction of the routed edit: the endpoints from zero

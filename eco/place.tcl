@@ -351,6 +351,20 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -m
 foreach net $release_nets {
     $net setDoNotTouch 0
 }
+
+# BALANCED FANOUT TREES
+# With ECO11_TREES = 1 the fanout trees that the electrical repair built on
+# the new nets, where deeper than their leaves need, are built again,
+# balanced by place (eco/trees.tcl). In run 23 (trial 36) this lifted the
+# first repair round from -1.912 to -1.327 ns, but the second ended at
+# -0.807 ns against -0.495, and the routed edit read -1.089 ns; it is off.
+source $::env(VIREO_ROOT)/eco/trees.tcl
+if {$::env(ECO11_TREES)} {
+    eco11_balanced_trees $placed {}
+    estimate_parasitics -placement
+    utl::info FLW 1025 [format "After the trees: worst setup slack %.3f ns, total negative slack %.1f ns." \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}
 utl::info FLW 1011 [format "After electrical repair: worst setup slack %.3f ns, total negative slack %.1f ns." \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 
@@ -413,8 +427,74 @@ proc eco11_remove_strings {placed} {
     }
 }
 
+# WEAK DRIVERS OF LONG NETS
+# The setup repair buffers a net to split its loads, not to drive one far
+# load. On the routed edit of run 22 the worst paths ended in gates of the
+# smallest and only size of their kind driving one load 200 um or more
+# away: a nand3_1 with 51 fF into vv_k[15] (0.71 ns at the slow corner), a
+# nand3_1 with 55 fF into rise_k[19] (0.65 ns), an a221oi_1 with 78 fF into
+# the pulse path's step[17] (1.31 ns). The wire itself is fast (about 8 ps
+# for 200 um): the delay is the driver's. With ECO11_DRIVER_BUFFERS = 1, each
+# round of the repair after the first starts by giving such drivers a
+# buffer beside them that drives their net: a driver on a path under the
+# repair's margin whose stage takes more than ECO11_DRIVER_DELAY (ns) into
+# more than ECO11_DRIVER_CAP (fF). Registers, buffers and inverters of drive
+# 4 or more, clock nets and port nets are left alone. The round's repair then sizes
+# the buffers with the rest.
+proc eco11_driver_buffers {round} {
+    set block [ord::get_db_block]
+    set limit_delay $::env(ECO11_DRIVER_DELAY)
+    set limit_cap [expr {$::env(ECO11_DRIVER_CAP) * 1e-3}]
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO11_SETUP_MARGIN) -sort_by_slack]
+    set chosen {}
+    foreach path $paths {
+        set previous {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {[get_property $pin direction] eq "output" && $previous ne {} && ![dict exists $chosen [get_full_name $pin]]} {
+                set delay [expr {$arrival - $previous}]
+                set iterm [sta::sta_to_db_pin $pin]
+                set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+                if {$delay > $limit_delay && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![llength [$net getBTerms]]} {
+                    set master [[$iterm getInst] getMaster]
+                    set strong [regexp {^sg13g2_(buf|inv)_(4|8|16)$} [$master getName]]
+                    # The load, in pF, as the capacitance check reads it.
+                    set cap 0.0
+                    foreach item [eco_check_report max_capacitance -net [eco11_sta_net $net]] {
+                        if {[lindex $item 0] eq [get_full_name $pin]} { set cap [lindex $item 2] }
+                    }
+                    if {!$strong && ![$master isSequential] && [$master getType] eq "CORE" && $cap > $limit_cap} {
+                        dict set chosen [get_full_name $pin] [list $iterm $cap]
+                    }
+                }
+            }
+            set previous $arrival
+        }
+    }
+    set um [expr {double([$block getDbUnitsPerMicron])}]
+    set count 0
+    dict for {name item} $chosen {
+        lassign $item iterm cap
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        set cell [expr {$cap > 0.060 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+        set buffer "eco11_driver${round}_$count"
+        insert_buffer -buffer_cell $cell -net [eco11_sta_net $net] -location [list [expr {$x / $um}] [expr {$y / $um}]] \
+            -buffer_name $buffer -net_name ${buffer}_net
+        incr count
+    }
+    estimate_parasitics -placement
+    utl::info FLW 1022 [format "Round %d: %d weak drivers of long nets given a buffer; worst setup slack %.3f ns." \
+        $round $count [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
 # ECO11_ROUNDS rounds of setup repair, each legalized and measured again.
 for {set round 1} {$round <= $::env(ECO11_ROUNDS)} {incr round} {
+    if {$round > 1 && $::env(ECO11_DRIVER_BUFFERS)} {
+        eco11_driver_buffers $round
+    }
     repair_timing -setup -setup_margin $::env(ECO11_SETUP_MARGIN) -verbose
     if {$::env(ECO11_STRINGS)} {
         eco11_remove_strings $placed
