@@ -654,14 +654,14 @@ Release 1.1
 
 Release 1.1 is release 1.0 with one functional ECO on its final database
 (Vireo-GSC specification, section "Release 1.1"). It is built by ``make
-eco11-release``, and its figures here are those of run 22
-(``runs/22_release_1_1_hold_margin.rst``). Release 1.1 is not signed off
+eco11-release``, and its figures here are those of run 23
+(``runs/23_release_1_1_weak_drivers.rst``). Release 1.1 is not signed off
 and is not handed off: its sign-off run misses setup at the slow corner.
 
 What stays as in release 1.0. The ECO's sign-off configuration compares
 the ECO database with release 1.0's final database and holds ports, pins,
 pin order, outline and clock tree to it, and the placement too, but for the
-cells that the ECO removed or moved, which it lists; in run 22 each of
+cells that the ECO removed or moved, which it lists; in run 23 each of
 these items passes. The die, the pads and their pin positions, the supply
 connection, clocks and resets, the SPI protocol, the test pins and their
 protocol, the scan chains (no flop is added or removed) and the process
@@ -673,12 +673,12 @@ the register's value and sets ``CFG_REFUSED``; ``CREEP`` has no rule. The
 Vireo-GSC interface gives the rules of release 1.1 and, in its section
 "Release 1.0", the rules that a host keeps to drive both releases.
 
-What was measured in run 22 on the ECO database:
+What was measured in run 23 on the ECO database:
 
-* setup at the slow corner: -0.591 ns in func, capture and mbist, on 85
-  endpoints inside the profile generator and the pulse path; +0.343 ns in
-  shift. The port budgets of the board timing section pass the sign-off
-  port-budget rule in all four modes;
+* setup at the slow corner: -0.464 ns in func, capture and mbist, on 75
+  endpoints inside the profile generator; +0.352 ns in shift. The port
+  budgets of the board timing section pass the sign-off port-budget rule
+  in all four modes;
 * hold at every corner in every mode: +0.054 ns at worst (fast, capture),
   and +0.057 ns from ``vec_data`` into the vector FIFO, where release 1.0
   has +0.006 ns: the ECO gave those entries a delay cell each;
@@ -691,7 +691,7 @@ What was measured in run 22 on the ECO database:
 
 ``make eco11-views`` writes the hand-off views of the table above from the
 ECO database into ``build/eco11/views/``, with the same names, and reads
-each back; in run 22 every view was written and read back. They carry the
+each back; in run 23 every view was written and read back. They carry the
 setup miss above.
 
 Estimated and unchecked

@@ -929,8 +929,19 @@ unless its setup slack at the slow corner is under 0.6 ns in some mode. The
 closing ECO repairs only endpoints under zero, and release 1.0 kept its
 thinnest endpoint at +0.006 ns, so rerouting around the edit could take
 it under release 1.0's figure (run 21: +0.0054 ns on a path the change does
-not touch). ``eco/antennas.tcl`` places and routes those cells, repairs
-antennas and puts back the fill, and the release's closing ECO repairs slew,
+not touch). Before it, ``eco/drivers.tcl`` reads the same kind of
+extraction at the slow corner in func: a driver on a path under 0.3 ns of
+setup slack whose stage takes more than 0.25 ns into more than 15 fF, other
+than a register, a buffer or inverter of drive 4 or more, or a clock, port
+or held net, gets a buffer beside it that drives its net, in three rounds,
+each timed with the split nets estimated and every other net extracted; the
+buffers are legalized with every other cell locked and ``eco/route.tcl``
+routes the split nets. The setup repair at placement splits loads but does
+not buffer a net of one far load, and on the routed edit such stages (gates
+of the smallest or only size of their kind driving 50 to 80 fF over 200 um
+or more into a register's cone end) carried most of the setup miss.
+``eco/antennas.tcl`` places and routes the delay cells, repairs antennas and
+puts back the fill, and the release's closing ECO repairs slew,
 capacitance, hold and setup on the routed result (``make eco11``).
 
 Three more steps were tried in run 22 and are left off by default. Placing
@@ -941,6 +952,20 @@ worse (-0.677 and -1.089 ns against -0.495). A setup repair on the routed
 edit's extraction (``eco/setup.tcl``, ``ECO11_SETUP``) could not buffer or
 clone there (RSZ-0074), and its sizing and pin swaps, estimated at
 -0.531 ns, read -0.770 ns once routed, against -0.738 ns without it.
+
+Run 23 (``runs/23_release_1_1_weak_drivers.rst``) tried more and kept one
+step. Left off: the patch with the pick of v' and vv << k written as gates
+of three values each shifted on its own (proved equal to the patch by
+Yosys; at synthesis it moved the groups' worst slack by -0.15 to +0.28 ns,
+and at placement the first repair round read -2.373 ns against -1.912);
+drivers buffered at placement (``ECO11_DRIVER_BUFFERS``, -0.641 ns against
+-0.495 after the second round); the electrical repair's fanout trees built
+again balanced, at placement (``ECO11_TREES``, -1.089 ns once routed) and on
+the routed edit (``ECO11_DRIVER_TREES``, -0.245 ns estimated, -0.708 ns once
+routed, as the detailed router took the new trees' nets round the release's
+wires); and a second pass of the drivers stage (-0.527 ns once routed,
+against -0.510 after the first). Kept: the drivers stage above, which took
+the routed edit from -0.738 to -0.510 ns with 172 buffers.
 
 Setup is not met. In run 20 sign-off read -1.040 ns in func, capture and
 mbist on 188 endpoints (``runs/20_release_1_1_routed.rst``). With the
@@ -969,6 +994,15 @@ profile generator and the pulse path's step (``vv_k``, ``rise_k``, ``rise``,
 ``a_plus``, ``a_minus``, ``rem``, ``step`` and ``v``), from planner cell 1's
 ``vc``, ``speed_up``, ``v`` and ``CREEP`` through the tests of the two
 ranges and the copied clamp and clear logic.
+
+With the drivers stage, run 23 (``runs/23_release_1_1_weak_drivers.rst``)
+signs off setup at -0.464 ns in func, capture and mbist, on 75 endpoints,
+all in the profile generator (``rise_k``, ``vv_k``, ``rise``, ``a_plus``,
+``rem``, ``a_minus`` and ``v``); the pulse path's ``step`` meets setup. The
+worst path runs from ``speed_up`` through the tests of the two ranges and
+the clamp and clear logic and passes 17 buffers of the repair's fanout
+strings and rebuffer cells. Hold reads +0.054 ns at worst, and every other
+check of sign-off passes but the top-layer item.
 
 Release 1.1 has its own sign-off configuration, ``signoff/vireo_eco.toml``,
 with the same locked limits, a ``[frozen]`` table against release 1.0's final

@@ -222,3 +222,12 @@ runs 09, 12 and 15 estimates before routing.
      -
      - 0 router violations
      - 4,527 cells added, 2,834 removed, 332 resized, 837 moved, 11,690 nets rerouted
+   * - release 1.1 ECO, weak drivers on the routed edit (``23_release_1_1_weak_drivers.rst``)
+     - release 1.0 and trial 30's routed edit of run 22, patch of 4f2f92b, ECO scripts of eae6ddf
+     - a restructured patch (trial 33), placement trials 34 to 36, setup repair without the global router (trial 37), the drivers stage and its variants on the routed edit (trials 38 to 43), then hold margin, antennas, closing ECO, GDS and sign-off of trial 39; SIGNOFF FAIL on setup
+     - -0.464 (slow corner; func, capture and mbist)
+     - -15.05
+     - +0.054 (fast corner; capture)
+     -
+     - 0 router violations
+     - 4,699 cells added, 2,834 removed, 323 resized, 834 moved, 11,908 nets rerouted

@@ -44,8 +44,12 @@ endpoints of the profile generator's acceleration state. Run 22
 from a clean checkout (its figures repeated to the ps), added a hold-margin
 stage that meets the hold target, and tried two placement options and a
 setup repair on the routed edit, which are left off: setup signs off at
--0.591 ns. The results are in the table below. No release 1.1 database is
-handed off yet.
+-0.591 ns. Run 23 (`runs/23_release_1_1_weak_drivers.rst`) adds a stage on
+the routed edit that gives weak drivers of long nets on failing paths a
+buffer (`eco/drivers.tcl`), and tried a restructured patch, fanout trees
+built again and driver buffers at placement, which are left off: setup
+signs off at -0.464 ns. The results are in the table below. No release 1.1
+database is handed off yet.
 
 ![routed design, run 17](runs/routed.png)
 
@@ -90,34 +94,35 @@ rerouted, and setup and hold in every mode no worse than release 1.0's
 
 | item | result | where |
 |---|---|---|
-| release 1.1 bench on the patched RTL, 12 runs with `unserved` | 17 of 17 items pass; `segment_cycles` 9.598, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | run 22, sign-off bench, patch of 4f2f92b |
+| release 1.1 bench on the patched RTL, 12 runs with `unserved` | 17 of 17 items pass; `segment_cycles` 9.598, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | run 23, sign-off bench, patch of 4f2f92b |
 | the same bench on release 1.0's RTL | 6 of 12 runs fail: `unserved` on each new case (S7 a segment never ends, S6 5 pulses due and 2 launched, S8 640 pulses where 645 are due, `CREEP` 67 where 72) and on 28 planning writes, and the 5 runs whose cases the change regenerated | `make eco11-bench-r10` at 0e9492b (release 1.0's RTL and the bench and cases are unchanged since) |
-| coverage and mutants on the patched RTL | 100% of lines and branches; every mutant caught, control mutants too | run 22, sign-off coverage and mutants (run 21: 1,341 lines, 691 branches, 30 of 30 and 20 of 20) |
+| coverage and mutants on the patched RTL | 100% of lines and branches; every mutant caught, control mutants too | run 23, sign-off coverage and mutants (run 21: 1,341 lines, 691 branches, 30 of 30 and 20 of 20) |
 | the patch's pulse-path step against the previous patch | profile generators proved equivalent by Yosys `equiv_*` (2,337 of 2,337 points); 20 points unproven with one term dropped | run 21 |
 | model self-checks of release 1.1 | 30 of 30 pass, in CI | `make ci` (`ci-eco11`) |
 | timing at synthesis, slow corner | `step` 3.230 ns (run 20's patch 2.634, release 1.0 5.099); the loop endpoints within 0.3 ns of release 1.0 (`v` 2.701 ns against 2.792) | specification, Release 1.1 |
 | changed registers and their cones | 611 registers; 1,115 release nets joined that z3 proves equal and that are no deeper than the new ones (206 of them through an inverter), 3,879 cells copied | runs 21 and 22 (trials 26 and 30) |
-| setup at placement after the repair of the copied logic, slow corner, func | -0.495 ns worst, -15.3 ns total (run 20: -0.723 ns); release 1.0 reads 0.000 ns the same way; placing the release cells that feed the copies again gave -0.677, pulling single-load cells to their registers -1.089 | run 22, trials 30 to 32 |
-| routing and antennas of the edit | 0 violations after detailed routing; 9 antenna diodes, then 0 nets over the rule | run 22, `make eco11-route eco11-antennas` |
-| setup after the closing ECO, slow corner | **not met**: -0.591 ns in func, capture and mbist (85 endpoints, 18.90 ns in all, all in the profile generator and the pulse path's step; run 21: -0.610 ns, run 20: -1.040 ns); shift +0.343 ns; a setup round on the routed edit (`eco/setup.tcl`) read -0.770 ns after rerouting and is left off | run 22, sign-off slack |
-| hold, every mode and corner | met, and the target of +0.006 ns too: worst +0.054 ns at fast in capture, +0.057 in func and mbist, after the hold-margin stage gave bit 50 of the eight vector FIFO entries a delay cell each (run 21: +0.0054 ns there) | run 22, sign-off slack and goals |
-| slew, capacitance, fanout | met at every corner in every mode (37 of 37 items) | run 22, sign-off electrical |
-| equivalence with the patched netlist | 6 of 6 items pass on the routed ECO database | run 22, sign-off equiv |
-| bench and gate-level runs | bench 17 of 17; 24 of 24 gate-level runs on the ECO netlists | run 22, sign-off bench and gatesim |
-| DRC and LVS of the sealed and filled GDS | DRC 3 of 3 items (main deck and density), LVS 26 of 26 | run 22, sign-off drc and lvs |
-| frozen against release 1.0 | 4,527 cells added, 2,834 removed, 332 resized, 837 moved, 11,690 nets rerouted; removed and moved cells listed with the reason; 7 of 7 items pass | run 22, sign-off frozen |
-| power and functional IR drop | 114.7 mW on the workload at typical; IR drop 0.960% (limit 1.6%) | run 22, sign-off power and ir |
-| scan, BIST and own checks on the ECO database | scan shift 8,154 bits, 0 errors (chains of 911 to 928); scan capture 0 errors; March C- fail map 0; four-state 17 of 17; utilization 53.41%; hold cells 0.82%; IR drop shift 0.577%, capture 1.233%, mbist 1.233%; current density worst capture Metal1 52.6% (limit 70%); layers and floorplan check pass | run 22, own checks |
-| test protocol at the pins | 3 patterns, 22,035 unloaded bits and 51 strobed outputs equal to the patched RTL, 0 protocol failures | run 22, `make scan-protocol` |
-| hand-off views of the ECO database | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, SDC per mode and for the abstract, each read back by its consumer | run 22, `make eco11-views` |
-| report by mode of release 1.1 | `doc/report_by_mode_1_1.rst`, from the sign-off run and own checks of run 22 (verdict FAIL) | run 22, `make eco11-report` |
+| setup at placement after the repair of the copied logic, slow corner, func | -0.495 ns worst, -15.3 ns total (run 20: -0.723 ns); release 1.0 reads 0.000 ns the same way; placing the release cells that feed the copies again gave -0.677, pulling single-load cells to their registers -1.089, buffering weak drivers at placement -0.641, rebuilding fanout trees -0.807 | run 22, trials 30 to 32; run 23, trials 34 and 36 |
+| weak drivers of long nets on the routed edit | 172 buffers in three rounds (stages over 0.25 ns into over 15 fF on paths under 0.3 ns); the routed edit from -0.738 to -0.510 ns once routed again; the fanout trees built again as well read -0.245 ns estimated but -0.708 ns routed, and are left off | run 23, trials 38 to 42, `make eco11-drivers` |
+| routing and antennas of the edit | 0 violations after detailed routing; 8 antenna diodes, then 0 nets over the rule | run 23, `make eco11-drivers eco11-antennas` |
+| setup after the closing ECO, slow corner | **not met**: -0.464 ns in func, capture and mbist (75 endpoints, 15.05 ns in all, all in the profile generator; run 22: -0.591 ns, run 21: -0.610 ns, run 20: -1.040 ns); shift +0.352 ns; a setup round on the routed edit (`eco/setup.tcl`) read -0.770 ns after rerouting in run 22 and is left off | run 23, sign-off slack |
+| hold, every mode and corner | met, and the target of +0.006 ns too: worst +0.054 ns at fast in capture, +0.057 in func and mbist, after the hold-margin stage gave bit 50 of the eight vector FIFO entries a delay cell each (run 21: +0.0054 ns there) | run 23, sign-off slack and goals |
+| slew, capacitance, fanout | met at every corner in every mode (37 of 37 items) | run 23, sign-off electrical |
+| equivalence with the patched netlist | 6 of 6 items pass on the routed ECO database | run 23, sign-off equiv |
+| bench and gate-level runs | bench 17 of 17; 24 of 24 gate-level runs on the ECO netlists | run 23, sign-off bench and gatesim |
+| DRC and LVS of the sealed and filled GDS | DRC 3 of 3 items (main deck and density), LVS 26 of 26 | run 23, sign-off drc and lvs |
+| frozen against release 1.0 | 4,699 cells added, 2,834 removed, 323 resized, 834 moved, 11,908 nets rerouted; removed and moved cells listed with the reason; 7 of 7 items pass | run 23, sign-off frozen |
+| power and functional IR drop | 114.7 mW on the workload at typical; IR drop 0.960% (limit 1.6%) | run 23, sign-off power and ir |
+| scan, BIST and own checks on the ECO database | scan shift 8,154 bits, 0 errors (chains of 911 to 928); scan capture 0 errors; March C- fail map 0; four-state 17 of 17; utilization 53.48%; hold cells 0.82%; IR drop shift 0.577%, capture 1.233%, mbist 1.233%; current density worst capture Metal1 52.6% (limit 70%); layers and floorplan check pass | run 23, own checks |
+| test protocol at the pins | 3 patterns, 22,035 unloaded bits and 51 strobed outputs equal to the patched RTL, 0 protocol failures | run 23, `make scan-protocol` |
+| hand-off views of the ECO database | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, SDC per mode and for the abstract, each read back by its consumer | run 23, `make eco11-views` |
+| report by mode of release 1.1 | `doc/report_by_mode_1_1.rst`, from the sign-off run and own checks of run 23 (verdict FAIL) | run 23, `make eco11-report` |
 | interface and integration notes naming release 1.1 | the interface describes release 1.1 and lists what release 1.0 differs in; the integration notes have a section on release 1.1 | documents |
-| `make eco11-release` in one pass from a clean checkout | not done; run 22 ran its steps one by one on a clean build folder | open |
+| `make eco11-release` in one pass from a clean checkout | not done; run 22 ran its steps one by one on a clean build folder, and run 23 ran the steps after routing one by one on run 22's routed edit | open |
 
 Release 1.0 is built by `make signoff`. Release 1.1 is built by
 `make eco11-release`, which makes release 1.0's final database with
 `make final` and then runs the ECO, its GDS, views and sign-off; its
-sign-off fails on setup (run 22).
+sign-off fails on setup (run 23).
 
 ## What is closed and what is open
 
@@ -147,11 +152,11 @@ Closed:
 
 Open:
 - release 1.1's physical ECO: setup at the slow corner in func, capture
-  and mbist (run 22: -0.591 ns after the closing ECO, 85 endpoints, all in
-  the profile generator and the pulse path's step, which the change feeds
-  through the tests of cell 1's range and the copied clamp and clear
-  logic), then a passing sign-off run recorded and one pass of
-  `make eco11-release` from a clean checkout,
+  and mbist (run 23: -0.464 ns after the closing ECO, 75 endpoints, all in
+  the profile generator, which the change feeds through the tests of cell
+  1's range and the copied clamp and clear logic; the worst path passes 17
+  buffers of the repair's fanout strings), then a passing sign-off run
+  recorded and one pass of `make eco11-release` from a clean checkout,
 - the locked top layer (Metal5), which the sign-off command also applies to
   the bond pads; `make layers` stands in for it and passes,
 - release 1.0 as signed off: `signoff run --release` on run 17's database
