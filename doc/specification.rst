@@ -1000,8 +1000,9 @@ signs off setup at -0.464 ns in func, capture and mbist, on 75 endpoints,
 all in the profile generator (``rise_k``, ``vv_k``, ``rise``, ``a_plus``,
 ``rem``, ``a_minus`` and ``v``); the pulse path's ``step`` meets setup. The
 worst path runs from ``speed_up`` through the tests of the two ranges and
-the clamp and clear logic and passes 17 buffers of the repair's fanout
-strings and rebuffer cells. Hold reads +0.054 ns at worst, and every other
+the clamp and clear logic and passes 17 buffers (2.87 ns), eight of them
+the electrical repair's fanout buffers, in two strings of three of one
+tree and two more. Hold reads +0.054 ns at worst, and every other
 check of sign-off passes but the top-layer item.
 
 Release 1.1 has its own sign-off configuration, ``signoff/vireo_eco.toml``,

@@ -1,9 +1,10 @@
 # BALANCED FANOUT TREES
 # Procedures of eco/place.tcl and eco/drivers.tcl.
 # The electrical repair meets the kit's fanout limit of 8 by splitting a
-# net's loads in halves, and its trees come out as strings: on the routed
-# edit of run 22 the worst path to rise_k[19] passed five buffer_4 cells of
-# one tree in a row (1.05 ns). repair_design -buffer_gain, the repair's own
+# net's loads in halves, and its trees come out as strings: on run 22's
+# routed edit, with the drivers buffered (run 23, trial 38), the worst path
+# to rise_k[19] passed four buffers of one tree in a row (0.83 ns).
+# repair_design -buffer_gain, the repair's own
 # tree builder, is deprecated in this version and stopped the session in
 # the timer (run 23, trial 35). Here a tree of the repair's fanout buffers
 # (named fanout<n>) with more levels than its leaves need is taken out and

@@ -28,11 +28,12 @@ only size of its kind driving one far load, and strings of buffers:
   (1.31 ns) to a repeater that the electrical repair put half-way;
 * the clamp and clear logic of the profile generator reaches its 150 or so
   registers through the electrical repair's fanout trees, which come out
-  as strings: the worst path to ``rise_k[19]`` passes 14 buffers (about
-  2.4 ns), three of one tree in a row twice.
+  as strings: the path from ``CREEP`` to ``rise_k[19]`` passes 10 buffers,
+  three of one tree in a row.
 
 The wire itself is fast (about 8 ps for 200 um at the slow corner): the
-delay is the driver's. On the same stages release 1.0 has 19 fF at most.
+delay is the driver's. On release 1.0's paths into the same two registers
+the largest load on a gate of drive 1 is 27 fF (an ``o21ai_1``, 0.41 ns).
 At placement the repair sees these stages (the ``nand3_1`` into
 ``rise_k[19]`` with 45 fF and 0.55 ns in trial 30) and leaves them: its
 buffering splits loads, and a net of one load under 300 um is not
@@ -269,9 +270,10 @@ The 75 failing endpoints are all in the profile generator: ``rise_k`` 28,
 ``vv_k`` 25, ``rise`` 8, ``a_plus`` 7, ``rem`` 3, ``a_minus`` 3 and ``v`` 1.
 The pulse path's ``step`` no longer misses (run 22: 2 endpoints). The worst
 path now starts at ``speed_up``, crosses the copied tests of the two ranges
-and the clamp and clear logic, and passes 17 buffers of the repair's
-fanout strings and rebuffer cells (2.74 ns of the path on trial 39's
-routed edit), where the stage found no weak driver left.
+and the clamp and clear logic, and passes 17 buffers (2.87 ns): two of the
+release's, two of the stage's own, five rebuffer cells of the setup repair
+and eight fanout buffers of the electrical repair, among them two strings
+of three of one tree. The stage found no weak driver left on it.
 
 Own checks on the same database
 -------------------------------
@@ -352,8 +354,7 @@ What is open
 Setup at the slow corner in func, capture and mbist: -0.464 ns on 75
 endpoints of the profile generator. With the weak drivers buffered, the
 paths' time is in the buffers of the electrical repair's fanout trees and
-of the setup repair (17 on the worst path, 2.74 ns on trial 39's routed
-edit). Rebuilding those trees balanced lost more on the router's detours
+of the setup repair (17 on the worst path, 2.87 ns). Rebuilding those trees balanced lost more on the router's detours
 than it won (trials 36, 41 and 42), and a swap of critical loads up the
 strings stopped the session (trial 43). Not tried: trees built at
 placement with their top beside the driver and their nets routed before the

@@ -155,7 +155,7 @@ Open:
   and mbist (run 23: -0.464 ns after the closing ECO, 75 endpoints, all in
   the profile generator, which the change feeds through the tests of cell
   1's range and the copied clamp and clear logic; the worst path passes 17
-  buffers of the repair's fanout strings), then a passing sign-off run
+  buffers, eight of them the repair's fanout buffers), then a passing sign-off run
   recorded and one pass of `make eco11-release` from a clean checkout,
 - the locked top layer (Metal5), which the sign-off command also applies to
   the bond pads; `make layers` stands in for it and passes,
