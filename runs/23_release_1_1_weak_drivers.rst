@@ -184,11 +184,14 @@ for 139 buffers).
 
 A load swap up the fanout strings (trial 43, not kept): where a path under
 the margin passed two or more fanout buffers of one tree in a row, its load
-was to change places with the load of most slack on the first buffer of
-the string. The session stopped with a segmentation fault (no stack)
-before its first report, both with the swaps made while the paths were read
-and with them made after the search. It was not looked into further, and
-the code was taken out.
+changes places with the load of most slack on the first buffer of the
+string, if that load's slack exceeds the string's delay by the margin. The
+first two sessions stopped with a segmentation fault: the loads' slacks
+were read while the paths found were still held. With the candidates taken
+from the paths first and the slacks read after, the session ran on trial
+30's routed edit: 5 swaps, -0.738 to -0.657 ns estimated, and after the
+three rounds of the drivers stage (157 buffers) -0.461 / -10.5 ns, trial
+39's figures, so it was not routed. The code is not kept.
 
 The chain of trial 39
 ---------------------
