@@ -356,14 +356,15 @@ What is open
 
 Setup at the slow corner in func, capture and mbist: -0.464 ns on 75
 endpoints of the profile generator. With the weak drivers buffered, the
-paths' time is in the buffers of the electrical repair's fanout trees and
-of the setup repair (17 on the worst path, 2.87 ns). Rebuilding those trees balanced lost more on the router's detours
-than it won (trials 36, 41 and 42), and five swaps of critical loads up the
-strings left the estimate where the drivers alone put it (trial 43). Not tried: trees built at
-placement with their top beside the driver and their nets routed before the
-setup repair, and the ECO's incremental global route given the release's
-routed wires as blockages, so that it foresees the detours that the
-detailed router takes.
+paths' time is in the buffers of the electrical repair's fanout trees and of
+the setup repair (17 on the worst path, 2.87 ns). Rebuilding those trees
+balanced lost more on the router's detours than it won (trials 36, 41 and
+42), and five swaps of critical loads up the strings left the estimate where
+the drivers alone put it (trial 43). Not tried: trees built at placement
+with their top beside the driver and their nets routed before the setup
+repair, and the ECO's incremental global route given the release's routed
+wires as blockages, so that it foresees the detours that the detailed router
+takes.
 
 The record check compares with run 17's figures, so setup and wire length
 fail it as long as the ECO stands beside them. The top-layer item stays a
