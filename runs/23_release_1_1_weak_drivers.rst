@@ -100,6 +100,13 @@ parasitics:
      - -1.327 / -155.3
      - -0.807 / -23.2; routed, -1.089 / -49.4
 
+Trial 44, after the chain below, ran ``ECO11_TREES=1`` again with the
+tree builder as committed, which puts a ``buf_8`` beside each tree's
+driver (95 trees, 337 buffers out, 344 in): -3.349 ns after the electrical
+repair, -1.532 / -146.4 after round 1, -0.732 / -32.9 after round 2; routed,
+-0.917 / -42.8; through the drivers stage (163 buffers, -0.700 estimated),
+-0.704 / -36.9 once routed, against trial 39's -0.510.
+
 Both options stay in ``eco/place.tcl``, off.
 
 Setup repair on the routed edit without the global router (trial 37)
@@ -358,10 +365,10 @@ Setup at the slow corner in func, capture and mbist: -0.464 ns on 75
 endpoints of the profile generator. With the weak drivers buffered, the
 paths' time is in the buffers of the electrical repair's fanout trees and of
 the setup repair (17 on the worst path, 2.87 ns). Rebuilding those trees
-balanced lost more on the router's detours than it won (trials 36, 41 and
-42), and five swaps of critical loads up the strings left the estimate where
-the drivers alone put it (trial 43). Not tried: trees built at placement
-with their top beside the driver and their nets routed before the setup
+balanced lost more on the router's detours than it won (trials 36, 41, 42
+and 44, the last with each tree's top beside its driver), and five swaps of
+critical loads up the strings left the estimate where the drivers alone put
+it (trial 43). Not tried: the fanout trees' nets routed before the setup
 repair, and the ECO's incremental global route given the release's routed
 wires as blockages, so that it foresees the detours that the detailed router
 takes.
