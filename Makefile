@@ -4,7 +4,7 @@ RESULTS = build/flow/results/ihp-sg13g2/vireo/base
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: all model cases bench mutants coverage early \
-	ci ci-model-coverage ci-gpl ci-eco11 ci-early ci-floorplan \
+	ci ci-model-coverage ci-gpl ci-early ci-floorplan \
 	synth floorplan gpl place cts grt route finish \
 	check-floorplan test-floorplan check-modes timing-place report-modes
 
@@ -16,7 +16,6 @@ include flow/checks.mk
 include flow/gds.mk
 include flow/views.mk
 include flow/eco.mk
-include eco/eco.mk
 
 # MODEL AND EXPECTED DATA
 model:
@@ -77,9 +76,9 @@ CI_PLACE_JOBS    ?= $(call at_least_one,$(CI_JOBS) - $(CI_EARLY_JOBS))
 CI_MAKE = $(MAKE) --no-print-directory -k --output-sync=target
 
 ci:
-	@echo "ci on $(CI_JOBS) threads: coverage $(CI_COVERAGE_JOBS), mutants $(CI_MUTANT_JOBS), flow $(CI_FLOW_JOBS), release 1.1 bench $(CI_ECO_JOBS), then early $(CI_EARLY_JOBS), placement $(CI_PLACE_JOBS)"
+	@echo "ci on $(CI_JOBS) threads: coverage $(CI_COVERAGE_JOBS), mutants $(CI_MUTANT_JOBS), flow $(CI_FLOW_JOBS), then early $(CI_EARLY_JOBS), placement $(CI_PLACE_JOBS)"
 	@status=0; \
-	$(CI_MAKE) -j 4 ci-model-coverage mutants ci-gpl ci-eco11 MUTANT_JOBS=$(CI_MUTANT_JOBS) || status=1; \
+	$(CI_MAKE) -j 4 ci-model-coverage mutants ci-gpl MUTANT_JOBS=$(CI_MUTANT_JOBS) || status=1; \
 	if [ $(GPL_DB) -nt $(RESULTS)/3_2_place_iop.odb ]; then \
 		$(CI_MAKE) -j $$(( $(CI_PLACE_JOBS) + 1 )) ci-early ci-floorplan || status=1; \
 	else \
@@ -92,16 +91,6 @@ ci-model-coverage:
 	@status=0; \
 	$(MAKE) --no-print-directory model || status=1; \
 	$(MAKE) --no-print-directory coverage COVERAGE_JOBS=$(CI_COVERAGE_JOBS) || status=1; \
-	exit $$status
-
-# Release 1.1: the patched copy's model checks and its bench with the new
-# cases, on CI_ECO_JOBS threads beside the rest.
-CI_ECO_JOBS ?= 2
-ci-eco11:
-	@status=0; \
-	$(MAKE) --no-print-directory eco11-src || exit 1; \
-	(cd $(ECO11_SRC) && $(PYTHON) -m unittest model/test_model.py) || status=1; \
-	$(MAKE) --no-print-directory eco11-bench SIGNOFF_JOBS=$(CI_ECO_JOBS) || status=1; \
 	exit $$status
 
 # ORFS writes a stage's SDC beside its database without a rule of its own,

@@ -76,7 +76,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=pulse_phase",
       "+test=corners",
       "+test=long_moves",
       "+test=resets",
@@ -86,7 +85,8 @@
       "+test=mbist",
       "+test=grid",
       "+test=spacing",
-      "+test=intake_range"
+      "+test=intake_range",
+      "+test=unserved"
     ]
   },
   "spec": "doc/specification.rst",

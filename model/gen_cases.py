@@ -9,10 +9,13 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from vireo_model import (ADDR_GRID_DX, ADDR_GRID_DY, ADDR_GRID_DZ,
-                         ADDR_GRID_INDEX, ADDR_GRID_POINTS, ADDR_GRID_SHIFT,
-                         CELLS, FIELD_CENTRE, Config, Grid, Intake,
-                         corner_limit, encode_record, frame_word, run_case)
+from vireo_model import (ADDR_ACCEL, ADDR_CREEP, ADDR_GRID_DX,
+                         ADDR_GRID_DY, ADDR_GRID_DZ, ADDR_GRID_INDEX,
+                         ADDR_GRID_POINTS, ADDR_GRID_SHIFT, ADDR_JERK_SHIFT,
+                         ADDR_JUNCTION, ADDR_SPACING_HI, ADDR_SPACING_LO,
+                         ADDR_SPEED, CELLS, FIELD_CENTRE, Config, Grid, Intake,
+                         corner_limit, encode_record, frame_word,
+                         planning_write, run_case)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
@@ -340,6 +343,211 @@ def far_moves_case():
     return config, grid_a(), job.records
 
 
+# UNSERVED VALUES
+# Release 1.1 refuses a planning write that would leave SPACING below 12,
+# ACCEL at 0 or a SPEED at 0, where release 1.0 takes it. Each case below runs
+# into one finding of release 1.0. Its writes start from the reset values and
+# go through planning_write, so that its frames and pulses are those of
+# release 1.1. The word of a write that release 1.1 refuses has REFUSED set in
+# config.hex, and the bench checks that the register keeps its value.
+REFUSED = 1 << 23
+
+# SPACING 0 written LO first, as a host lowering SPACING below 65536 does. From
+# 0x60000 the LO write leaves 0x60000 and is taken, the HI write is refused.
+SPACING_ZERO = [(ADDR_SPACING_LO, 0x0000), (ADDR_SPACING_HI, 0x0000)]
+
+
+def spacing_zero_config():
+    return Config(accel=0x2000, jerk_shift=6, junction=0x0100, creep=0x0100,
+                  spacing=0x60000, speed=[0x1000] * 16,
+                  grid_points=3, grid_shift=19)
+
+
+# S7: at SPACING 0 a LASER segment of non-zero length gets vc = 0 and never
+# ends, so BUSY stays set
+def zero_spacing_stall_case():
+    job = JobBuilder()
+    job.move((60, 20, 0), 1)
+    job.move((45, 15, 0), 0, laser=True)
+    job.move((30, -40, 0), 1, stop=True)
+    return spacing_zero_config(), grid_a(), job.records, SPACING_ZERO
+
+
+# S6: at SPACING 0 every LASER cycle makes a pulse due, so back-to-back
+# zero-length LASER segments make pulses due on consecutive cycles
+def zero_spacing_merge_case():
+    job = JobBuilder()
+    job.move((60, 20, 0), 1)
+    for _ in range(3):
+        job.move((0, 0, 0), 0, laser=True)
+    job.move((-40, 30, 0), 1)
+    for _ in range(2):
+        job.move((0, 0, 0), 0, laser=True)
+    job.move((30, -40, 0), 1, stop=True)
+    return spacing_zero_config(), grid_a(), job.records, SPACING_ZERO
+
+
+# S8: the first six segments of job 64 of a random search of the release 1.0
+# model (seed 1), with its fourth segment cut from 72 units to 1. The 108-unit
+# move brakes into the 1-unit LASER segment, and release 1.0 enters that mark
+# at vv = 4535, where P = floor(SPACING / 12) is 135: a fine code of -614 and
+# pulse gaps of 1 and 2 cycles. The 9-unit move into the last mark gives a gap
+# of 8 cycles.
+def fast_entry_case():
+    speed = [0x1000] * 16
+    speed[1] = 0x9D31
+    speed[2] = 0x3085
+    config = Config(accel=0x2000, jerk_shift=5, junction=0x0040, creep=16,
+                    spacing=1620, speed=speed, grid_points=3, grid_shift=19)
+    job = JobBuilder()
+    job.move((-8, 1, 0), 0, laser=True)
+    job.move((100, 42, 0), 1)
+    job.move((0, 1, 0), 0, laser=True)
+    job.move((0, 1, 0), 0, laser=True)
+    job.move((9, 4, 0), 2)
+    job.move((1, -6, 0), 0, laser=True, stop=True)
+    return config, grid_a(), job.records, []
+
+
+# CREEP: each 30-unit move ends at its creep floor and release 1.0 enters the
+# next mark at CREEP, 1.5 spacings per cycle. The entry cycle crosses, and the
+# next crossing follows 7 cycles later at P. An entry at CREEP up to SPACING
+# only moves the first pulse of the mark earlier, so CREEP is above SPACING
+# itself here, not only above P.
+def creep_entry_case():
+    speed = [0x1000] * 16
+    speed[1] = 0x4000
+    config = Config(accel=0x1000, jerk_shift=4, junction=0x0400, creep=0x3000,
+                    spacing=0x2000, speed=speed, grid_points=3, grid_shift=19)
+    job = JobBuilder()
+    for length in (3, 4, 2):
+        job.move((30, 3, 0), 1)
+        job.move((length, 0, 0), 0, laser=True)
+    job.move((10, -20, 0), 1, stop=True)
+    return config, grid_a(), job.records, []
+
+
+# The unserved run plays these in turn, each after a chip reset
+def unserved_cases():
+    return {
+        "zero_spacing_stall": zero_spacing_stall_case(),
+        "zero_spacing_merge": zero_spacing_merge_case(),
+        "fast_entry": fast_entry_case(),
+        "creep_entry": creep_entry_case(),
+    }
+
+
+UNSERVED_NOTES = {
+    "zero_spacing_stall": (
+        "S7. SPACING 0 is written after the configuration. Release 1.1 refuses\n"
+        "the SPACING_HI write, so frames.hex and pulses.hex are those of SPACING\n"
+        "0x60000. Release 1.0 takes it: the LASER segment gets vc = 0, never ends\n"
+        "and BUSY stays set.\n"),
+    "zero_spacing_merge": (
+        "S6. SPACING 0 is written after the configuration. Release 1.1 refuses\n"
+        "the SPACING_HI write, so the zero-length LASER segments make no pulse.\n"
+        "Release 1.0 takes it: each zero-length LASER segment makes a pulse due,\n"
+        "the back-to-back ones on consecutive cycles, and these are launched as\n"
+        "one.\n"),
+    "fast_entry": (
+        "S8. Release 1.0 enters the 1-unit mark at vv = 4535 with P = 135, a fine\n"
+        "code of -614 and pulse gaps of 1 and 2 cycles, and the last mark with a\n"
+        "gap of 8 cycles. Release 1.1 holds the entry to the mark's vc.\n"),
+    "creep_entry": (
+        "CREEP above SPACING. Release 1.0 enters each mark at CREEP, and the\n"
+        "second pulse of the mark follows the first 7 cycles later. Release 1.1\n"
+        "holds the entry to the mark's vc.\n"),
+}
+REFUSED_NOTE = ("A word of config.hex with bit 23 set is a write that release 1.1\n"
+                "refuses; the register keeps its value and STATUS.CFG_REFUSED is set.\n")
+
+
+def planned_writes(config, grid, attempts):
+    """SPI words of a case from the reset values, with REFUSED set on the
+    writes that planning_write refuses, and the configuration they leave."""
+    applied = Config()
+    words = []
+    for address, value in config.writes() + grid.writes()[2:] + attempts:
+        refused = not planning_write(applied, address, value)
+        words.append((address << 16) | value | (REFUSED if refused else 0))
+    return applied, words
+
+
+def taken_config(config, attempts):
+    """The configuration left when release 1.0 takes every write."""
+    taken = copy.deepcopy(config)
+    for address, value in attempts:
+        if address == ADDR_SPACING_LO:
+            taken.spacing = (taken.spacing & 0xFFFF0000) | value
+        elif address == ADDR_SPACING_HI:
+            taken.spacing = (value << 16) | (taken.spacing & 0xFFFF)
+        elif not planning_write(taken, address, value):
+            raise ValueError("no release 1.0 value for a write to 0x%02x" % address)
+    return taken
+
+
+# PLANNING WRITES
+# The unserved run makes these writes in turn from the reset values, and reads
+# the register back after each. A SPACING write is judged on the 32-bit value
+# it leaves: a host lowering SPACING below 65536 writes LO first, and one
+# raising it from below 65536 writes HI first.
+def planning_writes():
+    writes = [
+        # Down to 12, LO first
+        (ADDR_SPACING_LO, 0x000C), (ADDR_SPACING_HI, 0x0000),
+        # 11 refused, HI 0 taken with LO at 12
+        (ADDR_SPACING_LO, 0x000B), (ADDR_SPACING_HI, 0x0000),
+        # Up across 65536, LO first refused, HI first taken
+        (ADDR_SPACING_LO, 0x0000), (ADDR_SPACING_HI, 0x0001),
+        (ADDR_SPACING_LO, 0x0000),
+        # Down across 65536 to 11 and to 12, HI first, then LO first
+        (ADDR_SPACING_HI, 0x0000), (ADDR_SPACING_LO, 0x000B),
+        (ADDR_SPACING_HI, 0x0000), (ADDR_SPACING_LO, 0x000C),
+        (ADDR_SPACING_HI, 0x0000),
+        # Top value, then down to 65535 and 0
+        (ADDR_SPACING_HI, 0xFFFF), (ADDR_SPACING_LO, 0xFFFF),
+        (ADDR_SPACING_HI, 0x0000), (ADDR_SPACING_LO, 0x0000),
+        # ACCEL 0 after the reset value and after 1
+        (ADDR_ACCEL, 0x0000), (ADDR_ACCEL, 0x0001), (ADDR_ACCEL, 0x0000),
+    ]
+
+    # Every SPEED at 0, and SPEED3 at 0 after 1
+    writes += [(ADDR_SPEED + index, 0x0000) for index in range(16)]
+    writes += [(ADDR_SPEED + 3, 0x0001), (ADDR_SPEED + 3, 0x0000)]
+
+    # CREEP at 0xFFFF and at 0 with floor(SPACING / 12) = 1
+    writes += [(ADDR_SPACING_LO, 0x000C), (ADDR_CREEP, 0xFFFF),
+               (ADDR_CREEP, 0x0000)]
+
+    # Planning registers that take 0
+    writes += [(ADDR_JUNCTION, 0x0000), (ADDR_JERK_SHIFT, 0x0000),
+               (ADDR_GRID_POINTS, 0x0000), (ADDR_GRID_SHIFT, 0x0000)]
+    return writes
+
+
+def register_value(config, address):
+    if address in (ADDR_SPACING_LO, ADDR_SPACING_HI):
+        return config.spacing
+    if ADDR_SPEED <= address < ADDR_SPEED + 16:
+        return config.speed[address - ADDR_SPEED]
+    return {ADDR_ACCEL: config.accel, ADDR_JERK_SHIFT: config.jerk_shift,
+            ADDR_JUNCTION: config.junction, ADDR_CREEP: config.creep,
+            ADDR_GRID_POINTS: config.grid_points,
+            ADDR_GRID_SHIFT: config.grid_shift}[address]
+
+
+# Bit 56 refused, bits 54:48 address, 47:32 data, 31:0 the register after the
+# write, all of SPACING for either half
+def planning_write_words():
+    config = Config()
+    words = []
+    for address, value in planning_writes():
+        refused = not planning_write(config, address, value)
+        words.append((int(refused) << 56) | (address << 48) | (value << 32)
+                     | register_value(config, address))
+    return words
+
+
 def static_points():
     points = [
         FIELD_CENTRE,
@@ -480,6 +688,29 @@ def write_motion_case(root, name, config, grid, records, result):
     write_hex(os.path.join(folder, "frames.hex"), 64, result.frames)
     write_hex(os.path.join(folder, "pulses.hex"), 64,
               [pulse_word(pulse) for pulse in result.pulses])
+
+
+def write_unserved_case(root, name, words, grid, records, result):
+    folder = prepare_folder(root, name)
+    with open(os.path.join(folder, "README"), "a") as handle:
+        handle.write("\n" + UNSERVED_NOTES[name])
+        if any(word & REFUSED for word in words):
+            handle.write("\n" + REFUSED_NOTE)
+    write_hex(os.path.join(folder, "config.hex"), 24, words)
+    write_hex(os.path.join(folder, "grid.hex"), 48, grid_words(grid))
+    write_hex(os.path.join(folder, "segments.hex"), 64, records)
+    write_hex(os.path.join(folder, "frames.hex"), 64, result.frames)
+    write_hex(os.path.join(folder, "pulses.hex"), 64,
+              [pulse_word(pulse) for pulse in result.pulses])
+
+
+def write_planning_writes(root):
+    folder = prepare_folder(root, "planning_writes")
+    with open(os.path.join(folder, "README"), "a") as handle:
+        handle.write("\nwrites.hex: bit 56 set for a write that release 1.1 refuses, bits\n"
+                     "54:48 the address, 47:32 the data and 31:0 the register after the\n"
+                     "write, all of SPACING for either half, from planning_write.\n")
+    write_hex(os.path.join(folder, "writes.hex"), 64, planning_write_words())
 
 
 def write_static_case(root, points):
@@ -639,6 +870,57 @@ def check_corners(records, result):
     return failures
 
 
+def mark_entries(result):
+    """Arc steps of the cycle before and of the first cycle of each mark that
+    follows a running non-LASER cycle."""
+    return [(result.darc[t - 1], result.darc[t])
+            for t in range(1, len(result.darc))
+            if result.laser[t] and not result.laser[t - 1] and result.darc[t - 1]]
+
+
+def check_unserved(name, config, records, attempts, words, result):
+    failures = []
+    codes = [pulse.fine for pulse in result.pulses if not 0 <= pulse.fine <= 63]
+    if codes:
+        failures.append("%s: fine codes %s outside 0 to 63" % (name, codes[:3]))
+    entries = mark_entries(result)
+    for _, step in entries:
+        if step > config.pulse_velocity:
+            failures.append("%s: mark entered at %d, above P = %d"
+                            % (name, step, config.pulse_velocity))
+
+    # Each case must still run into its finding as release 1.0 would. The
+    # model runs no job with a value that the register file refuses, so the
+    # cases with refused writes are judged on the segments that release 1.0
+    # takes from the intake.
+    refused = any(word & REFUSED for word in words)
+    intake = Intake(taken_config(config, attempts))
+    segments = [intake.take(record) for record in records]
+    if name == "zero_spacing_stall":
+        stalled = [segment for segment in segments
+                   if segment.laser and segment.length and not segment.vc]
+        if not refused or not stalled:
+            failures.append("%s: no LASER segment with vc = 0 when the refused "
+                            "writes are taken" % name)
+    elif name == "zero_spacing_merge":
+        points = [segment.laser and not segment.length for segment in segments]
+        if not refused or intake.config.spacing or \
+                not any(a and b for a, b in zip(points, points[1:])):
+            failures.append("%s: no back-to-back zero-length LASER segments "
+                            "at SPACING 0 when the refused writes are taken"
+                            % name)
+    elif name == "fast_entry":
+        if not any(before > 2 * config.spacing for before, _ in entries):
+            failures.append("%s: no mark entered from a step above two "
+                            "spacings" % name)
+    elif name == "creep_entry":
+        if config.creep <= config.spacing or \
+                any(before != config.creep for before, _ in entries):
+            failures.append("%s: marks not entered at a CREEP above SPACING"
+                            % name)
+    return failures
+
+
 def describe(name, records, result):
     intervals = [b.n - a.n for a, b in zip(result.pulses, result.pulses[1:])]
     histogram = collections.Counter(intervals)
@@ -687,6 +969,19 @@ def generate(root=None, quiet=False):
             failures += check_far_moves(config, result, records)
         if root is not None:
             write_motion_case(root, name, config, grid, records, result)
+
+    for name, (config, grid, records, attempts) in unserved_cases().items():
+        applied, words = planned_writes(config, grid, attempts)
+        result = run_case(applied, grid, records)
+        if not quiet:
+            describe(name, records, result)
+        failures += check_case(name, applied, records, result)
+        failures += check_unserved(name, applied, records, attempts, words,
+                                   result)
+        if root is not None:
+            write_unserved_case(root, name, words, grid, records, result)
+    if root is not None:
+        write_planning_writes(root)
 
     points = static_points()
     report("static_points: %d points" % len(points))

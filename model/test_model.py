@@ -9,6 +9,8 @@ from decimal import ROUND_HALF_UP, Decimal, getcontext
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
+from vireo_model import (ADDR_ACCEL, ADDR_CREEP, ADDR_SPACING_HI,
+                         ADDR_SPACING_LO, ADDR_SPEED, planning_write)
 from vireo_model import (F, FIELD_CENTRE, Cell, Config, Grid, Intake, Motion,
                          Planner, encode_record, frame_fields, frame_word,
                          run_case)
@@ -142,15 +144,13 @@ class PlannerTest(unittest.TestCase):
 
 class ArcTest(unittest.TestCase):
     def test_twelve_steps_within_spacing(self):
+        # Every counted step is at most P, the first of a mark included
         for name in MOTION_CASES:
             config, records, result = case_result(name)
             steps, lasers = result.darc, result.laser
-            for start in range(1, len(steps) - 11):
+            for start in range(0, len(steps) - 11):
                 window = range(start, start + 12)
-                # The first cycle of a mark still runs at the velocity of
-                # the segment before it, which can exceed SPACING / 12. The
-                # accumulator starts a full spacing away there.
-                if not lasers[start - 1] or not all(lasers[i] for i in window):
+                if not all(lasers[i] for i in window):
                     continue
                 self.assertLessEqual(sum(steps[i] for i in window),
                                      config.spacing, "%s cycle %d" % (name, start))
@@ -164,8 +164,10 @@ class ArcTest(unittest.TestCase):
                 if segment.laser:
                     self.assertLessEqual(12 * segment.vc, config.spacing)
 
-    def test_zero_length_stop_past_end(self):
-        # The intake_range run's mark of 100 units ending on a zero-length STOP
+    def test_zero_length_stop_after_mark(self):
+        # The intake_range run's mark of 100 units ending on a zero-length
+        # STOP. The step into the STOP is cut to its vc of 0, so the STOP is
+        # entered at its end and takes no step.
         config, grid, _ = gen_cases.workload_case()
         config.speed[2] = 0x2000
         config.spacing = 0x80000
@@ -177,8 +179,7 @@ class ArcTest(unittest.TestCase):
 
         t, index, s, _, _, darc, _ = result.trace[-1]
         self.assertEqual((index, t), (1, result.stops[-1]))
-        self.assertGreater(s, 0)
-        self.assertEqual(darc, 0)
+        self.assertEqual((s, darc), (0, 0))
         self.assertTrue(all(step >= 0 for step in result.darc))
         self.assertEqual(len(result.pulses), 12)
         self.assertEqual(result.frames[-1],
@@ -220,50 +221,75 @@ class PulseTest(unittest.TestCase):
         self.assertEqual(min(intervals), 12)
 
 
-class SpacingZeroTest(unittest.TestCase):
-    # CREEP may not exceed SPACING / 12, so it is 0 here
+class UnservedTest(unittest.TestCase):
+    def test_refused_values(self):
+        config = Config()
+        self.assertFalse(planning_write(config, ADDR_SPACING_HI, 0))
+        self.assertTrue(planning_write(config, ADDR_SPACING_LO, 12))
+        self.assertTrue(planning_write(config, ADDR_SPACING_HI, 0))
+        self.assertEqual(config.spacing, 12)
+        self.assertFalse(planning_write(config, ADDR_SPACING_LO, 11))
+        self.assertTrue(planning_write(config, ADDR_SPACING_HI, 1))
+        self.assertTrue(planning_write(config, ADDR_SPACING_LO, 0))
+        self.assertEqual(config.spacing, 0x10000)
+        self.assertFalse(planning_write(config, ADDR_ACCEL, 0))
+        self.assertFalse(planning_write(config, ADDR_SPEED + 15, 0))
+        self.assertTrue(planning_write(config, ADDR_CREEP, 0xFFFF))
+        self.assertEqual((config.accel, config.speed[15], config.creep),
+                         (0x0100, 0x1000, 0xFFFF))
+
+    def test_motion_needs_served_values(self):
+        config = Config(spacing=11)
+        x, y, z = FIELD_CENTRE
+        with self.assertRaises(ValueError):
+            Motion(config, gen_cases.grid_a(), [encode_record(x + 5, y, z, 0, True, True)])
+
     def run_job(self, *moves):
         config = Config(accel=0x2000, jerk_shift=6, junction=0x0100, creep=0,
-                        spacing=0, grid_points=3, grid_shift=19)
+                        spacing=12, grid_points=3, grid_shift=19)
         x, y, z = FIELD_CENTRE
         records = [encode_record(x + dx, y + dy, z, 0, laser, stop)
                    for dx, dy, laser, stop in moves]
         return run_case(config, gen_cases.grid_a(), records, trace=True)
 
-    def laser_steps(self, result):
-        return [(index, s, darc) for t, index, s, _, _, darc, _ in result.trace
-                if result.laser[t]]
-
-    def test_zero_length_stop_without_step(self):
-        result = self.run_job((100, 0, False, False), (100, 0, True, True))
-        (index, s, darc), = self.laser_steps(result)
-        self.assertEqual((index, darc), (1, 0))
-        self.assertGreater(s, 0)
-        self.assertEqual([pulse.fine for pulse in result.pulses], [0])
-
-    def test_first_step_of_mark(self):
+    def test_zero_length_marks_at_smallest_spacing(self):
         result = self.run_job((100, 0, False, False), (100, 0, True, False),
-                              (160, 30, False, True))
-        (_, _, darc), = self.laser_steps(result)
-        self.assertGreater(darc, 0)
-        self.assertEqual([pulse.fine for pulse in result.pulses], [0])
+                              (100, 0, True, False), (160, 30, False, False),
+                              (160, 30, True, False), (161, 30, True, True))
+        gaps = [b.n - a.n for a, b in zip(result.pulses, result.pulses[1:])]
+        self.assertTrue(result.pulses)
+        self.assertGreaterEqual(min(gaps), 12)
+        self.assertTrue(all(0 <= pulse.fine <= 63 for pulse in result.pulses))
+        for row in result.mark_rows:
+            self.assertEqual(row["pulses"], row["expected"])
 
-    def test_crossings_on_consecutive_cycles(self):
-        # The second zero-length segment adds no step to the carried sum
-        result = self.run_job((100, 0, False, False), (100, 0, True, False),
-                              (100, 0, True, False), (160, 30, False, True))
-        self.assertEqual([darc > 0 for _, _, darc in self.laser_steps(result)],
-                         [True, False])
-        first, second = result.pulses
-        self.assertEqual(second.n - first.n, 1)
-        self.assertEqual(first.launch, second.launch)
-        self.assertEqual({first.delay_code, second.delay_code}, {0x00, 0x40})
+    def test_entries_of_the_unserved_cases(self):
+        # Each counted step is at most P, every mark gets one pulse for each
+        # whole spacing of its length, and pulses stay 12 cycles apart
+        for name, (config, grid, records, writes) in gen_cases.unserved_cases().items():
+            for address, value in writes:
+                planning_write(config, address, value)
+            result = run_case(config, grid, records)
+            steps = [d for d, marking in zip(result.darc, result.laser) if marking]
+            self.assertLessEqual(max(steps, default=0), config.spacing // 12, name)
+            gaps = [b.n - a.n for a, b in zip(result.pulses, result.pulses[1:])]
+            self.assertGreaterEqual(min(gaps, default=12), 12, name)
+            self.assertTrue(all(0 <= pulse.fine <= 63 for pulse in result.pulses), name)
+            for row in result.mark_rows:
+                self.assertEqual(row["pulses"], row["expected"], name)
 
-    def test_start_from_rest(self):
-        result = self.run_job((30, 0, False, True), (30, 0, True, True))
-        self.assertEqual(self.laser_steps(result), [(1, 0, 0)])
-        self.assertEqual([pulse.fine for pulse in result.pulses], [0])
-        self.assertEqual(result.mark_rows[0]["expected"], None)
+    def test_carry_within_next_vc(self):
+        # A segment is entered with at most its vc carried into it
+        for name in MOTION_CASES:
+            config, grid, records = gen_cases.motion_cases()[name]
+            motion = Motion(config, grid, records)
+            vc = [segment.vc for segment in motion.segments]
+            traced = motion.run(trace=True)
+            previous = None
+            for t, index, s, _, _, _, _ in traced.trace:
+                if previous is not None and index != previous:
+                    self.assertLessEqual(s, vc[index], "%s cycle %d" % (name, t))
+                previous = index
 
 
 class FrameTest(unittest.TestCase):

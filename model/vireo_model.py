@@ -93,6 +93,46 @@ class Config:
         return words
 
 
+def unserved(config, address, value):
+    """True if a planning write of value would leave a value that the motion
+    pipeline cannot serve; the chip refuses it and sets CFG_REFUSED."""
+    value &= MASK16
+    if address == ADDR_SPACING_LO:
+        return (config.spacing & 0xFFFF0000) | value < 12
+    if address == ADDR_SPACING_HI:
+        return (value << 16) | (config.spacing & MASK16) < 12
+    if address == ADDR_ACCEL or ADDR_SPEED <= address < ADDR_SPEED + 16:
+        return value == 0
+    return False
+
+
+def planning_write(config, address, value):
+    """Applies a planning write made while the pipeline is idle, as the
+    register file does. Returns False for a refused write."""
+    if unserved(config, address, value):
+        return False
+    value &= MASK16
+    if address == ADDR_ACCEL:
+        config.accel = value
+    elif address == ADDR_JERK_SHIFT:
+        config.jerk_shift = value & 0xF
+    elif address == ADDR_JUNCTION:
+        config.junction = value
+    elif address == ADDR_CREEP:
+        config.creep = value
+    elif address == ADDR_SPACING_LO:
+        config.spacing = (config.spacing & 0xFFFF0000) | value
+    elif address == ADDR_SPACING_HI:
+        config.spacing = (value << 16) | (config.spacing & MASK16)
+    elif ADDR_SPEED <= address < ADDR_SPEED + 16:
+        config.speed[address - ADDR_SPEED] = value
+    elif address == ADDR_GRID_POINTS:
+        config.grid_points = clamp(value & 0x3F, 3, 43)
+    elif address == ADDR_GRID_SHIFT:
+        config.grid_shift = clamp(value & 0x1F, 14, 19)
+    return True
+
+
 # FIELD CORRECTION
 
 class Grid:
@@ -410,6 +450,9 @@ class Motion:
         self.start = tuple(start)
         if not self.segments or not self.segments[-1].stop:
             raise ValueError("a job must end with a STOP segment")
+        if config.spacing < 12 or config.accel == 0 or 0 in config.speed:
+            raise ValueError("the register file refuses SPACING below 12 and "
+                             "ACCEL or SPEED of 0")
 
     def run(self, max_cycles=200000, trace=False, stopped_frames=3):
         config = self.config
@@ -518,41 +561,52 @@ class Motion:
                 a_next = min(a + jerk, 0)
 
             # Velocity
+            # At a segment end that goes on, v' is held to the range of the
+            # next segment, which runs from the next cycle on.
+            follower = planner.cells[1]
+            head_done = s + vv >= length16
+            stopping = head_done and (follower is None or segment.stop)
+            next_vc = follower.segment.vc if head_done and not stopping else vc
             v_next = v + a_next
-            low = min(config.creep, vc) << 16
-            high = vc << 16
+            low = min(config.creep, next_vc) << 16
+            high = next_vc << 16
             if v_next < low:
                 v_next, a_next = low, 0
             elif v_next > high:
                 v_next, a_next = high, 0
 
             # Position
-            follower = planner.cells[1]
-            head_done = s + vv >= length16
-            stopping = head_done and (follower is None or segment.stop)
+            # A step that crosses into the next segment carries at most that
+            # segment's vc into it. The pulse path counts the part of the step
+            # that lies in LASER segments, so a mark's arc is its length.
+            marking = segment.laser
             if not head_done:
                 s_next = s + vv
                 darc = vv
             elif not stopping:
-                s_next = s + vv - length16
-                darc = vv
+                rest = max(length16 - s, 0)
+                s_next = min(s + vv - length16, follower.segment.vc)
+                darc = ((rest if segment.laser else 0)
+                        + (s_next if follower.segment.laser else 0))
+                marking = segment.laser or follower.segment.laser
             else:
                 # A short STOP segment can be entered with s already past its end
                 darc = max(length16 - s, 0)
                 s_next = v_next = a_next = 0
 
             # Pulses
-            if segment.laser:
+            if marking:
                 if current_mark is None:
-                    current_mark = {"segments": [segment], "arc": 0, "pulses": 0}
-                elif current_mark["segments"][-1] is not segment:
-                    current_mark["segments"].append(segment)
+                    current_mark = {"segments": [], "arc": 0, "pulses": 0}
+                entered = follower.segment if head_done and not stopping else None
+                for part in (segment, entered):
+                    if part is not None and part.laser and (
+                            not current_mark["segments"] or current_mark["segments"][-1] is not part):
+                        current_mark["segments"].append(part)
                 current_mark["arc"] += darc
                 total = r + darc
                 if total >= 0:
-                    # At SPACING 0 every running cycle crosses, and the step
-                    # can be 0 or below the sum, so the code is set to 0.
-                    fine = 63 - (64 * total) // darc if spacing else 0
+                    fine = 63 - (64 * total) // darc
                     result.pulses.append(Pulse(t + 1, fine))
                     current_mark["pulses"] += 1
                     r = total - spacing
@@ -565,7 +619,7 @@ class Motion:
                     current_mark = None
 
             result.darc.append(darc)
-            result.laser.append(segment.laser)
+            result.laser.append(marking)
             if trace:
                 result.trace.append((t, segments.index(segment), s, v, a, darc,
                                      decision))

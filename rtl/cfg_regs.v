@@ -104,8 +104,23 @@ module cfg_regs (
                        | (wr_addr == ADDR_GRID_POINTS)
                        | (wr_addr == ADDR_GRID_SHIFT);
 
-    wire cfg_refuse    = write & planning_addr & busy;
-    wire plan_write    = write & ~busy;
+    // Values the motion pipeline cannot serve are refused like a write while
+    // busy: a SPACING below 12, which leaves a LASER segment with vc = 0 and
+    // lets crossings fall on consecutive cycles, and an ACCEL or SPEED of 0,
+    // with which a segment can stop short of its end. SPACING is judged as
+    // the 32-bit value the write would leave.
+    reg  [31:0] spacing_q;
+
+    wire data_zero     = (wr_data == 16'd0);
+    wire data_small    = (wr_data < 16'd12);
+    wire spacing_small = ((wr_addr == ADDR_SPACING_LO) & (spacing_q[31:16] == 16'd0) & data_small)
+                       | ((wr_addr == ADDR_SPACING_HI) & data_zero & (spacing_q[15:0] < 16'd12));
+    wire unserved      = spacing_small
+                       | ((wr_addr == ADDR_ACCEL) & data_zero)
+                       | ((wr_addr[6:4] == 3'b010) & data_zero);
+
+    wire cfg_refuse    = write & planning_addr & (busy | unserved);
+    wire plan_write    = write & ~busy & ~unserved;
     wire grid_write    = write & ((wr_addr == ADDR_GRID_DY) | (wr_addr == ADDR_GRID_DZ));
     wire grid_refuse   = grid_write & bist_running;
 
@@ -195,7 +210,6 @@ module cfg_regs (
     reg [3:0]  jerk_shift_q;
     reg [15:0] junction_q;
     reg [15:0] creep_q;
-    reg [31:0] spacing_q;
     reg [5:0]  grid_points_q;
     reg [4:0]  grid_shift_q;
     reg        spacing_write_q;

@@ -29,6 +29,7 @@ module planner #(
     output        cell1_valid,
     output [20:0] cell1_len,
     output [19:0] cell1_vc,
+    output        cell1_laser,
     output        busy
 );
 
@@ -117,5 +118,6 @@ module planner #(
     assign cell1_valid = valid[1];
     assign cell1_len = len[41:21];
     assign cell1_vc = vc[39:20];
+    assign cell1_laser = valid[1] & laser[1];
 
 endmodule

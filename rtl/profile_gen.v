@@ -20,6 +20,7 @@ module profile_gen (
   input             cell1_valid,
   input      [20:0] cell1_len,
   input      [19:0] cell1_vc,
+  input             cell1_laser,
   input             queue_has_unread,
   input             intake_busy,
   output reg        running,
@@ -28,6 +29,7 @@ module profile_gen (
   output     [19:0] darc,
   output            darc_valid,
   output            laser_on,
+  output            mark_on,
   output reg [36:0] s,
   output     [20:0] len,
   output            seg_start
@@ -108,6 +110,19 @@ module profile_gen (
       a_jerk = pos_to_zero ? 26'sd0 : a_minus;
   end
 
+  // POSITION
+  // The remaining distance rem = (L << 16) - s is kept in a register, so the
+  // segment end test s + vv >= L << 16 is rem <= vv, a 20-bit compare of two
+  // registers. At a segment end rem is at most vv, so the carried s is
+  // vv - rem and the final arc step is rem.
+  wire [36:0] s_total = s + {17'd0, vv};
+  wire [36:0] s_over = {17'd0, vv} - rem[36:0];
+  wire rem_small = ~|rem[36:20];
+  wire seg_end = running & (rem[37] | (rem_small & (rem[19:0] <= vv)));
+  wire seg_next = seg_end & cell1_valid & ~head_stop;
+  wire seg_stop = seg_end & ~seg_next;
+  wire stop_past = rem[37];
+
   // VELOCITY
   // The bounds are tested on v + a' directly, so each test is one carry chain
   // behind the jerk mux instead of a compare behind an adder.
@@ -115,17 +130,30 @@ module profile_gen (
   // the planner is empty, and the head only changes at a segment end while
   // running, when cell 1 moves into the head; at that end the register takes
   // cell 1's floor, in every other cycle the head's own.
+  // At a segment end that goes on to cell 1, v' is held to cell 1's range.
+  // Both ranges are tested side by side and the end test picks the result,
+  // which keeps it off the carry chains. Cell 1's floor is tested as CREEP
+  // and vc apart, so that every compare starts from registers. The pick is
+  // written as gates, not as a mux, so that synthesis does not share one
+  // adder between the two ranges with the end test ahead of it.
   reg [19:0] low_vc;
   wire [19:0] low_vc_head = (cfg_creep < head_vc) ? cfg_creep : head_vc;
   wire [19:0] low_vc_cell1 = (cfg_creep < cell1_vc) ? cfg_creep : cell1_vc;
   wire [37:0] a_long = {{12{a_jerk[25]}}, a_jerk};
   wire [35:0] v_sum = v + a_long[35:0];
-  wire v_under = $signed({2'b00, v} - {2'b00, low_vc, 16'd0} + a_long) < 0;
-  wire v_over = $signed({2'b00, head_vc, 16'd0} - {2'b00, v} - a_long) < 0;
+  wire head_under = $signed({2'b00, v} - {2'b00, low_vc, 16'd0} + a_long) < 0;
+  wire head_over = $signed({2'b00, head_vc, 16'd0} - {2'b00, v} - a_long) < 0;
+  wire creep_under = $signed({2'b00, v} - {2'b00, cfg_creep, 16'd0} + a_long) < 0;
+  wire cell1_below = $signed({2'b00, v} - {2'b00, cell1_vc, 16'd0} + a_long) < 0;
+  wire cell1_over = $signed({2'b00, cell1_vc, 16'd0} - {2'b00, v} - a_long) < 0;
+  wire v_under = (seg_next & creep_under & cell1_below) | (~seg_next & head_under);
+  wire v_over = (seg_next & cell1_over) | (~seg_next & head_over);
+  wire [19:0] low_now = seg_next ? low_vc_cell1 : low_vc;
+  wire [19:0] high_now = seg_next ? cell1_vc : head_vc;
   wire v_clamp = v_under | v_over;
-  wire [35:0] v_next = v_under ? {low_vc, 16'd0} : (v_over ? {head_vc, 16'd0} : v_sum);
-  wire [34:0] vv_k_next = v_under ? {15'd0, low_vc} << cfg_jerk_shift :
-                          (v_over ? {15'd0, head_vc} << cfg_jerk_shift : {15'd0, v_sum[35:16]} << cfg_jerk_shift);
+  wire [35:0] v_next = v_under ? {low_now, 16'd0} : (v_over ? {high_now, 16'd0} : v_sum);
+  wire [34:0] vv_k_next = v_under ? {15'd0, low_now} << cfg_jerk_shift :
+                          (v_over ? {15'd0, high_now} << cfg_jerk_shift : {15'd0, v_sum[35:16]} << cfg_jerk_shift);
 
   // NEXT ACCELERATION
   wire signed [25:0] jerk_signed = {2'b00, jerk};
@@ -137,22 +165,30 @@ module profile_gen (
   wire [36:0] jerk_rise_k = jerk_neg ? 37'd0 : {a_jerk[23:0] & rise_mask, 13'd0} >> {drop - 5'd2, 1'b0};
   wire jerk_round = jerk_neg & |(a_jerk[23:0] & ~rise_mask);
 
-  // POSITION
-  // The remaining distance rem = (L << 16) - s is kept in a register, so the
-  // segment end test s + vv >= L << 16 is rem <= vv, a 20-bit compare of two
-  // registers. At a segment end rem is at most vv, so the carried s is
-  // vv - rem and the final arc step is rem.
-  wire [36:0] s_total = s + {17'd0, vv};
-  wire [36:0] s_carry = {17'd0, vv} - rem[36:0];
-  wire rem_small = ~|rem[36:20];
-  wire seg_end = running & (rem[37] | (rem_small & (rem[19:0] <= vv)));
-  wire seg_next = seg_end & cell1_valid & ~head_stop;
-  wire seg_stop = seg_end & ~seg_next;
-  wire stop_past = rem[37];
-
   // REMAINING DISTANCE
   wire signed [37:0] rem_step = rem - $signed({18'd0, vv});
-  wire signed [37:0] rem_carry = rem_step + $signed({1'b0, cell1_len, 16'd0});
+  wire signed [37:0] rem_over = rem_step + $signed({1'b0, cell1_len, 16'd0});
+
+  // CARRY INTO CELL 1
+  // The part of an ending step beyond the head's end is cut to cell 1's vc,
+  // so a fast move enters the next segment at no more than its velocity.
+  // The cut, s_over > vc, is the carry out of s_over + ~vc in 37 bits. It is
+  // read from one sum of registers, vv + ~rem + ~vc + 1, reduced in
+  // carry-save form: its bits 38:37 hold that carry plus the carry out of
+  // s_over itself, which is vv >= rem[36:0], the segment end's own compare.
+  // No chain then waits for s_over.
+  wire over_wrap = rem_small & (rem[19:0] <= vv);
+  wire [38:0] cut_a = {19'd0, vv};
+  wire [38:0] cut_b = {2'b00, ~rem[36:0]};
+  wire [38:0] cut_c = {2'b00, ~{17'd0, cell1_vc}};
+  wire [38:0] cut_sum = cut_a ^ cut_b ^ cut_c;
+  wire [38:0] cut_carry = {(cut_a[37:0] & cut_b[37:0]) | (cut_a[37:0] & cut_c[37:0]) |
+                           (cut_b[37:0] & cut_c[37:0]), 1'b1};
+  wire [38:0] cut_total = cut_sum + cut_carry;
+  wire carry_cut = cut_total[38] | (cut_total[37] & ~over_wrap);
+  wire [36:0] s_carry = carry_cut ? {17'd0, cell1_vc} : s_over;
+  wire signed [37:0] rem_cut = $signed({1'b0, cell1_len, 16'd0}) - $signed({18'd0, cell1_vc});
+  wire signed [37:0] rem_carry = carry_cut ? rem_cut : rem_over;
 
   // START
   wire start = frame_start & ~running & ~flush & ~hold & grid_valid & head_valid & settled &
@@ -383,9 +419,21 @@ module profile_gen (
   assign shift = seg_end;
   assign release_head = seg_end;
   assign seg_start = start | seg_next;
-  assign darc = seg_stop ? (stop_past ? 20'd0 : rem[19:0]) : vv;
+  // The pulse path counts the part of each step that lies in LASER segments:
+  // at an end that goes on, the head's rest if it is LASER and the carry if
+  // cell 1 is. Their sum is picked from sums of registers: the carry's low
+  // bits are vc when cut and vv - rem otherwise, and with both segments LASER
+  // and the head not passed, rem + vc when cut and vv otherwise.
+  wire [19:0] rest = stop_past ? 20'd0 : rem[19:0];
+  wire [19:0] rest_laser = head_laser ? rest : 20'd0;
+  wire [19:0] carry_low = carry_cut ? cell1_vc : vv - rem[19:0];
+  wire [19:0] both_low = carry_cut ? rem[19:0] + cell1_vc : vv;
+  wire [19:0] next_step = ~cell1_laser ? rest_laser :
+                          ((head_laser & ~stop_past) ? both_low : carry_low);
+  assign darc = seg_next ? next_step : (seg_stop ? rest : vv);
   assign darc_valid = running;
   assign laser_on = running & head_laser;
+  assign mark_on = running & (head_laser | (seg_next & cell1_laser));
   assign len = head_len;
 
 endmodule

@@ -247,6 +247,7 @@ module vireo_core (
     wire        planner_cell1_valid;
     wire [20:0] planner_cell1_len;
     wire [19:0] planner_cell1_vc;
+    wire        planner_cell1_laser;
 
     planner u_planner (
         .clk        (clk_g1),
@@ -274,6 +275,7 @@ module vireo_core (
         .cell1_valid (planner_cell1_valid),
         .cell1_len  (planner_cell1_len),
         .cell1_vc   (planner_cell1_vc),
+        .cell1_laser (planner_cell1_laser),
         .busy       (planner_busy)
     );
 
@@ -282,6 +284,7 @@ module vireo_core (
     wire [19:0] darc;
     wire        darc_valid;
     wire        laser_on;
+    wire        mark_on;
     wire [36:0] arc_s;
     wire [20:0] arc_len;
     wire        seg_start;
@@ -307,6 +310,7 @@ module vireo_core (
         .cell1_valid      (planner_cell1_valid),
         .cell1_len        (planner_cell1_len),
         .cell1_vc         (planner_cell1_vc),
+        .cell1_laser      (planner_cell1_laser),
         .queue_has_unread (queue_has_unread),
         .intake_busy      (intake_busy),
         .running          (profile_running),
@@ -315,6 +319,7 @@ module vireo_core (
         .darc             (darc),
         .darc_valid       (darc_valid),
         .laser_on         (laser_on),
+        .mark_on          (mark_on),
         .s                (arc_s),
         .len              (arc_len),
         .seg_start        (seg_start)
@@ -334,7 +339,7 @@ module vireo_core (
         .spacing_write (spacing_write),
         .darc          (darc),
         .darc_valid    (darc_valid),
-        .laser_on      (laser_on),
+        .laser_on      (mark_on),
         .half_next     (half_next),
         .laser_fire_q  (laser_fire_q),
         .laser_delay_q (laser_delay_q)

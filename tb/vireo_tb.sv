@@ -106,7 +106,10 @@ always @(posedge clk) cycle <= cycle + 1;
 
 // VERDICT
 int errors = 0;
+int error_limit = 12;             // the run ends at this many errors
 longint watchdog_cycles = 400000;
+string watched = "";              // the step that the watchdog names when it expires
+longint watched_budget = 0;
 
 task automatic finish_run();
     if (errors == 0) $display("BENCH PASS");
@@ -116,16 +119,24 @@ endtask
 
 task automatic fail(input string reason);
     errors++;
-    if (errors <= 12) $display("BENCH FAIL cycle %0d: %s", cycle, reason);
-    if (errors == 12) finish_run();
+    if (errors <= error_limit) $display("BENCH FAIL cycle %0d: %s", cycle, reason);
+    if (errors == error_limit) finish_run();
 endtask
 
 always @(posedge clk) begin
     if (cycle > watchdog_cycles) begin
-        fail($sformatf("watchdog expired after %0d cycles", watchdog_cycles));
+        if (watched == "") fail($sformatf("watchdog expired after %0d cycles", watchdog_cycles));
+        else fail($sformatf("watchdog expired: %s took more than %0d cycles", watched, watched_budget));
         finish_run();
     end
 end
+
+// Give the next step of a run its own budget
+task automatic watch(input longint budget, input string what);
+    watchdog_cycles = cycle + budget;
+    watched = what;
+    watched_budget = budget;
+endtask
 
 // RESET
 bit reset_acted = 1'b0;
@@ -601,6 +612,8 @@ function automatic bit [55:0] point(input bit [19:0] x, input bit [19:0] y, inpu
 endfunction
 
 // CASE DATA
+// +cases=DIR reads the case files from DIR in place of tests/cases
+string case_root = "tests/cases/";
 bit [23:0] case_config [0:4095];
 bit [63:0] case_segments [0:1023];
 bit [63:0] case_frames [0:8191];
@@ -637,9 +650,9 @@ task automatic load_motion_case(input string name);
         case_frames[k] = '0;
         case_pulses[k] = '0;
     end
-    $readmemh({"tests/cases/", name, "/segments.hex"}, case_segments);
-    $readmemh({"tests/cases/", name, "/frames.hex"}, case_frames);
-    $readmemh({"tests/cases/", name, "/pulses.hex"}, case_pulses);
+    $readmemh({case_root, name, "/segments.hex"}, case_segments);
+    $readmemh({case_root, name, "/frames.hex"}, case_frames);
+    $readmemh({case_root, name, "/pulses.hex"}, case_pulses);
     if (case_segments[0] == 0 || case_frames[0] == 0) begin
         fail($sformatf("no data for case %s", name));
         finish_run();
@@ -651,7 +664,7 @@ localparam int FAST = 2;          // speed class of 2 units per cycle
 localparam int LASER_SPACING = 6; // units, from the workload settings
 
 task automatic motion_setup();
-    apply_config("tests/cases/workload/config.hex", 1'b0);
+    apply_config({case_root, "workload/config.hex"}, 1'b0);
     reg_write(R_SPEED0 + FAST, 16'h2000);
     jump_limit = 68;
 endtask
@@ -783,7 +796,7 @@ task automatic run_workload();
     real point_cycles;
     watchdog_cycles = 60000;
     load_motion_case("workload");
-    apply_config("tests/cases/workload/config.hex", 1'b0);
+    apply_config({case_root, "workload/config.hex"}, 1'b0);
     start_case(160, hold_cleared);
     compare_case("workload", 1'b1);
 
@@ -810,7 +823,7 @@ task automatic run_pulse_phase();
     longint hold_cleared;
     watchdog_cycles = 40000;
     load_motion_case("pulse_phase");
-    apply_config("tests/cases/pulse_phase/config.hex", 1'b0);
+    apply_config({case_root, "pulse_phase/config.hex"}, 1'b0);
     start_case(0, hold_cleared);
     compare_case("pulse_phase", 1'b1);
 endtask
@@ -820,7 +833,7 @@ task automatic run_corners();
     longint hold_cleared;
     watchdog_cycles = 40000;
     load_motion_case("corners");
-    apply_config("tests/cases/corners/config.hex", 1'b0);
+    apply_config({case_root, "corners/config.hex"}, 1'b0);
     start_case(0, hold_cleared);
     compare_case("corners", 1'b1);
     reg_check(R_STATUS, QUEUE_EMPTY, "STATUS after the corners job");
@@ -831,7 +844,7 @@ task automatic run_long_moves();
     longint hold_cleared;
     watchdog_cycles = 60000;
     load_motion_case("long_moves");
-    apply_config("tests/cases/long_moves/config.hex", 1'b0);
+    apply_config({case_root, "long_moves/config.hex"}, 1'b0);
     start_case(0, hold_cleared);
     compare_case("long_moves", 1'b0);
     reg_check(R_STATUS, QUEUE_EMPTY, "STATUS after the long moves");
@@ -1467,7 +1480,7 @@ bit [63:0] static_c [0:15];
 // Every point of grid C lies inside a cell, so all four corners count in each of the eight banks
 task automatic check_grid_c();
     int count;
-    apply_config("tests/cases/static_points/config_c.hex", 1'b0);
+    apply_config({case_root, "static_points/config_c.hex"}, 1'b0);
     vec_must_be_low = 1'b0;
     reg_write(R_CONTROL, GRID_VALID);
     count = int'(static_c[0]);
@@ -1499,17 +1512,17 @@ task automatic check_pitch();
         pitch_d[k] = '0;
         pitch_e[k] = '0;
     end
-    $readmemh("tests/cases/grid_pitch/points.hex", pitch_points);
-    $readmemh("tests/cases/grid_pitch/segments.hex", pitch_segments);
-    $readmemh("tests/cases/grid_pitch/frames_d.hex", pitch_d);
-    $readmemh("tests/cases/grid_pitch/frames_e.hex", pitch_e);
+    $readmemh({case_root, "grid_pitch/points.hex"}, pitch_points);
+    $readmemh({case_root, "grid_pitch/segments.hex"}, pitch_segments);
+    $readmemh({case_root, "grid_pitch/frames_d.hex"}, pitch_d);
+    $readmemh({case_root, "grid_pitch/frames_e.hex"}, pitch_e);
     count = int'(pitch_points[0]);
     if (count < 4 || pitch_segments[0] != count || pitch_d[0] != count || pitch_e[0] != count) begin
         fail("no grid pitch data");
         finish_run();
     end
     for (int pass = 0; pass < 2; pass++) begin
-        apply_config(pass == 0 ? "tests/cases/grid_pitch/config_d.hex" : "tests/cases/grid_pitch/config_e.hex", 1'b0);
+        apply_config(pass == 0 ? {case_root, "grid_pitch/config_d.hex"} : {case_root, "grid_pitch/config_e.hex"}, 1'b0);
         vec_must_be_low = 1'b0;
         reg_write(R_CONTROL, GRID_VALID);
         for (int k = 1; k <= count; k++) begin
@@ -1583,12 +1596,12 @@ task automatic run_grid();
         grid_a_writes[k] = '0;
         grid_b_writes[k] = '0;
     end
-    $readmemh("tests/cases/static_points/segments.hex", case_segments);
-    $readmemh("tests/cases/static_points/points.hex", case_points);
-    $readmemh("tests/cases/static_points/frames_a.hex", static_a);
-    $readmemh("tests/cases/static_points/frames_b.hex", static_b);
-    $readmemh("tests/cases/static_points/config_a.hex", grid_a_writes);
-    $readmemh("tests/cases/static_points/config_b.hex", grid_b_writes);
+    $readmemh({case_root, "static_points/segments.hex"}, case_segments);
+    $readmemh({case_root, "static_points/points.hex"}, case_points);
+    $readmemh({case_root, "static_points/frames_a.hex"}, static_a);
+    $readmemh({case_root, "static_points/frames_b.hex"}, static_b);
+    $readmemh({case_root, "static_points/config_a.hex"}, grid_a_writes);
+    $readmemh({case_root, "static_points/config_b.hex"}, grid_b_writes);
     if (case_segments[0] < 16 || static_a[0] != case_segments[0] || static_b[0] != case_segments[0] ||
         grid_a_writes[0] == 0 || grid_b_writes[0] == 0) begin
         fail("no static point data");
@@ -1599,9 +1612,9 @@ task automatic run_grid();
         segments_c[k] = '0;
         static_c[k] = '0;
     end
-    $readmemh("tests/cases/static_points/points_c.hex", points_c);
-    $readmemh("tests/cases/static_points/segments_c.hex", segments_c);
-    $readmemh("tests/cases/static_points/frames_c.hex", static_c);
+    $readmemh({case_root, "static_points/points_c.hex"}, points_c);
+    $readmemh({case_root, "static_points/segments_c.hex"}, segments_c);
+    $readmemh({case_root, "static_points/frames_c.hex"}, static_c);
     if (static_c[0] < 4 || points_c[0] != static_c[0] || segments_c[0] != static_c[0]) begin
         fail("no grid C data");
         finish_run();
@@ -1617,7 +1630,7 @@ task automatic run_grid();
     check_grid_c();
 
     // Grid A with GRID_INDEX read back after every point
-    apply_config("tests/cases/static_points/config_a.hex", 1'b1);
+    apply_config({case_root, "static_points/config_a.hex"}, 1'b1);
     vec_must_be_low = 1'b0;
     reg_write(R_CONTROL, GRID_VALID);
     on_b = 1'b0;
@@ -1667,16 +1680,23 @@ task automatic run_grid();
 endtask
 
 // RUN: SPACING
+// Sign-off takes twelve runs at most, so the pulse_phase run plays first in this one, from reset.
 task automatic run_spacing();
     longint hold_cleared;
     bit [15:0] spacing_lo;
     bit [15:0] spacing_hi;
     bit [55:0] position;
-    watchdog_cycles = 60000;
+
+    // Pulse phase from reset
+    run_pulse_phase();
+    chip_reset(10);
+    #(23.3);
+
+    watch(60000, "spacing writes");
     spacing_lo = 16'h0000;
     spacing_hi = 16'h0000;
     load_motion_case("pulse_phase");
-    apply_config("tests/cases/pulse_phase/config.hex", 1'b0);
+    apply_config({case_root, "pulse_phase/config.hex"}, 1'b0);
     for (int k = 1; k <= case_config[0]; k++) begin
         if (case_config[k][22:16] == R_SPACING_LO) spacing_lo = case_config[k][15:0];
         if (case_config[k][22:16] == R_SPACING_HI) spacing_hi = case_config[k][15:0];
@@ -1724,7 +1744,7 @@ task automatic run_intake_range();
     watchdog_cycles = 320000;
     foreach (range_cases[k]) begin
         load_motion_case(range_cases[k]);
-        apply_config({"tests/cases/", range_cases[k], "/config.hex"}, 1'b0);
+        apply_config({case_root, range_cases[k], "/config.hex"}, 1'b0);
         start_case(0, hold_cleared);
         compare_case(range_cases[k], 1'b0);
         reg_check(R_STATUS, QUEUE_EMPTY, $sformatf("STATUS after %s", range_cases[k]));
@@ -1747,10 +1767,169 @@ task automatic run_intake_range();
     reg_check(R_STATUS, QUEUE_EMPTY, "STATUS after the zero-length STOP");
 endtask
 
+// RUN: UNSERVED
+// Release 1.1 refuses a planning write that would leave SPACING below 12, ACCEL at 0 or a SPEED at 0, as it
+// refuses one while BUSY. The run makes the model's list of planning writes, then plays one case for each
+// finding of release 1.0 that the change answers, each from a chip reset.
+bit [63:0] planning_words [0:127];
+
+function automatic string register_name(input bit [6:0] address);
+    case (address)
+        R_ACCEL: return "ACCEL";
+        R_JERK_SHIFT: return "JERK_SHIFT";
+        R_JUNCTION: return "JUNCTION";
+        R_CREEP: return "CREEP";
+        R_SPACING_LO: return "SPACING_LO";
+        R_SPACING_HI: return "SPACING_HI";
+        R_GRID_POINTS: return "GRID_POINTS";
+        R_GRID_SHIFT: return "GRID_SHIFT";
+        default: return address[6:4] == 3'b010 ? $sformatf("SPEED%0d", address[3:0]) : $sformatf("0x%02h", address);
+    endcase
+endfunction
+
+// A write to either half of SPACING is judged on all of SPACING, so both halves are read
+task automatic planning_read(input bit [6:0] address, output bit [31:0] value);
+    bit [15:0] low;
+    bit [15:0] high;
+    if (address == R_SPACING_LO || address == R_SPACING_HI) begin
+        reg_read(R_SPACING_LO, low);
+        reg_read(R_SPACING_HI, high);
+        value = {high, low};
+    end else begin
+        reg_read(address, low);
+        value = {16'h0000, low};
+    end
+endtask
+
+task automatic clear_refused(input string what);
+    reg_write(R_STATUS, CFG_REFUSED);
+    reg_expect(R_STATUS, 16'h0000, CFG_REFUSED, {what, ": CFG_REFUSED cleared by writing 1"});
+endtask
+
+// Planning writes of planning_writes/writes.hex, each read back with STATUS
+task automatic check_planning_writes();
+    bit [6:0] address;
+    bit [15:0] value;
+    bit [31:0] expected;
+    bit [31:0] found;
+    bit [15:0] status;
+    bit refused;
+    int count;
+    for (int k = 0; k < 128; k++) planning_words[k] = '0;
+    $readmemh({case_root, "planning_writes/writes.hex"}, planning_words);
+    count = int'(planning_words[0]);
+    if (count < 20) begin
+        fail("no planning write data");
+        finish_run();
+    end
+    reg_expect(R_STATUS, 16'h0000, CFG_REFUSED | BUSY, "STATUS before the planning writes");
+    for (int k = 1; k <= count; k++) begin
+        refused = planning_words[k][56];
+        address = planning_words[k][54:48];
+        value = planning_words[k][47:32];
+        expected = planning_words[k][31:0];
+        reg_write(address, value);
+        reg_read(R_STATUS, status);
+        planning_read(address, found);
+        if (found != expected || status[1] != refused)
+            fail($sformatf("planning write %0d, %s <= 0x%04h: reads 0x%0h with CFG_REFUSED %0d, model 0x%0h with %0d", k,
+                           register_name(address), value, found, status[1], expected, refused));
+        if (status[1]) clear_refused($sformatf("planning write %0d", k));
+    end
+endtask
+
+// Replay the SPI writes of a case. A word with bit 23 set is a write that the model refuses: the register must
+// keep its value and CFG_REFUSED must be set, which is then cleared.
+task automatic apply_planned_config(input string name);
+    bit [6:0] address;
+    bit [15:0] value;
+    bit [31:0] held;
+    bit [31:0] found;
+    bit [15:0] status;
+    load_config({case_root, name, "/config.hex"});
+    for (int k = 1; k <= case_config[0]; k++) begin
+        address = case_config[k][22:16];
+        value = case_config[k][15:0];
+        if (!case_config[k][23]) begin
+            grid_write(address, value);
+            continue;
+        end
+        reg_expect(R_STATUS, 16'h0000, CFG_REFUSED, $sformatf("%s: STATUS before config word %0d", name, k));
+        planning_read(address, held);
+        reg_write(address, value);
+        reg_read(R_STATUS, status);
+        planning_read(address, found);
+        if (found != held || !status[1]) begin
+            fail($sformatf("%s: %s <= 0x%04h taken, where the model refuses it: reads 0x%0h, before 0x%0h, CFG_REFUSED %0d",
+                           name, register_name(address), value, found, held, status[1]));
+        end
+        if (status[1]) clear_refused(name);
+    end
+    reg_expect(R_STATUS, 16'h0000, CFG_REFUSED, {name, ": STATUS after the writes that the model takes"});
+endtask
+
+// At SPACING 0, as release 1.0 takes it, every running cycle of a LASER segment makes a pulse due, and a
+// zero-length segment runs a single cycle. Each zero-length LASER segment must then give a launch of its own.
+task automatic check_zero_length_launches(input string name);
+    bit [55:0] previous;
+    int points;
+    int launched;
+    previous = point(CENTRE_XY, CENTRE_XY, CENTRE_Z);
+    points = 0;
+    for (int k = 1; k <= int'(case_segments[0]); k++) begin
+        if (case_segments[k][60] && case_segments[k][55:0] == previous) points++;
+        previous = case_segments[k][55:0];
+    end
+    launched = pulse_edges.size() - case_pulse_from;
+    if (launched != points)
+        fail($sformatf("%s: at SPACING 0 the %0d zero-length LASER segments make %0d pulses due, %0d were launched", name,
+                       points, points, launched));
+endtask
+
+task automatic play_unserved_case(input string name);
+    longint hold_cleared;
+    longint rest;
+    bit [31:0] spacing;
+    bit [15:0] status;
+    int frame_count;
+    load_motion_case(name);
+    frame_count = int'(case_frames[0]);
+    watch(40000 + 32 * frame_count, {"case ", name});
+    apply_planned_config(name);
+    start_case(0, hold_cleared);
+    while (frames.size() < case_first_frame + frame_count + 2) @(posedge clk);
+
+    // The last three model frames show the head at rest, so every segment has ended
+    rest = 32 * (frame_count - 3);
+    reg_read(R_STATUS, status);
+    if (status & (BUSY | MOVING)) begin
+        fail($sformatf("%s: STATUS 0x%04h at T0+%0d, where the model is at rest from T0+%0d: a segment never ended", name,
+                       status, cycle - case_t0, rest));
+        return;
+    end
+    planning_read(R_SPACING_LO, spacing);
+    if (spacing == 0 && name == "zero_spacing_merge") check_zero_length_launches(name);
+    compare_case(name, 1'b0);
+    reg_check(R_STATUS, QUEUE_EMPTY, {"STATUS after ", name});
+endtask
+
+task automatic run_unserved();
+    string cases [] = '{"zero_spacing_stall", "zero_spacing_merge", "fast_entry", "creep_entry"};
+    error_limit = 64;
+    watch(150000, "planning writes");
+    check_planning_writes();
+    foreach (cases[k]) begin
+        chip_reset(10);
+        #(23.3);
+        play_unserved_case(cases[k]);
+    end
+endtask
+
 // RUN SELECTION
 initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("cases=%s", case_root)) case_root = {case_root, "/"};
     dump = $test$plusargs("dump");
     for (int gx = 0; gx < 43; gx++) begin
         for (int gy = 0; gy < 43; gy++) begin
@@ -1779,6 +1958,7 @@ initial begin
         "grid": run_grid();
         "spacing": run_spacing();
         "intake_range": run_intake_range();
+        "unserved": run_unserved();
         default: fail($sformatf("unknown test %s", test));
     endcase
     wait_frames(2);
