@@ -133,12 +133,14 @@ Clocks and resets
 The constraints carry 250 ps of setup and 50 ps of hold uncertainty on
 every clock, with 5% OCV. ``head_clk`` and ``laser_clk`` leave toggle flops
 on ``clk`` through the same 30 mA pads as the data. Both are low after reset,
-rise at the first ``clk`` edge after ``rst_n`` is released and then toggle on
-every ``clk`` edge.
+rise at the third ``clk`` edge after ``rst_n`` rises, the first after the
+core's reset synchronizer releases, and then toggle on every ``clk`` edge.
 
 ``rst_n`` is asserted asynchronously and clears the whole chip. The core is
 released two ``clk`` edges after ``rst_n`` rises and the vector port two
 ``vec_clk`` edges after it, so both clocks must run at the release.
+``vec_clk`` must run at 50 MHz while ``VEC_RESET`` or ``CORE_FLUSH`` is set
+and while BIST runs.
 ``spi_cs_n`` must be high while ``rst_n`` rises. ``test_mode`` and
 ``scan_en`` must be held low in normal use.
 
@@ -451,8 +453,8 @@ are not compared.
 Memory BIST runs in the functional mode and is started over SPI by writing
 0x0010 to ``CONTROL``. March C- then runs on all nine SRAMs at once in about
 5,200 ``clk`` cycles (43 us). Meanwhile ``vec_ready`` is low, pulses stop,
-the head holds its position and grid writes are refused. ``STATUS`` and
-``BIST_MAP`` report the result:
+the head holds its position and ``GRID_DY`` and ``GRID_DZ`` writes are
+refused. ``STATUS`` and ``BIST_MAP`` report the result:
 
 .. list-table::
    :header-rows: 1

@@ -39,7 +39,8 @@ All signal pads are 3.3 V I/O cells. Outputs use ``sg13g2_IOPadOut30mA``.
    * - ``vec_clk``
      - in
      -
-     - vector port clock, 50 MHz, asynchronous to ``clk``
+     - vector port clock, 50 MHz, asynchronous to ``clk``; see Resets for
+       when it must run
    * - ``vec_valid``
      - in
      - vec_clk
@@ -95,8 +96,9 @@ All signal pads are 3.3 V I/O cells. Outputs use ``sg13g2_IOPadOut30mA``.
      - fine-delay code, valid while ``laser_fire`` is high; with
        ``test_mode`` high, bit i (0 to 3) is the scan-out of chain i + 4
 
-``head_clk`` and ``laser_clk`` are low after reset and rise at the first
-``clk`` edge after ``rst_n`` is released, then toggle on every ``clk`` edge.
+``head_clk`` and ``laser_clk`` are low after reset and rise at the third
+``clk`` edge after ``rst_n`` rises, the first after the core's reset
+synchronizer releases, then toggle on every ``clk`` edge.
 A ``clk`` edge at which ``head_clk`` rises is called a half-rate edge below.
 Every head-link and laser output changes only just after a half-rate edge and
 is sampled by the board at the next rising edge of its forwarded clock.
@@ -321,7 +323,9 @@ Registers
 
 Reads of an unlisted address, and of a write-only register, return 0. Writes
 to them are ignored. Values outside a field's stated range are clamped to the
-range (``GRID_POINTS`` to 3..43, ``GRID_SHIFT`` to 14..19).
+range (``GRID_POINTS`` to 3..43, ``GRID_SHIFT`` to 14..19). Bits outside a
+register's fields are ignored on write and read as 0, and a clamp applies to
+the field's value (``GRID_POINTS`` written as 0xFF05 reads 0x0005).
 
 Planning registers are written only while the motion pipeline is idle
 (``STATUS.BUSY`` clear), and only with values that the pipeline can serve. A
@@ -344,8 +348,10 @@ refused, so the register holds a mix of the old and new halves (writing
 
 ``GRID_INDEX`` advances after each ``GRID_DZ`` write: ``gx`` counts up, and
 after ``GRID_POINTS - 1`` it returns to 0 and ``gy`` counts up. Grid data
-writes are accepted during motion and take effect within one frame. Grid
-writes during memory BIST are refused and set ``STATUS.GRID_REFUSED``.
+writes are accepted during motion and take effect within one frame. During
+memory BIST, writes of ``GRID_DY`` and ``GRID_DZ`` are refused: nothing is
+stored, ``GRID_INDEX`` does not advance, and ``STATUS.GRID_REFUSED`` is set.
+Writes of ``GRID_INDEX`` and ``GRID_DX`` are taken.
 
 ``STATUS`` bits marked W1C are cleared by writing 1. If the core sets such a
 bit in the same cycle, the bit stays set. ``BIST_DONE`` and ``BIST_FAIL`` are
@@ -418,9 +424,10 @@ Resets
 ``VEC_RESET`` and ``CORE_FLUSH`` are level bits: each holds its reset, with
 ``vec_ready`` low, until the host clears it. Before clearing either, the host
 must withdraw any word it was offering and start again with word 0 of a
-record, because the receiver restarts at word 0. After ``CORE_FLUSH`` the
-last sampled position becomes the start of the next segment, so motion resumes
-from where the head stopped.
+record, because the receiver restarts at word 0. ``vec_clk`` must run at
+50 MHz while ``VEC_RESET`` or ``CORE_FLUSH`` is set and while BIST runs. After
+``CORE_FLUSH`` the last sampled position becomes the start of the next
+segment, so motion resumes from where the head stopped.
 
 Motion
 ------
@@ -463,14 +470,19 @@ to the previous end point:
   ``D = (AL * q) >> 16`` with ``q = floor((L << 32) / (vc << (k + 1)))``;
   then ``D = min(D, 0xFFFFFF)``.
 
-The intake takes a new segment every 10 cycles at most.
+The intake takes a new segment every 10 cycles at most. It holds one
+finished segment at a time, the waiting segment that the planner's tail can
+take. The edge at which a segment becomes waiting is free within this rate:
+at least 10 cycles after the edge at which the segment before it did, and at
+least one cycle after the edge at which the planner took that one.
 
 Planner
 ~~~~~~~
 
-The planner is a chain of cells, cell 0 at the head. Each valid cell holds
-one segment's ``L``, ``vc``, ``cap2``, ``D``, flags and its squared entry
-velocity ``e``. Every cycle, every cell except a running head computes
+The planner is a chain of cells, cell 0 at the head. The chain has 16 cells.
+Each valid cell holds one segment's ``L``, ``vc``, ``cap2``, ``D``, flags and
+its squared entry velocity ``e``. Every cycle, every cell except a running
+head computes
 
 ``e' = min(cap2, bwd, fwd)``, where ``bwd = e[i+1] + D[i]`` if cell ``i+1`` is
 valid and cell ``i`` is not a STOP segment, else ``D[i]``; and
@@ -493,10 +505,11 @@ Profile generator
 
 The generator executes the head cell. Motion starts at a cycle at which the
 frame counter is 0 (see Head link), when ``HOLD`` is clear, ``GRID_VALID`` is
-set, the head cell is valid, no cell's ``e`` changed and no cell moved at
-the edge that began that cycle, and either the planner is full or the queue
-and intake hold nothing. These conditions are taken in the cycle before the
-start edge.
+set, the head cell is valid, no planner cell's ``e``, compared position by
+position, changed at the edge that began that cycle (a move that leaves every
+position's ``e`` as it was is no change), and either the planner is full or
+the queue and intake hold nothing. These conditions are taken in the cycle
+before the start edge.
 From then on, cycle by cycle, with ``A`` the acceleration limit,
 ``amax = A << 8``, ``j = max(amax >> k, 1)`` and ``exit2`` the head's exit
 target (``e`` of cell 1, or 0 if cell 1 is empty or the head is a STOP

@@ -282,11 +282,13 @@ A reset of one domain alone acts as follows:
 ``VEC_RESET`` and ``CORE_FLUSH`` are level bits. Each holds its clear, with
 ``vec_ready`` low, until the host clears it, and the host must start again
 with word 0 of a record. Both sides of ``vec_fifo`` stay in clear while the
-bit is set, which lets the two pointers agree before ``vec_ready`` rises. No
-port accepts a transfer while the logic behind it is in reset. With ``test_mode``
-high the synchronizers are bypassed and ``rst_n`` drives all resets directly.
-The outcome at the ports is listed in the Vireo-GSC interface, section
-"Resets".
+bit is set, which lets the two pointers agree before ``vec_ready`` rises. This
+rests on ``vec_clk`` running while the bit is set: the receiver and the write
+side take the clear only at ``vec_clk`` edges, and the read side leaves it as
+soon as the bit is cleared. No port accepts a transfer while the logic
+behind it is in reset. With ``test_mode`` high the synchronizers are bypassed
+and ``rst_n`` drives all resets directly. The outcome at the ports is listed
+in the Vireo-GSC interface, section "Resets".
 
 Modes
 -----
@@ -723,9 +725,10 @@ collar registers and compares next to its SRAM, and only pass, fail and done
 travel to the controller, which SPI reads as ``STATUS`` and ``BIST_MAP``.
 BIST overwrites the queue and the grids, so the controller holds the core
 flush for the whole run. ``vec_ready`` stays low, pulses stop, the head holds
-its position and SPI grid writes are refused. After BIST the queue is empty
-and ``GRID_VALID`` is clear until the host reloads the grids. ``rst_n`` also
-clears ``GRID_VALID``. Memory BIST must pass on the final netlist.
+its position and SPI writes of ``GRID_DY`` and ``GRID_DZ`` are refused. After
+BIST the queue is empty and ``GRID_VALID`` is clear until the host reloads the
+grids. ``rst_n`` also clears ``GRID_VALID``. Memory BIST must pass on the
+final netlist.
 
 RTL freeze
 ----------
@@ -1074,8 +1077,8 @@ writes and the frames and pulses that must follow. The testbench
   and records stay aligned.
 * ``mbist``: BIST started mid-stream, then grid reload and resume. BIST
   passes, and meanwhile ``vec_ready`` is low, no pulse fires, the head holds
-  and grid writes are refused. The queue is left empty and ``GRID_VALID``
-  clear.
+  and a ``GRID_DY`` write is refused. The queue is left empty and
+  ``GRID_VALID`` clear.
 * ``grid``: power-up without grids, grid load, writes during motion and cells
   at the grid edges. The head shows the uncorrected centre after ``rst_n``
   and holds its position, with ``vec_ready`` low, while ``GRID_VALID`` is
