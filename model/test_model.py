@@ -292,6 +292,54 @@ class UnservedTest(unittest.TestCase):
                 previous = index
 
 
+class EntryTest(unittest.TestCase):
+    # Motion raises on an entry above the planned e, so a run is the check
+    def test_stop_and_reversal_entries(self):
+        for name, (config, grid, records) in gen_cases.entry_cases().items():
+            result = Motion(config, grid, records).run()
+            self.assertEqual(len(result.entries), 1, name)
+            _, entry, planned = result.entries[0]
+            self.assertTrue((entry * entry) >> 16 <= planned
+                            or entry <= config.creep, name)
+
+    def test_random_jobs_within_plan(self):
+        rng = random.Random(0x5E9)
+        finished = 0
+        for _ in range(24):
+            accel = max(int(2 ** rng.uniform(6, 16)) & 0xFFFF, 1)
+            config = Config(accel=accel, jerk_shift=rng.randint(0, 12),
+                            junction=rng.randrange(0x10000),
+                            creep=rng.randint(0x100, 0x2000),
+                            spacing=rng.randint(12, 1 << 22),
+                            speed=[rng.randint(1, 0xFFFF) for _ in range(16)])
+            position = list(FIELD_CENTRE)
+            records = []
+            count = rng.randint(1, 5)
+            for index in range(count):
+                scale = rng.choice((50, 500, 5000, 50000))
+                delta = [rng.randint(-scale, scale), rng.randint(-scale, scale),
+                         rng.randint(-scale // 8, scale // 8)]
+                if index and rng.random() < 0.3:
+                    delta = [-d for d in last]
+                last = delta
+                limits = (0xFFFFF, 0xFFFFF, 0xFFFF)
+                position = [min(max(p + d, 0), top)
+                            for p, d, top in zip(position, delta, limits)]
+                records.append(encode_record(
+                    *position, rng.randrange(16), laser=rng.random() < 0.5,
+                    stop=index == count - 1 or rng.random() < 0.3))
+            try:
+                Motion(config, Grid(3, 19, lambda gx, gy: (0, 0, 0)),
+                       records).run(max_cycles=300000)
+            except RuntimeError as error:
+                # Only a start too close to a frame boundary or a job too slow
+                # for the cycle limit may end a run early
+                self.assertNotIn("entered", str(error))
+                continue
+            finished += 1
+        self.assertGreater(finished, 15)
+
+
 class FrameTest(unittest.TestCase):
     def test_checksum_clears_word(self):
         for word in case_result("corners")[2].frames:

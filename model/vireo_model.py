@@ -8,6 +8,7 @@ MASK16 = 0xFFFF
 MASK20 = 0xFFFFF
 MASK24 = 0xFFFFFF
 LU_LIMIT = (1 << 21) - 1
+DECISION_STAGES = 4
 
 FIELD_CENTRE = (0x80000, 0x80000, 0x8000)
 AXIS_WIDTHS = (20, 20, 16)
@@ -67,7 +68,18 @@ class Config:
 
     @property
     def amax(self):
-        return self.accel << 8
+        # Rounded down to a multiple of 2^k, so that a jerk ramp between 0 and
+        # amax takes exactly 2^k cycles.
+        full = self.accel << 8
+        if full >> self.jerk_shift:
+            return (full >> self.jerk_shift) << self.jerk_shift
+        return full
+
+    @property
+    def brake_margin(self):
+        # Velocity that five more cycles of rising acceleration can add
+        amax, jerk, k = self.amax, self.jerk, self.jerk_shift
+        return ((5 * amax + 15 * jerk + ((5 * jerk) << k >> 1)) >> 16) + 3
 
     @property
     def jerk(self):
@@ -425,6 +437,7 @@ class Result:
         self.laser = []
         self.max_vv = 0
         self.trace = []
+        self.entries = []
 
 
 def mark_summary(marks, spacing):
@@ -472,7 +485,7 @@ class Motion:
         held = self.start
         running = True
         s = v = a = 0
-        stages = [None, None, None]
+        stages = [None] * DECISION_STAGES
         r = -spacing
         last_change = -CELLS
         segment_start = 0
@@ -536,14 +549,16 @@ class Motion:
             exit2 = planner.exit2()
             decision = stages.pop(0)
             vv = v >> 16
-            lu = min(vv + ((max(a, 0) << k) >> 17), LU_LIMIT)
+            rise = (max(a, 0) << k) >> 17
+            lu = min(vv + rise, LU_LIMIT)
             ld = max(vv - ((max(-a, 0) << k) >> 17), 0)
-            er = max(length16 - s - (lu << k), 0)
-            sq = min((lu * lu) >> 16, MASK24)
-            env = min(exit2 + ((accel * er) >> 23), MASK24)
+            lb = min(vv + rise + config.brake_margin, vc)
+            er = max(length16 - s - (lb << (k + 1)) - 5 * lb, 0)
+            sq = min((lb * lb) >> 16, MASK24)
+            env = min(exit2 + (((amax >> 8) * er) >> 23), MASK24)
             stages.append((sq > env, lu < vc, ld > vc))
 
-            # A start clears the stages, so cycles 0 to 2 take no decision.
+            # A start clears the stages, so cycles 0 to 3 take no decision.
             # Stages that carry exit2 = vc = 0 brake there instead, which the
             # creep clamp makes identical.
             brake, up, down = decision if decision else (False, False, False)
@@ -574,6 +589,17 @@ class Motion:
                 v_next, a_next = low, 0
             elif v_next > high:
                 v_next, a_next = high, 0
+
+            # Entry check: a segment is entered no faster than its planned e
+            # allows, or at the creep floor.
+            if head_done and not stopping:
+                entry = v_next >> 16
+                if ((entry * entry) >> 16) > follower.e and entry > low >> 16:
+                    raise RuntimeError(
+                        "segment entered at vv %d (squared %d) against e = %d "
+                        "at cycle %d" % (entry, (entry * entry) >> 16,
+                                         follower.e, t))
+                result.entries.append((t, entry, follower.e))
 
             # Position
             # A step that crosses into the next segment carries at most that
@@ -638,7 +664,7 @@ class Motion:
             s, v, a = s_next, v_next, a_next
             if stopping:
                 running = False
-                stages = [None, None, None]
+                stages = [None] * DECISION_STAGES
                 # The head holds the end point of the segment that stopped
                 held = segment.end
                 result.stops.append(t)

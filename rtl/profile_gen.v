@@ -44,11 +44,21 @@ module profile_gen (
   reg signed [25:0] dec_limit;              // a below this saturates a - j at -amax
   reg signed [25:0] amax_neg;
   reg signed [25:0] jerk_neg_limit;
-  reg [35:0] lu_cap;                        // largest lu, shifted by k
+  reg [15:0] accel_ramp;                    // amax >> 8 after rounding
+  reg [26:0] drift;                         // (5 amax + 15 j + (5 j << k >> 1)) >> 16
+  reg [20:0] margin;                        // drift + 3, saturated
 
-  wire [23:0] amax_in = {cfg_accel, 8'd0};
-  wire [23:0] jerk_shifted = amax_in >> cfg_jerk_shift;
+  // amax is rounded down to a multiple of 2^k, so that a jerk ramp between 0
+  // and amax takes exactly 2^k cycles, which the braking reserve counts on.
+  wire [23:0] amax_full = {cfg_accel, 8'd0};
+  wire [23:0] jerk_shifted = amax_full >> cfg_jerk_shift;
   wire [23:0] jerk_in = (jerk_shifted == 24'd0) ? 24'd1 : jerk_shifted;
+  wire [23:0] amax_in = (jerk_shifted == 24'd0) ? amax_full : jerk_shifted << cfg_jerk_shift;
+
+  wire [42:0] jerk_five = {17'd0, jerk, 2'd0} + {19'd0, jerk};
+  wire [42:0] drift_in = {17'd0, amax, 2'd0} + {19'd0, amax} + {15'd0, jerk, 4'd0} - {19'd0, jerk} +
+                         ((jerk_five << cfg_jerk_shift) >> 1);
+  wire [26:0] margin_sum = drift + 27'd3;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,7 +68,9 @@ module profile_gen (
       dec_limit <= 26'sd1;
       amax_neg <= 26'sd0;
       jerk_neg_limit <= -26'sd1;
-      lu_cap <= 36'd0;
+      accel_ramp <= 16'd0;
+      drift <= 27'd0;
+      margin <= 21'd0;
     end else begin
       amax <= amax_in;
       jerk <= jerk_in;
@@ -66,7 +78,9 @@ module profile_gen (
       dec_limit <= $signed({2'b00, jerk_in}) - $signed({2'b00, amax_in});
       amax_neg <= -$signed({2'b00, amax_in});
       jerk_neg_limit <= -$signed({2'b00, jerk_in});
-      lu_cap <= {15'd0, 21'h1FFFFF} << cfg_jerk_shift;
+      accel_ramp <= amax_in[23:8];
+      drift <= drift_in[42:16];
+      margin <= (|margin_sum[26:21]) ? 21'h1FFFFF : margin_sum[20:0];
     end
   end
 
@@ -76,7 +90,6 @@ module profile_gen (
   // cycle. This keeps the jerk adders and the shifts by k off both paths.
   reg [35:0] v;
   reg signed [37:0] rem;                    // (L << 16) - s
-  reg [34:0] vv_k;                          // vv << k
   reg signed [25:0] a_plus;                 // a + j
   reg signed [25:0] a_minus;                // a - j
   reg a_neg;
@@ -85,7 +98,6 @@ module profile_gen (
   reg pos_to_zero;                          // a - j below 0
   reg neg_to_zero;                          // a + j above 0
   reg [21:0] rise;                          // max(a, 0) << k >> 17
-  reg [36:0] rise_k;                        // rise << k
   reg [22:0] fall;                          // min(a, 0) >> (17 - k), arithmetic
   reg fall_round;                           // bits shifted out of fall
   reg brake;
@@ -152,8 +164,6 @@ module profile_gen (
   wire [19:0] high_now = seg_next ? cell1_vc : head_vc;
   wire v_clamp = v_under | v_over;
   wire [35:0] v_next = v_under ? {low_now, 16'd0} : (v_over ? {high_now, 16'd0} : v_sum);
-  wire [34:0] vv_k_next = v_under ? {15'd0, low_now} << cfg_jerk_shift :
-                          (v_over ? {15'd0, high_now} << cfg_jerk_shift : {15'd0, v_sum[35:16]} << cfg_jerk_shift);
 
   // NEXT ACCELERATION
   wire signed [25:0] jerk_signed = {2'b00, jerk};
@@ -162,7 +172,6 @@ module profile_gen (
   wire [21:0] jerk_rise = jerk_neg ? 22'd0 : a_jerk[23:2] >> (drop - 5'd2);
   wire signed [22:0] jerk_fall = jerk_neg ? $signed(a_jerk[24:2]) >>> (drop - 5'd2) : 23'sd0;
   wire [23:0] rise_mask = {24{1'b1}} << drop;
-  wire [36:0] jerk_rise_k = jerk_neg ? 37'd0 : {a_jerk[23:0] & rise_mask, 13'd0} >> {drop - 5'd2, 1'b0};
   wire jerk_round = jerk_neg & |(a_jerk[23:0] & ~rise_mask);
 
   // REMAINING DISTANCE
@@ -196,41 +205,21 @@ module profile_gen (
   wire keep = running & ~flush;
 
   // DECISION STAGE 1
-  // Both choices of lu << k are subtracted in parallel, which keeps the clamp
-  // of lu off the carry chain of er. Since s stays below max(L << 16, 2^20),
-  // er fits 38 bits with its sign, and the sign is applied after the product.
+  // lb bounds the velocity that the motion can still reach if it brakes from
+  // the fifth update on: the rise of the present acceleration, the drift of
+  // five more updates that raise it, and never above vc.
   wire [23:0] lu_sum = {4'd0, vv} + {2'd0, rise};
-  wire lu_over = |lu_sum[23:21];
-  wire [20:0] lu = lu_over ? 21'h1FFFFF : lu_sum[20:0];
   wire up = lu_sum < {4'd0, head_vc};
 
   wire [23:0] ld_diff = {4'd0, vv} + {fall[22], fall} + {23'd0, fall_round};
   wire down = $signed(ld_diff) > $signed({4'd0, head_vc});
 
-  // The subtrahends are inverted and reduced in carry-save form by hand, so
-  // synthesis sees one two-input adder per choice rather than a chain.
-  wire [37:0] left_a = {1'b0, len_fixed};
-  wire [37:0] left_b = ~{1'b0, s};
-  wire [37:0] left_c = ~{3'd0, vv_k};
-  wire [37:0] left_d = ~{1'b0, rise_k};
-  wire [37:0] left_e = ~{2'd0, lu_cap};
-  wire [37:0] row_sum = left_a ^ left_b ^ left_c;
-  wire [37:0] row_carry = {(left_a[36:0] & left_b[36:0]) | (left_a[36:0] & left_c[36:0]) |
-                           (left_b[36:0] & left_c[36:0]), 1'b1};
-  wire [37:0] free_sum = row_sum ^ row_carry ^ left_d;
-  wire [37:0] free_carry = {(row_sum[36:0] & row_carry[36:0]) | (row_sum[36:0] & left_d[36:0]) |
-                            (row_carry[36:0] & left_d[36:0]), 1'b1};
-  wire [37:0] capped_sum = left_a ^ left_b ^ left_e;
-  wire [37:0] capped_carry = {(left_a[36:0] & left_b[36:0]) | (left_a[36:0] & left_e[36:0]) |
-                              (left_b[36:0] & left_e[36:0]), 1'b1};
-  wire [37:0] er_free = free_sum + free_carry + {37'd0, 1'b1};
-  wire [37:0] er_capped = capped_sum + capped_carry + {37'd0, 1'b1};
-  wire [37:0] er = lu_over ? er_capped : er_free;
+  wire [23:0] lb_sum = lu_sum + {3'd0, margin};
+  wire [19:0] lb = (lb_sum < {4'd0, head_vc}) ? lb_sum[19:0] : head_vc;
 
   reg pipe1;
-  reg [20:0] lu1;
-  reg [36:0] er1;
-  reg er_neg1;
+  reg [19:0] lb1;
+  reg signed [37:0] rem1;
   reg [23:0] exit1;
   reg up1;
   reg down1;
@@ -238,17 +227,15 @@ module profile_gen (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe1 <= 1'b0;
-      lu1 <= 21'd0;
-      er1 <= 37'd0;
-      er_neg1 <= 1'b0;
+      lb1 <= 20'd0;
+      rem1 <= 38'sd0;
       exit1 <= 24'd0;
       up1 <= 1'b0;
       down1 <= 1'b0;
     end else begin
       pipe1 <= keep;
-      lu1 <= lu;
-      er1 <= er[36:0];
-      er_neg1 <= er[37];
+      lb1 <= lb;
+      rem1 <= rem;
       exit1 <= exit2;
       up1 <= up;
       down1 <= down;
@@ -256,65 +243,100 @@ module profile_gen (
   end
 
   // DECISION STAGE 2
-  // Partial products only, summed in the next stage. A lu of 2^20 or more
-  // saturates sq, so the square is taken of the low 20 bits in 10-bit pieces.
+  // er = rem - (lb << (k + 1)) - 5 lb keeps back two jerk ramps and five
+  // cycles at lb. The square of lb is taken in 10-bit pieces.
+  wire [38:0] reserve_ramp = {19'd0, lb1} << (cfg_jerk_shift + 4'd1);
+  wire signed [38:0] er = $signed({rem1[37], rem1}) - $signed(reserve_ramp) -
+                          $signed({17'd0, lb1, 2'd0}) - $signed({19'd0, lb1});
+
   reg pipe2;
-  reg [28:0] env_low;
-  reg [28:0] env_mid;
-  reg [26:0] env_high;
-  reg env_zero;
+  reg [36:0] er2;
+  reg er_neg2;
   reg [19:0] sq_high;
   reg [19:0] sq_cross;
   reg [19:0] sq_low;
-  reg sq_sat;
-  reg [23:0] exit2_held;
+  reg [23:0] exit2_q;
   reg up2;
   reg down2;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe2 <= 1'b0;
-      env_low <= 29'd0;
-      env_mid <= 29'd0;
-      env_high <= 27'd0;
-      env_zero <= 1'b0;
+      er2 <= 37'd0;
+      er_neg2 <= 1'b0;
       sq_high <= 20'd0;
       sq_cross <= 20'd0;
       sq_low <= 20'd0;
-      sq_sat <= 1'b0;
-      exit2_held <= 24'd0;
+      exit2_q <= 24'd0;
       up2 <= 1'b0;
       down2 <= 1'b0;
     end else begin
       pipe2 <= keep & pipe1;
-      env_low <= cfg_accel * er1[12:0];
-      env_mid <= cfg_accel * er1[25:13];
-      env_high <= cfg_accel * er1[36:26];
-      env_zero <= er_neg1;
-      sq_high <= lu1[19:10] * lu1[19:10];
-      sq_cross <= lu1[19:10] * lu1[9:0];
-      sq_low <= lu1[9:0] * lu1[9:0];
-      sq_sat <= lu1[20];
-      exit2_held <= exit1;
+      er2 <= er[36:0];
+      er_neg2 <= er[38];
+      sq_high <= lb1[19:10] * lb1[19:10];
+      sq_cross <= lb1[19:10] * lb1[9:0];
+      sq_low <= lb1[9:0] * lb1[9:0];
+      exit2_q <= exit1;
       up2 <= up1;
       down2 <= down1;
     end
   end
 
   // DECISION STAGE 3
+  // Partial products of the braking term, summed in the next stage
+  reg pipe3;
+  reg [28:0] env_low;
+  reg [28:0] env_mid;
+  reg [26:0] env_high;
+  reg env_zero;
+  reg [19:0] sq_high3;
+  reg [19:0] sq_cross3;
+  reg [19:0] sq_low3;
+  reg [23:0] exit3;
+  reg up3;
+  reg down3;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe3 <= 1'b0;
+      env_low <= 29'd0;
+      env_mid <= 29'd0;
+      env_high <= 27'd0;
+      env_zero <= 1'b0;
+      sq_high3 <= 20'd0;
+      sq_cross3 <= 20'd0;
+      sq_low3 <= 20'd0;
+      exit3 <= 24'd0;
+      up3 <= 1'b0;
+      down3 <= 1'b0;
+    end else begin
+      pipe3 <= keep & pipe2;
+      env_low <= accel_ramp * er2[12:0];
+      env_mid <= accel_ramp * er2[25:13];
+      env_high <= accel_ramp * er2[36:26];
+      env_zero <= er_neg2;
+      sq_high3 <= sq_high;
+      sq_cross3 <= sq_cross;
+      sq_low3 <= sq_low;
+      exit3 <= exit2_q;
+      up3 <= up2;
+      down3 <= down2;
+    end
+  end
+
+  // DECISION STAGE 4
   // The compare is folded into the sums: with E = exit2 + ((A * er) >> 23),
-  // or exit2 alone for a negative er, brake is sq > E, and E needs no
-  // saturation because sq never exceeds 0xFFFFFF. Only the carries out of the
-  // fraction bits are kept from the low parts.
+  // or exit2 alone for a negative er, brake is sq > E. Since lb is below
+  // 2^20, sq stays below 2^24 and E needs no saturation. Only the carries out
+  // of the fraction bits are kept from the low parts.
   wire env_carry = ({1'b0, env_low[22:0]} + {1'b0, env_mid[9:0], 13'd0}) > 24'h7FFFFF;
   wire [30:0] env_part = env_zero ? 31'd0 :
                          {25'd0, env_low[28:23]} + {12'd0, env_mid[28:10]} + {1'b0, env_high, 3'd0} +
                          {30'd0, env_carry};
-  wire sq_carry = ({1'b0, sq_cross[4:0], 11'd0} + {1'b0, sq_low[15:0]}) > 17'h0FFFF;
-  wire sq_above = $signed({8'd0, sq_high, 4'd0} + {17'd0, sq_cross[19:5]} + {28'd0, sq_low[19:16]} +
-                          {31'd0, sq_carry} - {8'd0, exit2_held} - {1'b0, env_part}) > 0;
-  wire sat_above = $signed({8'd0, exit2_held} + {1'b0, env_part}) < 32'sh00FFFFFF;
-  wire brake_next = sq_sat ? sat_above : sq_above;
+  wire sq_carry = ({1'b0, sq_cross3[4:0], 11'd0} + {1'b0, sq_low3[15:0]}) > 17'h0FFFF;
+  wire brake_next = $signed({8'd0, sq_high3, 4'd0} + {17'd0, sq_cross3[19:5]} + {28'd0, sq_low3[19:16]} +
+                            {31'd0, sq_carry} - {8'd0, exit3} - {1'b0, env_part}) > 0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -322,9 +344,9 @@ module profile_gen (
       speed_up <= 1'b0;
       slow_down <= 1'b0;
     end else begin
-      brake <= keep & pipe2 & brake_next;
-      speed_up <= keep & pipe2 & up2;
-      slow_down <= keep & pipe2 & down2;
+      brake <= keep & pipe3 & brake_next;
+      speed_up <= keep & pipe3 & up3;
+      slow_down <= keep & pipe3 & down3;
     end
   end
 
@@ -366,7 +388,6 @@ module profile_gen (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      vv_k <= 35'd0;
       a_plus <= 26'sd1;
       a_minus <= -26'sd1;
       a_neg <= 1'b0;
@@ -375,11 +396,9 @@ module profile_gen (
       pos_to_zero <= 1'b1;
       neg_to_zero <= 1'b1;
       rise <= 22'd0;
-      rise_k <= 37'd0;
       fall <= 23'd0;
       fall_round <= 1'b0;
     end else begin
-      vv_k <= clear ? 35'd0 : vv_k_next;
       if (zero_next) begin
         a_plus <= jerk_signed;
         a_minus <= jerk_neg_limit;
@@ -389,7 +408,6 @@ module profile_gen (
         pos_to_zero <= 1'b1;
         neg_to_zero <= 1'b1;
         rise <= 22'd0;
-        rise_k <= 37'd0;
         fall <= 23'd0;
         fall_round <= 1'b0;
       end else begin
@@ -401,7 +419,6 @@ module profile_gen (
         pos_to_zero <= a_jerk < jerk_signed;
         neg_to_zero <= a_jerk > jerk_neg_limit;
         rise <= jerk_rise;
-        rise_k <= jerk_rise_k;
         fall <= jerk_fall;
         fall_round <= jerk_round;
       end
