@@ -33,6 +33,7 @@ module cfg_regs (
 
     output         flush,
     output         vec_clear,
+    output         vec_open,
     output         hold,
     output         grid_valid,
     output         bist_start,
@@ -119,28 +120,41 @@ module cfg_regs (
                        | ((wr_addr == ADDR_ACCEL) & data_zero)
                        | ((wr_addr[6:4] == 3'b010) & data_zero);
 
-    wire cfg_refuse    = write & planning_addr & (busy | unserved);
+    reg  grid_valid_q;
+    reg  bist_request_q;
+
+    // A CONTROL write that would clear a set GRID_VALID while the pipeline is
+    // busy is refused, unless it flushes the pipeline or starts BIST, because
+    // the head link stops following the motion without it.
+    wire write_control = write & (wr_addr == ADDR_CONTROL);
+    wire control_refuse = write_control & busy & grid_valid_q & ~wr_data[2] & ~wr_data[1] & ~wr_data[4];
+    wire control_take  = write_control & ~control_refuse;
+
+    wire cfg_refuse    = (write & planning_addr & (busy | unserved)) | control_refuse;
     wire plan_write    = write & ~busy & ~unserved;
     wire grid_write    = write & ((wr_addr == ADDR_GRID_DY) | (wr_addr == ADDR_GRID_DZ));
-    wire grid_refuse   = grid_write & bist_running;
+    wire grid_refuse   = grid_write & (bist_running | bist_request_q);
 
-    wire write_control = write & (wr_addr == ADDR_CONTROL);
     wire write_status  = write & (wr_addr == ADDR_STATUS);
-    wire write_dy      = grid_write & ~bist_running & (wr_addr == ADDR_GRID_DY);
-    wire write_dz      = grid_write & ~bist_running & (wr_addr == ADDR_GRID_DZ);
+    wire write_dy      = grid_write & ~grid_refuse & (wr_addr == ADDR_GRID_DY);
+    wire write_dz      = grid_write & ~grid_refuse & (wr_addr == ADDR_GRID_DZ);
 
     // CONTROL
 
     reg vec_reset_q;
     reg core_flush_q;
-    reg grid_valid_q;
     reg hold_q;
-    reg bist_start_q;
     reg bist_running_d;
     reg flush_q;
     reg vec_clear_q;
+    reg vec_open_q;
 
     wire bist_end = bist_running_d & ~bist_running;
+
+    wire vec_reset_next    = control_take ? wr_data[0] : vec_reset_q;
+    wire core_flush_next   = control_take ? wr_data[1] : core_flush_q;
+    wire grid_valid_next   = bist_end ? 1'b0 : ((control_take & ~bist_running) ? wr_data[2] : grid_valid_q);
+    wire bist_request_next = (bist_request_q | (control_take & wr_data[4])) & ~bist_running;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -148,12 +162,13 @@ module cfg_regs (
             core_flush_q   <= 1'b0;
             grid_valid_q   <= 1'b0;
             hold_q         <= 1'b0;
-            bist_start_q   <= 1'b0;
+            bist_request_q <= 1'b0;
             bist_running_d <= 1'b0;
             flush_q        <= 1'b0;
             vec_clear_q    <= 1'b0;
+            vec_open_q     <= 1'b0;
         end else begin
-            if (write_control) begin
+            if (control_take) begin
                 vec_reset_q  <= wr_data[0];
                 core_flush_q <= wr_data[1];
                 hold_q       <= wr_data[3];
@@ -161,21 +176,30 @@ module cfg_regs (
 
             if (bist_end)
                 grid_valid_q <= 1'b0;
-            else if (write_control & ~bist_running)
+            else if (control_take & ~bist_running)
                 grid_valid_q <= wr_data[2];
 
-            bist_start_q   <= write_control & wr_data[4] & ~bist_running;
+            // The March waits for the frame sample in correction (vireo_core),
+            // the flush does not.
+            bist_request_q <= bist_request_next;
             bist_running_d <= bist_running;
-            flush_q        <= core_flush_q | bist_running;
-            vec_clear_q    <= vec_reset_q | core_flush_q | bist_running;
+            flush_q        <= core_flush_q | bist_request_q | bist_running;
+            vec_clear_q    <= vec_reset_q | core_flush_q | bist_request_q | bist_running;
+
+            // One level opens the vector port. It is formed from the values
+            // the CONTROL bits take at this edge, so it moves with GRID_VALID
+            // and vec_clk sees no mix of old and new bits.
+            vec_open_q     <= grid_valid_next & ~vec_reset_next & ~core_flush_next & ~bist_request_next &
+                              ~bist_running & ~bist_running_d;
         end
     end
 
     assign flush      = flush_q;
     assign vec_clear  = vec_clear_q;
+    assign vec_open   = vec_open_q;
     assign hold       = hold_q;
     assign grid_valid = grid_valid_q;
-    assign bist_start = bist_start_q;
+    assign bist_start = bist_request_q;
 
     // STATUS FLAGS
 

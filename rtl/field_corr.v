@@ -6,6 +6,7 @@ module field_corr (
     input  [5:0]  cfg_grid_points,
     input  [4:0]  cfg_grid_shift,
     input         grid_valid,
+    input         sample,
 
     input         raw_valid,
     input  [19:0] raw_x,
@@ -23,6 +24,7 @@ module field_corr (
 
     output [63:0] frame,
     output        frame_valid,
+    output        busy,
 
     input         bist_run,
     input         bist_men,
@@ -107,7 +109,18 @@ module field_corr (
     reg  [5:0]  write_gy;
     reg  [31:0] write_data;
 
-    wire        read_issue  = raw_valid & grid_valid & ~bist_hold;
+    // A sample is corrected if the grids were valid and free of BIST when it
+    // was taken. BIST does not start while a sample is on its way.
+    reg         sample_grid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            sample_grid <= 1'b0;
+        else if (sample)
+            sample_grid <= grid_valid & ~bist_hold;
+    end
+
+    wire        read_issue  = raw_valid & sample_grid;
     wire        write_issue = write_pending & ~read_issue & ~bist_hold;
     wire [8:0]  write_word  = bank_word(write_gx[5:1], write_gy[5:1]);
     wire [3:0]  write_bank  = 4'd1 << {write_gy[0], write_gx[0]};
@@ -387,6 +400,7 @@ module field_corr (
 
     assign frame       = frame_q;
     assign frame_valid = frame_valid_q;
+    assign busy        = step != 4'd0;
 
     // SRAMS AND COLLARS
 

@@ -17,6 +17,7 @@ module point_sampler (
   output reg [15:0] raw_z,
   output reg        raw_laser,
   output reg        raw_moving,
+  output            busy,
   output     [55:0] hold_pos
 );
 
@@ -65,6 +66,8 @@ module point_sampler (
   reg       sample_moving;
 
   wire stall = (phase == 4'd1) & waiting;
+
+  assign busy = phase != 4'd0;
   wire give_up = seg_start | ~running | flush;
 
   always @(posedge clk or negedge rst_n) begin

@@ -81,6 +81,7 @@ module vireo_core (
     wire         spacing_write;
     wire         flush;
     wire         vec_clear;
+    wire         vec_open;
     wire         hold;
     wire         grid_valid;
     wire         bist_start;
@@ -101,13 +102,15 @@ module vireo_core (
     wire [63:0] fifo_rd_data;
     wire        queue_in_ready;
 
-    // Flush, receiver clear and GRID_VALID all leave cfg_regs from registers.
+    // Flush, receiver clear and port open all leave cfg_regs from registers.
+    // The port opens only on the open bit, which is low whenever either clear
+    // is set in the same cycle.
     sync_2ff #(
         .WIDTH (3)
     ) u_vec_sync (
         .clk   (vec_clk_int),
         .rst_n (vec_rst_n),
-        .d     ({flush, vec_clear, grid_valid}),
+        .d     ({flush, vec_clear, vec_open}),
         .q     (vec_levels)
     );
 
@@ -353,6 +356,7 @@ module vireo_core (
     wire [15:0] raw_z;
     wire        raw_laser;
     wire        raw_moving;
+    wire        sampler_busy;
 
     point_sampler u_point_sampler (
         .clk           (clk_g3),
@@ -372,12 +376,14 @@ module vireo_core (
         .raw_z         (raw_z),
         .raw_laser     (raw_laser),
         .raw_moving    (raw_moving),
+        .busy          (sampler_busy),
         .hold_pos      (hold_pos)
     );
 
     // FIELD CORRECTION
 
     wire [63:0] frame;
+    wire        correction_busy;
 
     field_corr u_field_corr (
         .clk             (clk_g3),
@@ -385,6 +391,7 @@ module vireo_core (
         .cfg_grid_points (cfg_grid_points),
         .cfg_grid_shift  (cfg_grid_shift),
         .grid_valid      (grid_valid),
+        .sample          (frame_sample),
         .raw_valid       (raw_valid),
         .raw_x           (raw_x),
         .raw_y           (raw_y),
@@ -399,6 +406,7 @@ module vireo_core (
         .gw_ready        (gw_ready),
         .frame           (frame),
         .frame_valid     (),
+        .busy            (correction_busy),
         .bist_run        (bist_running),
         .bist_men        (bist_men),
         .bist_wen        (bist_wen),
@@ -490,6 +498,7 @@ module vireo_core (
         .spacing_write   (spacing_write),
         .flush           (flush),
         .vec_clear       (vec_clear),
+        .vec_open        (vec_open),
         .hold            (hold),
         .grid_valid      (grid_valid),
         .bist_start      (bist_start),
@@ -503,10 +512,14 @@ module vireo_core (
 
     // MEMORY BIST
 
+    // A frame sample taken before BIST starts is read from the grids and sent,
+    // so BIST waits until no sample is between the sampler and the frame.
+    wire sample_busy = frame_sample | sampler_busy | raw_valid | correction_busy;
+
     mbist u_mbist (
         .clk         (clk_g0),
         .rst_n       (core_rst_n),
-        .start       (bist_start),
+        .start       (bist_start & ~sample_busy),
         .running     (bist_running),
         .bist_men    (bist_men),
         .bist_wen    (bist_wen),

@@ -174,11 +174,6 @@ module = "intake_root"
 text = ["(top >= 6'd49) ? 3'd7 :", "(top >= 6'd36) ? 3'd6 :"]
 reason = "the squared length is at most 2 * (2^20 - 1)^2 + (2^16 - 1)^2, which is below 33 * 2^36, so the top six bits never exceed 32 and the top root digit never reaches 6 or 7"
 
-[[coverage.exclude]]
-module = "profile_gen"
-text = ["wire [20:0] lu = lu_over ? 21'h1FFFFF : lu_sum[20:0];", "wire [37:0] er = lu_over ? er_capped : er_free;"]
-reason = "the acceleration grows only while the decision stage sees lu below vc, so lu stays below about 1.5 times the largest cruise velocity 0xFFFF0 and never reaches the 21-bit clamp. The reference model peaks at 0x108375 over all generated cases."
-
 # FUNCTIONAL WORKLOAD
 # The densest stream gives the activity for power and IR drop. The supply nets
 # are fed at their block pins on the bond pads of the ten core supply pads.
@@ -190,9 +185,9 @@ workload = "test=workload"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_vec_fifo.wr_gray", "u_core.u_vec_fifo.rd_gray", "u_core.u_vec_fifo.rd_bin[3]",
-        "u_core.u_cfg_regs.flush_q", "u_core.u_cfg_regs.vec_clear_q", "u_core.u_cfg_regs.grid_valid_q",
+        "u_core.u_cfg_regs.flush_q", "u_core.u_cfg_regs.vec_clear_q", "u_core.u_cfg_regs.vec_open_q",
         "u_core.u_spi_slave.wr_toggle_q", "u_core.u_spi_slave.rd_toggle_q"]
-reason = "FIFO pointers in Gray code (the top bit of the read pointer equals its binary count's and synthesis keeps one flop for both); level bits from the registers into vec_clk; SPI write and read request toggles into clk"
+reason = "FIFO pointers in Gray code (the top bit of the read pointer equals its binary count's and synthesis keeps one flop for both); three level bits from registers into vec_clk, the FIFO's write clear, the receiver's clear and the port-open level, where the receiver opens only on the port-open bit, which is low in every cycle in which a clear is set; SPI write and read request toggles into clk"
 
 [[crossing]]
 scheme = "qualified"
