@@ -79,7 +79,7 @@ proc size_net {net} {
         foreach candidate [eco_stronger_cells $master] {
             replace_cell $cell $candidate
             if {[eco_net_clean $net $margin] && (!$critical || [setup_slack $driver] >= $slack)} {
-                puts $changes "replace_cell {[get_full_name $cell]} $candidate"
+                puts $changes "replace_cell \[get_cells {[get_full_name $cell]}\] $candidate"
                 return "sized [$master getName] to $candidate[expr {$critical ? [format { at setup slack %.3f ns, no worse} $slack] : {}}]"
             }
         }
@@ -158,7 +158,7 @@ while {[worst_setup] < $::env(ECO_SETUP_TARGET) && $setup_resized < 50} {
     if {$best eq {}} break
     lassign $best slack cell candidate
     replace_cell $cell $candidate
-    puts $changes "replace_cell {[get_full_name $cell]} $candidate"
+    puts $changes "replace_cell \[get_cells {[get_full_name $cell]}\] $candidate"
     incr setup_resized
 }
 utl::info FLW 987 [format "Setup at slow: %.3f to %.3f ns, %d cells resized." \

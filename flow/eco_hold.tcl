@@ -45,7 +45,7 @@ if {[llength $registers]} {
         if {![dict exists $existing $name]} {
             lappend made [get_cells $name]
         } elseif {[dict get $existing $name] ne [[$inst getMaster] getName]} {
-            puts $changes [list replace_cell $name [[$inst getMaster] getName]]
+            puts $changes "replace_cell \[get_cells [list $name]\] [[$inst getMaster] getName]"
         }
     }
     if {[dict size $existing] + [llength $made] != [llength [$block getInsts]]} {
