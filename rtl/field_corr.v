@@ -110,7 +110,10 @@ module field_corr (
     reg  [31:0] write_data;
 
     // A sample is corrected if the grids were valid and free of BIST when it
-    // was taken. BIST does not start while a sample is on its way.
+    // was taken, or if it was taken in motion. Motion runs without GRID_VALID
+    // only for the two cycles in which a flush that clears it takes effect,
+    // and the grids still hold their words then. BIST does not start while a
+    // sample is on its way.
     reg         sample_grid;
 
     always @(posedge clk or negedge rst_n) begin
@@ -120,7 +123,7 @@ module field_corr (
             sample_grid <= grid_valid & ~bist_hold;
     end
 
-    wire        read_issue  = raw_valid & sample_grid;
+    wire        read_issue  = raw_valid & (sample_grid | raw_moving);
     wire        write_issue = write_pending & ~read_issue & ~bist_hold;
     wire [8:0]  write_word  = bank_word(write_gx[5:1], write_gy[5:1]);
     wire [3:0]  write_bank  = 4'd1 << {write_gy[0], write_gx[0]};
