@@ -45,8 +45,8 @@ module profile_gen (
   reg signed [25:0] amax_neg;
   reg signed [25:0] jerk_neg_limit;
   reg [15:0] accel_ramp;                    // amax >> 8 after rounding
-  reg [26:0] drift;                         // (5 amax + 15 j + (5 j << k >> 1)) >> 16
-  reg [20:0] margin;                        // drift + 3, saturated
+  reg [12:0] drift;                         // (5 amax + 15 j + (5 j << k >> 1)) >> 16
+  reg [12:0] margin;                        // drift + 3, below 5,800
 
   // amax is rounded down to a multiple of 2^k, so that a jerk ramp between 0
   // and amax takes exactly 2^k cycles, which the braking reserve counts on.
@@ -58,7 +58,6 @@ module profile_gen (
   wire [42:0] jerk_five = {17'd0, jerk, 2'd0} + {19'd0, jerk};
   wire [42:0] drift_in = {17'd0, amax, 2'd0} + {19'd0, amax} + {15'd0, jerk, 4'd0} - {19'd0, jerk} +
                          ((jerk_five << cfg_jerk_shift) >> 1);
-  wire [26:0] margin_sum = drift + 27'd3;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,8 +68,8 @@ module profile_gen (
       amax_neg <= 26'sd0;
       jerk_neg_limit <= -26'sd1;
       accel_ramp <= 16'd0;
-      drift <= 27'd0;
-      margin <= 21'd0;
+      drift <= 13'd0;
+      margin <= 13'd0;
     end else begin
       amax <= amax_in;
       jerk <= jerk_in;
@@ -79,8 +78,8 @@ module profile_gen (
       amax_neg <= -$signed({2'b00, amax_in});
       jerk_neg_limit <= -$signed({2'b00, jerk_in});
       accel_ramp <= amax_in[23:8];
-      drift <= drift_in[42:16];
-      margin <= (|margin_sum[26:21]) ? 21'h1FFFFF : margin_sum[20:0];
+      drift <= drift_in[28:16];
+      margin <= drift + 13'd3;
     end
   end
 
@@ -96,7 +95,6 @@ module profile_gen (
   reg inc_sat;                              // a + j above amax
   reg dec_sat;                              // a - j below -amax
   reg pos_to_zero;                          // a - j below 0
-  reg neg_to_zero;                          // a + j above 0
   reg [21:0] rise;                          // max(a, 0) << k >> 17
   reg [22:0] fall;                          // min(a, 0) >> (17 - k), arithmetic
   reg fall_round;                           // bits shifted out of fall
@@ -108,6 +106,8 @@ module profile_gen (
   wire [36:0] len_fixed = {head_len, 16'd0};
 
   // JERK
+  // With amax on the jerk grid, a is always a multiple of j, so a negative a
+  // relaxes by a whole j without crossing zero.
   wire signed [25:0] amax_signed = {2'b00, amax};
   wire signed [25:0] a_down = dec_sat ? amax_neg : a_minus;
   reg signed [25:0] a_jerk;
@@ -117,7 +117,7 @@ module profile_gen (
     else if (speed_up)
       a_jerk = inc_sat ? amax_signed : a_plus;
     else if (a_neg)
-      a_jerk = neg_to_zero ? 26'sd0 : a_plus;
+      a_jerk = a_plus;
     else
       a_jerk = pos_to_zero ? 26'sd0 : a_minus;
   end
@@ -214,7 +214,7 @@ module profile_gen (
   wire [23:0] ld_diff = {4'd0, vv} + {fall[22], fall} + {23'd0, fall_round};
   wire down = $signed(ld_diff) > $signed({4'd0, head_vc});
 
-  wire [23:0] lb_sum = lu_sum + {3'd0, margin};
+  wire [23:0] lb_sum = lu_sum + {11'd0, margin};
   wire [19:0] lb = (lb_sum < {4'd0, head_vc}) ? lb_sum[19:0] : head_vc;
 
   reg pipe1;
@@ -394,7 +394,6 @@ module profile_gen (
       inc_sat <= 1'b0;
       dec_sat <= 1'b0;
       pos_to_zero <= 1'b1;
-      neg_to_zero <= 1'b1;
       rise <= 22'd0;
       fall <= 23'd0;
       fall_round <= 1'b0;
@@ -406,7 +405,6 @@ module profile_gen (
         inc_sat <= inc_limit < 26'sd0;
         dec_sat <= dec_limit > 26'sd0;
         pos_to_zero <= 1'b1;
-        neg_to_zero <= 1'b1;
         rise <= 22'd0;
         fall <= 23'd0;
         fall_round <= 1'b0;
@@ -417,7 +415,6 @@ module profile_gen (
         inc_sat <= a_jerk > inc_limit;
         dec_sat <= a_jerk < dec_limit;
         pos_to_zero <= a_jerk < jerk_signed;
-        neg_to_zero <= a_jerk > jerk_neg_limit;
         rise <= jerk_rise;
         fall <= jerk_fall;
         fall_round <= jerk_round;
