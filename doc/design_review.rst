@@ -5,12 +5,11 @@ The plan was reviewed before design work by reviewers who had no part in it.
 They were given only the requirements and the plan, worked concrete cases
 through it (area and pin counts, timing budgets across boundaries and corners,
 clocks, power and the design's own hazards) and reported only faults they
-could show with a failing case. Further cases, S1 to S8, were added later.
-S1 to S5 were fixed in the plan. S6 to S8, found in the reference model
-after the RTL freeze, were restrictions of the interface in release 1.0 and
-are fixed by release 1.1's functional ECO. The last column names the run of
-``tb/vireo_tb.sv``, of the model's tests or of the flow that must show the
-fix.
+could show with a failing case. Cases S1 to S8 were added later. S1 to S5
+were fixed in the plan. S6 to S8 are restrictions of the interface in
+release 1.0 and are fixed in the RTL of release 1.2. The last column of
+every row names the run of ``tb/vireo_tb.sv``, of the model's tests or of
+the flow that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +55,8 @@ fix.
      - March C- overwrote the queue and grids in use (an all-ones word sets
        LASER), ``vec_ready`` stayed high and the queue kept stale entries.
      - serious
-     - BIST holds the core flush and refuses grid writes for its whole run,
-       then leaves the queue empty and ``GRID_VALID`` clear.
+     - BIST flushes the core and refuses grid writes from its write until
+       it ends, then leaves the queue empty and ``GRID_VALID`` clear.
      - mbist
    * - R6 halos fill the register channels
      - 40 um halos in 60 um channels left no site, so capture flops sat 470
@@ -107,9 +106,15 @@ fix.
        10 units.
      - serious
      - Allowance min(A * L, J * L^2 / (2 * vc)) with J = A / 2^k. The
-       profile brakes on a jerk-aware envelope and keeps its acceleration
+       profile brakes when the square of ``lb``, the velocity that it can
+       still reach if braking begins at the fifth update, exceeds an
+       envelope of the exit target and the distance left with two jerk
+       ramps and five cycles at ``lb`` kept back. ``amax`` lies on the jerk
+       grid, so a ramp takes exactly 2^k cycles. The acceleration carries
        across segment boundaries.
-     - workload, corners, long_moves, model self-checks
+     - workload, corners, long_moves, entry (cases ``stop_entry`` and
+       ``reversal_entry``), model self-checks and the model's entry check
+       (``EntryTest``, with random jobs)
    * - S2 fine delay of the wrong sense
      - Overshoot over v is time since the crossing, but the delay line adds
        time. Crossings 0.25 and 0.75 cycles before an edge fired 13.5 and 14.5
@@ -138,8 +143,9 @@ fix.
      - serious
      - While ``GRID_VALID`` is clear, ``vec_ready`` is low and the head
        repeats its last corrected position (the uncorrected field centre
-       after ``rst_n``). ``rst_n`` and BIST clear it, the host sets it after loading
-       the grids.
+       after ``rst_n``). ``rst_n`` and BIST clear it, and the host sets it
+       after loading the grids. During motion it is cleared only by a
+       flush or a BIST start.
      - grid, mbist
    * - S6 pulses due on consecutive cycles
      - At ``SPACING`` 0 with back-to-back zero-length LASER segments a pulse
@@ -148,45 +154,43 @@ fix.
        interface asks for one launch per crossing. One half-rate edge cannot
        carry two fine codes, so no RTL could meet that text.
      - minor
-     - Release 1.0: none; the interface requires ``SPACING`` of at least
-       12 x 2^-16 unit. Release 1.1: a ``SPACING`` below 12 is refused, and
-       counted steps of at most ``P`` keep due pulses 12 cycles apart.
-     - release 1.1 bench ``unserved`` (case ``zero_spacing_merge``); model
-       test ``UnservedTest``
+     - A ``SPACING`` below 12 is refused, and counted steps of at most ``P``
+       keep due pulses 12 cycles apart. Release 1.0 has no fix, and its
+       interface requires ``SPACING`` of at least 12 x 2^-16 unit.
+     - unserved (case ``zero_spacing_merge``); model test ``UnservedTest``
    * - S7 LASER segment at zero spacing
      - At ``SPACING`` 0, ``P`` is 0, so a LASER segment of non-zero length
        gets ``vc`` = 0 and the motion never ends.
      - minor
-     - Release 1.0: the same restriction. Release 1.1: a ``SPACING`` below
-       12 is refused, so ``P`` is at least 1.
-     - release 1.1 bench ``unserved`` (case ``zero_spacing_stall``); model
-       test ``UnservedTest``
+     - A ``SPACING`` below 12 is refused, so ``P`` is at least 1. Release
+       1.0 has the same restriction as for S6.
+     - unserved (case ``zero_spacing_stall``); model test ``UnservedTest``
    * - S8 first step of a mark above the spacing
      - With ``SPACING`` below about 0.03 unit after 1-unit segments, the
        first arc step of a mark entered from a faster move can exceed
        ``SPACING``, so ``r`` leaves ``[-SPACING, 0)`` and the next fine code
-       is negative. Found by a random search of the model; 2,511 jobs with
-       ``SPACING`` of 1 unit or more found no bad code.
+       is negative. In a random search of the model, 2,511 jobs with
+       ``SPACING`` of 1 unit or more gave no bad code.
      - minor
-     - Release 1.0: none; the interface states the range that was searched.
-       Release 1.1: at a segment end the velocity is clamped to the next
-       segment's range and the carried part of the step cut to its ``vc``,
-       so no counted step exceeds ``P``.
-     - release 1.1 bench ``unserved`` (case ``fast_entry``); model test
-       ``UnservedTest``
+     - At a segment end the velocity is clamped to the next segment's range
+       and the carried part of the step cut to its ``vc``, so no counted
+       step exceeds ``P``. Release 1.0 has no fix, and its interface states
+       the range that was searched.
+     - unserved (case ``fast_entry``); model test ``UnservedTest``
 
-Release 1.1
------------
+Register rules and segment-end carry
+------------------------------------
 
-The plan of the functional ECO (the cause of S8, the change, the argument
-for the accepted range, the register rules, the physical ECO) was reviewed
-before its RTL was settled by a reviewer who had no part in it, with the
-requirements, the specification and the plan. The reviewer worked the
-failing cases, the register write orders, the new logic's timing at the
-slow corner, scan and BIST through the change, and ran the model, a bench of
-the register file alone, a bench of the motion units against the model
-(389 random jobs, 22.1 million cycles) and OpenSTA on both synthesized
-netlists. E5 was found while planning the change.
+The change that answers S6 to S8 (the register rules, the clamp and cut at
+a segment end and the counted steps, which release 1.1 applied as an ECO)
+was reviewed before its RTL was settled by a reviewer who had no part in
+it, with the requirements, the specification and the plan. The reviewer
+worked the failing cases, the register write orders, the new logic's timing
+at the slow corner, scan and BIST through the change, and ran the model, a
+bench of the register file alone, a bench of the motion units against the
+model (389 random jobs, 22.1 million cycles) and OpenSTA on the synthesized
+netlists with and without the change. E5 comes from the planning of the
+change.
 
 .. list-table::
    :header-rows: 1
@@ -208,10 +212,9 @@ netlists. E5 was found while planning the change.
      - Both ranges compared side by side from registers (cell 1's floor as
        ``CREEP`` and ``vc`` apart), the end test picking the results as
        gates. Written as a mux, Yosys shared one adder between the ranges
-       and the loss was still 0.5 to 0.7 ns; as gates, every endpoint is at
-       or above release 1.0 at synthesis.
-     - STA of both netlists (specification, Release 1.1); the ECO's
-       sign-off setup
+       and the loss was still 0.5 to 0.7 ns.
+     - STA at synthesis; sign-off setup (specification, section "Core
+       loops")
    * - E2 carried distance not counted
      - The first plan clamped only the velocity. The step that ends a fast
        move still carried up to its ``vc`` into the mark uncounted:
@@ -230,7 +233,7 @@ netlists. E5 was found while planning the change.
        first from reset, 0x0000_0800 becomes 0x0010_0800 with only
        ``CFG_REFUSED`` set.
      - serious
-     - The interface describes release 1.1 (refusals, write order, clamp,
+     - The interface describes the design (refusals, write order, clamp,
        carry, counted steps) and lists release 1.0's differences.
      - bench ``unserved`` (planning writes in both orders)
    * - E4 model tests of release 1.0
@@ -238,9 +241,9 @@ netlists. E5 was found while planning the change.
        ``SPACING`` 0, and the generator's pulses-per-mark check failed on
        the new cases.
      - minor
-     - Tests rewritten for release 1.1 (``UnservedTest``); with E2 fixed
-       the generator's check passes.
-     - ``make model`` on the patched copy, in CI
+     - Tests rewritten (``UnservedTest``), and with E2 fixed the
+       generator's check passes.
+     - ``make model``, in CI
    * - E5 values that stop a segment
      - A ``SPEEDn`` of 0 gives every segment of that class ``vc`` = 0, which
        never ends, as S7 does for LASER segments; ``ACCEL`` 0 with
@@ -250,7 +253,7 @@ netlists. E5 was found while planning the change.
      - bench ``unserved`` (planning writes)
 
 The reviewer also noted what was not checked: the full bench, gate-level
-runs and mutants on the patched RTL, a ``CORE_FLUSH`` in the middle of a mark
+runs and mutants on the changed RTL, a ``CORE_FLUSH`` in the middle of a mark
 (reasoned only) and a proof of the liveness argument.
 
 Checked and found to hold

@@ -8,12 +8,12 @@ corner of the process monitor and taking the hand-off views. Behaviour at
 the pins and in the registers is defined in the Vireo-GSC interface, and the
 reasons behind the sizes and budgets are in the Vireo-GSC specification.
 
-Positions and figures are those of release 1.0, which is run 17
+These notes cover release 1.2, which ``make signoff`` builds from the
+sources of this checkout with the floorplan, pad ring and constraints of
+release 1.0. Positions and figures are those of release 1.0, which is run 17
 (``runs/17_release.rst``): ``make signoff`` from a clean checkout of commit
-1fc7b9d, and the project's own checks on its routed results. The design is
-not signed off. What is still open is listed at the end. Release 1.1, which
-changes the register rules and not the die, is described in its own
-section, "Release 1.1", near the end.
+1fc7b9d, and the project's own checks on its routed results. The releases
+are listed near the end, and what is still open at the end.
 
 Die
 ---
@@ -221,8 +221,10 @@ A job is set up and started as follows:
    (0x10), ``JERK_SHIFT`` (0x11), ``JUNCTION`` (0x12), ``CREEP`` (0x13),
    ``SPACING_LO`` and ``SPACING_HI`` (0x14, 0x15), ``SPEED0`` to
    ``SPEED15`` (0x20 to 0x2F), ``GRID_POINTS`` (0x30) and ``GRID_SHIFT``
-   (0x31). ``CREEP`` must not exceed ``floor(SPACING / 12)``. A refused write
-   sets ``STATUS.CFG_REFUSED``, which is cleared by writing 1 to it.
+   (0x31). A write that would leave ``SPACING`` below 12, ``ACCEL`` at 0 or
+   a ``SPEEDn`` at 0 is refused, and the interface, section "Registers",
+   gives the order of the two ``SPACING`` halves. A refused write sets
+   ``STATUS.CFG_REFUSED``, which is cleared by writing 1 to it.
 #. Load the correction grid. Write 0 to ``GRID_INDEX`` (0x32), then
    ``GRID_DX`` (0x33), ``GRID_DY`` (0x34) and ``GRID_DZ`` (0x35) for each
    point. The ``GRID_DZ`` write stores the point and advances the index,
@@ -239,9 +241,12 @@ A job is set up and started as follows:
 ``QUEUE_LEVEL`` (0x04) show the progress of a job. Grid writes are accepted
 during motion and take effect within one frame.
 
-Every write of ``CONTROL`` sets all of its bits. A write that sets a soft
-reset must carry ``GRID_VALID`` too, or the grids fall out of use and
-``vec_ready`` stays low until ``GRID_VALID`` is written again.
+Every write of ``CONTROL`` sets all of its bits, so each write during a job
+carries ``GRID_VALID`` (``HOLD`` is set with 0x000C). While ``STATUS.BUSY``
+is set, a write that would clear ``GRID_VALID`` is refused with
+``CFG_REFUSED``, unless it sets ``CORE_FLUSH`` or ``BIST_START``. A soft
+reset written without ``GRID_VALID`` leaves the grids out of use and
+``vec_ready`` low until ``GRID_VALID`` is written again.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +265,7 @@ reset must carry ``GRID_VALID`` too, or the grids fall out of use and
        and ``GRID_VALID`` are kept, and the next job starts where the head
        stopped.
    * - run memory BIST
-     - 0x0010
+     - 0x0010 or 0x0014
      - see Test
 
 Both soft resets are level bits, and each holds ``vec_ready`` low until it
@@ -451,10 +456,12 @@ tester cannot do. The 87 bits that the RTL run leaves unknown after capture
 are not compared.
 
 Memory BIST runs in the functional mode and is started over SPI by writing
-0x0010 to ``CONTROL``. March C- then runs on all nine SRAMs at once in about
-5,200 ``clk`` cycles (43 us). Meanwhile ``vec_ready`` is low, pulses stop,
-the head holds its position and ``GRID_DY`` and ``GRID_DZ`` writes are
-refused. ``STATUS`` and ``BIST_MAP`` report the result:
+0x0010 or 0x0014 to ``CONTROL``. From the write on the core is flushed,
+``vec_ready`` is low, pulses stop and ``GRID_DY`` and ``GRID_DZ`` writes are
+refused. Within about 30 ``clk`` cycles, once the last frame sample has been
+corrected, March C- starts on all nine SRAMs at once and runs for about
+5,200 cycles (43 us). The head holds the position sampled before the write
+throughout. ``STATUS`` and ``BIST_MAP`` report the result:
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +471,7 @@ refused. ``STATUS`` and ``BIST_MAP`` report the result:
      - meaning
    * - ``STATUS`` (0x02)
      - 3 ``BIST_RUNNING``
-     - set while BIST runs
+     - set while the March runs
    * - ``STATUS`` (0x02)
      - 4 ``BIST_DONE``
      - set at the end, cleared when BIST starts
@@ -592,8 +599,8 @@ back-annotated delays, so glitch power is left out.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views/`` from the final
-database (after the ECO) and the sealed GDS, and reads each one back with a
+``make views`` writes the views into ``build/views/`` from the final database
+(after the closing ECO) and the sealed GDS, and reads each one back with a
 tool that takes it in. It depends on ``make final`` and ``make gds``, and
 ``make signoff`` runs it. In run 17 every view was written and read back
 without a failure.
@@ -651,55 +658,28 @@ timing model takes arcs only from clocks defined on ports, so
 ``vireo_abstract.sdc`` leaves ``clk_half`` out, and ``head_clk`` and
 ``laser_clk`` have clock-to-output arcs from ``clk``.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is release 1.0 with one functional ECO on its final database
-(Vireo-GSC specification, section "Release 1.1"). It is built by ``make
-eco11-release``, and its figures here are those of run 23
-(``runs/23_release_1_1_weak_drivers.rst``). Release 1.1 is not signed off
-and is not handed off: its sign-off run misses setup at the slow corner.
-
-What stays as in release 1.0. The ECO's sign-off configuration compares
-the ECO database with release 1.0's final database and holds ports, pins,
-pin order, outline and clock tree to it, and the placement too, but for the
-cells that the ECO removed or moved, which it lists; in run 23 each of
-these items passes. The die, the pads and their pin positions, the supply
-connection, clocks and resets, the SPI protocol, the test pins and their
-protocol, the scan chains (no flop is added or removed) and the process
-monitor keep-out above therefore hold for release 1.1 as written.
-
-What changes for the host. The register file refuses a planning write that
-would leave ``SPACING`` below 12, ``ACCEL`` at 0 or a ``SPEEDn`` at 0, keeps
-the register's value and sets ``CFG_REFUSED``; ``CREEP`` has no rule. The
-Vireo-GSC interface gives the rules of release 1.1 and, in its section
-"Release 1.0", the rules that a host keeps to drive both releases.
-
-What was measured in run 23 on the ECO database:
-
-* setup at the slow corner: -0.464 ns in func, capture and mbist, on 75
-  endpoints inside the profile generator; +0.352 ns in shift. The port
-  budgets of the board timing section pass the sign-off port-budget rule
-  in all four modes;
-* hold at every corner in every mode: +0.054 ns at worst (fast, capture),
-  and +0.057 ns from ``vec_data`` into the vector FIFO, where release 1.0
-  has +0.006 ns: the ECO gave those entries a delay cell each;
-* power 114.7 mW on the workload at typical, functional IR drop 0.960%,
-  worst IR drop 1.233% on VSS under capture and mbist, current density at
-  most 52.6% of the limit (Metal1 under capture); each mode is tabled in
-  the Vireo-GSC report by mode, release 1.1;
-* DRC and LVS of the sealed and filled GDS, the bench on the ECO netlists
-  with memory BIST, scan shift, scan capture and the scan protocol pass.
-
-``make eco11-views`` writes the hand-off views of the table above from the
-ECO database into ``build/eco11/views/``, with the same names, and reads
-each back; in run 23 every view was written and read back. They carry the
-setup miss above.
+* Release 1.0 is run 17, with the RTL frozen at commit ce2a8a6, and its
+  figures are the ones given in these notes. It passes sign-off but for the
+  top-layer row listed below.
+* Release 1.1 is a functional ECO on release 1.0's routed database. It misses
+  setup at the slow corner and is not handed off. Its scripts and patch are
+  kept in ``eco/`` and run at commit d86aa35.
+* Release 1.2 is a full run of the flow from the sources of this checkout,
+  which hold release 1.1's functional change in the RTL. The die, the pads
+  and their pin positions, the supply connection, the clocks, the board
+  timing budgets and the keep-out are set by the floorplan and constraints
+  that release 1.0 also uses. Its register map is that of the interface,
+  which lists in its section "Release 1.0" what a host sees differently in
+  release 1.0. Its chain lengths, slack, IR drop and views come from its
+  own run and are not given in these notes.
 
 Estimated and unchecked
 -----------------------
 
-* The design is not signed off. Run 17's sign-off passes every check but
+* Release 1.0 is not signed off. Run 17's sign-off passes every check but
   one: the top layer rule counts the 42 port nets on TopMetal2 at the bond
   pads against the locked top layer Metal5. The release run of the sign-off
   command, which allows nothing open, fails on the same item. ``make

@@ -2,11 +2,11 @@ Vireo-GSC interface
 ===================
 
 This note defines what is seen at the pins and in the registers of the
-Vireo-GSC release 1.1, closely enough to write a testbench from it. Numbers in
-the arithmetic sections are exact. The reference model of release 1.1 (the
-model in ``model/`` with ``eco/release_1_1.patch`` applied) implements the
-same rules and is the tie-breaker where a sentence here is unclear. Release
-1.0 differs in the points listed at the end of this note.
+Vireo-GSC release 1.2, closely enough to write a testbench from it. Numbers in
+the arithmetic sections are exact. The reference model
+(``model/vireo_model.py``) implements the same rules and is the tie-breaker
+where a sentence here is unclear. Release 1.0 differs in the points listed at
+the end of this note.
 
 Ports
 -----
@@ -145,9 +145,15 @@ holds:
 
 - ``rst_n`` is low, or either of its synchronizers has not released,
 - ``CONTROL.VEC_RESET`` or ``CONTROL.CORE_FLUSH`` is set,
-- memory BIST is running,
+- memory BIST is requested or running, from the ``BIST_START`` write until
+  after BIST ends,
 - ``CONTROL.GRID_VALID`` is clear,
 - the vector FIFO has no room for a record.
+
+The core forms one port-open level from the values that the ``CONTROL`` bits
+take at the same ``clk`` edge, so a ``CONTROL`` write opens or closes the port
+as one step, and ``vec_ready`` never rises during a write that sets
+``VEC_RESET`` or ``CORE_FLUSH``.
 
 ``vec_ready`` may fall between the words of a record for any of these reasons.
 The words already taken are kept, except after a soft reset (see Resets).
@@ -253,13 +259,14 @@ Registers
      - ``ACCEL``
      - RW, planning
      - 0x0100
-     - ``A``, acceleration limit, LSB 2^-24 unit per cycle squared; 0 is
-       refused
+     - ``A``, acceleration limit, LSB 2^-24 unit per cycle squared, used
+       rounded down to the jerk grid (see Profile generator); 0 is refused
    * - 0x11
      - ``JERK_SHIFT``
      - RW, planning
      - 0x0008
-     - ``k`` (bits 3:0): the acceleration ramps from 0 to ``A`` in 2^k cycles
+     - ``k`` (bits 3:0): the acceleration ramps between 0 and its limit in
+       exactly 2^k cycles, or in ``A << 8`` cycles if that is fewer
    * - 0x12
      - ``JUNCTION``
      - RW, planning
@@ -336,6 +343,11 @@ queue holds a record, the intake or planner holds a segment, or the profile
 generator runs. A write of ``SPACING_LO`` or ``SPACING_HI`` that is taken also
 reloads the arc accumulator (see Pulses).
 
+A ``CONTROL`` write that would clear a set ``GRID_VALID`` while ``BUSY`` is
+set, and sets neither ``CORE_FLUSH`` nor ``BIST_START``, is refused in the
+same way: ``CONTROL`` keeps its value and ``CFG_REFUSED`` is set. The head
+link therefore follows every motion, and each pulse lands where the head is.
+
 ``SPACING`` is judged as the 32-bit value that the write would leave, with the
 other half as it stands. A host therefore writes the two halves in an order
 that never passes through a value below 12: ``SPACING_LO`` first when the new
@@ -348,10 +360,11 @@ refused, so the register holds a mix of the old and new halves (writing
 
 ``GRID_INDEX`` advances after each ``GRID_DZ`` write: ``gx`` counts up, and
 after ``GRID_POINTS - 1`` it returns to 0 and ``gy`` counts up. Grid data
-writes are accepted during motion and take effect within one frame. During
-memory BIST, writes of ``GRID_DY`` and ``GRID_DZ`` are refused: nothing is
-stored, ``GRID_INDEX`` does not advance, and ``STATUS.GRID_REFUSED`` is set.
-Writes of ``GRID_INDEX`` and ``GRID_DX`` are taken.
+writes are accepted during motion and take effect within one frame. From a
+``BIST_START`` write until BIST ends, writes of ``GRID_DY`` and ``GRID_DZ``
+are refused: nothing is stored, ``GRID_INDEX`` does not advance, and
+``STATUS.GRID_REFUSED`` is set. Writes of ``GRID_INDEX`` and ``GRID_DX`` are
+taken.
 
 ``STATUS`` bits marked W1C are cleared by writing 1. If the core sets such a
 bit in the same cycle, the bit stays set. ``BIST_DONE`` and ``BIST_FAIL`` are
@@ -374,6 +387,9 @@ Requests on one resource
      - the bit stays set
    * - planning write while ``BUSY``
      - refused, ``CFG_REFUSED`` set
+   * - ``CONTROL`` write that clears ``GRID_VALID`` while ``BUSY``
+     - refused unless it sets ``CORE_FLUSH`` or ``BIST_START``;
+       ``CFG_REFUSED`` set
    * - planning write that would leave ``SPACING`` below 12, ``ACCEL`` at 0 or
        a ``SPEEDn`` at 0
      - refused, ``CFG_REFUSED`` set, the arc accumulator is not reloaded
@@ -389,7 +405,10 @@ Requests on one resource
      - ignored; BIST clears the bit when it ends
    * - ``BIST_START`` while BIST runs
      - ignored
-   * - segments arriving during BIST
+   * - ``GRID_DY`` or ``GRID_DZ`` write after a ``BIST_START`` write, until
+       BIST ends
+     - refused, ``GRID_REFUSED`` set
+   * - segments arriving after a ``BIST_START`` write, until BIST ends
      - not accepted (``vec_ready`` low)
 
 Resets
@@ -417,16 +436,17 @@ Resets
      - the SPI bit counter and shift register
      - a completed write, which still reaches the core
    * - memory BIST
-     - holds the same flush as ``CORE_FLUSH`` for its whole run, then leaves
-       the queue empty and ``GRID_VALID`` clear
-     - configuration registers
+     - the same flush as ``CORE_FLUSH``, from the cycle after the
+       ``BIST_START`` write until BIST ends, then leaves the queue empty and
+       ``GRID_VALID`` clear
+     - configuration registers; the head holds its last sampled position
 
 ``VEC_RESET`` and ``CORE_FLUSH`` are level bits: each holds its reset, with
 ``vec_ready`` low, until the host clears it. Before clearing either, the host
 must withdraw any word it was offering and start again with word 0 of a
 record, because the receiver restarts at word 0. ``vec_clk`` must run at
 50 MHz while ``VEC_RESET`` or ``CORE_FLUSH`` is set and while BIST runs. After
-``CORE_FLUSH`` the last sampled position becomes the start of the next
+``CORE_FLUSH`` or BIST the last sampled position becomes the start of the next
 segment, so motion resumes from where the head stopped.
 
 Motion
@@ -510,21 +530,28 @@ position, changed at the edge that began that cycle (a move that leaves every
 position's ``e`` as it was is no change), and either the planner is full or
 the queue and intake hold nothing. These conditions are taken in the cycle
 before the start edge.
-From then on, cycle by cycle, with ``A`` the acceleration limit,
-``amax = A << 8``, ``j = max(amax >> k, 1)`` and ``exit2`` the head's exit
-target (``e`` of cell 1, or 0 if cell 1 is empty or the head is a STOP
-segment):
+From then on, cycle by cycle, with ``A`` the acceleration limit and
+``exit2`` the head's exit target (``e`` of cell 1, or 0 if cell 1 is empty or
+the head is a STOP segment):
 
-1. Three registered decision stages. From the state of cycle t:
+- ``j = max((A << 8) >> k, 1)``,
+- ``amax = ((A << 8) >> k) << k`` if ``(A << 8) >> k`` is at least 1, and
+  ``A << 8`` otherwise, so that a ramp between 0 and ``amax`` takes exactly
+  2^k cycles, or ``amax`` cycles if ``(A << 8) >> k`` is 0,
+- the braking margin
+  ``M = ((5 * amax + 15 * j + ((5 * j) << k >> 1)) >> 16) + 3``.
+
+1. Four registered decision stages. From the state of cycle t, with
+   ``exit2`` and ``vc`` of cycle t:
    ``lu = min(vv + (max(a, 0) << k >> 17), 2^21 - 1)``,
    ``ld = max(vv - (max(-a, 0) << k >> 17), 0)``,
-   ``er = max((L << 16) - s - (lu << k), 0)``; one cycle later
-   ``sq = min((lu * lu) >> 16, 0xFFFFFF)``,
-   ``env = min(exit2 + ((A * er) >> 23), 0xFFFFFF)``, ``up = lu < vc``,
-   ``dn = ld > vc`` (with ``exit2`` and ``vc`` of cycle t, carried with the
-   first stage); one cycle later ``brake = sq > env``. The update of cycle
-   t + 3 uses these. The stages hold zeros while motion is stopped, so the
-   first three updates after a start see no decision.
+   ``lb = min(vv + (max(a, 0) << k >> 17) + M, vc)``,
+   ``er = max((L << 16) - s - (lb << (k + 1)) - 5 * lb, 0)``,
+   ``sq = (lb * lb) >> 16`` (below 2^24, because ``lb`` is below 2^20),
+   ``env = min(exit2 + (((amax >> 8) * er) >> 23), 0xFFFFFF)``,
+   ``up = lu < vc``, ``dn = ld > vc`` and ``brake = sq > env``. The update of
+   cycle t + 4 uses these. The stages hold zeros while motion is stopped, so
+   the first four updates after a start see no decision.
 2. Jerk: if ``brake``, ``a' = max(a - j, -amax)``; else if ``up``,
    ``a' = min(a + j, amax)``; else if ``dn``, ``a' = max(a - j, -amax)``;
    else ``a`` moves by ``j`` towards 0 without crossing it.
@@ -538,6 +565,18 @@ segment):
    ``vc1`` is cell 1's ``vc``: the part of the step beyond the end is cut to
    the next segment's velocity. Otherwise motion stops: ``s``, ``v``, ``a``
    and the decision stages clear.
+
+``lb`` bounds the velocity that the motion can still reach if braking begins
+at the fifth update. It adds to ``vv`` the rise of the present acceleration
+and, in ``M``, that of five more updates that raise it, and it never exceeds
+``vc``. The envelope keeps back two jerk ramps and five cycles at ``lb``, so
+every segment is entered at a squared velocity no larger than its planned
+``e``, or at its creep floor. The reference model raises an error on any entry
+above that. In the model's cases, ``stop_entry`` (``ACCEL`` 0xABED,
+``JERK_SHIFT`` 9, a segment of ``L`` = 8,246 before a STOP segment with ``D``
+= 157) enters the STOP segment at ``vv`` = 1,922 (squared 56, ``e`` = 157),
+and ``reversal_entry`` enters the reversed segment at its creep floor, ``vv``
+= 847 (``e`` = 0).
 
 The arc step ``darc`` is the distance that the pulse path counts in a
 running cycle, and a cycle is a marking cycle if it counts any:
@@ -609,8 +648,16 @@ the corrections X, Y and Z, with corners ``c00 = (ix, iy)``,
 ``corr = (top * (65536 - fy) + bot * fy) >> 16`` (arithmetic shifts),
 
 and the output is the raw coordinate plus ``corr``, clamped to its width.
-While ``GRID_VALID`` is clear the link repeats the last corrected position; the
-first position after ``rst_n`` is the uncorrected field centre.
+
+A frame sample is corrected if ``GRID_VALID`` was set and BIST did not hold
+the grids at the edge that took it, or if motion was running at that edge.
+Motion runs without ``GRID_VALID`` only in the two cycles in which a flushing
+write that clears ``GRID_VALID`` takes effect, and the grids still hold their
+words then. The frame of any other sample repeats the last corrected
+position, and the first position after ``rst_n`` is the uncorrected field
+centre. The sample taken before a flush or BIST is therefore corrected and
+sent, the link holds it through the flush or BIST, and that sampled position
+is the start of the next segment, so the head does not step.
 
 The frame taken in the cycle that starts at clk edge S is sent from the
 half-rate edge S + 33 on, as 16 nibbles, least significant first, one per
@@ -641,12 +688,21 @@ Memory BIST
 -----------
 
 Writing 1 to ``CONTROL.BIST_START`` runs March C- on all nine SRAMs at once
-(about 5,200 cycles). ``STATUS.BIST_RUNNING`` is set meanwhile. At the end
-``BIST_DONE`` is set, ``BIST_FAIL`` is set if any SRAM failed, and
-``BIST_MAP`` names the failing ones. The grids and the queue are overwritten,
-so BIST holds the core flush for its whole run and clears ``GRID_VALID`` at the
-end. After BIST every SRAM word is 0. The host reloads the grids and sets
-``GRID_VALID`` before sending segments again.
+(about 5,200 cycles). The grids and the queue are overwritten, so from the
+cycle after the write the core is flushed as by ``CORE_FLUSH``, and the flush
+is held until BIST ends. The write also closes the vector port and refuses
+``GRID_DY`` and ``GRID_DZ`` writes from then on.
+
+The March, and with it ``STATUS.BIST_RUNNING``, starts once no frame sample
+lies between the sampler and the frame, that is once the sample cycle, the
+sampler's ten cycles and the correction's fifteen steps are past. This is
+within about 30 cycles of the write reaching the core. The position sampled
+before the write is thus corrected and held on the link (see Head link).
+
+At the end ``BIST_DONE`` is set, ``BIST_FAIL`` is set if any SRAM failed, and
+``BIST_MAP`` names the failing ones. BIST then clears ``GRID_VALID``, and
+every SRAM word is 0. The host reloads the grids and sets ``GRID_VALID``
+before sending segments again.
 
 Test mode
 ---------
@@ -712,9 +768,11 @@ the inputs change and ``scan_en`` rises for the next shift.
 Release 1.0
 -----------
 
-Release 1.0 differs from release 1.1 only in the planning registers and the
-motion at a segment end. A host that drives both releases keeps to the rules
-of release 1.0 below, which release 1.1 also serves.
+Release 1.0 differs from release 1.2 in the planning registers, the motion
+at a segment end, the braking law and three control rules. A host that drives
+both releases keeps to the rules of release 1.0 below, which release 1.2 also
+serves. Release 1.1, which was not handed off, shares the last four points
+with release 1.0.
 
 - Release 1.0 takes ``SPACING`` below 12, ``ACCEL`` 0 and ``SPEEDn`` 0. At a
   ``SPACING`` below 12 a LASER segment of non-zero length gets ``vc`` = 0 and
@@ -732,3 +790,22 @@ of release 1.0 below, which release 1.1 also serves.
   which release 1.0 launches one. Release 1.0 is served only with
   ``SPACING`` of at least 1 unit, ``CREEP`` of at most ``floor(SPACING / 12)``
   and no ``SPEEDn`` or ``ACCEL`` of 0.
+- Release 1.0 decides in three stages with ``amax = A << 8`` and brakes on
+  ``lu`` against ``exit2 + ((A * er) >> 23)``, with
+  ``er = max((L << 16) - s - (lu << k), 0)``. It can enter a segment far
+  above its planned ``e``, so a short STOP segment, such as that of the
+  model's case ``stop_entry``, can end in a stop that is not jerk-limited.
+- Release 1.0 carries ``GRID_VALID`` into ``vec_clk`` apart from the clears,
+  so ``vec_ready`` can be high for one cycle at a ``CONTROL`` write that sets
+  ``VEC_RESET`` or ``CORE_FLUSH`` together with a ``GRID_VALID`` that was
+  clear. A host keeps ``vec_valid`` low from such a write until it clears
+  the soft reset.
+- Release 1.0 takes a ``CONTROL`` write that clears ``GRID_VALID`` during
+  motion. The link then repeats its last corrected position while the motion
+  and the pulses go on. A host clears ``GRID_VALID`` only while ``BUSY`` is
+  clear, or together with ``CORE_FLUSH`` or ``BIST_START``.
+- Release 1.0 starts BIST right after the write. If it starts just after a
+  frame sample, that sample is not corrected and the link holds the sample
+  before it, while the next segment starts from the newer one. A host starts
+  BIST with the motion idle, for example after ``CORE_FLUSH`` has been set
+  for more than one frame.

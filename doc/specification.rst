@@ -53,32 +53,44 @@ limit, and for a short one by the quadratic term of a jerk-limited ramp.
 A short last segment is thus never entered faster than a jerk-limited stop
 allows.
 
-The profile generator decides in three registered stages whether to brake,
+The profile generator decides in four registered stages whether to brake,
 speed up, slow to cruise or let the acceleration relax. It brakes when the
-squared velocity that the present acceleration ramp will reach meets an
-envelope built from the exit target and the distance left. Acceleration
-carries across segment boundaries instead of returning to zero at each.
+square of the highest velocity that it can still reach, if braking begins at
+the fifth update, meets an envelope built from the exit target and the
+distance left less two jerk ramps and five cycles at that velocity. Every
+segment is then entered no faster than the planner's entry velocity, or at
+the creep floor. The acceleration limit is rounded down to the jerk grid, so
+that a ramp takes exactly 2^k cycles. Acceleration carries across segment
+boundaries instead of returning to zero at each. At a segment end that goes
+on, the velocity is held to the next segment's range and the part of the
+step carried into it is cut to its cruise velocity.
 
 The arc accumulator holds minus the distance to the next pulse. In every
-running cycle of a LASER segment the arc step is added, and a result of zero
-or more is a crossing, after which one spacing is subtracted. The overshoot
-over the arc step is the part of a cycle since the crossing. The board's
-delay line adds time, and the fine code is therefore the complement of that
-fraction. The accumulator is loaded with minus the spacing on a spacing write,
-a flush, a reset and in every cycle that is not a running LASER cycle. The
-first pulse of a mark then comes one spacing after it starts.
+running cycle the part of the step that lies in LASER segments is added, and a
+result of zero or more is a crossing, after which one spacing is subtracted.
+The overshoot over the arc step is the part of a cycle since the crossing. The
+board's delay line adds time, and the fine code is therefore the complement of
+that fraction. The accumulator is loaded with minus the spacing on a spacing
+write, a flush, a reset and in every cycle that counts no LASER step.
+The first pulse of a mark then comes one spacing after it starts.
 
 Field correction spreads the grid points over four banks by the parity of
 their two indices. The four corners of any cell then lie in four banks and are
 read in one access, and a 43 x 43 grid needs at most 22 x 22 = 484 words a
 bank. One multiplier pipeline, used in turn for X, Y and Z, finishes within
-the 32-cycle frame. While ``GRID_VALID`` is clear the head link repeats the
-last corrected position (the uncorrected field centre after ``rst_n``) and
-``vec_ready`` is low.
+the 32-cycle frame. A frame sample is corrected if it is taken in motion, or
+while ``GRID_VALID`` is set and BIST leaves the grids alone. Otherwise the
+head link repeats the last corrected position (the uncorrected field centre
+after ``rst_n``). While the motion runs, ``GRID_VALID`` can be cleared only by
+a write that flushes the core or starts BIST, so the link follows every
+motion. While ``GRID_VALID`` is clear ``vec_ready`` is low.
 
-Planning registers can only be written while the motion pipeline is idle, so
-the pulse cap applied at intake always matches the spacing in use. The exact
-arithmetic is in the Vireo-GSC interface, sections "Motion" and "Pulses".
+Planning registers can only be written while the motion pipeline is idle,
+and only with values that the pipeline can serve (``SPACING`` of 12 or more,
+``ACCEL`` and every ``SPEEDn`` other than 0). The pulse cap applied at intake
+thus always matches the spacing in use, and every segment of non-zero length
+ends. The exact arithmetic is in the Vireo-GSC interface, sections "Motion"
+and "Pulses".
 
 Level and units
 ---------------
@@ -189,7 +201,11 @@ hand-off register:
 
 * ``vec_fifo`` pointers, Gray coded, in both directions, with each entry read
   only after its write has crossed,
-* the receiver's clear and the core's ready level into ``vec_clk``,
+* the vector FIFO's write clear, the receiver's clear and the port-open
+  level into ``vec_clk``, through one synchronizer. The port-open level is
+  formed from the values that the ``CONTROL`` bits take at one ``clk`` edge,
+  and the receiver opens only while it is high and the clear is low, so a
+  ``CONTROL`` write opens or closes the port as one step,
 * the SPI write and read request toggles into ``clk``, with address and data
   held stable until the request has been taken,
 * the release of ``rst_n`` in the ``clk`` and ``vec_clk`` domains.
@@ -254,7 +270,7 @@ domain.
 ============  =================================================================  ==================================================================
 domain        reset                                                              release
 ============  =================================================================  ==================================================================
-``clk``       ``rst_n``, and the flush while ``CORE_FLUSH`` is set or BIST runs  two ``clk`` edges after ``rst_n`` rises
+``clk``       ``rst_n``, and the flush of ``CORE_FLUSH`` or BIST                 two ``clk`` edges after ``rst_n`` rises
 ``vec_clk``   ``rst_n``, and the receiver's clear (``VEC_RESET`` or the flush)   two ``vec_clk`` edges after ``rst_n`` rises
 ``spi_sclk``  ``rst_n`` low or ``spi_cs_n`` high                                 ``spi_cs_n`` falling, a recovery check against the first SCLK edge
 ============  =================================================================  ==================================================================
@@ -442,6 +458,14 @@ cells. It is launched from a register and drives only the move mux of each
 cell, which leaves room in the cycle for its buffer tree (about 1 to 2 ns,
 estimate).
 
+The profile generator's update is also one cycle. At a segment end that goes
+on, the velocity is tested against the head's range and against cell 1's
+range side by side from registers, and the end test picks the result as
+gates, so that synthesis does not share one adder between the two ranges
+with the end test ahead of it. The cut of the carried step is read from one
+carry-save sum of registers, so that no chain waits for the carried
+distance.
+
 SRAM read
 ~~~~~~~~~
 
@@ -589,7 +613,10 @@ Throughput
   2\ :sup:`-16` per cycle, caps a segment's speed at a tenth of its length per
   cycle, and a segment takes about ten cycles or more. Note that 6,554 /
   65,536 is 0.100006, and a long run at exactly this cap averages 9.9994
-  cycles a segment.
+  cycles a segment. In the model the workload's motion takes 5,824 cycles for
+  its 495 segments, of which the middle segments take 10.008 cycles each on
+  average. The port takes the workload at 9.598 cycles a segment
+  (``segment_cycles``).
 * Pulses: the cruise velocity is at most ``floor(SPACING / 12)``. Twelve arc
   steps never exceed one spacing, and pulses are at least 12 cycles apart.
 * Head link: a 64-bit frame at 4 bits per 60 MHz period takes 16 periods,
@@ -723,306 +750,52 @@ Writing ``CONTROL.BIST_START`` runs March C- on all nine SRAMs at once at
 120 MHz, in about 5,200 cycles. The engine drives each macro's BIST port. Each
 collar registers and compares next to its SRAM, and only pass, fail and done
 travel to the controller, which SPI reads as ``STATUS`` and ``BIST_MAP``.
-BIST overwrites the queue and the grids, so the controller holds the core
-flush for the whole run. ``vec_ready`` stays low, pulses stop, the head holds
-its position and SPI writes of ``GRID_DY`` and ``GRID_DZ`` are refused. After
-BIST the queue is empty and ``GRID_VALID`` is clear until the host reloads the
-grids. ``rst_n`` also clears ``GRID_VALID``. Memory BIST must pass on the
-final netlist.
+
+BIST overwrites the queue and the grids. The register file therefore flushes
+the core from the cycle after the ``BIST_START`` write, as ``CORE_FLUSH``
+does, and holds the flush until BIST ends. From the write on ``vec_ready`` is
+low, pulses stop and SPI writes of ``GRID_DY`` and ``GRID_DZ`` are refused.
+The March starts only once no frame sample lies between the sampler and the
+frame, that is once the sample cycle, the sampler's ten cycles and the
+correction's fifteen steps are past, within about 30 cycles of the write
+reaching the core. The sample taken before the write is therefore corrected
+and sent, the head link holds it through BIST, and the next segment starts
+from it. After BIST the queue is empty and ``GRID_VALID`` is clear until the
+host reloads the grids. ``rst_n`` also clears ``GRID_VALID``. Memory BIST
+must pass on the final netlist.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ce2a8a6. That commit registered the creep floor
-in the profile generator, fed the core's scan outputs from its scan inputs
-until the chains are stitched, and moved the core reset synchronizer to
-group 0's clock. The runs through the clock tree (run 06) call for no
-further RTL change. From here an RTL change needs a reason from a report, a
-review finding or a failing test, written in its commit message, and CI
-runs the coverage check.
+Release 1.0's RTL is frozen at commit ce2a8a6. That commit registered the
+creep floor in the profile generator, fed the core's scan outputs from its
+scan inputs until the chains are stitched, and moved the core reset
+synchronizer to group 0's clock. The runs through the clock tree (run 06)
+call for no further RTL change. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test, written in its
+commit message, and CI runs the coverage check.
 
-Release 1.0
------------
+Releases
+--------
 
 Release 1.0 is the design that ``make signoff`` builds from a clean
-checkout of commit 1fc7b9d, with eight flow threads and eight ECO threads.
-That run is run 17, and its hand-off views, recorded figures and report by
-mode are the release's. Later commits change only documents, the run record
-and the recorded figures.
+checkout of commit 1fc7b9d, with eight flow threads and eight ECO threads and
+the RTL frozen at ce2a8a6. That run is run 17, and its hand-off views,
+recorded figures and report by mode are the release's. It passes sign-off but
+for one row, the locked top layer of Metal5, which the sign-off command
+applies to the 42 signal ports on the TopMetal2 bond pads as well. The
+release run of the command allows nothing open, and the own layer check
+stands in for that item.
 
-Release 1.0 is not signed off. Sign-off of run 17 leaves one item open, the
-locked top layer of Metal5, which the sign-off command applies to the 42
-signal ports on the TopMetal2 bond pads as well, and the release run of the
-command allows nothing open. The own layer check stands in for that item.
+Release 1.1 is a functional ECO on release 1.0's routed database, with the
+register refusals and the segment-end clamp and carry cut. It misses setup
+at the slow corner and is not handed off. Its scripts and patch are kept in
+``eco/`` and run at commit d86aa35.
 
-Release 1.1
------------
-
-Release 1.1 is release 1.0 with one functional ECO. It answers S6, S7 and S8
-of the design review and the rule on ``CREEP``, with which one register value
-from the host could hang the motion or misplace pulses. Release 1.0's RTL,
-constraints and flow scripts are left as they are, and ``make signoff`` still
-builds its database. The change is the patch ``eco/release_1_1.patch`` (RTL,
-model, bench and cases), which ``make eco11-src`` applies to a copy, and the
-ECO scripts in ``eco/``, which edit release 1.0's final database.
-
-Cause
-~~~~~
-
-S7 and S6 follow from ``SPACING`` below 12: ``P = floor(SPACING / 12)`` is 0,
-so a LASER segment of non-zero length has ``vc`` = 0 and never ends, and at 0
-every marking cycle crosses. S8 and the ``CREEP`` case have one cause, found
-in the model. Release 1.0 clamps ``v'`` to the head's range, also in the
-cycle that ends the head, and carries the whole overshoot into the next
-segment. The braking law (decisions three cycles late, a jerk-limited ramp,
-the look-ahead ``lu << k``) does not bring a segment's end below the next
-segment's ``vc``, and the creep floor of a fast move lies above the ``vc`` of
-a slow mark when ``CREEP`` does. A mark's first step is therefore bounded
-only by the previous segment's ``vc`` (up to 0xFFFFF), whatever ``SPACING``
-is. A random search of the model gave, for example, ``SPACING`` 1620,
-``CREEP`` 16, ``ACCEL`` 0x2000 and ``JERK_SHIFT`` 5: a 108-unit move entering a
-1-unit mark at ``vv`` = 4535 where ``P`` is 135, with a fine code of -614 and
-pulse gaps of 1, 2 and 8 cycles. No refusal of register values can cure this,
-so the pulse path is fixed at its cause.
-
-Change
-~~~~~~
-
-* The profile generator clamps ``v'`` to cell 1's range in a cycle that ends
-  the head and goes on, and cuts the part of the step carried into cell 1 to
-  cell 1's ``vc``. The pulse path counts the part of each step that lies in
-  LASER segments, so a mark counts exactly its length (interface, Profile
-  generator and Pulses). Both ranges are compared side by side from
-  registers and the end test picks the result as gates, because Yosys shares
-  one adder between muxed compares and puts the end test ahead of it.
-* The step that the pulse path takes at an end that goes on is picked from
-  sums of registers rather than added after the cut: the carried part's low
-  bits are ``vc`` when cut and ``vv - rem`` otherwise, and with both segments
-  LASER and the head not passed the sum is ``rem + vc`` when cut and ``vv``
-  otherwise. The cut ``s_over > vc`` is read from one carry-save sum of
-  registers, ``vv + ~rem + ~vc + 1``, whose bits 38:37 hold the cut plus the
-  carry out of ``s_over``, which is the segment end's own compare. The
-  first form of the patch (run 20) had three carry chains in series on this
-  path. Yosys' ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` proved
-  the profile generator of the patch with and without this change
-  equivalent (2,337 of 2,337 equivalence points), and the same script
-  found 20 points unproven when the ``~stop_past`` term was dropped.
-* The planner passes cell 1's LASER flag to the profile generator.
-* The register file refuses a planning write that would leave ``SPACING``
-  below 12, ``ACCEL`` at 0 or a ``SPEEDn`` at 0, as it refuses a write while
-  busy. ``CREEP`` no longer has a rule.
-
-No flop is added or removed, so scan chains and BIST are unchanged. The
-interface derives the guarantee for every accepted value from its own
-arithmetic: every counted step is at most ``P``, so ``r`` stays in range,
-fine codes stay in 0 to 63, pulses are at least 12 cycles apart and a mark
-gets one pulse for each whole spacing of its length. Every segment of
-non-zero length has ``vc`` of at least 1 and a velocity that cannot rest at
-0, so it ends. A search of 1,500 random jobs of the model (``SPACING`` 12 to
-70,000, ``CREEP`` up to ``P``, four ``ACCEL`` values, ``JERK_SHIFT`` 2 to 9)
-found no violation of these properties; it supports the argument and is not
-the guarantee.
-
-Timing at synthesis, slow corner, ideal clocks, worst slack in ns of the
-profile generator's one-cycle loop (OpenSTA on the synthesized netlists):
-
-=============  ===========  ========================  ===========  ===========
-endpoints      release 1.0  muxed compares (dropped)  run 20       release 1.1
-=============  ===========  ========================  ===========  ===========
-``v``          2.792        2.146                     2.797        2.701
-``vv_k``       2.537        1.953                     2.590        2.463
-``rise_k``     2.389        1.902                     2.651        2.341
-``a_plus``     2.763        2.048                     2.798        2.661
-``s``          2.561        2.601                     2.975        2.979
-``rem``        3.046                                  2.949        2.653
-``step``       5.099                                  2.634        3.230
-=============  ===========  ========================  ===========  ===========
-
-The column run 20 is the patch before the pulse path's step was picked from
-sums of registers; ``step`` is the pulse path's register of the step, 450
-um from the profile generator in release 1.0's placement. The endpoints
-that the change does not touch moved by up to 0.3 ns between the two
-syntheses of the patch (``rise_k``), which is the spread of Yosys and ABC
-on a changed module rather than a change of logic.
-
-Physical ECO
-~~~~~~~~~~~~
-
-The patched copy is synthesized with the release's settings
-(``make eco11-synth``). ``eco/cones.py`` flattens both netlists as the
-database names them and finds the registers whose next state changed. A
-cone of the same structure in both netlists is unchanged. The others are
-simulated on 65,536 random vectors, in which each bus of leaves takes, block
-by block, random bits, all zeros, all ones, a small number or one hot value,
-so that compares with zero and small constants are met. A bus with one
-changed bit is taken as changed whole, since the patched cone of an
-unchanged bit is still correct. The other registers of the modules with a
-change go to z3, which proves them equal or different or leaves them
-undecided in ten seconds; those, and the registers of other modules, agree
-on every vector and keep their release cones. Sign-off's equivalence check
-against the patched netlist judges the result. On the release netlist and
-the patched one this gives 611 changed registers (``v``, ``vv_k``, ``s``,
-``rem`` and the acceleration terms of the profile generator, ``step`` and
-``marking`` of the pulse path, and ``ACCEL``, ``SPACING``, the ``SPEEDn``
-registers, the reload strobe and ``CFG_REFUSED`` of the register file) and
-6,165 cells in their cones; z3 proved 556 to 558 registers equal and left
-43 to 45 undecided (squares and products of the profile generator's decision
-stages, which the patch does not touch). The counts moved between runs on
-the same netlists, since each proof has ten seconds of a loaded machine; the
-same holds for the proofs of matches below, so two runs of ``make
-eco11-cones`` need not copy the same cells.
-
-The new cones are not copied whole. A net of a changed register's new cone
-that takes the same values on every random vector as a release net, or their
-complement, is a candidate, and z3 is asked to prove the two equal (two
-seconds each). A proved net is not copied: the new logic joins the release
-net, driven by the release's own placed and sized cell, through an inverter
-for a complement, and the copy stops there. A candidate that z3 refutes or
-leaves open is copied with its fan-in, which may bring further candidates.
-A release net that is deeper, in logic levels from the registers, than
-the new net it would stand for is not joined (``--depth-slack 0``): the new
-logic after it was synthesized for the new net's depth, and joined to the
-release's longer carry chain of ``v`` it made the worst path 0.19 ns longer
-at placement (run 20, trials 20 and 22). In run 20, 1,129 matches were
-proved and 217 refuted or left open, 545 nets were not joined for depth,
-and 4,007 of the 6,165 cells were copied. Without the proofs,
-matches on the vectors alone joined the ``SPEEDn`` registers' new refusal to
-release nets that differ from it only when a write meets a value of 0, and
-sign-off's equivalence check found 123 registers different.
-
-In run 21, on the patch as it now stands, 1,115 matches were proved and 102
-refuted or left open, 482 nets were not joined for depth, and 3,879 of the
-6,155 cells of the 611 changed registers' cones were copied.
-
-``eco/cones.py`` can also cut (``--cut NET=FUNCTION``, ``ECO11_CUTS`` in
-``eco/eco.mk``, none by default). The release nets that take the values of
-``FUNCTION``, written in nets of the patched netlist, or their complement,
-give their loads to the patched netlist's ``NET`` (through an inverter for
-the complement), and both sides stand as one free leaf in the comparison of
-the registers, so a register whose logic behind the cut is unchanged keeps
-its release cone. Cuts are applied in order, so a later one may be a
-function of an earlier. In the database the loads move, other than new
-cells, antenna diodes and the scan input of the next flop of a chain, and
-the release net is swept. Run 21 tried the profile generator's clear of the
-acceleration state as a cut, which left 473 changed registers and 3,340
-copied cells, and with the loads of the floor register ``low_vc`` moved to
-the floor that the segment end picks as well, 2,995 copied cells. Both made
-setup at placement worse (see Setup below), and neither is used.
-
-The copied cells are added to release 1.0's final database
-(``eco/functional.tcl``), the gates left without a load are swept, and the
-synthesis buffers among the copies are removed, as the flow removes them
-from its own netlist. ``eco/place.tcl`` then places the new cells: each
-starts at the centre of its nets, found pass by pass, and the global placer
-spreads them at the flow's density with every release cell locked. They are
-legalized with every other cell locked, repaired for slew, capacitance and
-fanout, and then for setup at the slow corner in func on placement
-parasitics, in two rounds, each followed by the removal of strings of
-rebuffer cells and a new legalization. Before the first legalization, each
-new cell that drives only release registers is put at their centre, so that
-it does not drive a long wire into a locked register. The setup repair may size release
-cells on the failing paths, and in its legalization release cells other
-than registers and the clock network may give way to the repair's cells. ``eco/route.tcl`` routes the nets of new, resized and moved
-cells, the nets that lost a load and the nets whose pins the repair swapped.
-``eco/hold.tcl`` then reads the routed edit's extraction, one mode and one
-corner a session: every register or macro endpoint with between zero and
-0.02 ns of hold at the fast corner in some mode gets the smallest delay cell
-(``sg13g2_dlygate4sd1_1``, about 0.3 ns at the slow corner) ahead of its pin,
-unless its setup slack at the slow corner is under 0.6 ns in some mode. The
-closing ECO repairs only endpoints under zero, and release 1.0 kept its
-thinnest endpoint at +0.006 ns, so rerouting around the edit could take
-it under release 1.0's figure (run 21: +0.0054 ns on a path the change does
-not touch). Before it, ``eco/drivers.tcl`` reads the same kind of
-extraction at the slow corner in func: a driver on a path under 0.3 ns of
-setup slack whose stage takes more than 0.25 ns into more than 15 fF, other
-than a register, a buffer or inverter of drive 4 or more, or a clock, port
-or held net, gets a buffer beside it that drives its net, in three rounds,
-each timed with the split nets estimated and every other net extracted; the
-buffers are legalized with every other cell locked and ``eco/route.tcl``
-routes the split nets. The setup repair at placement splits loads but does
-not buffer a net of one far load, and on the routed edit such stages (gates
-of the smallest or only size of their kind driving 50 to 80 fF over 200 um
-or more into a register's cone end) carried most of the setup miss.
-``eco/antennas.tcl`` places and routes the delay cells, repairs antennas and
-puts back the fill, and the release's closing ECO repairs slew,
-capacitance, hold and setup on the routed result (``make eco11``).
-
-Three more steps were tried in run 22 and are left off by default. Placing
-the release's logic cells that drive the copied logic again with it
-(``ECO11_FREE_NEIGHBOURS``) and pulling the single-load cells behind each
-cone end to its register (``ECO11_PULL_DEPTH``) made setup at placement
-worse (-0.677 and -1.089 ns against -0.495). A setup repair on the routed
-edit's extraction (``eco/setup.tcl``, ``ECO11_SETUP``) could not buffer or
-clone there (RSZ-0074), and its sizing and pin swaps, estimated at
--0.531 ns, read -0.770 ns once routed, against -0.738 ns without it.
-
-Run 23 (``runs/23_release_1_1_weak_drivers.rst``) tried more and kept one
-step. Left off: the patch with the pick of v' and vv << k written as gates
-of three values each shifted on its own (proved equal to the patch by
-Yosys; at synthesis it moved the groups' worst slack by -0.15 to +0.28 ns,
-and at placement the first repair round read -2.373 ns against -1.912);
-drivers buffered at placement (``ECO11_DRIVER_BUFFERS``, -0.641 ns against
--0.495 after the second round); the electrical repair's fanout trees built
-again balanced, at placement (``ECO11_TREES``, -1.089 ns once routed) and on
-the routed edit (``ECO11_DRIVER_TREES``, -0.245 ns estimated, -0.708 ns once
-routed, as the detailed router took the new trees' nets round the release's
-wires); and a second pass of the drivers stage (-0.527 ns once routed,
-against -0.510 after the first). Kept: the drivers stage above, which took
-the routed edit from -0.738 to -0.510 ns with 172 buffers.
-
-Setup is not met. In run 20 sign-off read -1.040 ns in func, capture and
-mbist on 188 endpoints (``runs/20_release_1_1_routed.rst``). With the
-pulse path's step picked from sums of registers (run 21,
-``runs/21_release_1_1_pulse_sum.rst``), ``step`` leaves the failing paths:
-the worst slack at placement is -0.495 ns (trial 26), the routed edit reads
--0.742 ns and, after the closing ECO, sign-off reads -0.610 ns on 85
-endpoints (20.32 ns in all), every one in the profile generator's
-acceleration state and velocity (``rise_k``, ``a_plus``, ``vv_k`` and their
-neighbours), from ``CREEP`` and ``v`` through the release's floor test and
-the copied clamp and clear logic. Hold at the fast corner in func and
-mbist reads +0.0054 ns, 0.6 ps under release 1.0's +0.006 ns, on
-``vec_data`` into the vector FIFO, which the change does not touch. Every
-other check of sign-off and every own check passes on that database, apart
-from the top-layer item that release 1.0 also leaves open.
-The electrical repair holds the release's nets (dont_touch); the setup
-repair holds only the ports' nets.
-
-Run 22 (``runs/22_release_1_1_hold_margin.rst``) made release 1.0's
-database again from a clean checkout, which repeated its figures to the ps,
-and ran the same patch with the hold margin. The stage gave bit 50 of each of the
-eight vector FIFO entries (+0.0056 ns at worst) a delay cell, and sign-off
-reads hold at +0.054 ns at worst (the target, +0.006 ns, is met). Setup
-reads -0.591 ns in func, capture and mbist on 85 endpoints, all in the
-profile generator and the pulse path's step (``vv_k``, ``rise_k``, ``rise``,
-``a_plus``, ``a_minus``, ``rem``, ``step`` and ``v``), from planner cell 1's
-``vc``, ``speed_up``, ``v`` and ``CREEP`` through the tests of the two
-ranges and the copied clamp and clear logic.
-
-With the drivers stage, run 23 (``runs/23_release_1_1_weak_drivers.rst``)
-signs off setup at -0.464 ns in func, capture and mbist, on 75 endpoints,
-all in the profile generator (``rise_k``, ``vv_k``, ``rise``, ``a_plus``,
-``rem``, ``a_minus`` and ``v``); the pulse path's ``step`` meets setup. The
-worst path runs from ``speed_up`` through the tests of the two ranges and
-the clamp and clear logic and passes 17 buffers (2.87 ns), eight of them
-the electrical repair's fanout buffers, in two strings of three of one
-tree and two more. Hold reads +0.054 ns at worst, and every other
-check of sign-off passes but the top-layer item.
-
-Release 1.1 has its own sign-off configuration, ``signoff/vireo_eco.toml``,
-with the same locked limits, a ``[frozen]`` table against release 1.0's final
-database (ports, pins, pin order, outline, clock tree and placement, with the
-removed and moved cells listed by ``make eco11-frozen`` and their reason),
-and these targets, set before its first run:
-
-=========================  =========================================
-target                     bound
-=========================  =========================================
-cells added                at most 8,000
-cells removed              at most 8,000
-nets rerouted              at most 20,000
-setup slack, every mode    at least +0.072 ns (release 1.0)
-hold slack, every mode     at least +0.006 ns (release 1.0)
-=========================  =========================================
+Release 1.2 is the design that ``make signoff`` builds from the sources of
+this checkout, which hold release 1.1's functional change in the RTL. What a
+host sees differently in release 1.0 is listed in the Vireo-GSC interface,
+section "Release 1.0".
 
 Verification plan
 -----------------
@@ -1038,6 +811,10 @@ hold the model to properties that the rules are meant to give:
   at least 12 cycles apart, and the pulse count of every mark is the mark
   length over the spacing, rounded down,
 * the launch rule gives an effective latency of 13 for both phases,
+* every segment is entered at a squared velocity no larger than its planned
+  ``e``, or at its creep floor, since the model raises an error on any other
+  entry; ``EntryTest`` runs the cases ``stop_entry`` and ``reversal_entry``
+  and random jobs,
 * the workload reaches its cruise velocity with 12-cycle pulse intervals,
 * grid points are corrected exactly and weights stay in range,
 * the committed cases equal a fresh generation.
@@ -1076,8 +853,8 @@ writes and the frames and pulses that must follow. The testbench
   job at once. Pulses stop, the head moves no faster than the profile allows
   and records stay aligned.
 * ``mbist``: BIST started mid-stream, then grid reload and resume. BIST
-  passes, and meanwhile ``vec_ready`` is low, no pulse fires, the head holds
-  and a ``GRID_DY`` write is refused. The queue is left empty and
+  passes, and from the write on ``vec_ready`` is low, no pulse fires, the
+  head holds and a ``GRID_DY`` write is refused. The queue is left empty and
   ``GRID_VALID`` clear.
 * ``grid``: power-up without grids, grid load, writes during motion and cells
   at the grid edges. The head shows the uncorrected centre after ``rst_n``
@@ -1089,14 +866,16 @@ writes and the frames and pulses that must follow. The testbench
 * ``spacing``: spacing writes during motion and while idle. A write while busy
   is refused with ``CFG_REFUSED``, and an accepted one reloads the
   accumulator.
-* ``unserved`` (release 1.1): the planning writes of ``planning_writes``
+* ``unserved``: the planning writes of ``planning_writes``
   (``SPACING`` in both orders across 12 and 65536, ``ACCEL`` 0, every
   ``SPEEDn`` at 0, ``CREEP`` at both ends) checked against the model's
   ``planning_write``, then the cases of S7 (``zero_spacing_stall``), S6
   (``zero_spacing_merge``), S8 (``fast_entry``) and ``CREEP`` above
   ``SPACING`` (``creep_entry``), each after a chip reset and compared with the
-  model. In release 1.1's bench ``pulse_phase`` plays inside ``spacing``,
-  from reset, since the bench allows 12 runs.
+  model. ``pulse_phase`` plays inside ``spacing``, from reset, since the
+  bench allows 12 runs.
+* ``entry``: the cases ``stop_entry`` and ``reversal_entry``, each after a
+  chip reset, compared with the model frame by frame.
 * ``intake_range``: a corner on every step of the corner table, frame samples
   that fall before the next end point has been read, moves whose squared
   lengths give the top square-root digits 2, 3 and 5, a negative acceleration
