@@ -76,8 +76,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=corners",
-      "+test=long_moves",
+      "+test=corners_long_moves",
+      "+test=entry",
       "+test=resets",
       "+test=spi",
       "+test=vec_reset",

@@ -104,6 +104,33 @@ end
 
 always @(posedge clk) cycle <= cycle + 1;
 
+// Edge times, for writes placed against clk and vec_clk
+realtime clk_origin = -1.0;
+realtime clk_rise = 0.0;
+longint clk_rises = 0;
+realtime vec_rise = 0.0;
+
+always @(posedge clk) begin
+    if (clk_origin < 0) clk_origin = $realtime;
+    clk_rise = $realtime;
+    clk_rises++;
+end
+
+always @(posedge vec_clk) vec_rise = $realtime;
+
+// Time of the clk edge after which cycle reads n
+function automatic realtime edge_time(input longint n);
+    return clk_rise + (n - clk_rises) * (clk_rise - clk_origin) / (clk_rises - 1);
+endfunction
+
+// Time from t to the next vec_clk edge
+function automatic real to_vec_edge(input realtime t);
+    real offset;
+    offset = t - vec_rise;
+    offset -= 2.0 * VEC_HALF * $floor(offset / (2.0 * VEC_HALF));
+    return 2.0 * VEC_HALF - offset;
+endfunction
+
 // VERDICT
 int errors = 0;
 int error_limit = 12;             // the run ends at this many errors
@@ -198,6 +225,30 @@ task automatic reg_write(input bit [6:0] address, input bit [15:0] value);
     if (received[39:16] != 24'h0) fail($sformatf("spi_miso not low during a write to 0x%02h", address));
 endtask
 
+// Start a write so that its 24th SCLK edge comes at the given time
+task automatic write_at(input bit [6:0] address, input bit [15:0] value, input realtime last_edge);
+    #(last_edge - 47.0 * SPI_HALF - $realtime);
+    reg_write(address, value);
+endtask
+
+// Write with the 24th SCLK edge after_clk ns past a clk edge that lies ahead ns before a vec_clk edge. The clk
+// edges fall at twelve offsets in a vec_clk period, so the match is within a tenth of a clk period. Returns the
+// time from the 24th edge to the next vec_clk edge.
+task automatic phased_write(input bit [6:0] address, input bit [15:0] value, input real ahead, input real after_clk,
+                            output real before_vec);
+    longint n;
+    real gap;
+    @(posedge clk);
+    n = cycle + 130;
+    forever begin
+        gap = to_vec_edge(edge_time(n)) - ahead;
+        if (gap >= -clk_period / 10.0 && gap < clk_period / 10.0) break;
+        n++;
+    end
+    before_vec = to_vec_edge(edge_time(n) + after_clk);
+    write_at(address, value, edge_time(n) + after_clk);
+endtask
+
 task automatic reg_read(input bit [6:0] address, output bit [15:0] value);
     bit [39:0] received;
     spi_transfer(32, {1'b1, address, 32'h0000_0000}, received);
@@ -244,6 +295,7 @@ longint record_edges[$];
 longint vec_edge = 0;
 longint ready_edge = -1;          // edge at which vec_ready was first seen while the host waited for it
 longint first_take_edge = -1;
+longint ready_count = 0;          // vec_clk edges at which vec_ready was high
 
 // Sample one nanosecond ahead of the edge, so that the DUT's update at the edge cannot race the bench
 always @(negedge vec_clk) begin
@@ -254,6 +306,7 @@ end
 
 always @(posedge vec_clk) begin
     vec_edge++;
+    if (vec_ready_seen) ready_count++;
     if (vec_valid && vec_ready_seen) begin
         void'(host_words.pop_front());
         if (first_take_edge < 0) first_take_edge = vec_edge;
@@ -842,12 +895,31 @@ endtask
 // RUN: LONG MOVES
 task automatic run_long_moves();
     longint hold_cleared;
-    watchdog_cycles = 60000;
+    watch(60000, "long moves");
     load_motion_case("long_moves");
     apply_config({case_root, "long_moves/config.hex"}, 1'b0);
     start_case(0, hold_cleared);
     compare_case("long_moves", 1'b0);
     reg_check(R_STATUS, QUEUE_EMPTY, "STATUS after the long moves");
+endtask
+
+// RUN: ENTRY
+// Segments entered at a stop and at a reversal, each from the field centre after rst_n
+task automatic run_entry();
+    string entry_cases [] = '{"stop_entry", "reversal_entry"};
+    longint hold_cleared;
+    foreach (entry_cases[k]) begin
+        if (k > 0) begin
+            chip_reset(10);
+            #(23.3);
+        end
+        load_motion_case(entry_cases[k]);
+        watch(40000 + 32 * int'(case_frames[0]), {"case ", entry_cases[k]});
+        apply_config({case_root, entry_cases[k], "/config.hex"}, 1'b0);
+        start_case(0, hold_cleared);
+        compare_case(entry_cases[k], 1'b0);
+        reg_check(R_STATUS, QUEUE_EMPTY, {"STATUS after ", entry_cases[k]});
+    end
 endtask
 
 // RUN: RESETS
@@ -1192,9 +1264,195 @@ task automatic run_spi();
     reg_write(R_ACCEL, previous ^ 16'h0F0F);
     reg_check(R_ACCEL, previous ^ 16'h0F0F, "ACCEL written while idle");
     reg_check(R_STATUS, QUEUE_EMPTY, "STATUS after the idle write");
+
+    // CONTROL writes during motion, from reset
+    chip_reset(10);
+    #(23.3);
+    watch(150000, "CONTROL writes during motion");
+    check_control_during_motion();
+endtask
+
+// CONTROL writes during motion. A write that would clear GRID_VALID while BUSY, without CORE_FLUSH or BIST_START,
+// is refused, because the link would freeze while the pulses go on along the path.
+task automatic refusal_setup();
+    grid_write(R_GRID_POINTS, 16'd3);
+    grid_write(R_GRID_SHIFT, 16'd19);
+    grid_write(R_GRID_INDEX, 16'h0000);
+    for (int k = 0; k < 9; k++) begin
+        grid_write(R_GRID_DX, 16'h0000);
+        grid_write(R_GRID_DY, 16'h0000);
+        grid_write(R_GRID_DZ, 16'h0000);
+    end
+    for (int k = 0; k < 16; k++) reg_write(R_SPEED0 + k, 16'h0400);
+    reg_write(R_SPACING_HI, 16'h0008);
+    reg_write(R_SPACING_LO, 16'h0000);
+endtask
+
+// A LASER move of 2,000 units along X, with a CONTROL write a third of the way
+task automatic move_with_write(input bit [55:0] start, input bit [55:0] target, input bit [15:0] value, output int from,
+                               output longint written);
+    reg_write(R_CONTROL, GRID_VALID | HOLD);
+    send_record(record_of(target[19:0], target[39:20], target[55:40], 0, 1'b1, 1'b1));
+    vec_drain();
+    repeat (100) @(posedge clk);
+    from = frames.size();
+    reg_write(R_CONTROL, GRID_VALID);
+    while (frames.size() <= from || !frames[$][57] || distance(frames[$][19:0], start[19:0]) < 667) @(posedge clk);
+    reg_write(R_CONTROL, value);
+    written = spi_last_edge;
+endtask
+
+task automatic check_refused_write(input bit [55:0] start, input bit [55:0] target, input bit [15:0] value);
+    string what;
+    longint written;
+    longint step;
+    longint step_max;
+    int from;
+    int pulses;
+    int repeats;
+    int first_repeat;
+    int step_at;
+    what = $sformatf("CONTROL 0x%04h written while BUSY", value);
+    pulses = pulse_edges.size();
+    move_with_write(start, target, value, from, written);
+    reg_check(R_CONTROL, GRID_VALID, {what, ", where a write that clears GRID_VALID is refused"});
+    reg_expect(R_STATUS, BUSY | CFG_REFUSED, BUSY | CFG_REFUSED, {what, ": STATUS"});
+    while (cycle < written + 1500) @(posedge clk);
+    reg_write(R_CONTROL, GRID_VALID | HOLD);
+    reg_write(R_STATUS, CFG_REFUSED);
+    wait_idle(what);
+    check_rest(target, {what, ": end of the move"});
+    pulses = pulse_edges.size() - pulses;
+    if (pulses != 250) fail($sformatf("%s: %0d pulses, where the 2,000-unit mark at SPACING 8 gives 250", what, pulses));
+
+    // From the write to two thirds of the way the head moves on every frame
+    repeats = 0;
+    first_repeat = -1;
+    step_max = 0;
+    step_at = -1;
+    for (int k = from + 1; k < frames.size(); k++) begin
+        if (!frames[k][57] || !frames[k - 1][57]) continue;
+        step = distance(frames[k][19:0], frames[k - 1][19:0]);
+        if (distance(frames[k][39:20], frames[k - 1][39:20]) > step) step = distance(frames[k][39:20], frames[k - 1][39:20]);
+        if (distance(frames[k][55:40], frames[k - 1][55:40]) > step) step = distance(frames[k][55:40], frames[k - 1][55:40]);
+        if (step > step_max) begin
+            step_max = step;
+            step_at = k;
+        end
+        if (step == 0 && frame_edges[k] - 33 > written && distance(frames[k][19:0], start[19:0]) < 1333) begin
+            repeats++;
+            if (first_repeat < 0) first_repeat = k;
+        end
+    end
+    if (repeats > 0)
+        fail($sformatf("%s: %0d moving frames repeat the frame before them, the first at %s, where the head follows the path",
+                       what, repeats, frame_text(frames[first_repeat])));
+    if (step_max > 9)
+        fail($sformatf("%s: head stepped %0d units in one frame, from %s to %s, where 0.25 unit per cycle allows 8", what,
+                       step_max, frame_text(frames[step_at - 1]), frame_text(frames[step_at])));
+endtask
+
+task automatic check_control_during_motion();
+    bit [55:0] centre;
+    bit [55:0] far;
+    bit [55:0] held;
+    longint written;
+    int from;
+    centre = point(CENTRE_XY, CENTRE_XY, CENTRE_Z);
+    far = point(CENTRE_XY + 2000, CENTRE_XY, CENTRE_Z);
+    refusal_setup();
+    check_refused_write(centre, far, 16'h0000);
+    check_refused_write(far, centre, HOLD);
+
+    // A flush with GRID_VALID clear is taken and stops the head
+    move_with_write(centre, far, CORE_FLUSH, from, written);
+    quiet_after = written + 8;
+    reg_check(R_CONTROL, CORE_FLUSH, "CONTROL 0x0002 written while BUSY, where a flush is taken");
+    reg_expect(R_STATUS, 16'h0000, BUSY | CFG_REFUSED | MOVING, "STATUS after CONTROL 0x0002 during motion");
+    wait_frames(3);
+    held = frames[$][55:0];
+    if (frames[$][57] || frames[$ - 1] != frames[$])
+        fail($sformatf("head still moving after CONTROL 0x0002 during motion: %s after %s", frame_text(frames[$]),
+                       frame_text(frames[$ - 1])));
+
+    // Clearing GRID_VALID while idle is taken
+    reg_write(R_CONTROL, 16'h0000);
+    reg_check(R_CONTROL, 16'h0000, "CONTROL 0x0000 written while idle");
+    reg_expect(R_STATUS, 16'h0000, BUSY | CFG_REFUSED, "STATUS after CONTROL 0x0000 written while idle");
+    quiet_after = -1;
+    reg_write(R_CONTROL, GRID_VALID);
+    wait_settled();
+    if (frames[$][55:0] != held)
+        fail($sformatf("after the flush the link shows %s, where the head holds %s", frame_text(frames[$]),
+                       frame_text(frame_of(held, 1'b0, 1'b0))));
 endtask
 
 // RUN: VEC_RESET
+// A soft reset set in one write with GRID_VALID must keep the port closed, at any phase of the write against
+// vec_clk. The first part leaves word 3 of a record offered while GRID_VALID is clear, then sets VEC_RESET.
+task automatic check_reset_phases();
+    bit [63:0] record;
+    bit [15:0] level;
+    bit [15:0] value;
+    bit [15:0] previous;
+    longint taken;
+    longint opened;
+    real before_vec;
+    record = record_of(CENTRE_XY + 40, CENTRE_XY - 40, CENTRE_Z, 1, 1'b0, 1'b1);
+    for (int round = 0; round < 16; round++) begin
+        reg_write(R_CONTROL, GRID_VALID | HOLD);
+        taken = words_taken;
+        send_words(record, 3);
+        vec_drain();
+        if (words_taken != taken + 3) fail($sformatf("round %0d: %0d of words 0 to 2 taken", round, words_taken - taken));
+
+        reg_write(R_CONTROL, HOLD);
+        repeat (6) @(posedge vec_clk);
+        taken = words_taken;
+        opened = ready_count;
+        host_words.push_back(record[63:48]);
+        phased_write(R_CONTROL, GRID_VALID | HOLD | VEC_RESET, 1.25 * round + 0.3, 1.0 + 2.0 * (round % 4), before_vec);
+        repeat (200) @(posedge clk);
+        vec_withdraw();
+        opened = ready_count - opened;
+        taken = words_taken - taken;
+
+        reg_write(R_CONTROL, GRID_VALID | HOLD);
+        reg_read(R_QUEUE_LEVEL, level);
+        if (opened != 0 || taken != 0 || level != 0)
+            fail($sformatf("CONTROL 0x%04h over 0x%04h, last SCLK edge %0.1f ns before vec_clk, word 3 offered: vec_ready high at %0d vec_clk edges, %0d words taken, QUEUE_LEVEL %0d, where the port stays closed and the queue empty",
+                           GRID_VALID | HOLD | VEC_RESET, HOLD, before_vec, opened, taken, level));
+
+        // A queued record would stay behind HOLD into the next round
+        if (level != 0) begin
+            reg_write(R_CONTROL, GRID_VALID | HOLD | CORE_FLUSH);
+            reg_write(R_CONTROL, GRID_VALID | HOLD);
+        end
+    end
+
+    // VEC_RESET or CORE_FLUSH set together with GRID_VALID, and both cleared together, with words offered
+    reg_write(R_CONTROL, 16'h0000);
+    repeat (6) @(posedge vec_clk);
+    for (int k = 0; k < 16; k++) send_record(record);
+    previous = 16'h0000;
+    for (int k = 0; k < 32; k++) begin
+        value = k % 2 ? 16'h0000 : k % 4 ? GRID_VALID | CORE_FLUSH : GRID_VALID | VEC_RESET;
+        taken = words_taken;
+        opened = ready_count;
+        phased_write(R_CONTROL, value, 0.625 * k + 0.3, 1.0 + 1.7 * (k % 5), before_vec);
+        repeat (40) @(posedge vec_clk);
+        if (words_taken != taken || ready_count != opened)
+            fail($sformatf("CONTROL 0x%04h over 0x%04h, last SCLK edge %0.1f ns before vec_clk: vec_ready high at %0d vec_clk edges, %0d words taken, where the port stays closed",
+                           value, previous, before_vec, ready_count - opened, words_taken - taken));
+        previous = value;
+    end
+    vec_withdraw();
+    reg_write(R_CONTROL, GRID_VALID | CORE_FLUSH);
+    reg_write(R_CONTROL, GRID_VALID);
+    wait_idle("records taken in the soft reset writes");
+    reg_check(R_QUEUE_LEVEL, 16'h0000, "QUEUE_LEVEL after the soft reset writes");
+endtask
+
 task automatic run_vec_reset();
     bit [55:0] position;
     bit [55:0] stops [0:2];
@@ -1274,6 +1532,11 @@ task automatic run_vec_reset();
     reg_check(R_STATUS, QUEUE_EMPTY, "STATUS after the job");
     reg_check(R_QUEUE_LEVEL, 16'h0000, "QUEUE_LEVEL after the job");
     print_interval();
+
+    // Soft resets at varied phases
+    error_limit = 40;
+    watch(60000, "soft reset phases");
+    check_reset_phases();
 endtask
 
 // RUN: CORE_FLUSH
@@ -1353,6 +1616,149 @@ task automatic check_start(input int from, input string what);
     if (first < 0) fail($sformatf("%s never moved", what));
     else if (frames[first - 1][57] || frames[first][55:0] != frames[first - 1][55:0])
         fail($sformatf("%s starts at %s after resting at %s", what, frame_text(frames[first]), frame_text(frames[first - 1])));
+endtask
+
+// The port stays closed from a BIST_START write that sets GRID_VALID over 0x0000, through BIST and after it,
+// while the host offers words throughout
+task automatic check_bist_port();
+    bit [63:0] record;
+    longint taken;
+    longint opened;
+    longint taken_after;
+    longint opened_after;
+    real before_vec;
+    record = record_of(CENTRE_XY - 60, CENTRE_XY + 30, CENTRE_Z, 1, 1'b0, 1'b1);
+    for (int k = 0; k < 4; k++) begin
+        reg_write(R_CONTROL, 16'h0000);
+        repeat (6) @(posedge vec_clk);
+        taken = words_taken;
+        opened = ready_count;
+        send_record(record);
+        phased_write(R_CONTROL, GRID_VALID | BIST_START, 5.0 * k + 1.2, 1.0 + 2.0 * k, before_vec);
+        status_wait(BIST_RUNNING | BIST_DONE, BIST_DONE, "BIST with words offered");
+        opened_after = ready_count;
+        taken_after = words_taken;
+        repeat (200) @(posedge vec_clk);
+        vec_withdraw();
+        if (words_taken != taken || ready_count != opened)
+            fail($sformatf("CONTROL 0x%04h over 0x0000, last SCLK edge %0.1f ns before vec_clk, words offered through BIST: vec_ready high at %0d vec_clk edges up to BIST_DONE and %0d after, %0d words taken, where the port stays closed from the write on",
+                           GRID_VALID | BIST_START, before_vec, opened_after - opened, ready_count - opened_after,
+                           words_taken - taken));
+        reg_check(R_CONTROL, 16'h0000, "CONTROL after BIST with words offered");
+    end
+endtask
+
+// BIST or CORE_FLUSH written just after a frame sample S, while a long move accelerates. Both hold the head at
+// sample S, and after BIST the reloaded grid must show that position again.
+localparam int HOLD_SEED = 3;
+
+task automatic hold_setup();
+    reg_write(R_ACCEL, 16'h3000);
+    reg_write(R_JERK_SHIFT, 16'h0003);
+    reg_write(R_JUNCTION, 16'h3000);
+    reg_write(R_CREEP, 16'h0300);
+    reg_write(R_SPACING_HI, 16'h0004);
+    reg_write(R_SPACING_LO, 16'h0000);
+    for (int k = 0; k < 16; k++) reg_write(R_SPEED0 + k, 16'h2000);
+    grid_write(R_GRID_POINTS, 16'd5);
+    grid_write(R_GRID_SHIFT, 16'd18);
+endtask
+
+task automatic hold_round(input bit [15:0] control, input int offset, input bit [55:0] reference, output bit [55:0] held);
+    bit [55:0] target;
+    bit [63:0] during;
+    string what;
+    longint sample_edge;
+    int first;
+    int sample;
+    int last_held;
+    int from;
+    what = $sformatf("CONTROL 0x%04h with its last SCLK edge 1 ns after frame sample S + %0d", control, offset);
+    watch(40000, what);
+    chip_reset(10);
+    #(23.3);
+    hold_setup();
+    reg_write(R_CONTROL, GRID_VALID | HOLD);
+    check_rest(point(CENTRE_XY, CENTRE_XY, CENTRE_Z), {what, ": grid kept through rst_n"});
+
+    // Long move from the centre, sampled twenty frames after it starts
+    send_record(record_of(CENTRE_XY + 20000, CENTRE_XY - 15000, CENTRE_Z + 300, 0, 1'b0, 1'b1));
+    vec_drain();
+    repeat (100) @(posedge clk);
+    from = frames.size();
+    reg_write(R_CONTROL, GRID_VALID);
+    first = -1;
+    while (first < 0) begin
+        @(posedge clk);
+        for (int k = from; k < frames.size(); k++)
+            if (frames[k][57] && first < 0) first = k;
+    end
+    sample_edge = frame_edges[first] - 33 + 20 * 32;
+    write_at(R_CONTROL, control, edge_time(sample_edge + offset) + 1.0);
+
+    // Grid reloaded after BIST, GRID_VALID set again with the pipeline idle
+    if (control & BIST_START) begin
+        status_wait(BIST_RUNNING | BIST_DONE, BIST_DONE, {what, ": BIST end"});
+        load_bench_grid(HOLD_SEED);
+    end else begin
+        wait_frames(4);
+    end
+    wait_settled();
+    last_held = frames.size() - 1;
+    reg_write(R_CONTROL, GRID_VALID | HOLD);
+    wait_settled();
+    wait_frames(2);
+
+    sample = -1;
+    for (int k = first; k < frames.size(); k++)
+        if (frame_edges[k] - 33 == sample_edge) sample = k;
+    if (sample < 1) begin
+        fail($sformatf("%s: no frame of sample S", what));
+        return;
+    end
+    held = reference == '0 ? frames[sample][55:0] : reference;
+    if (frames[sample - 1][55:0] == held)
+        fail($sformatf("%s: sample S-32 shows %s, as held at sample S, where the head moves", what, frame_text(frames[sample - 1])));
+
+    // From sample S on every frame shows sample S, at rest after it
+    for (int k = sample; k <= last_held; k++) begin
+        if (frames[k][55:0] != held || (k > sample && frames[k][57])) begin
+            fail($sformatf("%s: frame of sample S+%0d shows %s, where the head holds sample S at %s (sample S-32 showed %s)",
+                           what, 32 * (k - sample), frame_text(frames[k]), frame_text(frame_of(held, 1'b0, 1'b0)),
+                           frame_text(frames[sample - 1])));
+            break;
+        end
+    end
+    during = frames[last_held];
+    if (frames[$] != during)
+        fail($sformatf("%s: with the grid and GRID_VALID set again the idle link steps from %s to %s", what,
+                       frame_text(during), frame_text(frames[$])));
+
+    // A short move starts from the held position
+    from = frames.size();
+    target = point(CENTRE_XY + 600, CENTRE_XY - 450, CENTRE_Z + 9);
+    send_record(record_of(target[19:0], target[39:20], target[55:40], 0, 1'b0, 1'b1));
+    vec_drain();
+    reg_write(R_CONTROL, GRID_VALID);
+    wait_idle({what, ": short move"});
+    check_rest(target, {what, ": end of the short move"});
+    check_start(from, {what, ": short move"});
+endtask
+
+task automatic check_sample_hold();
+    bit [55:0] reference;
+    bit [55:0] held;
+    jump_limit = 68;
+    grid_write(R_GRID_POINTS, 16'd5);
+    grid_write(R_GRID_SHIFT, 16'd18);
+    load_bench_grid(HOLD_SEED);
+
+    // CORE_FLUSH at each offset gives the position that both BIST writes must hold
+    for (int offset = 0; offset <= 8; offset++) begin
+        hold_round(GRID_VALID | CORE_FLUSH, offset, '0, reference);
+        if (offset <= 7) hold_round(GRID_VALID | BIST_START, offset, reference, held);
+        hold_round(BIST_START, offset, reference, held);
+    end
 endtask
 
 task automatic run_mbist();
@@ -1464,6 +1870,11 @@ task automatic run_mbist();
     send_record(record_of(position[19:0], position[39:20], position[55:40], FAST, 1'b0, 1'b1));
     wait_idle("move after the second BIST");
     check_rest(position, "focus correction after BIST");
+
+    error_limit = 64;
+    watch(60000, "BIST with words offered");
+    check_bist_port();
+    check_sample_hold();
 endtask
 
 // RUN: GRID
@@ -1950,6 +2361,15 @@ initial begin
         "pulse_phase": run_pulse_phase();
         "corners": run_corners();
         "long_moves": run_long_moves();
+        "entry": run_entry();
+
+        // Sign-off takes twelve runs at most, so the long moves follow the corners in one run
+        "corners_long_moves": begin
+            run_corners();
+            chip_reset(10);
+            #(23.3);
+            run_long_moves();
+        end
         "resets": run_resets();
         "spi": run_spi();
         "vec_reset": run_vec_reset();
