@@ -669,8 +669,8 @@ endfunction
 string case_root = "tests/cases/";
 bit [23:0] case_config [0:4095];
 bit [63:0] case_segments [0:1023];
-bit [63:0] case_frames [0:8191];
-bit [63:0] case_pulses [0:8191];
+bit [63:0] case_frames [0:16383];
+bit [63:0] case_pulses [0:16383];
 bit [55:0] case_points [0:255];
 bit [63:0] case_frames_b [0:255];
 
@@ -699,7 +699,7 @@ endtask
 
 task automatic load_motion_case(input string name);
     for (int k = 0; k < 1024; k++) case_segments[k] = '0;
-    for (int k = 0; k < 8192; k++) begin
+    for (int k = 0; k < 16384; k++) begin
         case_frames[k] = '0;
         case_pulses[k] = '0;
     end
@@ -973,17 +973,33 @@ task automatic check_shift_groups();
     shift_from = clk_pulses;
 
     if (chains_tied) begin
-        // vec_ready follows GRID_VALID through the two-flop synchronizer and its own register, three group 0
-        // pulses later, which times the landing of a CONTROL write.
+        // GRID_VALID clear refused while BUSY
         test_reg_write(R_CONTROL, 16'h0000, last_edge);
+        test_reg_read(R_CONTROL, value);
+        if (value != (GRID_VALID | HOLD))
+            fail($sformatf("CONTROL 0x%04h after a refused write of 0x0000 in shift, expected 0x%04h", value,
+                           GRID_VALID | HOLD));
+        test_reg_read(R_STATUS, value);
+        if ((value & (BUSY | CFG_REFUSED)) != (BUSY | CFG_REFUSED))
+            fail($sformatf("STATUS 0x%04h after CONTROL 0x0000 was written in shift while BUSY, %s", value,
+                           "expected BUSY and CFG_REFUSED set"));
+        if (!vec_ready || vec_ready_moved >= shift_from)
+            fail("vec_ready moved after a refused CONTROL write in shift, where CONTROL keeps its value");
+
+        // vec_ready follows the port-open level through the two-flop synchronizer and its own register, three
+        // group 0 pulses later, which times the landing of a CONTROL write. VEC_RESET closes the port at the
+        // same edge as a GRID_VALID clear and keeps the move held.
+        test_reg_write(R_CONTROL, GRID_VALID | HOLD | VEC_RESET, last_edge);
         repeat (12) before_group0_pulse();
         write_delay = int'(vec_ready_moved / 4 - 3 - last_edge / 4);
-        if (vec_ready) fail("vec_ready high after GRID_VALID was cleared in shift");
+        if (vec_ready) fail("vec_ready high after VEC_RESET was set in shift");
         if (write_delay < 1 || write_delay > 4)
             fail($sformatf("a CONTROL write reached the core %0d group 0 pulses after its last SPI edge", write_delay));
 
         // Motion starts at the group 1 pulse that ends frame count 31. Group 0 takes the clk pulse before it,
-        // so GRID_VALID set in that shift period must start the move.
+        // so HOLD cleared in that shift period must start the move. Clearing VEC_RESET reopens the port four
+        // group 0 pulses after the write lands, one more than closing it took, because the receiver's clear
+        // trails the port-open level by a register.
         for (int k = 0; k < 40 && head_frame_rose < shift_from; k++) before_group0_pulse();
         if (head_frame_rose < shift_from) begin
             fail("no head_frame in 40 shift periods");
@@ -994,10 +1010,11 @@ task automatic check_shift_groups();
             test_reg_write(R_CONTROL, GRID_VALID, last_edge);
             repeat (2) before_group0_pulse();
             test_reg_read(R_STATUS, value);
-            if (!vec_ready || vec_ready_moved / 4 - 3 != target)
-                fail($sformatf("GRID_VALID set in shift period %0d, planned for %0d", vec_ready_moved / 4 - 3, target));
+            if (!vec_ready || vec_ready_moved / 4 - 4 != target)
+                fail($sformatf("HOLD and VEC_RESET cleared in shift period %0d, planned for %0d",
+                               vec_ready_moved / 4 - 4, target));
             else if (!(value & MOVING))
-                fail($sformatf("no motion after GRID_VALID was set in shift period %0d, at a frame start", target));
+                fail($sformatf("no motion after HOLD was cleared in shift period %0d, at a frame start", target));
         end
     end else begin
         repeat (64) before_group0_pulse();
@@ -2152,7 +2169,7 @@ task automatic run_intake_range();
     longint hold_cleared;
     bit [55:0] position;
     int from;
-    watchdog_cycles = 320000;
+    watchdog_cycles = 352000;
     foreach (range_cases[k]) begin
         load_motion_case(range_cases[k]);
         apply_config({case_root, range_cases[k], "/config.hex"}, 1'b0);
