@@ -10,9 +10,11 @@ reasons behind the sizes and budgets are in the Vireo-GSC specification.
 
 These notes cover release 1.2, which ``make signoff`` builds from the
 sources of this checkout with the floorplan, pad ring and constraints of
-release 1.0. Positions and figures are those of release 1.0, which is run 17
-(``runs/17_release.rst``): ``make signoff`` from a clean checkout of commit
-1fc7b9d, and the project's own checks on its routed results. The releases
+release 1.0. Positions are those of that floorplan, which every release
+shares. Figures are those of release 1.0, which is run 17
+(``runs/17_release.rst``, ``make signoff`` from a clean checkout of commit
+1fc7b9d), unless a section names run 24, release 1.2's run
+(``runs/24_release_1_2.rst``). The releases
 are listed near the end, and what is still open at the end.
 
 Die
@@ -306,7 +308,7 @@ enters at ``vec_data[i]`` on the west edge and leaves on the east edge, at
 4 to 7. Chain 4 therefore leaves at ``laser_delay[0]`` and chain 7 at
 ``laser_delay[3]``. The groups are cut along the data flow, and the
 specification, section "Scan", lists the blocks of each group. Chain
-lengths are those of run 17 (7,374 scan flops), as the flow writes them in
+lengths are those of run 24 (7,410 scan flops), as the flow writes them in
 ``scan_chains.txt`` beside the routed results.
 
 .. list-table::
@@ -319,22 +321,22 @@ lengths are those of run 17 (7,374 scan flops), as the flow writes them in
      - scan-out
    * - 0
      - 0
-     - 922
+     - 926
      - ``vec_data[0]``
      - ``head_data[0]``
    * - 1
      - 0
-     - 922
+     - 927
      - ``vec_data[1]``
      - ``head_data[1]``
    * - 2
      - 1
-     - 928
+     - 924
      - ``vec_data[2]``
      - ``head_data[2]``
    * - 3
      - 1
-     - 928
+     - 924
      - ``vec_data[3]``
      - ``head_data[3]``
    * - 4
@@ -344,17 +346,17 @@ lengths are those of run 17 (7,374 scan flops), as the flow writes them in
      - ``laser_delay[0]``
    * - 5
      - 2
-     - 911
+     - 912
      - ``vec_data[5]``
      - ``laser_delay[1]``
    * - 6
      - 3
-     - 926
+     - 943
      - ``vec_data[6]``
      - ``laser_delay[2]``
    * - 7
      - 3
-     - 926
+     - 943
      - ``vec_data[7]``
      - ``laser_delay[3]``
 

@@ -827,8 +827,9 @@ writes and the frames and pulses that must follow. The testbench
   cap, alternating between two directions 16 degrees apart, laser on). Every frame, pulse and fine code is compared with
   the model. The run prints the FIGURE lines and gives the activity for
   power.
-* ``corners``: short segments and sharp corners at the jerk limit, ending in
-  stops, compared with the model frame by frame.
+* ``corners_long_moves``: the cases ``corners`` (short segments and sharp
+  corners at the jerk limit, ending in stops) and ``long_moves``, each after
+  a chip reset and compared with the model frame by frame.
 * ``pulse_phase``: crossings on both ``clk_half`` phases, every fine code and
   laser-off moves between marks. The effective latency must be constant and
   the first pulse must come one spacing into each mark.
@@ -860,9 +861,9 @@ writes and the frames and pulses that must follow. The testbench
   at the grid edges. The head shows the uncorrected centre after ``rst_n``
   and holds its position, with ``vec_ready`` low, while ``GRID_VALID`` is
   clear.
-* ``long_moves``: long deltas on all three axes, corners on the steps of
-  the corner table and a 16 unit per cycle move, compared with the model
-  frame by frame. It exercises the intake arithmetic at full width.
+* ``long_moves`` (in ``corners_long_moves``): long deltas on all three
+  axes, corners on the steps of the corner table and a 16 unit per cycle
+  move. It exercises the intake arithmetic at full width.
 * ``spacing``: spacing writes during motion and while idle. A write while busy
   is refused with ``CFG_REFUSED``, and an accepted one reloads the
   accumulator.
