@@ -5,9 +5,11 @@ The plan was reviewed before design work by reviewers who had no part in it.
 They were given only the requirements and the plan, worked concrete cases
 through it (area and pin counts, timing budgets across boundaries and corners,
 clocks, power and the design's own hazards) and reported only faults they
-could show with a failing case. Cases S1 to S8 were added later. S1 to S5
-were fixed in the plan. S6 to S8 are restrictions of the interface in
-release 1.0 and are fixed in the RTL of release 1.2. The last column of
+could show with a failing case. Cases S1 to S8 were added later. S2 to S5
+were fixed in the plan. S1 was fixed in the plan for the planner and in the
+RTL of release 1.2 for the braking of the profile generator. S6 to S8 are
+restrictions of the interface in release 1.0 and are fixed in the RTL of
+release 1.2. The last column of
 every row names the run of ``tb/vireo_tb.sv``, of the model's tests or of
 the flow that shows the fix.
 
@@ -112,7 +114,7 @@ the flow that shows the fix.
        ramps and five cycles at ``lb`` kept back. ``amax`` lies on the jerk
        grid, so a ramp takes exactly 2^k cycles. The acceleration carries
        across segment boundaries.
-     - workload, corners, long_moves, entry (cases ``stop_entry`` and
+     - workload, corners_long_moves, entry (cases ``stop_entry`` and
        ``reversal_entry``), model self-checks and the model's entry check
        (``EntryTest``, with random jobs)
    * - S2 fine delay of the wrong sense
