@@ -293,8 +293,12 @@ longint words_taken = 0;
 longint records_taken = 0;
 longint record_edges[$];
 longint vec_edge = 0;
+// A 64-bit value with its top bit set stops OpenSTA's VCD reader, so the
+// sentinels of -1 stay out of the gate-level dumps that the IR checks read.
+/* verilator tracing_off */
 longint ready_edge = -1;          // edge at which vec_ready was first seen while the host waited for it
 longint first_take_edge = -1;
+/* verilator tracing_on */
 longint ready_count = 0;          // vec_clk edges at which vec_ready was high
 
 // Sample one nanosecond ahead of the edge, so that the DUT's update at the edge cannot race the bench
@@ -376,7 +380,9 @@ bit [6:0] pulse_codes[$];
 longint pulse_gap_min = 0;
 
 int jump_limit = 0;
+/* verilator tracing_off */
 longint quiet_after = -1;
+/* verilator tracing_on */
 bit hold_check = 1'b0;
 bit [55:0] hold_position = '0;
 
@@ -494,8 +500,10 @@ longint clk_pulses = 0;
 bit shift_pulse = 1'b0;           // the last pulse came with scan_en high
 bit [4:0] group3_pins = '0;       // head_frame, laser_fire, laser_delay[6:4]
 bit [1:0] group0_pins = '0;       // vec_ready, spi_miso
+/* verilator tracing_off */
 longint vec_ready_moved = -1;     // pulse after which vec_ready last changed
 longint head_frame_rose = -1;     // pulse after which head_frame last rose in shift
+/* verilator tracing_on */
 
 always @(posedge clk) begin
     if (test_mode && rst_n) begin
