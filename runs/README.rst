@@ -231,3 +231,12 @@ runs 09, 12 and 15 estimates before routing.
      -
      - 0 router violations
      - 4,699 cells added, 2,834 removed, 323 resized, 834 moved, 11,908 nets rerouted
+   * - release 1.2, full run of the mended sources (``24_release_1_2.rst``)
+     - 093191c (flow and RTL), bench and sign-off of 5572641
+     - synthesis to closing ECO (two rounds), GDS, views, sign-off and own checks; SIGNOFF FAIL on setup, port skew in capture, one clock fanout and the record
+     - -0.138 (slow corner; func, capture and mbist)
+     - -2.815
+     - +0.071 (fast corner; func, capture and mbist)
+     - 0 (global route, 14.54% used)
+     - 0 router violations
+     - 1.282 mm2 of cells, 74,867 logic cells
