@@ -12,9 +12,13 @@ FLOW_HOME   ?= /opt/orfs/flow
 # the slow corner keeps ECO_SETUP_MARGIN (ns). Repaired nets keep
 # ECO_ELECTRICAL_MARGIN of each slew and capacitance limit in hand, and
 # repaired hold endpoints ECO_HOLD_MARGIN (ns). Paths under ECO_SETUP_TARGET
-# (ns) of setup slack at the slow corner get larger cells.
+# (ns) of setup slack at the slow corner get larger cells or lose a buffer;
+# the target keeps in hand what a rerouted net can lose against its placement
+# estimate. The half-rate registers' mean clock latency is brought within
+# ECO_HALF_SKEW (ns) of clk's.
 ECO_SETUP_MARGIN      ?= 0.30
-ECO_SETUP_TARGET      ?= 0.03
+ECO_SETUP_TARGET      ?= 0.08
+ECO_HALF_SKEW         ?= 0.25
 ECO_ELECTRICAL_MARGIN ?= 0.10
 ECO_HOLD_MARGIN       ?= 0.05
 
@@ -46,32 +50,41 @@ endef
 # a file of checksums beside its results records them. Rerouting can push a
 # net next to an edit over a limit (run 14: one SRAM address pin at 0.614 ns
 # against 0.595 after its neighbours' buffers were sized), so a round whose
-# summary fails is followed by a second round on its output, kept as
-# eco_round1. Misses left after that stay in the summary, make signoff
-# fails on them, and the sign-off run judges the database as it is.
+# summary fails can be followed by another on its output, up to ECO_ROUNDS,
+# each earlier round kept as eco_roundN. One round is the default: in run 25
+# the second round's estimate rose from -0.037 to -0.005 ns and the routed
+# result fell to -0.074 ns. Misses left after the last round stay in the
+# summary, make signoff fails on them, and the sign-off run judges the
+# database as it is.
+ECO_ROUNDS ?= 1
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/scan_chains.txt \
 	$(sort $(wildcard $(CURDIR)/flow/eco*.tcl)) $(CURDIR)/flow/eco.mk $(CURDIR)/flow/config.mk \
 	$(CURDIR)/flow/checks.tcl $(CURDIR)/flow/rc.tcl $(sort $(wildcard $(CURDIR)/constraints/*))
 ECO_STAMP = $(ECO_RESULTS)/inputs.md5
-ECO_ROUND1 = $(addsuffix _round1,$(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS))
+ECO_EARLIER = $(foreach round,1 2 3 4 5 6 7 8 9,$(addsuffix _round$(round),$(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)))
 final: finish
-	@sums="$$(md5sum $(ECO_INPUTS) && echo $(ECO_SETUP_MARGIN) $(ECO_SETUP_TARGET) $(ECO_ELECTRICAL_MARGIN) $(ECO_HOLD_MARGIN))" || exit 1; \
+	@sums="$$(md5sum $(ECO_INPUTS) && echo $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_SETUP_TARGET) $(ECO_HALF_SKEW) $(ECO_ELECTRICAL_MARGIN) $(ECO_HOLD_MARGIN))" || exit 1; \
 	if [ -f $(ECO_STAMP) ] && [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$sums" = "$$(cat $(ECO_STAMP))" ]; then \
 		echo "eco: the final database is up to date"; \
 	else \
 		$(MAKE) --no-print-directory eco && echo "$$sums" > $(ECO_STAMP); \
 	fi
 
-# Both rounds. A database with misses left still counts as made.
+# Every round. A database with misses left still counts as made.
 eco:
-	rm -rf $(ECO_ROUND1)
-	@if ! $(MAKE) --no-print-directory eco-round; then \
+	rm -rf $(ECO_EARLIER)
+	@from=$(ECO_FROM); round=1; \
+	while ! $(MAKE) --no-print-directory eco-round ECO_FROM=$$from; do \
 		test -f $(ECO_REPORTS)/summary.txt || exit 1; \
-		echo "eco: the first round left misses, a second round runs on its output"; \
-		for dir in $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS); do mv $$dir $${dir}_round1; done; \
-		$(MAKE) --no-print-directory eco-round ECO_FROM=eco_round1 || { test -f $(ECO_REPORTS)/summary.txt || exit 1; \
-			echo "eco: misses remain after two rounds, see $(ECO_REPORTS)/summary.txt"; }; \
-	fi
+		if [ $$round -ge $(ECO_ROUNDS) ]; then \
+			echo "eco: misses remain after $$round rounds, see $(ECO_REPORTS)/summary.txt"; \
+			break; \
+		fi; \
+		echo "eco: round $$round left misses, round $$((round + 1)) runs on its output"; \
+		for dir in $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS); do mv $$dir $${dir}_round$$round; done; \
+		from=eco_round$$round; \
+		round=$$((round + 1)); \
+	done
 	@test -f $(ECO_RESULTS)/6_final.gds || { echo "eco: $(ECO_RESULTS)/6_final.gds is missing"; exit 1; }
 
 # One round.
@@ -87,8 +100,9 @@ eco-round:
 	@$(call eco_session,eco_electrical,$(ECO_THREADS),RUN_SCRIPT=$(CURDIR)/flow/eco_electrical.tcl \
 		ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(ECO_RESULTS)/before \
 		ECO_CHANGES=$(ECO_RESULTS)/changes/electrical.tcl \
-		ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET))
-	@grep -h "FLW-098[1-7]" $(ECO_LOGS)/eco_electrical.log
+		ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) \
+		ECO_HALF_SKEW=$(ECO_HALF_SKEW))
+	@grep -h "FLW-098[1-9]" $(ECO_LOGS)/eco_electrical.log
 	@replay=$(ECO_RESULTS)/changes/electrical.tcl; for mode in $(ECO_MODES); do \
 		echo "eco: hold in $$mode"; \
 		$(call eco_session,eco_hold_$$mode,$(ECO_THREADS),RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl \

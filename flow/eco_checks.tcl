@@ -184,6 +184,71 @@ proc eco_move_sink {pin net} {
     lappend ::eco_moved_nets $old $new
 }
 
+# A buffer taken out of a path by the resizer, which joins its two nets and
+# estimates the joined one. The setup stage judges the removal this way.
+proc eco_remove_buffer {name} {
+    set cells [get_cells -quiet [list $name]]
+    if {[llength $cells] != 1} {
+        utl::error FLW 979 "Buffer $name is not in the design."
+    }
+    set inst [sta::sta_to_db_inst $cells]
+    set feed NULL
+    set own NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} { set feed [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { set own [$iterm getNet] }
+    }
+    if {$feed eq "NULL" || $own eq "NULL"} {
+        utl::error FLW 979 "Buffer $name has no input or output net."
+    }
+    lappend ::eco_split [$feed getName] [$own getName]
+    # remove_buffers strips every buffer when its list matches nothing, so
+    # the cell was matched above.
+    remove_buffers $cells
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        utl::error FLW 979 "The resizer kept buffer $name."
+    }
+}
+
+# The same removal as later sessions replay it: the buffer's loads go onto
+# the net that feeds it, and the buffer and its own net are deleted. The
+# resizer's removal stops the incremental global router on GRT-0703, while
+# this one leaves it a joined net to route again.
+proc eco_bypass {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 979 "Buffer $name is not in the design."
+    }
+    set input NULL
+    set output NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} { set input $iterm }
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    if {$input eq "NULL" || $output eq "NULL"} {
+        utl::error FLW 979 "Buffer $name has no input or output net."
+    }
+    set feed [$input getNet]
+    set own [$output getNet]
+    if {[llength [$own getBTerms]]} {
+        utl::error FLW 979 "Buffer $name drives a port."
+    }
+    lappend ::eco_split [$feed getName] [$own getName]
+    foreach iterm [$own getITerms] {
+        if {$iterm eq $output} continue
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    $input disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $own
+    lappend ::eco_moved_nets $feed
+}
+
 # A driver as a later session finds it: a buffer made here by its number.
 proc eco_driver_spec {pin} {
     set cell [get_cells -quiet -of_objects $pin]

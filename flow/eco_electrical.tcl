@@ -53,6 +53,42 @@ proc buffer_location {driver} {
     list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
+# HALF-RATE TREE
+# The builder gives the half-rate gate's subtree four levels against about
+# fourteen in the register trees. In the test modes its head-link and laser
+# registers are port registers on clk, and in run 24 they came 0.594 ns
+# ahead of the port registers' mean at the slow corner, where 0.5 is
+# allowed. Delay cells go ahead of the gate until its registers' mean
+# latency is within ECO_HALF_SKEW of the mean of clk's registers. The timer
+# keeps a generated clock's source latency from before the edit, so the
+# added delay is read at the gate's clock pin.
+proc mean_latency {clock} {
+    set total 0.0
+    set pins [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"]
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    expr {$total / [llength $pins]}
+}
+set half_gate u_core/u_clk_rst/u_gate_half/u_icg
+set half_clock [get_pins $half_gate/CLK]
+set half_before [expr {[mean_latency clk] - [mean_latency clk_half]}]
+set half_start [get_property $half_clock arrival_max_rise]
+set half_cells 0
+while {$half_before - ([get_property $half_clock arrival_max_rise] - $half_start) > $::env(ECO_HALF_SKEW) && $half_cells < 4} {
+    set feed [get_pins -of_objects [get_nets -of_objects $half_clock] -filter "direction==output"]
+    lassign [[[sta::sta_to_db_pin $half_clock] getInst] getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set command [list eco_insert sg13g2_dlygate4sd1_1 [eco_driver_spec $feed] [get_full_name $half_clock] \
+        [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] half_delay]
+    eval $command
+    puts $changes $command
+    set command "\[sta::sta_to_db_net \[get_nets -of_objects \[get_pins $half_gate/CLK\]\]\] setSigType CLOCK"
+    eval $command
+    puts $changes $command
+    incr half_cells
+}
+utl::info FLW 988 [format "Half-rate registers %.3f ns ahead of clk's mean, %.3f ns after %d delay cells." \
+    $half_before [expr {$half_before - ([get_property $half_clock arrival_max_rise] - $half_start)}] $half_cells]
+
 # SIZING
 # The driver of each net is sized up to the weakest cell that clears the
 # net with the margin. Nets that no size clears, and nets driven by an SRAM,
@@ -119,50 +155,155 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # SETUP
-# Paths that still miss setup at the slow corner get larger cells, no
-# buffers, one resize at a time on the worst path, each kept only if the
-# worst slack rises, until ECO_SETUP_TARGET or no resize helps. In run 16
-# the capture flops' paths into the field correction's interpolator missed
-# by 0.172 ns on the routed database. repair_timing is not used here,
-# since its resizing stopped the session in the global router's callback.
-# The path's drivers are listed first, because a resize leaves the path
-# itself stale.
-proc worst_setup {} {
-    expr {[sta::worst_slack_cmd max] * 1e9}
+# Paths that still miss ECO_SETUP_TARGET at the slow corner get larger
+# cells, or lose a buffer that only repeats the one ahead of it. The first
+# thirty such paths are taken in order. On each, every driver's larger sizes
+# are tried one at a time and the one that best raises the worst slack, or at
+# equal worst slack the total negative slack, is kept. Where no size helps,
+# each buffer driven by another buffer is taken out in turn, while the net
+# that takes its loads keeps a fanout of 8, and kept on the same terms. The
+# resizer estimates the joined net from placement, and a buffer that does
+# not help is put back from the database's journal, after which the
+# extraction is read again. In run 24 the path from v into a_minus of the
+# profile generator went through six buffers in a row, two of them 30 um
+# apart. repair_timing is not used here, since its resizing stopped the
+# session in the global router's callback.
+proc setup_state {} {
+    list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]
 }
-set setup_before [worst_setup]
-set setup_resized 0
-while {[worst_setup] < $::env(ECO_SETUP_TARGET) && $setup_resized < 50} {
-    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
-    set worst [worst_setup]
-    set best {}
-    set drivers {}
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} { lappend drivers [get_full_name $pin] }
+proc setup_better {new old} {
+    lassign $new worst total
+    lassign $old old_worst old_total
+    expr {$worst >= $old_worst - 0.0005 && ($worst > $old_worst + 0.0005 || $total > $old_total + 0.001)}
+}
+proc driver_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
     }
-    foreach name $drivers {
+    return NULL
+}
+proc is_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# Drivers of the worst paths, listed ahead of any change, since a change
+# leaves the paths stale.
+proc setup_paths {} {
+    set lists {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 \
+                      -slack_max $::env(ECO_SETUP_TARGET) -sort_by_slack] {
+        set names {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} { lappend names [get_full_name $pin] }
+        }
+        lappend lists $names
+    }
+    return $lists
+}
+
+proc try_sizes {names now} {
+    set best {}
+    foreach name $names {
         set pin [get_pins $name]
-        set cell [get_cells -of_objects $pin]
-        set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master [$inst getMaster]
         if {[$master getType] ne "CORE"} continue
+        set cell [get_cells -of_objects $pin]
         foreach candidate [eco_stronger_cells $master] {
             replace_cell $cell $candidate
-            set slack [worst_setup]
-            if {$slack > $worst + 0.001 && ($best eq {} || $slack > [lindex $best 0])} {
-                set best [list $slack $cell $candidate]
+            set state [setup_state]
+            if {[setup_better $state $now] && ($best eq {} || [setup_better $state [lindex $best 0]])} {
+                set best [list $state [get_full_name $cell] $candidate]
             }
         }
         replace_cell $cell [$master getName]
     }
-    if {$best eq {}} break
-    lassign $best slack cell candidate
-    replace_cell $cell $candidate
-    puts $changes "replace_cell \[get_cells {[get_full_name $cell]}\] $candidate"
-    incr setup_resized
+    return $best
 }
-utl::info FLW 987 [format "Setup at slow: %.3f to %.3f ns, %d cells resized." \
-    $setup_before [worst_setup] $setup_resized]
+
+proc bypass_candidates {names} {
+    set found {}
+    set previous NULL
+    foreach name $names {
+        set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+        if {[[$inst getMaster] getType] ne "CORE"} {
+            set previous NULL
+            continue
+        }
+        if {$previous ne "NULL" && [is_buffer $previous] && [is_buffer $inst] &&
+            [eco_fanout [[driver_iterm $previous] getNet]] - 1 + [eco_fanout [[driver_iterm $inst] getNet]] <= 8} {
+            lappend found [$inst getName]
+        }
+        set previous $inst
+    }
+    return $found
+}
+
+proc setup_resync {} {
+    estimate_parasitics -placement
+    eco_read_spef $::env(ECO_SPEF_DIR)/slow.spef $::env(ECO_CHANGES).spef
+}
+
+set setup_before [lindex [setup_state] 0]
+set setup_changes 0
+set bypassed 0
+set tried {}
+set block [ord::get_db_block]
+while {[lindex [setup_state] 0] < $::env(ECO_SETUP_TARGET) && $setup_changes < 100} {
+    set now [setup_state]
+    set lists [setup_paths]
+    set size {}
+    foreach names $lists {
+        set size [try_sizes $names $now]
+        if {$size ne {}} break
+    }
+    set kept {}
+    if {$size ne {} && [lindex $size 0 0] > [lindex $now 0] + 0.0005} {
+        lassign $size state name candidate
+        replace_cell [get_cells $name] $candidate
+        puts $changes "replace_cell \[get_cells {$name}\] $candidate"
+        set kept "size $name to $candidate"
+    }
+    # The resizer stops on EST-0104 after a resize since the extraction was
+    # read, so the extraction is read again ahead of any removal.
+    if {$kept eq {} && [dict size $tried] < 16} {
+        setup_resync
+        set now [setup_state]
+        foreach names $lists {
+            foreach name [bypass_candidates $names] {
+                if {[dict exists $tried $name] || [dict size $tried] >= 16} continue
+                dict set tried $name 1
+                odb::dbDatabase_beginEco $block
+                eco_remove_buffer $name
+                set state [setup_state]
+                odb::dbDatabase_endEco $block
+                if {[setup_better $state $now]} {
+                    puts $changes [list eco_bypass $name]
+                    set kept "remove $name"
+                    incr bypassed
+                    break
+                }
+                odb::dbDatabase_undoEco $block
+                set ::eco_split [lrange $::eco_split 0 end-2]
+                setup_resync
+                utl::info FLW 989 [format "Setup: %s put back, worst %.3f ns, total %.3f ns." $name {*}[setup_state]]
+            }
+            if {$kept ne {}} break
+        }
+    }
+    if {$kept eq {} && $size ne {}} {
+        lassign $size state name candidate
+        replace_cell [get_cells $name] $candidate
+        puts $changes "replace_cell \[get_cells {$name}\] $candidate"
+        set kept "size $name to $candidate"
+    }
+    if {$kept eq {}} break
+    incr setup_changes
+    utl::info FLW 989 [format "Setup: %s, worst %.3f ns, total %.3f ns." $kept {*}[setup_state]]
+}
+utl::info FLW 987 [format "Setup at slow: %.3f to %.3f ns, %d changes, %d of them buffers taken out." \
+    $setup_before [lindex [setup_state] 0] $setup_changes $bypassed]
 
 # CLOCK PINS FAR OUT ON A TRUNK
 # The tree builder hangs a few registers straight on a trunk net. One far
@@ -195,8 +336,7 @@ foreach net [$block getNets] {
         } elseif {$clock_out} {
             foreach load [$out getITerms] {
                 if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK" && ![[[$load getInst] getMaster] isBlock]} {
-                    # A leaf at the kit's fanout limit of 8 takes no more.
-                    if {[eco_fanout $out] < 8} { lappend leaves [list $inst $out] }
+                    lappend leaves [list $inst $out]
                     break
                 }
             }
@@ -214,11 +354,19 @@ foreach net [$block getNets] {
         incr clock_before
         lassign [$iterm getAvgXY] found x y
         set best {}
+        # A leaf at the kit's fanout limit of 8 takes no more. The count is
+        # read at each move: in run 24 two reset synchronizer flops went to
+        # one leaf that had room for one.
         foreach leaf $leaves {
             lassign $leaf inst out
+            if {[eco_fanout $out] >= 8} continue
             lassign [$inst getLocation] lx ly
             set distance [expr {abs($lx - $x) + abs($ly - $y)}]
             if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $out] }
+        }
+        if {$best eq {}} {
+            utl::warn FLW 985 "[get_full_name $pin]: clock slew [format %.0f [expr {$slew * 1000}]] ps at slow, no leaf on its trunk has room."
+            continue
         }
         lassign $best distance out
         set command [list eco_move_sink [get_full_name $pin] [$out getName]]
@@ -232,14 +380,14 @@ foreach net [$block getNets] {
 utl::info FLW 986 "$clock_moved of $clock_before register clock pins over [format %.0f [expr {$clock_slew_limit * 1000}]] ps at slow moved from trunk nets to leaves."
 
 # BUFFERS
-# The estimator is brought back to the extraction, which still fits every
-# net because sizing changed no connection. Each buffer then goes beside its
+# The estimator is brought back to the extraction on every net that no edit
+# split or joined; those keep the placement estimate. Each buffer then goes beside its
 # driver and drives the wire that the driver drove. Its size follows the
 # extracted load, with half as much again in hand, because the moved net is
 # estimated from placement and the estimate runs low (69 fF against 189 fF
 # extracted on the xy_1 and xy_3 A_BIST_EN net).
 estimate_parasitics -placement
-read_spef $::env(ECO_SPEF_DIR)/slow.spef
+eco_read_spef $::env(ECO_SPEF_DIR)/slow.spef $::env(ECO_CHANGES).spef
 set buffers {sg13g2_buf_2 0.6 sg13g2_buf_4 1.2 sg13g2_buf_8 2.4 sg13g2_buf_16 4.8} ;# max_capacitance, pF
 foreach name [lsort [dict keys $buffered]] {
     set net [dict get $buffered $name]
