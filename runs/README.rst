@@ -240,3 +240,12 @@ runs 09, 12 and 15 estimates before routing.
      - 0 (global route, 14.54% used)
      - 0 router violations
      - 1.282 mm2 of cells, 74,867 logic cells
+   * - release 1.2, closing ECO again on run 24's routed database (``25_closing_eco.rst``)
+     - 093191c (flow and RTL), ECO and sign-off of 00af22b
+     - closing ECO (one round; a second, not used, routed to -0.074), GDS, views, sign-off and own checks; SIGNOFF OPEN on setup, the record and the top-layer tool row
+     - -0.037 (slow corner; func, capture and mbist)
+     - -0.257
+     - +0.073 (fast corner; func, capture and mbist)
+     - 0 (global route of run 24)
+     - 0 router violations
+     - 1.282 mm2 of cells, 74,867 logic cells

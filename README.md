@@ -9,17 +9,18 @@ code. It is built in IHP SG13G2 as one flat level (`vireo`) with a 120 MHz
 core, nine SRAMs and a 64-pad ring, and has four modes (func, shift, capture
 and mbist).
 
-This is release 1.2, run 24 (`runs/24_release_1_2.rst`): `make final` of
-commit 093191c, which holds the RTL, constraints and flow of the release,
-and `make signoff` of 5572641, whose later changes are to the bench and the
-documents. Release 1.2 is **not signed off**. Sign-off of run 24 gave
-SIGNOFF FAIL: setup misses by 0.138 ns at the slow corner in func, capture
-and mbist, port skew in capture by 0.094 ns, one clock net's fanout by one
-pin, and the record differs from run 17's; the top-layer tool row stays
-open and the 25 other checks pass. Each miss now has a row with its figure
-in `signoff/pending` (written after the run) and is described in "What is
-closed and what is open" below. The figures below
-are from run 24 and its own checks, unless the row names another run.
+This is release 1.2, run 25 (`runs/25_closing_eco.rst`): run 24's routed
+database (`make final` of commit 093191c, which holds the RTL, constraints
+and flow of the release) with the closing ECO of 00af22b, and
+`make signoff` at 00af22b. Release 1.2 is **not signed off**. Sign-off of
+run 25 gives SIGNOFF OPEN with the pending rows of this checkout: setup
+misses by 0.037 ns at the slow corner in func, capture and mbist, the
+record's count of excepted endpoints differs from run 17's, and the
+top-layer tool row stays open. Every other check passes, port skew and
+clock fanout among them. Each open item has a row with its figure in
+`signoff/pending` and is described in "What is closed and what is open"
+below. The figures below are from run 25 and its own checks, unless the row
+names another run.
 
 Release 1.2 is the design laid out again from its sources by a full run.
 The sources hold release 1.0's RTL with release 1.1's functional change
@@ -38,39 +39,39 @@ functional change as an ECO on release 1.0's routed database (runs 18 to
 and scripts stay in `eco/`, outside the build and CI, and run at commit
 d86aa35 (`make eco11-release` there).
 
-![routed design, run 24](runs/routed.png)
+![routed design, run 25](runs/routed.png)
 
 ## Targets and results
 
-Run records are in `runs/`. Run 24 is `runs/24_release_1_2.rst`.
+Run records are in `runs/`. Run 25 is `runs/25_closing_eco.rst`, and run 24, the full run of release 1.2 that it starts from, is `runs/24_release_1_2.rst`.
 
 | target | measured | where |
 |---|---|---|
-| 120 MHz core at the slow corner, 5% OCV, 250 ps setup uncertainty, every mode | **not met**: func, capture and mbist -0.138 ns (41 of 15,553 endpoints, 2.815 ns in all, every one in the profile generator's acceleration and velocity loop, worst `v[1]` to `a_minus[10]`); shift met | run 24, sign-off slack |
-| hold at every corner in every mode | met; worst +0.071 ns at fast in func, capture and mbist (`u_mbist/running_q` into a collar's `run_seen`) | run 24, sign-off slack |
-| port budgets at the pins (vector 9 ns, SPI 18/20 ns, head and laser 7.5 ns, 10 pF; tester windows of the shift-rate protocol) | the sign-off port-budget rule passes in all four modes (40 of 40 items) | run 24, sign-off sdc |
-| port registers within 0.5 ns of the mean | **not met** in capture: 0.594 ns at the slow corner, 5 of 640 port registers (`u_head_link/frame_start` early); func and mbist 0.063 ns at worst | run 24, sign-off clocks |
-| clock pin slew at typical, 150 ps | 116 ps at worst, 0 of 7,415 pins over | run 24, sign-off clocks |
-| one segment every 10 cycles, a point every 32, pulses every 12, latency 13 fixed | `segment_cycles` 9.598, `point_cycles` 32, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | run 24, sign-off goals |
-| bench on the synthesized and routed netlists, memory BIST on the final netlist | 24 of 24 gate-level runs pass, BIST among them; March C- on the final netlist, 5,127 cycles, fail map 0 | run 24, sign-off gatesim and `make mbist-march` |
-| full scan, eight chains within 5% | 7,410 scan flops in chains of 911 to 943 (1.8% from the mean); scan shift through all chains of the routed netlist, 8,358 bits, 0 errors | run 24, `make scan-shift` |
+| 120 MHz core at the slow corner, 5% OCV, 250 ps setup uncertainty, every mode | **not met**: func, capture and mbist -0.037 ns (17 of 15,553 endpoints, 0.257 ns in all, every one in the profile generator's acceleration and velocity loop, worst `v[1]` to `a_minus[10]`); shift met, +0.117 ns | run 25, sign-off slack |
+| hold at every corner in every mode | met; worst +0.073 ns at fast in func, capture and mbist (`u_mbist/running_q` into a collar's `run_seen`) | run 25, sign-off slack |
+| port budgets at the pins (vector 9 ns, SPI 18/20 ns, head and laser 7.5 ns, 10 pF; tester windows of the shift-rate protocol) | the sign-off port-budget rule passes in all four modes (40 of 40 items) | run 25, sign-off sdc |
+| port registers within 0.5 ns of the mean | met; 0.351 ns at worst, in capture at the slow corner (`u_head_link/frame_start`, behind the half-rate gate's delay cell) | run 25, sign-off clocks |
+| clock pin slew at typical, 150 ps | 116 ps at worst, 0 of 7,415 pins over | run 25, sign-off clocks |
+| one segment every 10 cycles, a point every 32, pulses every 12, latency 13 fixed | `segment_cycles` 9.598, `point_cycles` 32, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | run 25, sign-off goals |
+| bench on the synthesized and routed netlists, memory BIST on the final netlist | 24 of 24 gate-level runs pass, BIST among them; March C- on the final netlist, 5,127 cycles, fail map 0 | run 25, sign-off gatesim and `make mbist-march` |
+| full scan, eight chains within 5% | 7,410 scan flops in chains of 911 to 943 (1.8% from the mean); scan shift through all chains of the routed netlist, 8,358 bits, 0 errors | run 25, `make scan-shift` |
 | test protocol at the pins | 3 patterns through shift, stop, strobe and capture on the routed netlist, 22,146 unloaded bits and 51 strobed outputs equal to the RTL, 0 protocol failures | run 24, `make scan-protocol` |
-| no control output unknown after reset | 17 of 17 output bits known | run 24, `make four-state` |
-| hold buffers under 8% of cell area | 1.03% | run 24, `make hold-area` |
-| core utilization 53% | 53.33% routed | run 24, `make utilization` |
-| die area 7.0 to 7.3 mm2 | 7.236 mm2, 2,690 um square | run 24, sign-off goals |
-| static IR drop under 1.6% at 1.0 times | func 0.953% VSS, 0.747% VDD; shift 0.575% VSS, 0.435% VDD; capture 1.233% VSS, 0.958% VDD; mbist 1.233% VSS, 0.967% VDD | run 24, sign-off ir and `make shift-ir capture-ir mbist-ir` |
-| current density under 70% of the DC limit at 1.25 times | worst Metal1 rails (VSS): capture 54.9%, mbist 52.1%, func 50.4%, shift 25.4% | run 24, `make em` |
-| slew, capacitance and fanout | slew and capacitance met everywhere; fanout **not met** on one clock net, `clkbuf_leaf_28_u_core/clk_g0_regs`, 9 pins against 8 in every mode and corner, after the closing ECO moved the core reset synchronizer's clock pins onto it (25 of 37 items pass) | run 24, sign-off electrical |
-| signals on Metal1 to Metal5 | no signal or clock wire above Metal5 outside the pad and bond-pad cells (88,192 nets, 1,243,117 shapes); the sign-off check counts the bond pads and fails | run 24, `make layers`; sign-off routing |
-| keep-out, pad sides, SRAM orientation and channels, rail vias, chains, routing layers | all 79 floorplan check items pass | run 24, `make check-floorplan` |
-| coverage 90% of lines and branches | 99.85% of lines (1,361 of 1,363) and 99.86% of branches (695 of 696); the relaxing branch of a negative acceleration in `profile_gen` is not reached | run 24, sign-off coverage |
-| mutants | 30 of 30 caught, control 20 of 20 | run 24, sign-off mutants |
-| LVS of the sealed and filled GDS | 26 of 26 items pass, 501,192 instances and 88,948 nets compared | run 24, sign-off lvs |
-| DRC of the sealed and filled GDS | main deck and density rules pass (591 rules); the kit's extra rule sets are left out as at a release | run 24, sign-off drc |
-| antennas | 0 nets over a rule | run 24, sign-off antenna |
-| about 31,000 cells | 74,867 logic cells with `PLANNER_CELLS = 16`; the specification corrects the planned size | run 24, sign-off size |
-| power | 112.4 mW on the workload at typical | run 24, sign-off power |
+| no control output unknown after reset | 17 of 17 output bits known | run 25, `make four-state` |
+| hold buffers under 8% of cell area | 1.03% | run 25, `make hold-area` |
+| core utilization 53% | 53.33% routed | run 25, `make utilization` |
+| die area 7.0 to 7.3 mm2 | 7.236 mm2, 2,690 um square | run 25, sign-off goals |
+| static IR drop under 1.6% at 1.0 times | func 0.953% VSS, 0.747% VDD; shift 0.576% VSS, 0.436% VDD; capture 1.233% VSS, 0.958% VDD; mbist 1.233% VSS, 0.967% VDD | run 25, sign-off ir and `make shift-ir capture-ir mbist-ir` |
+| current density under 70% of the DC limit at 1.25 times | worst Metal1 rails (VSS): capture 55.0%, mbist 52.1%, func 50.4%, shift 25.4% | run 25, `make em` |
+| slew, capacitance and fanout | met in every mode and corner (37 of 37 items) | run 25, sign-off electrical |
+| signals on Metal1 to Metal5 | no signal or clock wire above Metal5 outside the pad and bond-pad cells (88,192 nets, 1,243,116 shapes); the sign-off check counts the bond pads and fails | run 25, `make layers`; sign-off routing |
+| keep-out, pad sides, SRAM orientation and channels, rail vias, chains, routing layers | all 79 floorplan check items pass | run 25, `make check-floorplan` |
+| coverage 90% of lines and branches | 99.85% of lines (1,361 of 1,363) and 99.86% of branches (695 of 696); the relaxing branch of a negative acceleration in `profile_gen` is not reached | run 25, sign-off coverage |
+| mutants | 30 of 30 caught, control 20 of 20 | run 25, sign-off mutants |
+| LVS of the sealed and filled GDS | 26 of 26 items pass, 501,193 instances and 88,948 nets compared | run 25, sign-off lvs |
+| DRC of the sealed and filled GDS | main deck and density rules pass (591 rules); the kit's extra rule sets are left out as at a release | run 25, sign-off drc |
+| antennas | 0 nets over a rule | run 25, sign-off antenna |
+| about 31,000 cells | 74,867 logic cells with `PLANNER_CELLS = 16`; the specification corrects the planned size | run 25, sign-off size |
+| power | 112.4 mW on the workload at typical | run 25, sign-off power |
 
 ## Earlier releases
 
@@ -96,28 +97,28 @@ Closed:
 - the 53% outline, scan insertion with eight balanced chains, the pad ring,
   SRAM placement, keep-out and power grid, held by the floorplan check in CI,
 - routing with 0 violations, antennas, DRC and LVS of the sealed and filled
-  GDS, hold in every mode and corner, port budgets, clock slew, slew and
-  capacitance, IR drop and current density in all four modes,
+  GDS, hold in every mode and corner, port budgets, port skew, clock slew,
+  slew, capacitance and fanout, IR drop and current density in all four
+  modes,
 - hand-off views, each read back by its consumer (`make views`).
 
 Open (`signoff/pending`):
-- setup at the slow corner in func, capture and mbist: -0.138 ns on 41
+- setup at the slow corner in func, capture and mbist: -0.037 ns on 17
   endpoints of the profile generator's acceleration and velocity loop. The
-  closing ECO sizes one cell at a time and found nothing after two cells;
-  release 1.0 closed this loop at +0.072 ns. Buffering or restructuring the
-  loop's clamp and jerk select, or a placement that keeps the loop's
-  registers together, has not been tried in a full run,
-- one clock net over the fanout limit (9 against 8), made by the closing
-  ECO's move of the core reset synchronizer's clock pins; the move must
-  respect the leaf's fanout,
-- port skew in capture at the slow corner, 0.594 ns against 0.5 ns, on 5 of
-  640 port registers,
-- the sign-off record against run 17's figures, which run 24 was not
-  written over because it misses setup,
+  closing ECO now sizes cells and takes out buffers that repeat the one
+  ahead of them (run 25: -0.193 ns before it, -0.037 ns after), but a second
+  round, whose estimate was -0.005 ns, routed to -0.074 ns. Release 1.0
+  closed this loop at +0.072 ns. Not tried: judging a removal with a margin
+  for the joined net's wire, and a placement region that keeps the loop's
+  registers and logic together in a full run,
+- the sign-off record against run 17's figures: the exceptions now cover
+  33,475 endpoints against 33,335, and run 25 was not recorded because it
+  misses setup,
 - the locked top layer (Metal5), which the sign-off command also applies to
   the bond pads; `make layers` stands in for it and passes,
-- release 1.2 from one `make signoff` of a clean checkout: run 24 ran
-  `make final` at 093191c and `make signoff` at 5572641 in one build folder.
+- release 1.2 from one `make signoff` of a clean checkout: run 25's ECO ran
+  in a separate work folder on run 24's routed database and was copied into
+  the build folder, where `make final` found it up to date.
 
 ## Hand-off views
 
@@ -162,7 +163,7 @@ twelve threads.
 | `make utilization`, `make hold-area`, `make layers`, `make test-layers` | own checks on the routed database, and the layer check's failing case |
 | `make shift-ir`, `make capture-ir`, `make mbist-ir`, `make em` | IR drop in the test and BIST modes and current density in all four, on the routed database |
 | `make report-by-mode` (`REPORT_RUN=`), `make pads-table` (`ODB=`) | the generated `doc/report_by_mode.rst` and `doc/integration_pads.rst` |
-| `make final`, `make eco` (`ECO_WORK=`) | the closing ECO on the routed database, into the `eco` flow variant that the GDS, views, sign-off and own checks read: sizing and buffers for slew and capacitance, sizing for setup, register clock pins moved off trunk nets, delay cells for hold, incremental routing, and a second round if the first one's summary fails; `final` runs it only when its inputs change in content |
+| `make final`, `make eco` (`ECO_WORK=`) | the closing ECO on the routed database, into the `eco` flow variant that the GDS, views, sign-off and own checks read: a delay cell ahead of the half-rate gate, sizing and buffers for slew and capacitance, sizing and removal of repeated buffers for setup, register clock pins moved off trunk nets, delay cells for hold, and incremental routing, in `ECO_ROUNDS` rounds (1); `final` runs it only when its inputs change in content |
 | `make signoff` | everything from a clean checkout to GDS and views, ECO included, then `signoff run`, every own check and the report by mode |
 | `make ci` | the CI set above |
 
