@@ -76,12 +76,6 @@ class Config:
         return full
 
     @property
-    def brake_margin(self):
-        # Velocity that five more cycles of rising acceleration can add
-        amax, jerk, k = self.amax, self.jerk, self.jerk_shift
-        return ((5 * amax + 15 * jerk + ((5 * jerk) << k >> 1)) >> 16) + 3
-
-    @property
     def jerk(self):
         return max(self.amax >> self.jerk_shift, 1)
 
@@ -485,6 +479,7 @@ class Motion:
         held = self.start
         running = True
         s = v = a = 0
+        halted = False
         stages = [None] * DECISION_STAGES
         r = -spacing
         last_change = -CELLS
@@ -552,7 +547,14 @@ class Motion:
             rise = (max(a, 0) << k) >> 17
             lu = min(vv + rise, LU_LIMIT)
             ld = max(vv - ((max(-a, 0) << k) >> 17), 0)
-            lb = min(vv + rise + config.brake_margin, vc)
+            # Highest velocity after five updates that raise a and a ramp of
+            # a back to 0: a = n * jerk, and the ramp from n adds
+            # jerk * n * (n - 1) / 2. The floor stands in for v before the
+            # first update of a motion.
+            n = max(a, 0) // jerk
+            ramp = (jerk * n * (n - 1)) >> 1
+            reach = max(v, min(config.creep, vc) << 16) + ramp + 10 * max(a, 0) + 25 * jerk
+            lb = min(reach >> 16, vc)
             er = max(length16 - s - (lb << (k + 1)) - 5 * lb, 0)
             sq = min((lb * lb) >> 16, MASK24)
             env = min(exit2 + (((amax >> 8) * er) >> 23), MASK24)
@@ -564,7 +566,10 @@ class Motion:
             brake, up, down = decision if decision else (False, False, False)
 
             # Jerk
-            if brake:
+            # At a floor of 0 the brake is not taken in the update after v was
+            # clamped there, so the motion goes on at a velocity whose square
+            # is 0 in the planner's units.
+            if brake and not halted:
                 a_next = max(a - jerk, -amax)
             elif up:
                 a_next = min(a + jerk, amax)
@@ -576,17 +581,20 @@ class Motion:
                 a_next = min(a + jerk, 0)
 
             # Velocity
-            # At a segment end that goes on, v' is held to the range of the
-            # next segment, which runs from the next cycle on.
+            # At a segment end that goes on, v' is held above the floor of
+            # the next segment, which runs from the next cycle on, and below
+            # the lower vc of the two segments.
             follower = planner.cells[1]
             head_done = s + vv >= length16
             stopping = head_done and (follower is None or segment.stop)
             next_vc = follower.segment.vc if head_done and not stopping else vc
             v_next = v + a_next
             low = min(config.creep, next_vc) << 16
-            high = next_vc << 16
+            high = min(vc, next_vc) << 16
+            halted = False
             if v_next < low:
                 v_next, a_next = low, 0
+                halted = low == 0
             elif v_next > high:
                 v_next, a_next = high, 0
 
@@ -664,6 +672,7 @@ class Motion:
             s, v, a = s_next, v_next, a_next
             if stopping:
                 running = False
+                halted = False
                 stages = [None] * DECISION_STAGES
                 # The head holds the end point of the segment that stopped
                 held = segment.end

@@ -45,8 +45,7 @@ module profile_gen (
   reg signed [25:0] amax_neg;
   reg signed [25:0] jerk_neg_limit;
   reg [15:0] accel_ramp;                    // amax >> 8 after rounding
-  reg [12:0] drift;                         // (5 amax + 15 j + (5 j << k >> 1)) >> 16
-  reg [12:0] margin;                        // drift + 3, below 5,800
+  reg [28:0] jerk_reach;                    // 25 j
 
   // amax is rounded down to a multiple of 2^k, so that a jerk ramp between 0
   // and amax takes exactly 2^k cycles, which the braking reserve counts on.
@@ -54,10 +53,7 @@ module profile_gen (
   wire [23:0] jerk_shifted = amax_full >> cfg_jerk_shift;
   wire [23:0] jerk_in = (jerk_shifted == 24'd0) ? 24'd1 : jerk_shifted;
   wire [23:0] amax_in = (jerk_shifted == 24'd0) ? amax_full : jerk_shifted << cfg_jerk_shift;
-
-  wire [42:0] jerk_five = {17'd0, jerk, 2'd0} + {19'd0, jerk};
-  wire [42:0] drift_in = {17'd0, amax, 2'd0} + {19'd0, amax} + {15'd0, jerk, 4'd0} - {19'd0, jerk} +
-                         ((jerk_five << cfg_jerk_shift) >> 1);
+  wire [28:0] jerk_reach_in = {1'b0, jerk_in, 4'd0} + {2'b00, jerk_in, 3'd0} + {5'd0, jerk_in};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,8 +64,7 @@ module profile_gen (
       amax_neg <= 26'sd0;
       jerk_neg_limit <= -26'sd1;
       accel_ramp <= 16'd0;
-      drift <= 13'd0;
-      margin <= 13'd0;
+      jerk_reach <= 29'd25;
     end else begin
       amax <= amax_in;
       jerk <= jerk_in;
@@ -78,8 +73,7 @@ module profile_gen (
       amax_neg <= -$signed({2'b00, amax_in});
       jerk_neg_limit <= -$signed({2'b00, jerk_in});
       accel_ramp <= amax_in[23:8];
-      drift <= drift_in[28:16];
-      margin <= drift + 13'd3;
+      jerk_reach <= jerk_reach_in;
     end
   end
 
@@ -89,6 +83,10 @@ module profile_gen (
   // cycle. This keeps the jerk adders and the shifts by k off both paths.
   reg [35:0] v;
   reg signed [37:0] rem;                    // (L << 16) - s
+  reg signed [25:0] accel;                  // a
+  reg [37:0] ramp;                          // j n (n - 1) / 2 for a = n j above 0
+  reg halted;                               // v clamped to a floor of 0
+  reg first;                                // first cycle of a motion
   reg signed [25:0] a_plus;                 // a + j
   reg signed [25:0] a_minus;                // a - j
   reg a_neg;
@@ -107,19 +105,31 @@ module profile_gen (
 
   // JERK
   // With amax on the jerk grid, a is always a multiple of j, so a negative a
-  // relaxes by a whole j without crossing zero.
+  // relaxes by a whole j without crossing zero. At a floor of 0 a brake is
+  // skipped in the update after v was clamped there, because braking cannot
+  // slow the motion further and would stop it short of the segment end.
+  // The ramp term follows a: it grows by a when a rises by j, falls by the
+  // new a when a drops by j, and stays when a saturates or holds at 0.
   wire signed [25:0] amax_signed = {2'b00, amax};
   wire signed [25:0] a_down = dec_sat ? amax_neg : a_minus;
+  wire [37:0] ramp_up = ramp + (a_neg ? 38'd0 : {12'd0, accel});
+  wire [37:0] ramp_down = ramp - (a_minus[25] ? 38'd0 : {12'd0, a_minus});
   reg signed [25:0] a_jerk;
+  reg [37:0] ramp_jerk;
   always @(*) begin
-    if (brake | (~speed_up & slow_down))
+    if ((brake & ~halted) | (~speed_up & slow_down)) begin
       a_jerk = a_down;
-    else if (speed_up)
+      ramp_jerk = dec_sat ? ramp : ramp_down;
+    end else if (speed_up) begin
       a_jerk = inc_sat ? amax_signed : a_plus;
-    else if (a_neg)
+      ramp_jerk = inc_sat ? ramp : ramp_up;
+    end else if (a_neg) begin
       a_jerk = a_plus;
-    else
+      ramp_jerk = ramp;
+    end else begin
       a_jerk = pos_to_zero ? 26'sd0 : a_minus;
+      ramp_jerk = pos_to_zero ? ramp : ramp_down;
+    end
   end
 
   // POSITION
@@ -142,7 +152,9 @@ module profile_gen (
   // the planner is empty, and the head only changes at a segment end while
   // running, when cell 1 moves into the head; at that end the register takes
   // cell 1's floor, in every other cycle the head's own.
-  // At a segment end that goes on to cell 1, v' is held to cell 1's range.
+  // At a segment end that goes on to cell 1, v' is held above cell 1's floor
+  // and below the lower vc of the head and cell 1, so the velocity never
+  // exceeds the vc of the segment that it runs in.
   // Both ranges are tested side by side and the end test picks the result,
   // which keeps it off the carry chains. Cell 1's floor is tested as CREEP
   // and vc apart, so that every compare starts from registers. The pick is
@@ -159,9 +171,11 @@ module profile_gen (
   wire cell1_below = $signed({2'b00, v} - {2'b00, cell1_vc, 16'd0} + a_long) < 0;
   wire cell1_over = $signed({2'b00, cell1_vc, 16'd0} - {2'b00, v} - a_long) < 0;
   wire v_under = (seg_next & creep_under & cell1_below) | (~seg_next & head_under);
-  wire v_over = (seg_next & cell1_over) | (~seg_next & head_over);
+  wire v_over = (seg_next & cell1_over) | head_over;
   wire [19:0] low_now = seg_next ? low_vc_cell1 : low_vc;
-  wire [19:0] high_now = seg_next ? cell1_vc : head_vc;
+  wire [19:0] high_pair = (cell1_vc < head_vc) ? cell1_vc : head_vc;
+  wire [19:0] high_now = seg_next ? high_pair : head_vc;
+  wire floor_zero = seg_next ? ~|low_vc_cell1 : ~|low_vc;
   wire v_clamp = v_under | v_over;
   wire [35:0] v_next = v_under ? {low_now, 16'd0} : (v_over ? {high_now, 16'd0} : v_sum);
 
@@ -206,16 +220,21 @@ module profile_gen (
 
   // DECISION STAGE 1
   // lb bounds the velocity that the motion can still reach if it brakes from
-  // the fifth update on: the rise of the present acceleration, the drift of
-  // five more updates that raise it, and never above vc.
+  // the sixth update on: v, five updates that raise a by j (10 a + 25 j),
+  // then the ramp of a back to 0, and never above vc. Ahead of the first
+  // update of a motion v is 0, and the floor stands in for it. From then on
+  // v never falls below the floor, so no compare is needed.
   wire [23:0] lu_sum = {4'd0, vv} + {2'd0, rise};
   wire up = lu_sum < {4'd0, head_vc};
 
   wire [23:0] ld_diff = {4'd0, vv} + {fall[22], fall} + {23'd0, fall_round};
   wire down = $signed(ld_diff) > $signed({4'd0, head_vc});
 
-  wire [23:0] lb_sum = lu_sum + {11'd0, margin};
-  wire [19:0] lb = (lb_sum < {4'd0, head_vc}) ? lb_sum[19:0] : head_vc;
+  wire [35:0] v_low = first ? {low_vc, 16'd0} : v;
+  wire [25:0] accel_pos = a_neg ? 26'd0 : accel;
+  wire [39:0] reach = {4'd0, v_low} + {2'd0, ramp} + {11'd0, accel_pos, 3'd0} + {13'd0, accel_pos, 1'b0} +
+                      {11'd0, jerk_reach};
+  wire [19:0] lb = (reach[39:16] < {4'd0, head_vc}) ? reach[35:16] : head_vc;
 
   reg pipe1;
   reg [19:0] lb1;
@@ -245,7 +264,7 @@ module profile_gen (
   // DECISION STAGE 2
   // er = rem - (lb << (k + 1)) - 5 lb keeps back two jerk ramps and five
   // cycles at lb. The square of lb is taken in 10-bit pieces.
-  wire [38:0] reserve_ramp = {19'd0, lb1} << (cfg_jerk_shift + 4'd1);
+  wire [38:0] reserve_ramp = {19'd0, lb1} << ({1'b0, cfg_jerk_shift} + 5'd1);
   wire signed [38:0] er = $signed({rem1[37], rem1}) - $signed(reserve_ramp) -
                           $signed({17'd0, lb1, 2'd0}) - $signed({19'd0, lb1});
 
@@ -388,6 +407,10 @@ module profile_gen (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      accel <= 26'sd0;
+      ramp <= 38'd0;
+      halted <= 1'b0;
+      first <= 1'b1;
       a_plus <= 26'sd1;
       a_minus <= -26'sd1;
       a_neg <= 1'b0;
@@ -398,7 +421,11 @@ module profile_gen (
       fall <= 23'd0;
       fall_round <= 1'b0;
     end else begin
+      halted <= ~clear & v_under & floor_zero;
+      first <= clear;
       if (zero_next) begin
+        accel <= 26'sd0;
+        ramp <= 38'd0;
         a_plus <= jerk_signed;
         a_minus <= jerk_neg_limit;
         a_neg <= 1'b0;
@@ -409,6 +436,8 @@ module profile_gen (
         fall <= 23'd0;
         fall_round <= 1'b0;
       end else begin
+        accel <= a_jerk;
+        ramp <= ramp_jerk;
         a_plus <= a_jerk + jerk_signed;
         a_minus <= a_jerk - jerk_signed;
         a_neg <= jerk_neg;
