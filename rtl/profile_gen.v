@@ -46,7 +46,6 @@ module profile_gen (
   reg signed [25:0] jerk_neg_limit;
   reg [15:0] accel_ramp;                    // amax >> 8 after rounding
   reg [28:0] jerk_reach;                    // 25 j
-  reg [29:0] jerk_reach_up;                 // 35 j
 
   // amax is rounded down to a multiple of 2^k, so that a jerk ramp between 0
   // and amax takes exactly 2^k cycles, which the braking reserve counts on.
@@ -55,7 +54,6 @@ module profile_gen (
   wire [23:0] jerk_in = (jerk_shifted == 24'd0) ? 24'd1 : jerk_shifted;
   wire [23:0] amax_in = (jerk_shifted == 24'd0) ? amax_full : jerk_shifted << cfg_jerk_shift;
   wire [28:0] jerk_reach_in = {1'b0, jerk_in, 4'd0} + {2'b00, jerk_in, 3'd0} + {5'd0, jerk_in};
-  wire [29:0] jerk_reach_up_in = {1'b0, jerk_in, 5'd0} + {5'd0, jerk_in, 1'b0} + {6'd0, jerk_in};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,7 +65,6 @@ module profile_gen (
       jerk_neg_limit <= -26'sd1;
       accel_ramp <= 16'd0;
       jerk_reach <= 29'd25;
-      jerk_reach_up <= 30'd35;
     end else begin
       amax <= amax_in;
       jerk <= jerk_in;
@@ -77,7 +74,6 @@ module profile_gen (
       jerk_neg_limit <= -$signed({2'b00, jerk_in});
       accel_ramp <= amax_in[23:8];
       jerk_reach <= jerk_reach_in;
-      jerk_reach_up <= jerk_reach_up_in;
     end
   end
 
@@ -89,8 +85,8 @@ module profile_gen (
   reg signed [37:0] rem;                    // (L << 16) - s
   reg signed [25:0] accel;                  // a
   reg [37:0] ramp;                          // j n (n - 1) / 2 for a = n j above 0
-  reg [38:0] reach_base;                    // ramp + 10 max(a, 0) + 25 j
   reg halted;                               // v clamped to a floor of 0
+  reg first;                                // first cycle of a motion
   reg signed [25:0] a_plus;                 // a + j
   reg signed [25:0] a_minus;                // a - j
   reg a_neg;
@@ -113,40 +109,26 @@ module profile_gen (
   // skipped in the update after v was clamped there, because braking cannot
   // slow the motion further and would stop it short of the segment end.
   // The ramp term follows a: it grows by a when a rises by j, falls by the
-  // new a when a drops by j, and stays when a saturates or holds at 0. The
-  // base of the braking bound follows with it, so that the first decision
-  // stage adds only v. A rise from a takes it to ramp + 11 a + 35 j, a drop
-  // to a_minus above 0 to ramp + 9 a_minus + 25 j, and any a' of 0 or less
-  // to 25 j, since the ramp is then 0.
+  // new a when a drops by j, and stays when a saturates or holds at 0.
   wire signed [25:0] amax_signed = {2'b00, amax};
   wire signed [25:0] a_down = dec_sat ? amax_neg : a_minus;
   wire [37:0] ramp_up = ramp + (a_neg ? 38'd0 : {12'd0, accel});
   wire [37:0] ramp_down = ramp - (a_minus[25] ? 38'd0 : {12'd0, a_minus});
-  wire [38:0] reach_up = a_neg ? {10'd0, jerk_reach} :
-                         {1'b0, ramp} + {10'd0, accel, 3'd0} + {12'd0, accel, 1'b0} + {13'd0, accel} +
-                         {9'd0, jerk_reach_up};
-  wire [38:0] reach_down = a_minus[25] ? {10'd0, jerk_reach} :
-                           {1'b0, ramp} + {10'd0, a_minus, 3'd0} + {13'd0, a_minus} + {10'd0, jerk_reach};
   reg signed [25:0] a_jerk;
   reg [37:0] ramp_jerk;
-  reg [38:0] reach_jerk;
   always @(*) begin
     if ((brake & ~halted) | (~speed_up & slow_down)) begin
       a_jerk = a_down;
       ramp_jerk = dec_sat ? ramp : ramp_down;
-      reach_jerk = dec_sat ? reach_base : reach_down;
     end else if (speed_up) begin
       a_jerk = inc_sat ? amax_signed : a_plus;
       ramp_jerk = inc_sat ? ramp : ramp_up;
-      reach_jerk = inc_sat ? reach_base : reach_up;
     end else if (a_neg) begin
       a_jerk = a_plus;
       ramp_jerk = ramp;
-      reach_jerk = {10'd0, jerk_reach};
     end else begin
       a_jerk = pos_to_zero ? 26'sd0 : a_minus;
       ramp_jerk = pos_to_zero ? ramp : ramp_down;
-      reach_jerk = pos_to_zero ? {10'd0, jerk_reach} : reach_down;
     end
   end
 
@@ -237,28 +219,22 @@ module profile_gen (
   wire keep = running & ~flush;
 
   // DECISION STAGE 1
-  // lb bounds the velocity that the motion can still reach if the four
-  // decisions in the stages and this one raise a and braking follows: v, the
-  // ramp of a back to 0, and 10 a + 25 j for five such updates and the growth
-  // of the ramp, held in reach_base, and never above vc. Ahead of the first
-  // update of a motion v is 0, and reach_base holds the floor in its place.
-  // From then on v never falls below the floor. The test against vc is the
-  // sign of v + reach_base - (vc << 16), in carry-save form beside the sum.
+  // lb bounds the velocity that the motion can still reach if it brakes from
+  // the sixth update on: v, five updates that raise a by j (10 a + 25 j),
+  // then the ramp of a back to 0, and never above vc. Ahead of the first
+  // update of a motion v is 0, and the floor stands in for it. From then on
+  // v never falls below the floor, so no compare is needed.
   wire [23:0] lu_sum = {4'd0, vv} + {2'd0, rise};
   wire up = lu_sum < {4'd0, head_vc};
 
   wire [23:0] ld_diff = {4'd0, vv} + {fall[22], fall} + {23'd0, fall_round};
   wire down = $signed(ld_diff) > $signed({4'd0, head_vc});
 
-  wire [39:0] reach = {4'd0, v} + {1'b0, reach_base};
-  wire [40:0] gap_a = {5'd0, v};
-  wire [40:0] gap_b = {2'd0, reach_base};
-  wire [40:0] gap_c = ~{5'd0, head_vc, 16'd0};
-  wire [40:0] gap_sum = gap_a ^ gap_b ^ gap_c;
-  wire [40:0] gap_carry = {(gap_a[39:0] & gap_b[39:0]) | (gap_a[39:0] & gap_c[39:0]) |
-                           (gap_b[39:0] & gap_c[39:0]), 1'b1};
-  wire [40:0] gap = gap_sum + gap_carry;
-  wire [19:0] lb = gap[40] ? reach[35:16] : head_vc;
+  wire [35:0] v_low = first ? {low_vc, 16'd0} : v;
+  wire [25:0] accel_pos = a_neg ? 26'd0 : accel;
+  wire [39:0] reach = {4'd0, v_low} + {2'd0, ramp} + {11'd0, accel_pos, 3'd0} + {13'd0, accel_pos, 1'b0} +
+                      {11'd0, jerk_reach};
+  wire [19:0] lb = (reach[39:16] < {4'd0, head_vc}) ? reach[35:16] : head_vc;
 
   reg pipe1;
   reg [19:0] lb1;
@@ -433,8 +409,8 @@ module profile_gen (
     if (!rst_n) begin
       accel <= 26'sd0;
       ramp <= 38'd0;
-      reach_base <= 39'd25;
       halted <= 1'b0;
+      first <= 1'b1;
       a_plus <= 26'sd1;
       a_minus <= -26'sd1;
       a_neg <= 1'b0;
@@ -446,12 +422,7 @@ module profile_gen (
       fall_round <= 1'b0;
     end else begin
       halted <= ~clear & v_under & floor_zero;
-      if (clear)
-        reach_base <= {3'd0, low_vc_head, 16'd0} + {10'd0, jerk_reach};
-      else if (v_clamp)
-        reach_base <= {10'd0, jerk_reach};
-      else
-        reach_base <= reach_jerk;
+      first <= clear;
       if (zero_next) begin
         accel <= 26'sd0;
         ramp <= 38'd0;
