@@ -185,10 +185,11 @@ proc eco_move_sink {pin net} {
 }
 
 # A buffer taken out of a path by the resizer, which joins its two nets and
-# estimates the joined one. The setup stage judges the removal this way.
-proc eco_remove_buffer {name} {
-    set cells [get_cells -quiet [list $name]]
-    if {[llength $cells] != 1} {
+# estimates the joined one. The setup stage judges the removal this way. The
+# cell comes as the timer's object, because a database name inside a
+# generate block (g_cell\[7\].u_cell) matches no get_cells pattern.
+proc eco_remove_buffer {name cells} {
+    if {[llength $cells] != 1 || [[ord::get_db_block] findInst $name] eq "NULL"} {
         utl::error FLW 979 "Buffer $name is not in the design."
     }
     set inst [sta::sta_to_db_inst $cells]

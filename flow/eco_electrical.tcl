@@ -233,7 +233,7 @@ proc bypass_candidates {names} {
         }
         if {$previous ne "NULL" && [is_buffer $previous] && [is_buffer $inst] &&
             [eco_fanout [[driver_iterm $previous] getNet]] - 1 + [eco_fanout [[driver_iterm $inst] getNet]] <= 8} {
-            lappend found [$inst getName]
+            lappend found [list [$inst getName] [get_cells -of_objects [get_pins $name]]]
         }
         set previous $inst
     }
@@ -271,11 +271,12 @@ while {[lindex [setup_state] 0] < $::env(ECO_SETUP_TARGET) && $setup_changes < 1
         setup_resync
         set now [setup_state]
         foreach names $lists {
-            foreach name [bypass_candidates $names] {
+            foreach candidate [bypass_candidates $names] {
+                lassign $candidate name cell
                 if {[dict exists $tried $name] || [dict size $tried] >= 16} continue
                 dict set tried $name 1
                 odb::dbDatabase_beginEco $block
-                eco_remove_buffer $name
+                eco_remove_buffer $name $cell
                 set state [setup_state]
                 odb::dbDatabase_endEco $block
                 if {[setup_better $state $now]} {
