@@ -40,6 +40,10 @@ def grid_a():
                                        GRID_A_DZ[gy][gx]))
 
 
+def grid_zero():
+    return Grid(3, 19, lambda gx, gy: (0, 0, 0))
+
+
 def grid_b_point(gx, gy):
     # Full-scale values at two corners exercise sign extension and clamping
     if (gx, gy) == (0, 0):
@@ -182,6 +186,80 @@ def reversal_entry_case():
     return entry_config(), grid_a(), job.records
 
 
+# STOPS AT A FLOOR OF 0
+# With CREEP 0 the floor of every segment is 0, and a STOP segment of 100
+# units must still end at its end point. At JERK_SHIFT 0 the velocity is
+# clamped to the floor again and again over the last unit, so the brake
+# skipped after a clamp is taken many times. The grid is zero, so the link
+# shows the planned positions.
+ZERO_CREEP_RAMPS = {
+    "zero_creep_k0": (0xFFFF, 0),
+    "zero_creep_k9": (0x4000, 9),
+    "zero_creep_k4": (0x3000, 4),
+}
+
+
+def zero_creep_case(accel, jerk_shift):
+    config = Config(accel=accel, jerk_shift=jerk_shift, junction=0x0100,
+                    creep=0x0000, spacing=0x00100000, speed=[0x4000] * 16,
+                    grid_points=3, grid_shift=19)
+    job = JobBuilder()
+    job.move((100, 0, 0), 0, stop=True)
+    return config, grid_zero(), job.records
+
+
+# JERK SHIFT 15
+# The braking reserve lb << 16 is far longer than the job, so the motion
+# keeps to its floor of CREEP. A shift amount that wraps at k = 15 keeps back
+# lb in place of lb << 16 and lets the motion speed up.
+def jerk_shift_15_case():
+    config = Config(accel=0xFFFF, jerk_shift=15, junction=0xFFFF,
+                    creep=0xFFFF, spacing=0x00100000, speed=[0xFFFF] * 16,
+                    grid_points=3, grid_shift=19)
+    job = JobBuilder()
+    job.move((300, 0, 0), 8)
+    job.move((94, 0, 0), 8, stop=True)
+    return config, grid_zero(), job.records
+
+
+# ENTRY FROM A SLOWER SEGMENT
+# A 1-unit LASER segment, whose vc of 6,554 comes from its length, lies
+# between a move of 844 units and a STOP segment of vc 360,470. The STOP
+# segment's e of 655 is the square of the 1-unit segment's vc. At the end of
+# the 1-unit segment v' is held below the lower vc of the two, so the STOP
+# segment is entered at vv 6,554 (squared 655).
+def lower_vc_entry_case():
+    speed = [0x9ADB, 0x5685, 0x3EEF, 0x2078, 0xA794, 0x0F78, 0x2452, 0x7466,
+             0xFFFF, 0xD678, 0xA12A, 0xB25D, 0xBF9A, 0x07E8, 0x358E, 0x91FC]
+    config = Config(accel=0xA1FD, jerk_shift=1, junction=0xEE7A, creep=0x1896,
+                    spacing=0x00325276, speed=speed,
+                    grid_points=3, grid_shift=19)
+    job = JobBuilder()
+    job.move((-102, 0, 0x247), 4)
+    job.move((436, 723, 0), 0)
+    job.move((1, 0, 0), 6, laser=True)
+    job.move((38, 0, 40), 7, stop=True)
+    return config, grid_zero(), job.records
+
+
+# The same join after a corner that slows the motion below 6,554. The motion
+# still speeds up at the end of the 1-unit segment, where v + a' is above
+# 6,554 and is held to it. Held below the STOP segment's vc alone, it would
+# enter at vv 6,624 (squared 669). In the job above the hold acts too, but
+# it moves no frame by a unit.
+def lower_vc_clamp_case():
+    speed = [0x1000] * 16
+    speed[0] = speed[1] = speed[2] = 0x4000
+    config = Config(accel=0x8000, jerk_shift=2, junction=0x0400, creep=0x0400,
+                    spacing=0x00100000, speed=speed,
+                    grid_points=3, grid_shift=19)
+    job = JobBuilder()
+    job.move((100, 0, 0), 0)
+    job.move((0, 1, 0), 1, laser=True)
+    job.move((0, 100, 0), 2, stop=True)
+    return config, grid_zero(), job.records
+
+
 # LONG MOVES
 # Every corner cosine sits on a step of the corner table or one below it, so
 # the least error in a unit vector moves the corner limit. Cruise velocities
@@ -255,7 +333,7 @@ CORNER_STEPS_BUDGET = 30000
 # first length of each group puts the start of the segment after the zeros 0
 # to 4 cycles before a frame is sampled, while its end point is still being
 # read from the queue.
-ZERO_GROUP_LENGTHS = (42, 43, 71, 54, 100)
+ZERO_GROUP_LENGTHS = (46, 33, 73, 60, 111)
 ZERO_GROUP_OFFSETS = {0, 28, 29, 30, 31}
 
 
@@ -340,7 +418,7 @@ RELAX_MOVES = (
     ((-26529, 21003, 0), 3),
     ((-9663, 8998, 0), 10),
     ((701, 1, 0), 9),
-    ((-5929, 4224, 0), 4),
+    ((-5935, 4224, 0), 4),
 )
 FAR_MOVES_ENDS = (
     ((60000, 60000, 0x2000), False, False),
@@ -626,10 +704,49 @@ def motion_cases():
 
 # The entry run plays these in turn, each from the field centre
 def entry_cases():
-    return {
+    cases = {
         "stop_entry": stop_entry_case(),
         "reversal_entry": reversal_entry_case(),
     }
+    for name, (accel, jerk_shift) in ZERO_CREEP_RAMPS.items():
+        cases[name] = zero_creep_case(accel, jerk_shift)
+    cases["jerk_shift_15"] = jerk_shift_15_case()
+    cases["lower_vc_entry"] = lower_vc_entry_case()
+    cases["lower_vc_clamp"] = lower_vc_clamp_case()
+    return cases
+
+
+ENTRY_NOTES = {
+    "zero_creep_k0": (
+        "CREEP 0, ACCEL 0xFFFF, JERK_SHIFT 0. The STOP segment of 100 units ends\n"
+        "at its end point and BUSY clears. In release 1.2 lb is at least its\n"
+        "margin at rest, and the motion stops 2 units short with BUSY and MOVING\n"
+        "set.\n"),
+    "zero_creep_k9": (
+        "CREEP 0, ACCEL 0x4000, JERK_SHIFT 9. The STOP segment of 100 units ends\n"
+        "at its end point and BUSY clears. Release 1.2 stops 8 units short with\n"
+        "BUSY and MOVING set.\n"),
+    "zero_creep_k4": (
+        "CREEP 0, ACCEL 0x3000, JERK_SHIFT 4. The STOP segment of 100 units ends\n"
+        "at its end point and BUSY clears. Release 1.2 stops 1 unit short with\n"
+        "BUSY and MOVING set.\n"),
+    "jerk_shift_15": (
+        "JERK_SHIFT 15. The braking reserve lb << 16 holds the motion at its\n"
+        "floor of CREEP. Release 1.2 shifts lb by (k + 1) mod 16, so it keeps\n"
+        "back lb in place of lb << 16 and speeds up, and its third frame is one\n"
+        "unit ahead.\n"),
+    "lower_vc_entry": (
+        "The STOP segment is entered from a 1-unit LASER segment at vv 6,554\n"
+        "(squared 655, e = 655), the lower vc of the two. Release 1.2 holds the\n"
+        "entry below the STOP segment's vc alone, and its law enters at vv 6,634\n"
+        "(squared 671).\n"),
+    "lower_vc_clamp": (
+        "The motion speeds up through a 1-unit LASER segment after a corner, and\n"
+        "v + a' at its end is held to its vc of 6,554, the lower vc of the two.\n"
+        "The STOP segment is entered at vv 6,554 (squared 655, e = 655). Held\n"
+        "below the STOP segment's vc alone, as release 1.2 holds it, the motion\n"
+        "of this braking law enters at vv 6,624 (squared 669).\n"),
+}
 
 
 # The intake_range run plays these in turn, each from the field centre
@@ -712,6 +829,9 @@ def prepare_folder(root, name):
 def write_motion_case(root, name, config, grid, records, result):
     assert (config.grid_points, config.grid_shift) == (grid.points, grid.shift)
     folder = prepare_folder(root, name)
+    if name in ENTRY_NOTES:
+        with open(os.path.join(folder, "README"), "a") as handle:
+            handle.write("\n" + ENTRY_NOTES[name])
     writes = config.writes() + grid.writes()[2:]
     write_hex(os.path.join(folder, "config.hex"), 24, spi_words(writes))
     write_hex(os.path.join(folder, "grid.hex"), 48, grid_words(grid))
@@ -895,6 +1015,51 @@ def check_corners(records, result):
     return failures
 
 
+def check_entry(name, config, records, result):
+    failures = []
+    intake = Intake(config)
+    segments = [intake.take(record) for record in records]
+    trace_at = {row[0]: row for row in result.trace}
+    index_at = {t: row[1] for t, row in trace_at.items()}
+    if name in ZERO_CREEP_RAMPS:
+        end = frame_word(segments[-1].end, False, False)
+        if config.creep or len(segments) != 1 or result.frames[-1] != end:
+            failures.append("%s: no STOP at CREEP 0 that ends at its end point"
+                            % name)
+    elif name == "jerk_shift_15":
+        if config.jerk_shift != 15 or result.max_vv != config.creep:
+            failures.append("%s: motion not held at its floor of CREEP with "
+                            "JERK_SHIFT 15" % name)
+    elif name.startswith("lower_vc_"):
+        # The STOP segment's e is the square of the head's vc, below its own
+        t, entry, planned = result.entries[-1]
+        head, follower = segments[index_at[t]], segments[index_at[t] + 1]
+        if not follower.stop or head.vc >= follower.vc or \
+                planned != (head.vc * head.vc) >> 16 or entry != head.vc:
+            failures.append("%s: STOP segment not entered at the lower vc "
+                            "of its join" % name)
+        _, _, _, v, a, _, decision = trace_at[t]
+        if name == "lower_vc_clamp" and \
+                v + next_acceleration(config, a, decision) <= head.vc << 16:
+            failures.append("%s: v' at the join not held to the head's vc"
+                            % name)
+    return failures
+
+
+# Jerk step of the model for a floor above 0, where no brake is skipped
+def next_acceleration(config, a, decision):
+    brake, up, down = decision if decision else (False, False, False)
+    if brake:
+        return max(a - config.jerk, -config.amax)
+    if up:
+        return min(a + config.jerk, config.amax)
+    if down:
+        return max(a - config.jerk, -config.amax)
+    if a > 0:
+        return max(a - config.jerk, 0)
+    return min(a + config.jerk, 0)
+
+
 def mark_entries(result):
     """Arc steps of the cycle before and of the first cycle of each mark that
     follows a running non-LASER cycle."""
@@ -979,10 +1144,11 @@ def generate(root=None, quiet=False):
             write_motion_case(root, name, config, grid, records, result)
 
     for name, (config, grid, records) in entry_cases().items():
-        result = run_case(config, grid, records)
+        result = run_case(config, grid, records, trace=True)
         if not quiet:
             describe(name, records, result)
         failures += check_case(name, config, records, result)
+        failures += check_entry(name, config, records, result)
         if root is not None:
             write_motion_case(root, name, config, grid, records, result)
 

@@ -5,10 +5,12 @@ import sys
 import tempfile
 import unittest
 from decimal import ROUND_HALF_UP, Decimal, getcontext
+from unittest import mock
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
+import vireo_model
 from vireo_model import (ADDR_ACCEL, ADDR_CREEP, ADDR_SPACING_HI,
                          ADDR_SPACING_LO, ADDR_SPEED, planning_write)
 from vireo_model import (F, FIELD_CENTRE, Cell, Config, Grid, Intake, Motion,
@@ -16,6 +18,12 @@ from vireo_model import (F, FIELD_CENTRE, Cell, Config, Grid, Intake, Motion,
                          run_case)
 
 MOTION_CASES = ("workload", "pulse_phase", "corners", "long_moves")
+
+# A running motion takes no step for at most a few hundred cycles. After a
+# clamp to a floor of 0 the brake is skipped, and v rises by at least j = 1
+# in each update that raises a, so vv reaches 1 within 363 updates. A job
+# that took no step over this many cycles has hung.
+STANDSTILL = 10000
 
 _results = {}
 
@@ -295,12 +303,108 @@ class UnservedTest(unittest.TestCase):
 class EntryTest(unittest.TestCase):
     # Motion raises on an entry above the planned e, so a run is the check
     def test_stop_and_reversal_entries(self):
-        for name, (config, grid, records) in gen_cases.entry_cases().items():
+        cases = gen_cases.entry_cases()
+        for name in ("stop_entry", "reversal_entry"):
+            config, grid, records = cases[name]
             result = Motion(config, grid, records).run()
             self.assertEqual(len(result.entries), 1, name)
             _, entry, planned = result.entries[0]
             self.assertTrue((entry * entry) >> 16 <= planned
                             or entry <= config.creep, name)
+
+    def test_zero_creep_stops_end(self):
+        # Each STOP segment at a floor of 0 ends at its end point
+        bounds = {"zero_creep_k0": 1500, "zero_creep_k9": 4800,
+                  "zero_creep_k4": 1000}
+        cases = gen_cases.entry_cases()
+        for name, bound in bounds.items():
+            config, grid, records = cases[name]
+            self.assertEqual(config.creep, 0, name)
+            motion = Motion(config, grid, records)
+            result = motion.run(max_cycles=20000)
+            self.assertLess(result.stops[-1], bound, name)
+            self.assertEqual(result.frames[-1],
+                             frame_word(motion.segments[-1].end, False, False),
+                             name)
+
+    def test_jerk_shift_15_held_at_floor(self):
+        # The reserve lb << 16 exceeds the whole job, so the motion brakes
+        # from its first decision on and keeps to CREEP
+        config, grid, records = gen_cases.entry_cases()["jerk_shift_15"]
+        result = Motion(config, grid, records).run()
+        self.assertEqual(config.jerk_shift, 15)
+        self.assertEqual(result.max_vv, config.creep)
+        self.assertLess(result.stops[-1], 400)
+
+    def test_lower_vc_entries(self):
+        # The STOP segment is entered from the 1-unit LASER segment at that
+        # segment's vc, which is below the STOP segment's and meets its e
+        cases = gen_cases.entry_cases()
+        for name in ("lower_vc_entry", "lower_vc_clamp"):
+            config, grid, records = cases[name]
+            motion = Motion(config, grid, records)
+            result = motion.run()
+            vc = [segment.vc for segment in motion.segments]
+            self.assertEqual(len(result.entries), len(records) - 1, name)
+            self.assertLess(vc[-2], vc[-1], name)
+            for _, entry, planned in result.entries:
+                self.assertLessEqual((entry * entry) >> 16, planned, name)
+            _, entry, planned = result.entries[-1]
+            self.assertEqual((entry, planned), (vc[-2], 655), name)
+
+    def random_config(self, rng, creep):
+        accel = max(int(2 ** rng.uniform(10, 16)) & 0xFFFF, 1)
+        return Config(accel=accel, jerk_shift=rng.randint(0, 15),
+                      junction=rng.randrange(0x10000), creep=creep,
+                      spacing=rng.randint(12, 1 << 22),
+                      speed=[rng.randint(1, 0xFFFF) for _ in range(16)])
+
+    def random_records(self, rng):
+        position = list(FIELD_CENTRE)
+        records = []
+        count = rng.randint(1, 5)
+        for index in range(count):
+            scale = rng.choice((50, 500, 5000, 50000))
+            delta = [rng.randint(-scale, scale), rng.randint(-scale, scale),
+                     rng.randint(-scale // 8, scale // 8)]
+            if index and rng.random() < 0.3:
+                delta = [-d for d in last]
+            last = delta
+            limits = (0xFFFFF, 0xFFFFF, 0xFFFF)
+            position = [min(max(p + d, 0), top)
+                        for p, d, top in zip(position, delta, limits)]
+            records.append(encode_record(
+                *position, rng.randrange(16), laser=rng.random() < 0.5,
+                stop=index == count - 1 or rng.random() < 0.3))
+        return records
+
+    def run_within_plan(self, config, records, max_cycles):
+        """Runs a random job and returns True if it finished. A job that
+        runs out of cycles must still be taking steps at the end."""
+        results = []
+
+        class Recorded(vireo_model.Result):
+            def __init__(self):
+                super().__init__()
+                results.append(self)
+
+        # Motion.run raises without handing back its result, so the result
+        # is kept as it is made
+        grid = Grid(3, 19, lambda gx, gy: (0, 0, 0))
+        with mock.patch.object(vireo_model, "Result", Recorded):
+            try:
+                Motion(config, grid, records).run(max_cycles=max_cycles)
+            except RuntimeError as error:
+                # Only a start too close to a frame boundary or a job too slow
+                # for the cycle limit may end a run early
+                self.assertNotIn("entered", str(error))
+                if "did not finish" in str(error):
+                    self.assertGreater(sum(results[0].darc[-STANDSTILL:]), 0,
+                                       "job hangs with CREEP 0x%04x, "
+                                       "JERK_SHIFT %d"
+                                       % (config.creep, config.jerk_shift))
+                return False
+        return True
 
     def test_random_jobs_within_plan(self):
         rng = random.Random(0x5E9)
@@ -312,32 +416,20 @@ class EntryTest(unittest.TestCase):
                             creep=rng.randint(0x100, 0x2000),
                             spacing=rng.randint(12, 1 << 22),
                             speed=[rng.randint(1, 0xFFFF) for _ in range(16)])
-            position = list(FIELD_CENTRE)
-            records = []
-            count = rng.randint(1, 5)
-            for index in range(count):
-                scale = rng.choice((50, 500, 5000, 50000))
-                delta = [rng.randint(-scale, scale), rng.randint(-scale, scale),
-                         rng.randint(-scale // 8, scale // 8)]
-                if index and rng.random() < 0.3:
-                    delta = [-d for d in last]
-                last = delta
-                limits = (0xFFFFF, 0xFFFFF, 0xFFFF)
-                position = [min(max(p + d, 0), top)
-                            for p, d, top in zip(position, delta, limits)]
-                records.append(encode_record(
-                    *position, rng.randrange(16), laser=rng.random() < 0.5,
-                    stop=index == count - 1 or rng.random() < 0.3))
-            try:
-                Motion(config, Grid(3, 19, lambda gx, gy: (0, 0, 0)),
-                       records).run(max_cycles=300000)
-            except RuntimeError as error:
-                # Only a start too close to a frame boundary or a job too slow
-                # for the cycle limit may end a run early
-                self.assertNotIn("entered", str(error))
-                continue
-            finished += 1
+            records = self.random_records(rng)
+            finished += self.run_within_plan(config, records, 300000)
         self.assertGreater(finished, 15)
+
+        # Floors of 0 and below 0x100 and jerk shifts up to 15, at ACCEL
+        # from 0x400 up
+        rng = random.Random(0xC0EE)
+        finished = 0
+        for index in range(32):
+            creep = 0 if index % 2 == 0 else rng.randint(1, 0xFF)
+            config = self.random_config(rng, creep)
+            finished += self.run_within_plan(config, self.random_records(rng),
+                                             200000)
+        self.assertGreater(finished, 16)
 
 
 class FrameTest(unittest.TestCase):

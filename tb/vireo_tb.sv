@@ -912,10 +912,15 @@ task automatic run_long_moves();
 endtask
 
 // RUN: ENTRY
-// Segments entered at a stop and at a reversal, each from the field centre after rst_n
+// Segments entered at a stop, at a reversal and from a slower segment, and STOP segments at a floor of 0 and at
+// JERK_SHIFT 15, each from the field centre after rst_n. A STOP segment that never ends leaves BUSY and MOVING
+// set, so every case ends with its end point at rest and STATUS idle.
 task automatic run_entry();
-    string entry_cases [] = '{"stop_entry", "reversal_entry"};
+    string entry_cases [] = '{"stop_entry", "reversal_entry", "zero_creep_k0", "zero_creep_k9", "zero_creep_k4",
+                              "jerk_shift_15", "lower_vc_entry", "lower_vc_clamp"};
     longint hold_cleared;
+    int count;
+    error_limit = 64;
     foreach (entry_cases[k]) begin
         if (k > 0) begin
             chip_reset(10);
@@ -926,6 +931,8 @@ task automatic run_entry();
         apply_config({case_root, entry_cases[k], "/config.hex"}, 1'b0);
         start_case(0, hold_cleared);
         compare_case(entry_cases[k], 1'b0);
+        count = int'(case_segments[0]);
+        check_rest(case_segments[count][55:0], {"end of ", entry_cases[k]});
         reg_check(R_STATUS, QUEUE_EMPTY, {"STATUS after ", entry_cases[k]});
     end
 endtask
@@ -1478,6 +1485,34 @@ task automatic check_reset_phases();
     reg_check(R_QUEUE_LEVEL, 16'h0000, "QUEUE_LEVEL after the soft reset writes");
 endtask
 
+// A CONTROL write of 0x0004 over 0x0005 sets the port-open bit one clk cycle before the receiver's clear falls, and
+// the receiver opens only while its clear is low. A word taken while the clear is set would be lost and the record
+// would never reach the queue, so each round offers a whole STOP record across the write and checks that the head
+// rests at its end point.
+task automatic check_reset_release();
+    bit [55:0] position;
+    longint taken;
+    real before_vec;
+    position = point(CENTRE_XY, CENTRE_XY, CENTRE_Z);
+    for (int round = 0; round < 16; round++) begin
+        reg_write(R_CONTROL, GRID_VALID | VEC_RESET);
+        repeat (6) @(posedge vec_clk);
+        position[19:0] = round % 2 ? CENTRE_XY - 60 : CENTRE_XY + 60;
+        position[39:20] = CENTRE_XY + 10 * round;
+        taken = words_taken;
+        send_record(record_of(position[19:0], position[39:20], position[55:40], FAST, 1'b0, 1'b1));
+        phased_write(R_CONTROL, GRID_VALID, 1.25 * round + 0.3, 1.0 + 2.0 * (round % 4), before_vec);
+        vec_drain();
+        if (words_taken != taken + 4)
+            fail($sformatf("CONTROL 0x%04h over 0x%04h, last SCLK edge %0.1f ns before vec_clk: %0d of 4 words taken",
+                           GRID_VALID, GRID_VALID | VEC_RESET, before_vec, words_taken - taken));
+        wait_idle("record offered across the release of VEC_RESET");
+        check_rest(position, $sformatf("CONTROL 0x%04h over 0x%04h, last SCLK edge %0.1f ns before vec_clk, record offered across the write",
+                                       GRID_VALID, GRID_VALID | VEC_RESET, before_vec));
+    end
+    reg_check(R_STATUS, QUEUE_EMPTY, "STATUS after the releases of VEC_RESET");
+endtask
+
 task automatic run_vec_reset();
     bit [55:0] position;
     bit [55:0] stops [0:2];
@@ -1562,6 +1597,8 @@ task automatic run_vec_reset();
     error_limit = 40;
     watch(60000, "soft reset phases");
     check_reset_phases();
+    watch(80000, "VEC_RESET cleared under an offered record");
+    check_reset_release();
 endtask
 
 // RUN: CORE_FLUSH
