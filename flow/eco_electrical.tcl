@@ -94,8 +94,12 @@ utl::info FLW 988 [format "Half-rate registers %.3f ns ahead of clk's mean, %.3f
 # net with the margin. Nets that no size clears, and nets driven by an SRAM,
 # are left for a buffer. On a net whose setup slack is under the setup
 # margin a size is taken only if the slack through the driver does not
-# fall, and no buffer goes in. Returns what was done, "buffer", or why
-# nothing was.
+# fall, and a buffer goes in only where the net has one or two loads. Such a
+# net is a long wire, and a buffer beside its driver takes the wire off the
+# weak cell, which shortens the path as well: in run 26 two o21ai_1 in a
+# BIST collar drove 180 and 191 fF of wire to one load each, with slews of
+# 2.7 and 2.2 ns and 4.9 ns of delay between them, on the worst setup path.
+# Returns what was done, "buffer", or why nothing was.
 proc size_net {net} {
     global margin setup_margin changes
     set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -121,7 +125,8 @@ proc size_net {net} {
         }
         replace_cell $cell [$master getName]
     }
-    if {$critical} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+    if {$critical && $loads > 2} {
         return [format "left: setup slack %.3f ns under the %.2f ns margin, and no size clears the net without losing slack" $slack $setup_margin]
     }
     return buffer
