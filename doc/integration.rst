@@ -8,7 +8,7 @@ corner of the process monitor and taking the hand-off views. Behaviour at
 the pins and in the registers is defined in the Vireo-GSC interface, and the
 reasons behind the sizes and budgets are in the Vireo-GSC specification.
 
-These notes cover release 1.2, which ``make signoff`` builds from the
+These notes cover release 1.3, which ``make signoff`` builds from the
 sources of this checkout with the floorplan, pad ring and constraints of
 release 1.0. Positions are those of that floorplan, which every release
 shares. Figures are those of release 1.0, which is run 17
@@ -669,13 +669,17 @@ Releases
 * Release 1.1 is a functional ECO on release 1.0's routed database. It misses
   setup at the slow corner and is not handed off. Its scripts and patch are
   kept in ``eco/`` and run at commit d86aa35.
-* Release 1.2 is a full run of the flow from the sources of this checkout,
-  which hold release 1.1's functional change in the RTL. The die, the pads
+* Release 1.2 is a full run of the flow from the sources of commit 093191c,
+  which hold release 1.1's functional change in the RTL. It misses setup
+  at the slow corner by 0.037 ns and is not handed off. With ``CREEP`` 0
+  its braking can stop a segment short of its end.
+* Release 1.3 is a full run of the flow from the sources of this checkout,
+  which hold release 1.2's RTL with its braking mended. The die, the pads
   and their pin positions, the supply connection, the clocks, the board
   timing budgets and the keep-out are set by the floorplan and constraints
   that release 1.0 also uses. Its register map is that of the interface,
-  which lists in its section "Release 1.0" what a host sees differently in
-  release 1.0. Its chain lengths, slack, IR drop and views come from its
+  which lists in its sections "Release 1.0" and "Release 1.2" what a host
+  sees differently in those releases. Its chain lengths, slack, IR drop and views come from its
   own run and are not given in these notes.
 
 Estimated and unchecked

@@ -2,11 +2,11 @@ Vireo-GSC interface
 ===================
 
 This note defines what is seen at the pins and in the registers of the
-Vireo-GSC release 1.2, closely enough to write a testbench from it. Numbers in
+Vireo-GSC release 1.3, closely enough to write a testbench from it. Numbers in
 the arithmetic sections are exact. The reference model
 (``model/vireo_model.py``) implements the same rules and is the tie-breaker
-where a sentence here is unclear. Release 1.0 differs in the points listed at
-the end of this note.
+where a sentence here is unclear. Releases 1.0 and 1.2 differ in the points
+listed at the end of this note.
 
 Ports
 -----
@@ -537,15 +537,18 @@ the head is a STOP segment):
 - ``j = max((A << 8) >> k, 1)``,
 - ``amax = ((A << 8) >> k) << k`` if ``(A << 8) >> k`` is at least 1, and
   ``A << 8`` otherwise, so that a ramp between 0 and ``amax`` takes exactly
-  2^k cycles, or ``amax`` cycles if ``(A << 8) >> k`` is 0,
-- the braking margin
-  ``M = ((5 * amax + 15 * j + ((5 * j) << k >> 1)) >> 16) + 3``.
+  2^k cycles, or ``amax`` cycles if ``(A << 8) >> k`` is 0.
+
+Since ``amax`` is a multiple of ``j``, ``a`` is always ``n * j`` for a whole
+``n``, and ``R = j * n * (n - 1) / 2`` for ``n`` above 0 (0 otherwise) is the
+velocity that a ramp of ``a`` down to 0 adds. ``F = min(CREEP, vc) << 16`` is
+the head's floor.
 
 1. Four registered decision stages. From the state of cycle t, with
    ``exit2`` and ``vc`` of cycle t:
    ``lu = min(vv + (max(a, 0) << k >> 17), 2^21 - 1)``,
    ``ld = max(vv - (max(-a, 0) << k >> 17), 0)``,
-   ``lb = min(vv + (max(a, 0) << k >> 17) + M, vc)``,
+   ``lb = min((max(v, F) + R + 10 * max(a, 0) + 25 * j) >> 16, vc)``,
    ``er = max((L << 16) - s - (lb << (k + 1)) - 5 * lb, 0)``,
    ``sq = (lb * lb) >> 16`` (below 2^24, because ``lb`` is below 2^20),
    ``env = min(exit2 + (((amax >> 8) * er) >> 23), 0xFFFFFF)``,
@@ -554,11 +557,15 @@ the head is a STOP segment):
    the first four updates after a start see no decision.
 2. Jerk: if ``brake``, ``a' = max(a - j, -amax)``; else if ``up``,
    ``a' = min(a + j, amax)``; else if ``dn``, ``a' = max(a - j, -amax)``;
-   else ``a`` moves by ``j`` towards 0 without crossing it.
+   else ``a`` moves by ``j`` towards 0 without crossing it. A ``brake`` is
+   not taken in the update that follows one in which ``v'`` was clamped to a
+   floor of 0, and the other rules apply instead.
 3. Velocity: ``v' = v + a'``, clamped to
-   ``[min(CREEP, vc) << 16, vc << 16]``; when clamped, ``a' = 0``. Here
-   ``vc`` is that of the segment that runs in the next cycle: the head's, or
-   cell 1's in a cycle in which the segment ends and motion goes on (step 4).
+   ``[min(CREEP, vc) << 16, vc << 16]``; when clamped, ``a' = 0``. In a cycle
+   in which the segment ends and motion goes on (step 4), the range is
+   ``[min(CREEP, vc1) << 16, min(vc, vc1) << 16]`` with ``vc1`` the ``vc`` of
+   cell 1, whose segment runs in the next cycle. The lower bound wins where
+   the two cross.
 4. Position: ``s + vv``. If ``s + vv >= L << 16`` the segment ends and the
    planner shifts. With a valid cell 1 and no STOP flag, motion goes on with
    cell 1's segment, entered at ``s' = min(s + vv - (L << 16), vc1)``, where
@@ -566,17 +573,28 @@ the head is a STOP segment):
    the next segment's velocity. Otherwise motion stops: ``s``, ``v``, ``a``
    and the decision stages clear.
 
-``lb`` bounds the velocity that the motion can still reach if braking begins
-at the fifth update. It adds to ``vv`` the rise of the present acceleration
-and, in ``M``, that of five more updates that raise it, and it never exceeds
-``vc``. The envelope keeps back two jerk ramps and five cycles at ``lb``, so
+``lb`` bounds the velocity that the motion can still reach if the four
+decisions in the stages and the one being taken raise ``a`` and braking
+begins after them. Five updates from ``a`` add at most ``10 * a + 25 * j``
+with the growth of ``R``, and the ramp back to 0 adds ``R``. The velocity
+never exceeds the ``vc`` of the segment it runs in, so ``lb`` never exceeds
+``vc``. The envelope keeps back two jerk ramps and five cycles at ``lb``. So
 every segment is entered at a squared velocity no larger than its planned
 ``e``, or at its creep floor. The reference model raises an error on any entry
-above that. In the model's cases, ``stop_entry`` (``ACCEL`` 0xABED,
-``JERK_SHIFT`` 9, a segment of ``L`` = 8,246 before a STOP segment with ``D``
-= 157) enters the STOP segment at ``vv`` = 1,922 (squared 56, ``e`` = 157),
-and ``reversal_entry`` enters the reversed segment at its creep floor, ``vv``
-= 847 (``e`` = 0).
+above that.
+
+With the motion at rest, ``lb`` is ``(F + 25 * j) >> 16``, and the brake
+holds only where that bound still breaks the envelope. At a floor of 0 the
+skipped brake then lets ``a`` rise by one ``j``, which takes ``v`` to at most
+``j``, below 2^24, so ``vv`` stays below 256 and its square is 0 in the
+planner's units. Every segment of non-zero length therefore ends, whatever
+``CREEP`` is.
+
+In the model's cases, ``stop_entry`` (``ACCEL`` 0xABED, ``JERK_SHIFT`` 9, a
+segment of ``L`` = 8,246 before a STOP segment with ``D`` = 157) enters the
+STOP segment at ``vv`` = 3,192 (squared 155, ``e`` = 157), and
+``reversal_entry`` enters the reversed segment at its creep floor, ``vv`` =
+847 (``e`` = 0).
 
 The arc step ``darc`` is the distance that the pulse path counts in a
 running cycle, and a cycle is a marking cycle if it counts any:
@@ -765,12 +783,33 @@ first capture pulse comes at least one period after the capture strobe, so
 After the capture pulses ``clk`` stops again, at least one period before
 the inputs change and ``scan_en`` rises for the next shift.
 
+Release 1.2
+-----------
+
+Release 1.2 differs from release 1.3 in the braking law alone.
+
+- Its ``lb`` is ``min(vv + (max(a, 0) << k >> 17) + M, vc)`` with the margin
+  ``M = ((5 * amax + 15 * j + ((5 * j) << k >> 1)) >> 16) + 3``, so ``lb`` is
+  ``M`` or more at rest. Where ``(M * M) >> 16`` exceeds the exit target,
+  which happens from ``ACCEL`` of about 0x0B40 at ``JERK_SHIFT`` 0 and about
+  0x2200 at larger ``JERK_SHIFT``, the brake holds the velocity at the floor
+  over the last ``M * 2^(k + 1) / 65536`` units of the segment. With
+  ``CREEP`` 0 the motion stops there and never ends.
+- At ``JERK_SHIFT`` 15 its reserve is ``lb`` instead of ``lb << 16``, so a
+  STOP segment can be entered far above its ``e``.
+- At a segment end that goes on it clamps ``v'`` to cell 1's range alone. A
+  segment that follows a slower one can then be entered one acceleration step
+  above the slower ``vc``, up to about 3% above its ``e``.
+
+A host that drives release 1.2 keeps ``CREEP`` at 0x0100 or more and
+``JERK_SHIFT`` at 14 or less.
+
 Release 1.0
 -----------
 
-Release 1.0 differs from release 1.2 in the planning registers, the motion
+Release 1.0 differs from release 1.3 in the planning registers, the motion
 at a segment end, the braking law and three control rules. A host that drives
-both releases keeps to the rules of release 1.0 below, which release 1.2 also
+both releases keeps to the rules of release 1.0 below, which release 1.3 also
 serves. Release 1.1, which was not handed off, shares the last four points
 with release 1.0.
 

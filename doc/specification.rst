@@ -55,15 +55,22 @@ allows.
 
 The profile generator decides in four registered stages whether to brake,
 speed up, slow to cruise or let the acceleration relax. It brakes when the
-square of the highest velocity that it can still reach, if braking begins at
-the fifth update, meets an envelope built from the exit target and the
-distance left less two jerk ramps and five cycles at that velocity. Every
-segment is then entered no faster than the planner's entry velocity, or at
-the creep floor. The acceleration limit is rounded down to the jerk grid, so
-that a ramp takes exactly 2^k cycles. Acceleration carries across segment
-boundaries instead of returning to zero at each. At a segment end that goes
-on, the velocity is held to the next segment's range and the part of the
-step carried into it is cut to its cruise velocity.
+square of the highest velocity that it can still reach, if the decisions in
+the stages and the one being taken all raise the acceleration, meets an
+envelope built from the exit target and the distance left less two jerk
+ramps and five cycles at that velocity. The acceleration limit is rounded
+down to the jerk grid, so that a ramp takes exactly 2^k cycles and the
+acceleration is always a whole number of jerk steps. The bound therefore
+adds the exact velocity that a ramp back to zero gives, which a register
+tracks, and near rest it is about 25 jerk steps. At a floor of zero, a brake
+is skipped in the update after the velocity was clamped there, which moves
+the head on at a velocity whose square is zero in the planner's units.
+Every segment of non-zero length then ends, and every segment is entered no
+faster than the planner's entry velocity, or at the creep floor.
+Acceleration carries across segment boundaries instead of returning to zero
+at each. At a segment end that goes on, the velocity is held above the next
+segment's floor and below the lower cruise velocity of the two segments, and
+the part of the step carried into it is cut to its cruise velocity.
 
 The arc accumulator holds minus the distance to the next pulse. In every
 running cycle the part of the step that lies in LASER segments is added, and a
@@ -792,10 +799,15 @@ register refusals and the segment-end clamp and carry cut. It misses setup
 at the slow corner and is not handed off. Its scripts and patch are kept in
 ``eco/`` and run at commit d86aa35.
 
-Release 1.2 is the design that ``make signoff`` builds from the sources of
-this checkout, which hold release 1.1's functional change in the RTL. What a
-host sees differently in release 1.0 is listed in the Vireo-GSC interface,
-section "Release 1.0".
+Release 1.2 is a full run of the flow (runs 24 and 25) from the sources of
+commit 093191c, which hold release 1.1's functional change in the RTL. It
+misses setup at the slow corner by 0.037 ns and is not handed off. Its
+braking can stop a segment short of its end with ``CREEP`` 0.
+
+Release 1.3 is the design that ``make signoff`` builds from the sources of
+this checkout, with release 1.2's braking mended. What a host sees
+differently in releases 1.0 and 1.2 is listed in the Vireo-GSC interface,
+sections "Release 1.0" and "Release 1.2".
 
 Verification plan
 -----------------
@@ -813,8 +825,12 @@ hold the model to properties that the rules are meant to give:
 * the launch rule gives an effective latency of 13 for both phases,
 * every segment is entered at a squared velocity no larger than its planned
   ``e``, or at its creep floor, since the model raises an error on any other
-  entry; ``EntryTest`` runs the cases ``stop_entry`` and ``reversal_entry``
-  and random jobs,
+  entry; ``EntryTest`` runs the cases ``stop_entry`` and ``reversal_entry``,
+  the entry from a slower segment and random jobs, among them jobs with
+  ``CREEP`` below 0x100 and ``JERK_SHIFT`` up to 15, in which a job that
+  runs out of cycles must still have moved in its last 10,000,
+* the three STOP segments at ``CREEP`` 0 of the ``zero_creep`` cases end at
+  their end points,
 * the workload reaches its cruise velocity with 12-cycle pulse intervals,
 * grid points are corrected exactly and weights stay in range,
 * the committed cases equal a fresh generation.
@@ -849,7 +865,10 @@ writes and the frames and pulses that must follow. The testbench
   core set. Every write must arrive and read back.
 * ``vec_reset``: ``VEC_RESET`` with whole records buffered and one partial,
   then a word in the first cycle after the bit is cleared. The whole records
-  run, the partial one is dropped and later records stay aligned.
+  run, the partial one is dropped and later records stay aligned. Last, 16
+  writes of ``CONTROL`` 0x0004 over 0x0005 at swept phases, each with a
+  whole STOP record offered across the write, must each take all four words
+  and move the head to the record's end point.
 * ``core_flush``: ``CORE_FLUSH`` mid-segment with a partial record, then a new
   job at once. Pulses stop, the head moves no faster than the profile allows
   and records stay aligned.
@@ -875,8 +894,13 @@ writes and the frames and pulses that must follow. The testbench
   ``SPACING`` (``creep_entry``), each after a chip reset and compared with the
   model. ``pulse_phase`` plays inside ``spacing``, from reset, since the
   bench allows 12 runs.
-* ``entry``: the cases ``stop_entry`` and ``reversal_entry``, each after a
-  chip reset, compared with the model frame by frame.
+* ``entry``: the cases ``stop_entry`` and ``reversal_entry``, the STOP
+  segments at ``CREEP`` 0 (``zero_creep_k0``, ``zero_creep_k9`` and
+  ``zero_creep_k4``), a STOP at ``JERK_SHIFT`` 15 (``jerk_shift_15``) and two
+  entries from a slower segment (``lower_vc_entry``, ``lower_vc_clamp``),
+  each after a chip reset and compared with the model frame by frame. Each
+  case must end with the head at rest on its last end point and ``STATUS``
+  idle.
 * ``intake_range``: a corner on every step of the corner table, frame samples
   that fall before the next end point has been read, moves whose squared
   lengths give the top square-root digits 2, 3 and 5, a negative acceleration

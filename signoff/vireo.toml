@@ -187,7 +187,7 @@ scheme = "synchroniser"
 from = ["u_core.u_vec_fifo.wr_gray", "u_core.u_vec_fifo.rd_gray", "u_core.u_vec_fifo.rd_bin[3]",
         "u_core.u_cfg_regs.flush_q", "u_core.u_cfg_regs.vec_clear_q", "u_core.u_cfg_regs.vec_open_q",
         "u_core.u_spi_slave.wr_toggle_q", "u_core.u_spi_slave.rd_toggle_q"]
-reason = "FIFO pointers in Gray code (the top bit of the read pointer equals its binary count's and synthesis keeps one flop for both); three level bits from registers into vec_clk, the FIFO's write clear, the receiver's clear and the port-open level, where the receiver opens only on the port-open bit, which is low in every cycle in which a clear is set; SPI write and read request toggles into clk"
+reason = "FIFO pointers in Gray code (the top bit of the read pointer equals its binary count's and synthesis keeps one flop for both); three level bits from registers into vec_clk, the FIFO's write clear, the receiver's clear and the port-open level (the port-open bit is formed from the CONTROL bits' next values and the clears from their present values, so for one clk cycle after a CONTROL write both can be set, and the receiver opens only while its clear is low, so that cycle opens nothing); SPI write and read request toggles into clk"
 
 [[crossing]]
 scheme = "qualified"
