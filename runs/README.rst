@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the figures of the last recorded sign-off run (run 17, equal to run 16's),
+``signoff.csv`` holds the figures of the last recorded sign-off run (run 26),
 written by ``signoff run --record`` from ``make signoff``; the sign-off
 record check compares later runs with it.
 
@@ -249,3 +249,21 @@ runs 09, 12 and 15 estimates before routing.
      - 0 (global route of run 24)
      - 0 router violations
      - 1.282 mm2 of cells, 74,867 logic cells
+   * - release 1.3, full run with the braking mended (``26_release_1_3.rst``)
+     - 6709df9 (flow and RTL), closing ECO of 8ddbda5, sign-off of 0f77585
+     - synthesis to closing ECO (one round), GDS, views, sign-off and own checks; SIGNOFF OPEN on the top-layer tool row alone, recorded
+     - +0.041 (slow corner; func, capture and mbist; -0.412 before the ECO)
+     - 0
+     - +0.023 (fast corner; func and mbist)
+     - 0 (global route, 14.90% used)
+     - 0 router violations
+     - 1.296 mm2 of cells, 76,118 logic cells
+   * - release 1.3 with the bound's base in a loop register (``26_release_1_3.rst``, section "Run 27")
+     - eddf85b
+     - detailed routing, then the closing ECO stopped after its first measurement
+     - -0.110 (slow corner, func, before the ECO; 13 endpoints of the profile generator's loop)
+     - -
+     - -
+     - not read
+     - not read
+     - not read

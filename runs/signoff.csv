@@ -4,17 +4,17 @@ vireo,bench_pulse_interval_cycles,12
 vireo,bench_pulse_latency_cycles,13
 vireo,bench_pulse_latency_spread_cycles,0
 vireo,bench_segment_cycles,9.598
-vireo,cell_area_um2,1.26623e+06
+vireo,cell_area_um2,1.29603e+06
 vireo,core_area_um2,3.71248e+06
 vireo,die_area_um2,7.2361e+06
-vireo,excepted_endpoints,33335
+vireo,excepted_endpoints,33735
 vireo,exceptions,26
-vireo,hold_slack_ns,0.00569
+vireo,hold_slack_ns,0.02256
 vireo,max_delays_ns,28.333
 vireo,multicycles,8
 vireo,period_ns,8.333
-vireo,power_mw,113.787
-vireo,setup_slack_ns,0.071589
-vireo,synth_cells,78522
-vireo,timed_endpoints,91497
-vireo,wire_length_um,3.49883e+06
+vireo,power_mw,113.881
+vireo,setup_slack_ns,0.040605
+vireo,synth_cells,80859
+vireo,timed_endpoints,92709
+vireo,wire_length_um,3.62526e+06
