@@ -110,7 +110,8 @@ Open (`signoff/pending`, and the run record):
 - the capture workload's IR drop, 1.608% on VSS against 1.6%. That workload
   is one random chain load with its two capture pulses, and it drew 156.5
   mW in the core against 114.8 mW in run 25, while the other three moved by
-  about 1 mW. The cause was not found,
+  about 1 mW. All nine SRAMs draw power in its window (31.2 mW), as the
+  random load leaves their enables set; run 25's split was not kept,
 - one surviving mutant (bit 2 of `a_plus` inverted where a negative
   acceleration relaxes); 14,000 random jobs of a model with the same
   inversion and 300 on the mutated RTL showed no difference,
@@ -144,8 +145,8 @@ self-checks, the testbench with coverage and the mutant check through
 side. Then it runs `signoff run --early` on the stitched global placement,
 beside the rest of placement and the floorplan check with its four failing
 cases on the detailed placement. `CI_JOBS` (12 by default) sets how many
-threads they share. A clean clone of 0f77585 passed `.ci/run` with an empty
-home folder in 12 minutes at six threads.
+threads they share. A clean clone of 3555234 passed `.ci/run` with an empty
+home folder in 10 minutes at twelve threads.
 
 | target | what it does |
 |---|---|
