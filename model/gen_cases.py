@@ -260,6 +260,57 @@ def lower_vc_clamp_case():
     return config, grid_zero(), job.records
 
 
+# ENTRY AFTER A SHORT SEGMENT
+# A 9-unit segment lies between a move of 717 units and a 46-unit LASER
+# segment, whose e of 25,312 is its corner limit. The motion enters the
+# 9-unit segment still speeding up, so the peak of its braking falls at the
+# end of that segment, beyond the head's end.
+def short_cell_entry_case():
+    speed = [0x1000] * 16
+    speed[5], speed[11], speed[13], speed[15] = 0xFFFF, 0xBCF5, 0x5053, 0x3EA8
+    config = Config(accel=0x97AE, jerk_shift=4, junction=0x45BB, creep=0x7685,
+                    spacing=0x03457CA8, speed=speed,
+                    grid_points=3, grid_shift=19)
+    job = JobBuilder()
+    job.move((-301, -651, 0), 11)
+    job.move((-4, -9, 0), 13)
+    job.move((31, 0, 35), 15, laser=True)
+    job.move((112, -2023, 2429), 5, stop=True)
+    return config, grid_zero(), job.records
+
+
+# Segments of 3 and 4 units after a 43-unit LASER segment, so the peak can
+# fall two ends beyond the head's. The 36-unit segment after them has e of
+# 1,538.
+def short_cells_entry_case():
+    speed = [0x0FA3, 0xFF8F, 0xE515, 0x1B2A, 0x46B0, 0xF621, 0x4E1A, 0x2E62,
+             0x8261, 0x2E60, 0x09D1, 0x487C, 0xDF9A, 0xF4FE, 0xD967, 0x4773]
+    config = Config(accel=0x9481, jerk_shift=6, junction=0xF1E7, creep=0x00A7,
+                    spacing=0x02DC0546, speed=speed,
+                    grid_points=3, grid_shift=19)
+    job = JobBuilder()
+    job.move((39, 23, 4), 10)
+    job.move((-43, -4, -2), 6, laser=True)
+    job.move((-3, -1, -1), 8)
+    job.move((-2, -4, 0), 14)
+    job.move((-22, 29, 4), 0)
+    job.move((1, -3, -1), 15, laser=True)
+    job.move((41, 159, -3), 13, laser=True, stop=True)
+    return config, grid_zero(), job.records
+
+
+# A move of 100 units ends at a zero-length STOP segment with CREEP 0. Over
+# its last part the envelope of cell 1's end is below 0.
+def zero_floor_join_case():
+    config = Config(accel=0x3000, jerk_shift=4, junction=0x0100,
+                    creep=0x0000, spacing=0x00100000, speed=[0x4000] * 16,
+                    grid_points=3, grid_shift=19)
+    job = JobBuilder()
+    job.move((100, 0, 0), 0)
+    job.move((0, 0, 0), 0, stop=True)
+    return config, grid_zero(), job.records
+
+
 # LONG MOVES
 # Every corner cosine sits on a step of the corner table or one below it, so
 # the least error in a unit vector moves the corner limit. Cruise velocities
@@ -713,6 +764,9 @@ def entry_cases():
     cases["jerk_shift_15"] = jerk_shift_15_case()
     cases["lower_vc_entry"] = lower_vc_entry_case()
     cases["lower_vc_clamp"] = lower_vc_clamp_case()
+    cases["short_cell_entry"] = short_cell_entry_case()
+    cases["short_cells_entry"] = short_cells_entry_case()
+    cases["zero_floor_join"] = zero_floor_join_case()
     return cases
 
 
@@ -746,6 +800,23 @@ ENTRY_NOTES = {
         "The STOP segment is entered at vv 6,554 (squared 655, e = 655). Held\n"
         "below the STOP segment's vc alone, as release 1.2 holds it, the motion\n"
         "of this braking law enters at vv 6,624 (squared 669).\n"),
+    "short_cell_entry": (
+        "The motion enters a 9-unit segment still speeding up. lb is held to the\n"
+        "envelope of cell 1's end as well as the head's, so the next segment is\n"
+        "entered at vv 38,673 (squared 22,821, e = 25,312). Release 1.3 holds lb\n"
+        "to the head's envelope alone and enters it at vv 40,844 (squared\n"
+        "25,455), and 56 of 95 frames differ.\n"),
+    "short_cells_entry": (
+        "Segments of 3 and 4 units follow a LASER segment. The 36-unit segment\n"
+        "after them (e = 1,538) is entered at vv 5,812 (squared 515). With cell\n"
+        "1's envelope held at 0 or above where er is negative, it is entered at\n"
+        "vv 10,063 (squared 1,545), and 71 of 105 frames differ.\n"),
+    "zero_floor_join": (
+        "CREEP 0, ACCEL 0x3000, JERK_SHIFT 4. A move of 100 units ends at a\n"
+        "zero-length STOP segment, and cell 1's envelope falls below 0 ahead of\n"
+        "it. An lb whose square is 0 passes that envelope, so the job takes 944\n"
+        "cycles. Without that pass the brake holds the motion at its floor of\n"
+        "0 and the job takes 2,860 cycles.\n"),
 }
 
 

@@ -352,6 +352,52 @@ class EntryTest(unittest.TestCase):
             _, entry, planned = result.entries[-1]
             self.assertEqual((entry, planned), (vc[-2], 655), name)
 
+    def test_entries_after_short_segments(self):
+        # The 46-unit LASER segment after the 9-unit one, and the 36-unit
+        # segment after those of 3 and 4 units, are entered within their e
+        cases = gen_cases.entry_cases()
+        for name, first, index, planned in (("short_cell_entry", 1, 2, 25312),
+                                            ("short_cells_entry", 2, 4, 1538)):
+            config, grid, records = cases[name]
+            motion = Motion(config, grid, records)
+            result = motion.run()
+            short = [segment.length for segment in motion.segments[first:index]]
+            self.assertTrue(all(length < 10 for length in short), name)
+            entry = result.entries[index - 1]
+            self.assertEqual(entry[2], planned, name)
+            self.assertLessEqual((entry[1] * entry[1]) >> 16, planned, name)
+
+    def test_zero_floor_join_ends(self):
+        config, grid, records = gen_cases.entry_cases()["zero_floor_join"]
+        motion = Motion(config, grid, records)
+        result = motion.run(max_cycles=20000)
+        self.assertEqual(config.creep, 0)
+        self.assertEqual(motion.segments[-1].length, 0)
+        self.assertLess(result.stops[-1], 1000)
+
+    def test_random_short_segments_within_plan(self):
+        # Segments of a few units at JERK_SHIFT 2 to 7, where the peak of a
+        # braking motion can fall one or more ends beyond the head's
+        rng = random.Random(0x5407)
+        finished = 0
+        for _ in range(60):
+            config = self.random_config(rng, rng.choice(
+                (0, rng.randint(1, 0xFF), rng.randint(0x100, 0x8000))))
+            config.jerk_shift = rng.randint(2, 7)
+            position = list(FIELD_CENTRE)
+            records = []
+            count = rng.randint(3, 7)
+            for index in range(count):
+                scale = rng.choice((4, 8, 16, 30, 50, 200))
+                delta = [rng.randint(-scale, scale), rng.randint(-scale, scale),
+                         rng.randint(-scale // 8, scale // 8)]
+                position = [p + d for p, d in zip(position, delta)]
+                records.append(encode_record(
+                    *position, rng.randrange(16), laser=rng.random() < 0.5,
+                    stop=index == count - 1))
+            finished += self.run_within_plan(config, records, 100000)
+        self.assertGreater(finished, 45)
+
     def random_config(self, rng, creep):
         accel = max(int(2 ** rng.uniform(10, 16)) & 0xFFFF, 1)
         return Config(accel=accel, jerk_shift=rng.randint(0, 15),

@@ -338,6 +338,12 @@ class Planner:
             return 0
         return follower.e
 
+    def exit3(self):
+        follower, beyond = self.cells[1], self.cells[2]
+        if follower is None or beyond is None or follower.segment.stop:
+            return 0
+        return beyond.e
+
     def check_packed(self):
         seen_empty = False
         for cell in self.cells:
@@ -555,10 +561,22 @@ class Motion:
             ramp = (jerk * n * (n - 1)) >> 1
             reach = max(v, min(config.creep, vc) << 16) + ramp + 10 * max(a, 0) + 25 * jerk
             lb = min(reach >> 16, vc)
-            er = max(length16 - s - (lb << (k + 1)) - 5 * lb, 0)
+            er = length16 - s - (lb << (k + 1)) - 5 * lb
             sq = min((lb * lb) >> 16, MASK24)
-            env = min(exit2 + (((amax >> 8) * er) >> 23), MASK24)
-            stages.append((sq > env, lu < vc, ld > vc))
+            env = min(exit2 + (((amax >> 8) * max(er, 0)) >> 23), MASK24)
+            brake = sq > env
+            # The peak can fall beyond the head's end, so lb is also held to
+            # the envelope of cell 1's end. Without the clamp at er = 0 that
+            # envelope also bounds every later end, since each e is at most
+            # the next plus D, and D never exceeds the envelope's slope. It
+            # may go below 0, where an lb whose square is 0 still passes, so
+            # that a motion at a floor of 0 goes on.
+            follower = planner.cells[1]
+            if follower is not None and not segment.stop:
+                er_next = er + (follower.segment.length << 16)
+                env_next = planner.exit3() + (((amax >> 8) * er_next) >> 23)
+                brake = brake or sq > max(env_next, 0)
+            stages.append((brake, lu < vc, ld > vc))
 
             # A start clears the stages, so cycles 0 to 3 take no decision.
             # Stages that carry exit2 = vc = 0 brake there instead, which the

@@ -15,6 +15,7 @@ module profile_gen (
   input             head_laser,
   input             head_stop,
   input      [23:0] exit2,
+  input      [23:0] exit3,
   input             full,
   input             settled,
   input             cell1_valid,
@@ -236,10 +237,18 @@ module profile_gen (
                       {11'd0, jerk_reach};
   wire [19:0] lb = (reach[39:16] < {4'd0, head_vc}) ? reach[35:16] : head_vc;
 
+  // The peak can fall beyond the head's end, so lb is also held to the
+  // envelope of cell 1's end, which starts from rem + (L1 << 16).
+  wire next_check = cell1_valid & ~head_stop;
+  wire signed [38:0] rem_next = $signed({rem[37], rem}) + $signed({2'b00, cell1_len, 16'd0});
+
   reg pipe1;
   reg [19:0] lb1;
   reg signed [37:0] rem1;
+  reg signed [38:0] rem_next1;
   reg [23:0] exit1;
+  reg [23:0] exit_next1;
+  reg next_check1;
   reg up1;
   reg down1;
 
@@ -248,14 +257,20 @@ module profile_gen (
       pipe1 <= 1'b0;
       lb1 <= 20'd0;
       rem1 <= 38'sd0;
+      rem_next1 <= 39'sd0;
       exit1 <= 24'd0;
+      exit_next1 <= 24'd0;
+      next_check1 <= 1'b0;
       up1 <= 1'b0;
       down1 <= 1'b0;
     end else begin
       pipe1 <= keep;
       lb1 <= lb;
       rem1 <= rem;
+      rem_next1 <= rem_next;
       exit1 <= exit2;
+      exit_next1 <= exit3;
+      next_check1 <= next_check;
       up1 <= up;
       down1 <= down;
     end
@@ -267,6 +282,8 @@ module profile_gen (
   wire [38:0] reserve_ramp = {19'd0, lb1} << ({1'b0, cfg_jerk_shift} + 5'd1);
   wire signed [38:0] er = $signed({rem1[37], rem1}) - $signed(reserve_ramp) -
                           $signed({17'd0, lb1, 2'd0}) - $signed({19'd0, lb1});
+  wire signed [39:0] er_next = $signed({rem_next1[38], rem_next1}) - $signed({1'b0, reserve_ramp}) -
+                               $signed({18'd0, lb1, 2'd0}) - $signed({20'd0, lb1});
 
   reg pipe2;
   reg [36:0] er2;
@@ -275,6 +292,9 @@ module profile_gen (
   reg [19:0] sq_cross;
   reg [19:0] sq_low;
   reg [23:0] exit2_q;
+  reg signed [39:0] er_next2;
+  reg [23:0] exit_next2;
+  reg next_check2;
   reg up2;
   reg down2;
 
@@ -287,6 +307,9 @@ module profile_gen (
       sq_cross <= 20'd0;
       sq_low <= 20'd0;
       exit2_q <= 24'd0;
+      er_next2 <= 40'sd0;
+      exit_next2 <= 24'd0;
+      next_check2 <= 1'b0;
       up2 <= 1'b0;
       down2 <= 1'b0;
     end else begin
@@ -297,6 +320,11 @@ module profile_gen (
       sq_cross <= lb1[19:10] * lb1[9:0];
       sq_low <= lb1[9:0] * lb1[9:0];
       exit2_q <= exit1;
+      er_next2 <= er_next;
+      exit_next2 <= exit_next1;
+      // An lb whose square is 0 passes, so a motion at a floor of 0 goes on
+      // where this envelope is below 0.
+      next_check2 <= next_check1 & |lb1[19:8];
       up2 <= up1;
       down2 <= down1;
     end
@@ -312,7 +340,12 @@ module profile_gen (
   reg [19:0] sq_high3;
   reg [19:0] sq_cross3;
   reg [19:0] sq_low3;
-  reg [23:0] exit3;
+  reg [23:0] exit3_q;
+  reg [28:0] next_low;
+  reg [28:0] next_mid;
+  reg signed [30:0] next_high;
+  reg [23:0] exit_next3;
+  reg next_check3;
   reg up3;
   reg down3;
 
@@ -326,7 +359,12 @@ module profile_gen (
       sq_high3 <= 20'd0;
       sq_cross3 <= 20'd0;
       sq_low3 <= 20'd0;
-      exit3 <= 24'd0;
+      exit3_q <= 24'd0;
+      next_low <= 29'd0;
+      next_mid <= 29'd0;
+      next_high <= 31'sd0;
+      exit_next3 <= 24'd0;
+      next_check3 <= 1'b0;
       up3 <= 1'b0;
       down3 <= 1'b0;
     end else begin
@@ -338,7 +376,12 @@ module profile_gen (
       sq_high3 <= sq_high;
       sq_cross3 <= sq_cross;
       sq_low3 <= sq_low;
-      exit3 <= exit2_q;
+      exit3_q <= exit2_q;
+      next_low <= accel_ramp * er_next2[12:0];
+      next_mid <= accel_ramp * er_next2[25:13];
+      next_high <= $signed({1'b0, accel_ramp}) * $signed(er_next2[39:26]);
+      exit_next3 <= exit_next2;
+      next_check3 <= next_check2;
       up3 <= up2;
       down3 <= down2;
     end
@@ -354,8 +397,17 @@ module profile_gen (
                          {25'd0, env_low[28:23]} + {12'd0, env_mid[28:10]} + {1'b0, env_high, 3'd0} +
                          {30'd0, env_carry};
   wire sq_carry = ({1'b0, sq_cross3[4:0], 11'd0} + {1'b0, sq_low3[15:0]}) > 17'h0FFFF;
-  wire brake_next = $signed({8'd0, sq_high3, 4'd0} + {17'd0, sq_cross3[19:5]} + {28'd0, sq_low3[19:16]} +
-                            {31'd0, sq_carry} - {8'd0, exit3} - {1'b0, env_part}) > 0;
+  wire brake_head = $signed({8'd0, sq_high3, 4'd0} + {17'd0, sq_cross3[19:5]} + {28'd0, sq_low3[19:16]} +
+                            {31'd0, sq_carry} - {8'd0, exit3_q} - {1'b0, env_part}) > 0;
+
+  // Cell 1's envelope keeps its sign, so its high part is a signed product
+  wire next_carry = ({1'b0, next_low[22:0]} + {1'b0, next_mid[9:0], 13'd0}) > 24'h7FFFFF;
+  wire signed [35:0] next_part = $signed({30'd0, next_low[28:23]}) + $signed({17'd0, next_mid[28:10]}) +
+                                 $signed({{2{next_high[30]}}, next_high, 3'd0}) + $signed({35'd0, next_carry});
+  wire brake_next_end = next_check3 &
+                        ($signed({12'd0, sq_high3, 4'd0} + {21'd0, sq_cross3[19:5]} + {32'd0, sq_low3[19:16]} +
+                                 {35'd0, sq_carry} - {12'd0, exit_next3} - next_part) > 0);
+  wire brake_next = brake_head | brake_next_end;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

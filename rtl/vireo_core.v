@@ -244,6 +244,7 @@ module vireo_core (
     wire        head_laser;
     wire        head_stop;
     wire [23:0] exit2;
+    wire [23:0] exit3;
     wire        planner_full;
     wire        planner_settled;
     wire        planner_busy;
@@ -273,6 +274,7 @@ module vireo_core (
         .head_laser (head_laser),
         .head_stop  (head_stop),
         .exit2      (exit2),
+        .exit3      (exit3),
         .full       (planner_full),
         .settled    (planner_settled),
         .cell1_valid (planner_cell1_valid),
@@ -308,6 +310,7 @@ module vireo_core (
         .head_laser       (head_laser),
         .head_stop        (head_stop),
         .exit2            (exit2),
+        .exit3            (exit3),
         .full             (planner_full),
         .settled          (planner_settled),
         .cell1_valid      (planner_cell1_valid),
