@@ -7,7 +7,7 @@ through it (area and pin counts, timing budgets across boundaries and corners,
 clocks, power and the design's own hazards) and reported only faults they
 could show with a failing case. Cases S1 to S8 were added later. S2 to S5
 were fixed in the plan. S1 was fixed in the plan for the planner and in the
-RTL of release 1.3 for the braking of the profile generator. S6 to S8 are
+RTL of release 1.4 for the braking of the profile generator. S6 to S8 are
 restrictions of the interface in release 1.0 and are fixed in the RTL of
 release 1.2. The last column of
 every row names the run of ``tb/vireo_tb.sv``, of the model's tests or of
@@ -112,16 +112,18 @@ the flow that shows the fix.
        still reach if the five decisions up to the present one raise the
        acceleration, exceeds an envelope of the exit target and the
        distance left with two jerk ramps and five cycles at ``lb`` kept
-       back. ``amax`` lies on the jerk grid, so a ramp takes exactly 2^k
-       cycles and ``lb`` holds the exact ramp of ``a`` back to 0. At a
-       floor of 0 a brake is skipped after ``v`` was clamped there, so
-       every segment ends. At a segment end the velocity stays below the
-       lower ``vc`` of the two segments. The acceleration carries across
-       segment boundaries.
+       back, or an unclamped envelope of cell 1's exit target and end,
+       since the peak can fall beyond the head's end. ``amax`` lies on the
+       jerk grid, so a ramp takes exactly 2^k cycles and ``lb`` holds the
+       exact ramp of ``a`` back to 0. At a floor of 0 a brake is skipped
+       after ``v`` was clamped there, so every segment ends. At a segment
+       end the velocity stays below the lower ``vc`` of the two segments.
+       The acceleration carries across segment boundaries.
      - workload, corners_long_moves, entry (cases ``stop_entry``,
        ``reversal_entry``, ``zero_creep_k0``, ``zero_creep_k9``,
-       ``zero_creep_k4``, ``jerk_shift_15``, ``lower_vc_entry`` and
-       ``lower_vc_clamp``), model self-checks and the model's entry check
+       ``zero_creep_k4``, ``jerk_shift_15``, ``lower_vc_entry``,
+       ``lower_vc_clamp``, ``short_cell_entry``, ``short_cells_entry`` and
+       ``zero_floor_join``), model self-checks and the model's entry check
        (``EntryTest``, with random jobs)
    * - S2 fine delay of the wrong sense
      - Overshoot over v is time since the crossing, but the delay line adds

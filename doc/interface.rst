@@ -2,11 +2,11 @@ Vireo-GSC interface
 ===================
 
 This note defines what is seen at the pins and in the registers of the
-Vireo-GSC release 1.3, closely enough to write a testbench from it. Numbers in
+Vireo-GSC release 1.4, closely enough to write a testbench from it. Numbers in
 the arithmetic sections are exact. The reference model
 (``model/vireo_model.py``) implements the same rules and is the tie-breaker
-where a sentence here is unclear. Releases 1.0 and 1.2 differ in the points
-listed at the end of this note.
+where a sentence here is unclear. Releases 1.0, 1.2 and 1.3 differ in the
+points listed at the end of this note.
 
 Ports
 -----
@@ -530,9 +530,11 @@ position, changed at the edge that began that cycle (a move that leaves every
 position's ``e`` as it was is no change), and either the planner is full or
 the queue and intake hold nothing. These conditions are taken in the cycle
 before the start edge.
-From then on, cycle by cycle, with ``A`` the acceleration limit and
+From then on, cycle by cycle, with ``A`` the acceleration limit,
 ``exit2`` the head's exit target (``e`` of cell 1, or 0 if cell 1 is empty or
-the head is a STOP segment):
+the head is a STOP segment), ``exit3`` cell 1's exit target (``e`` of cell 2,
+or 0 if cell 2 is empty or cell 1 is a STOP segment) and ``L1`` cell 1's
+length:
 
 - ``j = max((A << 8) >> k, 1)``,
 - ``amax = ((A << 8) >> k) << k`` if ``(A << 8) >> k`` is at least 1, and
@@ -545,16 +547,20 @@ velocity that a ramp of ``a`` down to 0 adds. ``F = min(CREEP, vc) << 16`` is
 the head's floor.
 
 1. Four registered decision stages. From the state of cycle t, with
-   ``exit2`` and ``vc`` of cycle t:
+   ``exit2``, ``exit3``, ``L1`` and ``vc`` of cycle t:
    ``lu = min(vv + (max(a, 0) << k >> 17), 2^21 - 1)``,
    ``ld = max(vv - (max(-a, 0) << k >> 17), 0)``,
    ``lb = min((max(v, F) + R + 10 * max(a, 0) + 25 * j) >> 16, vc)``,
-   ``er = max((L << 16) - s - (lb << (k + 1)) - 5 * lb, 0)``,
+   ``er = (L << 16) - s - (lb << (k + 1)) - 5 * lb``, which can be negative,
    ``sq = (lb * lb) >> 16`` (below 2^24, because ``lb`` is below 2^20),
-   ``env = min(exit2 + (((amax >> 8) * er) >> 23), 0xFFFFFF)``,
-   ``up = lu < vc``, ``dn = ld > vc`` and ``brake = sq > env``. The update of
-   cycle t + 4 uses these. The stages hold zeros while motion is stopped, so
-   the first four updates after a start see no decision.
+   ``env = min(exit2 + (((amax >> 8) * max(er, 0)) >> 23), 0xFFFFFF)``,
+   ``env1 = exit3 + (((amax >> 8) * (er + (L1 << 16))) >> 23)``, in which
+   the shift rounds towards minus infinity,
+   ``up = lu < vc`` and ``dn = ld > vc``. ``brake`` is ``sq > env``, or,
+   with a valid cell 1 and a head that is not a STOP segment,
+   ``sq > max(env1, 0)``. The update of cycle t + 4 uses these. The stages
+   hold zeros while motion is stopped, so the first four updates after a
+   start see no decision.
 2. Jerk: if ``brake``, ``a' = max(a - j, -amax)``; else if ``up``,
    ``a' = min(a + j, amax)``; else if ``dn``, ``a' = max(a - j, -amax)``;
    else ``a`` moves by ``j`` towards 0 without crossing it. A ``brake`` is
@@ -578,10 +584,17 @@ decisions in the stages and the one being taken raise ``a`` and braking
 begins after them. Five updates from ``a`` add at most ``10 * a + 25 * j``
 with the growth of ``R``, and the ramp back to 0 adds ``R``. The velocity
 never exceeds the ``vc`` of the segment it runs in, so ``lb`` never exceeds
-``vc``. The envelope keeps back two jerk ramps and five cycles at ``lb``. So
-every segment is entered at a squared velocity no larger than its planned
-``e``, or at its creep floor. The reference model raises an error on any entry
-above that.
+``vc``. The envelope keeps back two jerk ramps and five cycles at ``lb``.
+Where the head's end lies within that reserve, the motion can reach its peak
+at or beyond cell 1's end, so ``lb`` is also held to ``env1``, the envelope
+of cell 1's end. ``env1`` is not clamped where ``er + (L1 << 16)`` is
+negative. Every ``e`` is at most the next ``e`` plus ``D``, and ``D`` never
+exceeds the envelope's slope of ``(amax >> 8) / 128`` per unit, so ``env1``
+is also below the envelope of every later end. An ``lb`` whose square is 0
+passes ``env1`` where it is below 0, because such a velocity enters any
+segment within its ``e``. So every segment is entered at a squared velocity
+no larger than its planned ``e``, or at its creep floor. The reference model
+raises an error on any entry above that.
 
 With the motion at rest, ``lb`` is ``(F + 25 * j) >> 16``, and the brake
 holds only where that bound still breaks the envelope. At a floor of 0 the
@@ -783,10 +796,21 @@ first capture pulse comes at least one period after the capture strobe, so
 After the capture pulses ``clk`` stops again, at least one period before
 the inputs change and ``scan_en`` rises for the next shift.
 
+Release 1.3
+-----------
+
+Release 1.3 differs from release 1.4 in the braking law alone. It holds
+``lb`` to the head's envelope only. A motion that enters a segment shorter
+than the braking reserve while it still speeds up can then reach its peak at
+the end of that segment, and enter the next segment above its ``e``. Of
+2,000 random model jobs with segments of a few units, eight entered a segment
+above its ``e``, by at most 3.5%.
+
 Release 1.2
 -----------
 
-Release 1.2 differs from release 1.3 in the braking law alone.
+Release 1.2 differs from release 1.4 in the braking law alone. It has the
+difference of release 1.3 and these three.
 
 - Its ``lb`` is ``min(vv + (max(a, 0) << k >> 17) + M, vc)`` with the margin
   ``M = ((5 * amax + 15 * j + ((5 * j) << k >> 1)) >> 16) + 3``, so ``lb`` is
@@ -807,9 +831,9 @@ A host that drives release 1.2 keeps ``CREEP`` at 0x0100 or more and
 Release 1.0
 -----------
 
-Release 1.0 differs from release 1.3 in the planning registers, the motion
+Release 1.0 differs from release 1.4 in the planning registers, the motion
 at a segment end, the braking law and three control rules. A host that drives
-both releases keeps to the rules of release 1.0 below, which release 1.3 also
+both releases keeps to the rules of release 1.0 below, which release 1.4 also
 serves. Release 1.1, which was not handed off, shares the last four points
 with release 1.0.
 

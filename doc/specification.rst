@@ -58,7 +58,12 @@ speed up, slow to cruise or let the acceleration relax. It brakes when the
 square of the highest velocity that it can still reach, if the decisions in
 the stages and the one being taken all raise the acceleration, meets an
 envelope built from the exit target and the distance left less two jerk
-ramps and five cycles at that velocity. The acceleration limit is rounded
+ramps and five cycles at that velocity. Where the head's end lies within
+that reserve, the peak can fall beyond it, so the bound is also held to the
+envelope of the next segment's exit target and end. That second envelope is
+not clamped at zero distance and therefore also covers every later end. A
+bound whose square is zero passes it, so that a motion at a floor of zero
+goes on. The acceleration limit is rounded
 down to the jerk grid, so that a ramp takes exactly 2^k cycles and the
 acceleration is always a whole number of jerk steps. The bound therefore
 adds the exact velocity that a ramp back to zero gives, which a register
@@ -804,10 +809,14 @@ commit 093191c, which hold release 1.1's functional change in the RTL. It
 misses setup at the slow corner by 0.037 ns and is not handed off. Its
 braking can stop a segment short of its end with ``CREEP`` 0.
 
-Release 1.3 is the design that ``make signoff`` builds from the sources of
-this checkout, with release 1.2's braking mended. What a host sees
-differently in releases 1.0 and 1.2 is listed in the Vireo-GSC interface,
-sections "Release 1.0" and "Release 1.2".
+Release 1.3 is a full run of the flow (run 26) from the sources of commit
+0f77585, with release 1.2's braking mended. Its braking can enter a segment
+above its planned entry velocity after a short segment.
+
+Release 1.4 is the design that ``make signoff`` builds from the sources of
+this checkout, with release 1.3's braking mended. What a host sees
+differently in releases 1.0, 1.2 and 1.3 is listed in the Vireo-GSC
+interface, sections "Release 1.0", "Release 1.2" and "Release 1.3".
 
 Verification plan
 -----------------
@@ -826,9 +835,12 @@ hold the model to properties that the rules are meant to give:
 * every segment is entered at a squared velocity no larger than its planned
   ``e``, or at its creep floor, since the model raises an error on any other
   entry; ``EntryTest`` runs the cases ``stop_entry`` and ``reversal_entry``,
-  the entry from a slower segment and random jobs, among them jobs with
-  ``CREEP`` below 0x100 and ``JERK_SHIFT`` up to 15, in which a job that
-  runs out of cycles must still have moved in its last 10,000,
+  the entries from a slower segment and after short segments, and random
+  jobs, among them jobs with ``CREEP`` below 0x100 and ``JERK_SHIFT`` up to
+  15 and jobs of segments of a few units at ``JERK_SHIFT`` 2 to 7, in which a
+  job that runs out of cycles must still have moved in its last 10,000,
+* the move at ``CREEP`` 0 into a zero-length STOP (``zero_floor_join``)
+  ends within 1,000 cycles,
 * the three STOP segments at ``CREEP`` 0 of the ``zero_creep`` cases end at
   their end points,
 * the workload reaches its cruise velocity with 12-cycle pulse intervals,
@@ -896,9 +908,11 @@ writes and the frames and pulses that must follow. The testbench
   bench allows 12 runs.
 * ``entry``: the cases ``stop_entry`` and ``reversal_entry``, the STOP
   segments at ``CREEP`` 0 (``zero_creep_k0``, ``zero_creep_k9`` and
-  ``zero_creep_k4``), a STOP at ``JERK_SHIFT`` 15 (``jerk_shift_15``) and two
+  ``zero_creep_k4``), a STOP at ``JERK_SHIFT`` 15 (``jerk_shift_15``), two
   entries from a slower segment (``lower_vc_entry``, ``lower_vc_clamp``),
-  each after a chip reset and compared with the model frame by frame. Each
+  entries after one and two short segments (``short_cell_entry``,
+  ``short_cells_entry``) and a move at ``CREEP`` 0 into a zero-length STOP
+  (``zero_floor_join``), each after a chip reset and compared with the model frame by frame. Each
   case must end with the head at rest on its last end point and ``STATUS``
   idle.
 * ``intake_range``: a corner on every step of the corner table, frame samples
