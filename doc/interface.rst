@@ -570,8 +570,10 @@ the head's floor.
    ``[min(CREEP, vc) << 16, vc << 16]``; when clamped, ``a' = 0``. In a cycle
    in which the segment ends and motion goes on (step 4), the range is
    ``[min(CREEP, vc1) << 16, min(vc, vc1) << 16]`` with ``vc1`` the ``vc`` of
-   cell 1, whose segment runs in the next cycle. The lower bound wins where
-   the two cross.
+   cell 1, whose segment runs in the next cycle. The lower bound is tested
+   first: ``v + a'`` below it is raised to it, and otherwise ``v + a'`` above
+   the upper bound is lowered to that, so where the two cross, ``v + a'`` at
+   or above the lower bound takes the upper bound.
 4. Position: ``s + vv``. If ``s + vv >= L << 16`` the segment ends and the
    planner shifts. With a valid cell 1 and no STOP flag, motion goes on with
    cell 1's segment, entered at ``s' = min(s + vv - (L << 16), vc1)``, where
