@@ -570,11 +570,12 @@ class Motion:
             # envelope also bounds every later end, since each e is at most
             # the next plus D, and D never exceeds the envelope's slope. It
             # may go below 0, where an lb whose square is 0 still passes, so
-            # that a motion at a floor of 0 goes on.
+            # that a motion at a floor of 0 goes on. Its two products are
+            # rounded down apart, which keeps it at or below the envelope.
             follower = planner.cells[1]
             if follower is not None and not segment.stop:
-                er_next = er + (follower.segment.length << 16)
-                env_next = planner.exit3() + (((amax >> 8) * er_next) >> 23)
+                env_next = (planner.exit3() + (((amax >> 8) * er) >> 23)
+                            + (((amax >> 8) * follower.segment.length) >> 7))
                 brake = brake or sq > max(env_next, 0)
             stages.append((brake, lu < vc, ld > vc))
 

@@ -238,15 +238,14 @@ module profile_gen (
   wire [19:0] lb = (reach[39:16] < {4'd0, head_vc}) ? reach[35:16] : head_vc;
 
   // The peak can fall beyond the head's end, so lb is also held to the
-  // envelope of cell 1's end, which starts from rem + (L1 << 16).
+  // envelope of cell 1's end.
   wire next_check = cell1_valid & ~head_stop;
-  wire signed [38:0] rem_next = $signed({rem[37], rem}) + $signed({2'b00, cell1_len, 16'd0});
 
   reg pipe1;
   reg [19:0] lb1;
   reg signed [37:0] rem1;
-  reg signed [38:0] rem_next1;
   reg [23:0] exit1;
+  reg [20:0] len_next1;
   reg [23:0] exit_next1;
   reg next_check1;
   reg up1;
@@ -257,8 +256,8 @@ module profile_gen (
       pipe1 <= 1'b0;
       lb1 <= 20'd0;
       rem1 <= 38'sd0;
-      rem_next1 <= 39'sd0;
       exit1 <= 24'd0;
+      len_next1 <= 21'd0;
       exit_next1 <= 24'd0;
       next_check1 <= 1'b0;
       up1 <= 1'b0;
@@ -267,8 +266,8 @@ module profile_gen (
       pipe1 <= keep;
       lb1 <= lb;
       rem1 <= rem;
-      rem_next1 <= rem_next;
       exit1 <= exit2;
+      len_next1 <= cell1_len;
       exit_next1 <= exit3;
       next_check1 <= next_check;
       up1 <= up;
@@ -282,8 +281,12 @@ module profile_gen (
   wire [38:0] reserve_ramp = {19'd0, lb1} << ({1'b0, cfg_jerk_shift} + 5'd1);
   wire signed [38:0] er = $signed({rem1[37], rem1}) - $signed(reserve_ramp) -
                           $signed({17'd0, lb1, 2'd0}) - $signed({19'd0, lb1});
-  wire signed [39:0] er_next = $signed({rem_next1[38], rem_next1}) - $signed({1'b0, reserve_ramp}) -
-                               $signed({18'd0, lb1, 2'd0}) - $signed({20'd0, lb1});
+
+  // Cell 1's envelope is exit3 + ((A * er) >> 23) + ((A * L1) >> 7), which
+  // shares the products of er with the head's envelope. Its length term and
+  // exit target are summed here.
+  wire [36:0] len_term = accel_ramp * len_next1;
+  wire [30:0] exit_next = {7'd0, exit_next1} + {1'b0, len_term[36:7]};
 
   reg pipe2;
   reg [36:0] er2;
@@ -292,8 +295,7 @@ module profile_gen (
   reg [19:0] sq_cross;
   reg [19:0] sq_low;
   reg [23:0] exit2_q;
-  reg signed [39:0] er_next2;
-  reg [23:0] exit_next2;
+  reg [30:0] exit_next2;
   reg next_check2;
   reg up2;
   reg down2;
@@ -307,8 +309,7 @@ module profile_gen (
       sq_cross <= 20'd0;
       sq_low <= 20'd0;
       exit2_q <= 24'd0;
-      er_next2 <= 40'sd0;
-      exit_next2 <= 24'd0;
+      exit_next2 <= 31'd0;
       next_check2 <= 1'b0;
       up2 <= 1'b0;
       down2 <= 1'b0;
@@ -320,8 +321,7 @@ module profile_gen (
       sq_cross <= lb1[19:10] * lb1[9:0];
       sq_low <= lb1[9:0] * lb1[9:0];
       exit2_q <= exit1;
-      er_next2 <= er_next;
-      exit_next2 <= exit_next1;
+      exit_next2 <= exit_next;
       // An lb whose square is 0 passes, so a motion at a floor of 0 goes on
       // where this envelope is below 0.
       next_check2 <= next_check1 & |lb1[19:8];
@@ -341,10 +341,7 @@ module profile_gen (
   reg [19:0] sq_cross3;
   reg [19:0] sq_low3;
   reg [23:0] exit3_q;
-  reg [28:0] next_low;
-  reg [28:0] next_mid;
-  reg signed [30:0] next_high;
-  reg [23:0] exit_next3;
+  reg [30:0] exit_next3;
   reg next_check3;
   reg up3;
   reg down3;
@@ -360,10 +357,7 @@ module profile_gen (
       sq_cross3 <= 20'd0;
       sq_low3 <= 20'd0;
       exit3_q <= 24'd0;
-      next_low <= 29'd0;
-      next_mid <= 29'd0;
-      next_high <= 31'sd0;
-      exit_next3 <= 24'd0;
+      exit_next3 <= 31'd0;
       next_check3 <= 1'b0;
       up3 <= 1'b0;
       down3 <= 1'b0;
@@ -377,9 +371,6 @@ module profile_gen (
       sq_cross3 <= sq_cross;
       sq_low3 <= sq_low;
       exit3_q <= exit2_q;
-      next_low <= accel_ramp * er_next2[12:0];
-      next_mid <= accel_ramp * er_next2[25:13];
-      next_high <= $signed({1'b0, accel_ramp}) * $signed(er_next2[39:26]);
       exit_next3 <= exit_next2;
       next_check3 <= next_check2;
       up3 <= up2;
@@ -393,20 +384,19 @@ module profile_gen (
   // 2^20, sq stays below 2^24 and E needs no saturation. Only the carries out
   // of the fraction bits are kept from the low parts.
   wire env_carry = ({1'b0, env_low[22:0]} + {1'b0, env_mid[9:0], 13'd0}) > 24'h7FFFFF;
-  wire [30:0] env_part = env_zero ? 31'd0 :
-                         {25'd0, env_low[28:23]} + {12'd0, env_mid[28:10]} + {1'b0, env_high, 3'd0} +
-                         {30'd0, env_carry};
+  wire [30:0] env_raw = {25'd0, env_low[28:23]} + {12'd0, env_mid[28:10]} + {1'b0, env_high, 3'd0} +
+                        {30'd0, env_carry};
+  wire [30:0] env_part = env_zero ? 31'd0 : env_raw;
   wire sq_carry = ({1'b0, sq_cross3[4:0], 11'd0} + {1'b0, sq_low3[15:0]}) > 17'h0FFFF;
   wire brake_head = $signed({8'd0, sq_high3, 4'd0} + {17'd0, sq_cross3[19:5]} + {28'd0, sq_low3[19:16]} +
                             {31'd0, sq_carry} - {8'd0, exit3_q} - {1'b0, env_part}) > 0;
 
-  // Cell 1's envelope keeps its sign, so its high part is a signed product
-  wire next_carry = ({1'b0, next_low[22:0]} + {1'b0, next_mid[9:0], 13'd0}) > 24'h7FFFFF;
-  wire signed [35:0] next_part = $signed({30'd0, next_low[28:23]}) + $signed({17'd0, next_mid[28:10]}) +
-                                 $signed({{2{next_high[30]}}, next_high, 3'd0}) + $signed({35'd0, next_carry});
+  // Cell 1's envelope takes A * er with its sign. A negative er was
+  // multiplied as er + 2^37, so A << 14 is added back.
+  wire [29:0] env_wrap = env_zero ? {accel_ramp, 14'd0} : 30'd0;
   wire brake_next_end = next_check3 &
-                        ($signed({12'd0, sq_high3, 4'd0} + {21'd0, sq_cross3[19:5]} + {32'd0, sq_low3[19:16]} +
-                                 {35'd0, sq_carry} - {12'd0, exit_next3} - next_part) > 0);
+                        ($signed({10'd0, sq_high3, 4'd0} + {19'd0, sq_cross3[19:5]} + {30'd0, sq_low3[19:16]} +
+                                 {33'd0, sq_carry} + {4'd0, env_wrap} - {3'd0, exit_next3} - {3'd0, env_raw}) > 0);
   wire brake_next = brake_head | brake_next_end;
 
   always @(posedge clk or negedge rst_n) begin
