@@ -566,17 +566,23 @@ class Motion:
             env = min(exit2 + (((amax >> 8) * max(er, 0)) >> 23), MASK24)
             brake = sq > env
             # The peak can fall beyond the head's end, so lb is also held to
-            # the envelope of cell 1's end. Without the clamp at er = 0 that
-            # envelope also bounds every later end, since each e is at most
-            # the next plus D, and D never exceeds the envelope's slope. It
-            # may go below 0, where an lb whose square is 0 still passes, so
-            # that a motion at a floor of 0 goes on. Its two products are
-            # rounded down apart, which keeps it at or below the envelope.
+            # the envelope of cell 1's end. Where er >= 0 that envelope is at
+            # least the head's, since cell 1's e is at most e of cell 2 plus
+            # D and D never exceeds the envelope's slope, so it is taken for
+            # a negative er only. It is not clamped at er + (L1 << 16) = 0,
+            # so it also bounds every later end. It may go below 0, where an
+            # lb whose square is 0 still passes, so that a motion at a floor
+            # of 0 goes on.
             follower = planner.cells[1]
             if follower is not None and not segment.stop:
-                env_next = (planner.exit3() + (((amax >> 8) * er) >> 23)
-                            + (((amax >> 8) * follower.segment.length) >> 7))
-                brake = brake or sq > max(env_next, 0)
+                er_next = er + (follower.segment.length << 16)
+                env_next = planner.exit3() + (((amax >> 8) * er_next) >> 23)
+                if er < 0:
+                    brake = brake or sq > max(env_next, 0)
+                elif env_next < env:
+                    raise RuntimeError(
+                        "cell 1's envelope %d below the head's %d at cycle %d"
+                        % (env_next, env, t))
             stages.append((brake, lu < vc, ld > vc))
 
             # A start clears the stages, so cycles 0 to 3 take no decision.

@@ -24,7 +24,7 @@ module planner #(
     output        head_laser,
     output        head_stop,
     output [23:0] exit2,
-    output [23:0] exit3,
+    output [23:0] cell1_exit,
     output        full,
     output        settled,
     output        cell1_valid,
@@ -112,7 +112,7 @@ module planner #(
     assign head_laser = valid[0] & laser[0];
     assign head_stop = valid[0] & stop[0];
     assign exit2 = (valid[1] & ~head_stop) ? e[47:24] : 24'd0;
-    assign exit3 = (valid[1] & valid[2] & ~stop[1]) ? e[71:48] : 24'd0;
+    assign cell1_exit = (valid[1] & valid[2] & ~stop[1]) ? e[71:48] : 24'd0;
 
     assign full = &valid[CELLS-1:0];
     assign busy = |valid[CELLS-1:0];

@@ -15,7 +15,7 @@ module profile_gen (
   input             head_laser,
   input             head_stop,
   input      [23:0] exit2,
-  input      [23:0] exit3,
+  input      [23:0] cell1_exit,
   input             full,
   input             settled,
   input             cell1_valid,
@@ -238,7 +238,9 @@ module profile_gen (
   wire [19:0] lb = (reach[39:16] < {4'd0, head_vc}) ? reach[35:16] : head_vc;
 
   // The peak can fall beyond the head's end, so lb is also held to the
-  // envelope of cell 1's end.
+  // envelope of cell 1's end. That envelope is at least the head's wherever
+  // er >= 0, so it is taken only for a negative er, whose products the
+  // head's envelope does not use.
   wire next_check = cell1_valid & ~head_stop;
 
   reg pipe1;
@@ -268,7 +270,7 @@ module profile_gen (
       rem1 <= rem;
       exit1 <= exit2;
       len_next1 <= cell1_len;
-      exit_next1 <= exit3;
+      exit_next1 <= cell1_exit;
       next_check1 <= next_check;
       up1 <= up;
       down1 <= down;
@@ -281,12 +283,9 @@ module profile_gen (
   wire [38:0] reserve_ramp = {19'd0, lb1} << ({1'b0, cfg_jerk_shift} + 5'd1);
   wire signed [38:0] er = $signed({rem1[37], rem1}) - $signed(reserve_ramp) -
                           $signed({17'd0, lb1, 2'd0}) - $signed({19'd0, lb1});
-
-  // Cell 1's envelope is exit3 + ((A * er) >> 23) + ((A * L1) >> 7), which
-  // shares the products of er with the head's envelope. Its length term and
-  // exit target are summed here.
-  wire [36:0] len_term = accel_ramp * len_next1;
-  wire [30:0] exit_next = {7'd0, exit_next1} + {1'b0, len_term[36:7]};
+  wire signed [39:0] er_next = $signed({rem1[37], rem1[37], rem1}) + $signed({3'b000, len_next1, 16'd0}) -
+                               $signed({1'b0, reserve_ramp}) - $signed({18'd0, lb1, 2'd0}) -
+                               $signed({20'd0, lb1});
 
   reg pipe2;
   reg [36:0] er2;
@@ -295,7 +294,8 @@ module profile_gen (
   reg [19:0] sq_cross;
   reg [19:0] sq_low;
   reg [23:0] exit2_q;
-  reg [30:0] exit_next2;
+  reg [23:0] exit_next2;
+  reg next_neg2;
   reg next_check2;
   reg up2;
   reg down2;
@@ -309,19 +309,21 @@ module profile_gen (
       sq_cross <= 20'd0;
       sq_low <= 20'd0;
       exit2_q <= 24'd0;
-      exit_next2 <= 31'd0;
+      exit_next2 <= 24'd0;
+      next_neg2 <= 1'b0;
       next_check2 <= 1'b0;
       up2 <= 1'b0;
       down2 <= 1'b0;
     end else begin
       pipe2 <= keep & pipe1;
-      er2 <= er[36:0];
+      er2 <= er[38] ? er_next[36:0] : er[36:0];
       er_neg2 <= er[38];
       sq_high <= lb1[19:10] * lb1[19:10];
       sq_cross <= lb1[19:10] * lb1[9:0];
       sq_low <= lb1[9:0] * lb1[9:0];
       exit2_q <= exit1;
-      exit_next2 <= exit_next;
+      exit_next2 <= exit_next1;
+      next_neg2 <= er_next[39];
       // An lb whose square is 0 passes, so a motion at a floor of 0 goes on
       // where this envelope is below 0.
       next_check2 <= next_check1 & |lb1[19:8];
@@ -331,7 +333,13 @@ module profile_gen (
   end
 
   // DECISION STAGE 3
-  // Partial products of the braking term, summed in the next stage
+  // Partial products of the braking term, summed in the next stage. For a
+  // negative er they are those of cell 1's envelope, er + (L1 << 16), and
+  // its target is e of cell 2, less A << 14 where that sum is negative too,
+  // because the products then take it as a 37-bit wrap.
+  wire signed [31:0] limit = ~er_neg2 ? $signed({8'd0, exit2_q}) :
+                             $signed({8'd0, exit_next2}) - $signed(next_neg2 ? {2'b00, accel_ramp, 14'd0} : 32'd0);
+
   reg pipe3;
   reg [28:0] env_low;
   reg [28:0] env_mid;
@@ -340,8 +348,8 @@ module profile_gen (
   reg [19:0] sq_high3;
   reg [19:0] sq_cross3;
   reg [19:0] sq_low3;
-  reg [23:0] exit3_q;
-  reg [30:0] exit_next3;
+  reg [23:0] exit3;
+  reg signed [31:0] limit3;                 // target that the products add to
   reg next_check3;
   reg up3;
   reg down3;
@@ -356,8 +364,8 @@ module profile_gen (
       sq_high3 <= 20'd0;
       sq_cross3 <= 20'd0;
       sq_low3 <= 20'd0;
-      exit3_q <= 24'd0;
-      exit_next3 <= 31'd0;
+      exit3 <= 24'd0;
+      limit3 <= 32'sd0;
       next_check3 <= 1'b0;
       up3 <= 1'b0;
       down3 <= 1'b0;
@@ -370,8 +378,8 @@ module profile_gen (
       sq_high3 <= sq_high;
       sq_cross3 <= sq_cross;
       sq_low3 <= sq_low;
-      exit3_q <= exit2_q;
-      exit_next3 <= exit_next2;
+      exit3 <= exit2_q;
+      limit3 <= limit;
       next_check3 <= next_check2;
       up3 <= up2;
       down3 <= down2;
@@ -379,25 +387,18 @@ module profile_gen (
   end
 
   // DECISION STAGE 4
-  // The compare is folded into the sums: with E = exit2 + ((A * er) >> 23),
-  // or exit2 alone for a negative er, brake is sq > E. Since lb is below
-  // 2^20, sq stays below 2^24 and E needs no saturation. Only the carries out
-  // of the fraction bits are kept from the low parts.
+  // With E = exit2 + ((A * er) >> 23), or exit2 alone for a negative er,
+  // brake is sq > E, or for a negative er also sq above cell 1's envelope.
+  // Since lb is below 2^20, sq stays below 2^24 and E needs no saturation.
+  // Only the carries out of the fraction bits are kept from the low parts.
   wire env_carry = ({1'b0, env_low[22:0]} + {1'b0, env_mid[9:0], 13'd0}) > 24'h7FFFFF;
-  wire [30:0] env_raw = {25'd0, env_low[28:23]} + {12'd0, env_mid[28:10]} + {1'b0, env_high, 3'd0} +
-                        {30'd0, env_carry};
-  wire [30:0] env_part = env_zero ? 31'd0 : env_raw;
+  wire [30:0] env_part = {25'd0, env_low[28:23]} + {12'd0, env_mid[28:10]} + {1'b0, env_high, 3'd0} +
+                         {30'd0, env_carry};
   wire sq_carry = ({1'b0, sq_cross3[4:0], 11'd0} + {1'b0, sq_low3[15:0]}) > 17'h0FFFF;
-  wire brake_head = $signed({8'd0, sq_high3, 4'd0} + {17'd0, sq_cross3[19:5]} + {28'd0, sq_low3[19:16]} +
-                            {31'd0, sq_carry} - {8'd0, exit3_q} - {1'b0, env_part}) > 0;
-
-  // Cell 1's envelope takes A * er with its sign. A negative er was
-  // multiplied as er + 2^37, so A << 14 is added back.
-  wire [29:0] env_wrap = env_zero ? {accel_ramp, 14'd0} : 30'd0;
-  wire brake_next_end = next_check3 &
-                        ($signed({10'd0, sq_high3, 4'd0} + {19'd0, sq_cross3[19:5]} + {30'd0, sq_low3[19:16]} +
-                                 {33'd0, sq_carry} + {4'd0, env_wrap} - {3'd0, exit_next3} - {3'd0, env_raw}) > 0);
-  wire brake_next = brake_head | brake_next_end;
+  wire [24:0] sq = {1'b0, sq_high3, 4'd0} + {10'd0, sq_cross3[19:5]} + {21'd0, sq_low3[19:16]} + {24'd0, sq_carry};
+  wire signed [33:0] over_sum = $signed({9'd0, sq}) - $signed({{2{limit3[31]}}, limit3}) - $signed({3'd0, env_part});
+  wire over_limit = over_sum > 0;
+  wire brake_next = env_zero ? ({1'b0, sq} > {2'b00, exit3}) | (next_check3 & over_limit) : over_limit;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

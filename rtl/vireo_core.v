@@ -244,7 +244,7 @@ module vireo_core (
     wire        head_laser;
     wire        head_stop;
     wire [23:0] exit2;
-    wire [23:0] exit3;
+    wire [23:0] planner_cell1_exit;
     wire        planner_full;
     wire        planner_settled;
     wire        planner_busy;
@@ -274,7 +274,7 @@ module vireo_core (
         .head_laser (head_laser),
         .head_stop  (head_stop),
         .exit2      (exit2),
-        .exit3      (exit3),
+        .cell1_exit (planner_cell1_exit),
         .full       (planner_full),
         .settled    (planner_settled),
         .cell1_valid (planner_cell1_valid),
@@ -310,7 +310,7 @@ module vireo_core (
         .head_laser       (head_laser),
         .head_stop        (head_stop),
         .exit2            (exit2),
-        .exit3            (exit3),
+        .cell1_exit       (planner_cell1_exit),
         .full             (planner_full),
         .settled          (planner_settled),
         .cell1_valid      (planner_cell1_valid),
