@@ -557,10 +557,10 @@ the head's floor.
    ``env1 = exit3 + (((amax >> 8) * (er + (L1 << 16))) >> 23)``, in which
    the shift rounds towards minus infinity,
    ``up = lu < vc`` and ``dn = ld > vc``. ``brake`` is ``sq > env``, or,
-   with a valid cell 1 and a head that is not a STOP segment,
-   ``sq > max(env1, 0)``. The update of cycle t + 4 uses these. The stages
-   hold zeros while motion is stopped, so the first four updates after a
-   start see no decision.
+   with ``er`` below 0, a valid cell 1 and a head that is not a STOP
+   segment, ``sq > max(env1, 0)``. The update of cycle t + 4 uses these.
+   The stages hold zeros while motion is stopped, so the first four updates
+   after a start see no decision.
 2. Jerk: if ``brake``, ``a' = max(a - j, -amax)``; else if ``up``,
    ``a' = min(a + j, amax)``; else if ``dn``, ``a' = max(a - j, -amax)``;
    else ``a`` moves by ``j`` towards 0 without crossing it. A ``brake`` is
@@ -589,14 +589,16 @@ never exceeds the ``vc`` of the segment it runs in, so ``lb`` never exceeds
 ``vc``. The envelope keeps back two jerk ramps and five cycles at ``lb``.
 Where the head's end lies within that reserve, the motion can reach its peak
 at or beyond cell 1's end, so ``lb`` is also held to ``env1``, the envelope
-of cell 1's end. ``env1`` is not clamped where ``er + (L1 << 16)`` is
-negative. Every ``e`` is at most the next ``e`` plus ``D``, and ``D`` never
-exceeds the envelope's slope of ``(amax >> 8) / 128`` per unit, so ``env1``
-is also below the envelope of every later end. An ``lb`` whose square is 0
-passes ``env1`` where it is below 0, because such a velocity enters any
-segment within its ``e``. So every segment is entered at a squared velocity
-no larger than its planned ``e``, or at its creep floor. The reference model
-raises an error on any entry above that.
+of cell 1's end. Every ``e`` is at most the next ``e`` plus ``D``, and ``D``
+never exceeds the envelope's slope of ``(amax >> 8) / 128`` per unit. Where
+``er`` is 0 or more, ``env1`` is therefore at least ``env``, so only a
+negative ``er`` needs it. ``env1`` is not clamped where ``er + (L1 << 16)``
+is negative, so it is also below the envelope of every later end. An ``lb``
+whose square is 0 passes ``env1`` where it is below 0, because such a
+velocity enters any segment within its ``e``. So every segment is entered
+at a squared velocity no larger than its planned ``e``, or at its creep
+floor. The reference model raises an error on any entry above that, and on
+an ``env1`` below ``env`` where ``er`` is 0 or more.
 
 With the motion at rest, ``lb`` is ``(F + 25 * j) >> 16``, and the brake
 holds only where that bound still breaks the envelope. At a floor of 0 the
