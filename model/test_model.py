@@ -367,6 +367,14 @@ class EntryTest(unittest.TestCase):
             self.assertEqual(entry[2], planned, name)
             self.assertLessEqual((entry[1] * entry[1]) >> 16, planned, name)
 
+    def test_cell1_envelope_check_fails_when_broken(self):
+        # With cell 2's e taken as 0, cell 1's envelope falls below the
+        # head's where er >= 0, and the model must say so
+        config, grid, records = gen_cases.entry_cases()["short_cell_entry"]
+        with mock.patch.object(Planner, "exit3", lambda planner: 0):
+            with self.assertRaisesRegex(RuntimeError, "cell 1's envelope"):
+                Motion(config, grid, records).run()
+
     def test_zero_floor_join_ends(self):
         config, grid, records = gen_cases.entry_cases()["zero_floor_join"]
         motion = Motion(config, grid, records)
