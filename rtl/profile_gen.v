@@ -47,6 +47,7 @@ module profile_gen (
   reg signed [25:0] jerk_neg_limit;
   reg [15:0] accel_ramp;                    // amax >> 8 after rounding
   reg [28:0] jerk_reach;                    // 25 j
+  reg sat_rest;                             // amax below j, so a = 0 saturates both ways
 
   // amax is rounded down to a multiple of 2^k, so that a jerk ramp between 0
   // and amax takes exactly 2^k cycles, which the braking reserve counts on.
@@ -66,6 +67,7 @@ module profile_gen (
       jerk_neg_limit <= -26'sd1;
       accel_ramp <= 16'd0;
       jerk_reach <= 29'd25;
+      sat_rest <= 1'b1;
     end else begin
       amax <= amax_in;
       jerk <= jerk_in;
@@ -75,6 +77,7 @@ module profile_gen (
       jerk_neg_limit <= -$signed({2'b00, jerk_in});
       accel_ramp <= amax_in[23:8];
       jerk_reach <= jerk_reach_in;
+      sat_rest <= amax_in < jerk_in;
     end
   end
 
@@ -84,19 +87,36 @@ module profile_gen (
   // cycle. This keeps the jerk adders and the shifts by k off both paths.
   reg [35:0] v;
   reg signed [37:0] rem;                    // (L << 16) - s
-  reg signed [25:0] accel;                  // a
-  reg [37:0] ramp;                          // j n (n - 1) / 2 for a = n j above 0
+  reg signed [25:0] accel_q;                // a
+  reg [37:0] ramp_q;                        // j n (n - 1) / 2 for a = n j above 0
   reg halted;                               // v clamped to a floor of 0
   reg first;                                // first cycle of a motion
-  reg signed [25:0] a_plus;                 // a + j
-  reg signed [25:0] a_minus;                // a - j
-  reg a_neg;
-  reg inc_sat;                              // a + j above amax
-  reg dec_sat;                              // a - j below -amax
-  reg pos_to_zero;                          // a - j below 0
-  reg [21:0] rise;                          // max(a, 0) << k >> 17
-  reg [22:0] fall;                          // min(a, 0) >> (17 - k), arithmetic
-  reg fall_round;                           // bits shifted out of fall
+  reg zeroed;                               // a cleared by a clamp of v
+  reg signed [25:0] a_plus_q;               // a + j
+  reg signed [25:0] a_minus_q;              // a - j
+  reg a_neg_q;
+  reg inc_sat_q;                            // a + j above amax
+  reg dec_sat_q;                            // a - j below -amax
+  reg pos_to_zero_q;                        // a - j below 0
+  reg [21:0] rise_q;                        // max(a, 0) << k >> 17
+  reg [22:0] fall_q;                        // min(a, 0) >> (17 - k), arithmetic
+  reg fall_round_q;                         // bits shifted out of fall
+
+  // A clamp of v clears a through one flag, applied here where the values
+  // are read, rather than through the loads of every register above. This
+  // keeps the clamp compares, which end the update, off a wide fanout.
+  wire signed [25:0] accel = zeroed ? 26'sd0 : accel_q;
+  wire [37:0] ramp = zeroed ? 38'd0 : ramp_q;
+  wire signed [25:0] jerk_signed = {2'b00, jerk};
+  wire signed [25:0] a_plus = zeroed ? jerk_signed : a_plus_q;
+  wire signed [25:0] a_minus = zeroed ? jerk_neg_limit : a_minus_q;
+  wire a_neg = ~zeroed & a_neg_q;
+  wire inc_sat = zeroed ? sat_rest : inc_sat_q;
+  wire dec_sat = zeroed ? sat_rest : dec_sat_q;
+  wire pos_to_zero = zeroed | pos_to_zero_q;
+  wire [21:0] rise = zeroed ? 22'd0 : rise_q;
+  wire [22:0] fall = zeroed ? 23'd0 : fall_q;
+  wire fall_round = ~zeroed & fall_round_q;
   reg brake;
   reg speed_up;
   reg slow_down;
@@ -181,7 +201,6 @@ module profile_gen (
   wire [35:0] v_next = v_under ? {low_now, 16'd0} : (v_over ? {high_now, 16'd0} : v_sum);
 
   // NEXT ACCELERATION
-  wire signed [25:0] jerk_signed = {2'b00, jerk};
   wire [4:0] drop = 5'd17 - {1'b0, cfg_jerk_shift};
   wire jerk_neg = a_jerk[25];
   wire [21:0] jerk_rise = jerk_neg ? 22'd0 : a_jerk[23:2] >> (drop - 5'd2);
@@ -419,7 +438,6 @@ module profile_gen (
   // running is low. A cleared acceleration also makes the derived values
   // follow the configuration.
   wire clear = flush | ~running;
-  wire zero_next = clear | v_clamp;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -450,46 +468,48 @@ module profile_gen (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accel <= 26'sd0;
-      ramp <= 38'd0;
+      accel_q <= 26'sd0;
+      ramp_q <= 38'd0;
       halted <= 1'b0;
       first <= 1'b1;
-      a_plus <= 26'sd1;
-      a_minus <= -26'sd1;
-      a_neg <= 1'b0;
-      inc_sat <= 1'b0;
-      dec_sat <= 1'b0;
-      pos_to_zero <= 1'b1;
-      rise <= 22'd0;
-      fall <= 23'd0;
-      fall_round <= 1'b0;
+      zeroed <= 1'b0;
+      a_plus_q <= 26'sd1;
+      a_minus_q <= -26'sd1;
+      a_neg_q <= 1'b0;
+      inc_sat_q <= 1'b0;
+      dec_sat_q <= 1'b0;
+      pos_to_zero_q <= 1'b1;
+      rise_q <= 22'd0;
+      fall_q <= 23'd0;
+      fall_round_q <= 1'b0;
     end else begin
       halted <= ~clear & v_under & floor_zero;
       first <= clear;
-      if (zero_next) begin
-        accel <= 26'sd0;
-        ramp <= 38'd0;
-        a_plus <= jerk_signed;
-        a_minus <= jerk_neg_limit;
-        a_neg <= 1'b0;
-        inc_sat <= inc_limit < 26'sd0;
-        dec_sat <= dec_limit > 26'sd0;
-        pos_to_zero <= 1'b1;
-        rise <= 22'd0;
-        fall <= 23'd0;
-        fall_round <= 1'b0;
+      zeroed <= ~clear & v_clamp;
+      if (clear) begin
+        accel_q <= 26'sd0;
+        ramp_q <= 38'd0;
+        a_plus_q <= jerk_signed;
+        a_minus_q <= jerk_neg_limit;
+        a_neg_q <= 1'b0;
+        inc_sat_q <= sat_rest;
+        dec_sat_q <= sat_rest;
+        pos_to_zero_q <= 1'b1;
+        rise_q <= 22'd0;
+        fall_q <= 23'd0;
+        fall_round_q <= 1'b0;
       end else begin
-        accel <= a_jerk;
-        ramp <= ramp_jerk;
-        a_plus <= a_jerk + jerk_signed;
-        a_minus <= a_jerk - jerk_signed;
-        a_neg <= jerk_neg;
-        inc_sat <= a_jerk > inc_limit;
-        dec_sat <= a_jerk < dec_limit;
-        pos_to_zero <= a_jerk < jerk_signed;
-        rise <= jerk_rise;
-        fall <= jerk_fall;
-        fall_round <= jerk_round;
+        accel_q <= a_jerk;
+        ramp_q <= ramp_jerk;
+        a_plus_q <= a_jerk + jerk_signed;
+        a_minus_q <= a_jerk - jerk_signed;
+        a_neg_q <= jerk_neg;
+        inc_sat_q <= a_jerk > inc_limit;
+        dec_sat_q <= a_jerk < dec_limit;
+        pos_to_zero_q <= a_jerk < jerk_signed;
+        rise_q <= jerk_rise;
+        fall_q <= jerk_fall;
+        fall_round_q <= jerk_round;
       end
     end
   end
