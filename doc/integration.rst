@@ -8,13 +8,13 @@ corner of the process monitor and taking the hand-off views. Behaviour at
 the pins and in the registers is defined in the Vireo-GSC interface, and the
 reasons behind the sizes and budgets are in the Vireo-GSC specification.
 
-These notes cover release 1.3, which ``make signoff`` builds from the
+These notes cover release 1.4, which ``make signoff`` builds from the
 sources of this checkout with the floorplan, pad ring and constraints of
 release 1.0. Positions are those of that floorplan, which every release
 shares. Figures are those of release 1.0, which is run 17
 (``runs/17_release.rst``, ``make signoff`` from a clean checkout of commit
-1fc7b9d), unless a section names run 26, release 1.3's run
-(``runs/26_release_1_3.rst``). The releases
+1fc7b9d), unless a section names run 31, release 1.4's run
+(``runs/28_release_1_4.rst``). The releases
 are listed near the end, and what is still open at the end.
 
 Die
@@ -308,7 +308,7 @@ enters at ``vec_data[i]`` on the west edge and leaves on the east edge, at
 4 to 7. Chain 4 therefore leaves at ``laser_delay[0]`` and chain 7 at
 ``laser_delay[3]``. The groups are cut along the data flow, and the
 specification, section "Scan", lists the blocks of each group. Chain
-lengths are those of run 26 (7,475 scan flops), as the flow writes them in
+lengths are those of run 31 (7,580 scan flops), as the flow writes them in
 ``scan_chains.txt`` beside the routed results.
 
 .. list-table::
@@ -321,42 +321,42 @@ lengths are those of run 26 (7,475 scan flops), as the flow writes them in
      - scan-out
    * - 0
      - 0
-     - 934
+     - 947
      - ``vec_data[0]``
      - ``head_data[0]``
    * - 1
      - 0
-     - 935
+     - 948
      - ``vec_data[1]``
      - ``head_data[1]``
    * - 2
      - 1
-     - 916
+     - 947
      - ``vec_data[2]``
      - ``head_data[2]``
    * - 3
      - 1
-     - 916
+     - 948
      - ``vec_data[3]``
      - ``head_data[3]``
    * - 4
      - 2
-     - 952
+     - 937
      - ``vec_data[4]``
      - ``laser_delay[0]``
    * - 5
      - 2
-     - 953
+     - 937
      - ``vec_data[5]``
      - ``laser_delay[1]``
    * - 6
      - 3
-     - 934
+     - 958
      - ``vec_data[6]``
      - ``laser_delay[2]``
    * - 7
      - 3
-     - 935
+     - 958
      - ``vec_data[7]``
      - ``laser_delay[3]``
 
@@ -585,10 +585,9 @@ The drop of each rail in each mode, and the current density, are tabled in
 the Vireo-GSC report by mode, which ``make signoff`` writes from the same
 run. In run 17 the worst drop is 1.233% on VSS under mbist, 1.54% at 1.25
 times against 2%. The functional workload, the larger of the two that the
-requirement names, comes to 0.958% (1.20% at 1.25 times). In run 26, release
-1.3's run, the capture workload drew 156.5 mW in the core against 114.8 mW
-in run 25, and its drop on VSS came to 1.608%, just over the 1.6% that we
-hold it to. The functional workload comes to 0.943% there.
+requirement names, comes to 0.958% (1.20% at 1.25 times). In run 31,
+release 1.4's run, the functional workload comes to 0.952% on VSS, and the
+capture workload, the largest there, to 1.342%.
 
 Current density is taken by ``make em`` on every grid segment and via at
 1.25 times each workload's current, as a share of the technology LEF's DC
@@ -676,18 +675,22 @@ Releases
   which hold release 1.1's functional change in the RTL. It misses setup
   at the slow corner by 0.037 ns and is not handed off. With ``CREEP`` 0
   its braking can stop a segment short of its end.
-* Release 1.3 is run 26, a full run of the flow from the sources of this
-  checkout, which hold release 1.2's RTL with its braking mended. Its
-  sign-off passes every check but the top-layer row listed below, and of
-  the own checks only the capture workload's IR drop misses (1.608% on VSS
-  against 1.6%). The die, the pads and their pin positions, the supply
-  connection, the clocks, the board timing budgets and the keep-out are set
-  by the floorplan and constraints that release 1.0 also uses. Its register
-  map is that of the interface, which lists in its sections "Release 1.0"
-  and "Release 1.2" what a host sees differently in those releases. The
-  chain lengths above are run 26's. Its slack, IR drop by mode and views
-  come from its own run, in the report by mode and
-  ``runs/26_release_1_3.rst``.
+* Release 1.3 is run 26, a full run of the flow from the sources of commit
+  0f77585, which hold release 1.2's RTL with its braking mended. Its
+  sign-off passes every check but the top-layer row listed below, but its
+  braking can enter a segment above its planned entry velocity after a
+  short segment, so it is not handed off.
+* Release 1.4 is run 31, one ``make signoff`` of a clean checkout of commit
+  1e22552, which holds release 1.3's RTL with its braking mended again. Its
+  sign-off misses setup by 0.047 ns at the slow corner and passes every
+  other check but the top-layer row listed below. The die, the pads and
+  their pin positions, the supply connection, the clocks, the board timing
+  budgets and the keep-out are set by the floorplan and constraints that
+  release 1.0 also uses. Its register map is that of the interface, which
+  lists in its sections "Release 1.0", "Release 1.2" and "Release 1.3" what
+  a host sees differently in those releases. The chain lengths above are
+  run 31's. Its slack, IR drop by mode and views come from its own run, in
+  the report by mode and ``runs/28_release_1_4.rst``.
 
 Estimated and unchecked
 -----------------------
@@ -701,11 +704,12 @@ Estimated and unchecked
   hold at the fast corner (+0.006 ns from ``vec_data`` into the vector FIFO
   entries) and setup at the slow corner (+0.072 ns in the planner cell
   loop).
-* Release 1.3 is not signed off either. Run 26's sign-off stands on the
-  same top-layer row alone, and the capture workload's IR drop misses by
-  0.008% of the supply. Its thinnest margins are hold at the fast corner
-  (+0.023 ns from ``vec_data[2]`` into the vector FIFO) and setup at the
-  slow corner (+0.041 ns in the planner cell loop).
+* Release 1.4 is not signed off either. Run 31 misses setup at the slow
+  corner by 0.047 ns on 10 endpoints of the profile generator's second
+  decision stage (``er2``), on paths from the ``JERK_SHIFT`` register
+  through the braking reserve's shift, and the top-layer row stands as
+  above. Its thinnest hold margin is +0.034 ns at the fast corner (from
+  ``vec_data[3]`` into the vector FIFO).
 * The clock slew limit of sign-off (150 ps at typical) covers the 7,379
   register clock pins and leaves out the nine SRAM clock pins. On
   sign-off's typical extraction those reach 171 ps (``u_z_0``) and 166 ps

@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the figures of the last recorded sign-off run (run 26),
+``signoff.csv`` holds the figures of the last recorded sign-off run (run 31),
 written by ``signoff run --record`` from ``make signoff``; the sign-off
 record check compares later runs with it.
 
@@ -267,3 +267,39 @@ runs 09, 12 and 15 estimates before routing.
      - not read
      - not read
      - not read
+   * - release 1.4, first form of cell 1's envelope (``28_release_1_4.rst``, section "Runs 28 to 30")
+     - 75f8cb6
+     - detailed routing, stopped
+     - not read
+     - -
+     - -
+     - 0 (global route, 15.44% used)
+     - not read
+     - 55.56% after global route, over the 53 +- 2% band; ``profile_gen`` 216,597 um2 synthesized
+   * - release 1.4, shared products and an ``A * L1`` multiplier (``28_release_1_4.rst``)
+     - 4161b17
+     - clock tree, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 52.05% after detailed placement; ``profile_gen`` 204,132 um2
+   * - release 1.4, final braking law (``28_release_1_4.rst``)
+     - 5dc2f16
+     - closing ECO, stopped while writing views
+     - -0.466 (slow corner; func, capture and mbist; -0.522 before the ECO, 182 endpoints of the profile generator's update loop)
+     - -
+     - +0.053 (fast corner, before the ECO)
+     - 0 (global route, 15.08% used)
+     - 0 router violations
+     - 54.35% after global route; ``profile_gen`` 180,627 um2
+   * - release 1.4, ``make signoff`` of a clean checkout (``28_release_1_4.rst``)
+     - 1e22552
+     - synthesis to closing ECO (one round), GDS, views, sign-off and own checks in one pass; SIGNOFF FAIL on setup, with the top-layer tool row, recorded
+     - -0.047 (slow corner; func, capture and mbist; -0.101 before the ECO, 10 ``er2`` endpoints)
+     - -0.189
+     - +0.034 (fast corner; func and mbist)
+     - 0 (global route, 15.21% used)
+     - 0 router violations
+     - 1.321 mm2 of cells, 76,839 logic cells, 54.42% routed

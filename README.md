@@ -9,71 +9,79 @@ code. It is built in IHP SG13G2 as one flat level (`vireo`) with a 120 MHz
 core, nine SRAMs and a 64-pad ring, and has four modes (func, shift, capture
 and mbist).
 
-This is release 1.3, run 26 (`runs/26_release_1_3.rst`): `make final` of
-commit 6709df9 (the RTL, constraints and flow of the release) with the
-closing ECO of 8ddbda5, and `make signoff` at 0f77585. Release 1.3 is **not
-signed off**. Sign-off of run 26 gives SIGNOFF OPEN: every check passes,
-setup and hold in all four modes among them, but the top-layer rule, a
-'tool:' row. Of the project's own checks, the capture workload's IR drop
-misses by 0.008% of the supply (1.608% on VSS against 1.6%), and one drawn
-mutant survives. Each open item is described in "What is closed and what
-is open" below. The figures below are from run 26 and its own checks.
+This is release 1.4, run 31 (`runs/28_release_1_4.rst`): one `make
+signoff` of a clean checkout of commit 1e22552, from synthesis through the
+closing ECO to sign-off and the own checks in one pass. Release 1.4 is
+**not signed off**. Sign-off of run 31 gives SIGNOFF FAIL: setup misses by
+0.047 ns at the slow corner in func, capture and mbist, on 10 endpoints of
+the profile generator's second decision stage, and the top-layer rule stays
+a 'tool:' row. Every other check passes, hold in every mode among them.
+Every own check passes, the capture workload's IR drop among them, and one
+drawn mutant survives. `make signoff` exits 1 on the setup miss. Each open
+item is described in "What is closed and what is open" below. The figures
+below are from run 31 and its own checks.
 
-Release 1.3 is release 1.2's sources with the profile generator's braking
-mended: every STOP segment ends whatever `CREEP` is, `JERK_SHIFT` 15 keeps
-its full reserve, and no segment is entered above its planned entry
-velocity after a slower one. What a host sees differently in earlier
-releases is listed in `doc/interface.rst`, sections "Release 1.2" and
-"Release 1.0".
+Release 1.4 is release 1.3 with the profile generator's braking mended: the
+bound on the velocity that the motion can still reach is also held to the
+envelope of the next segment's end, so no segment is entered above its
+planned entry velocity after a short segment. What a host sees differently
+in earlier releases is listed in `doc/interface.rst`, sections "Release
+1.3", "Release 1.2" and "Release 1.0".
 
-Release 1.2 is runs 24 and 25 (`runs/25_closing_eco.rst`, `make final` of
-093191c with the closing ECO of 00af22b). It missed setup by 0.037 ns and
-its braking can stop a segment short of its end with `CREEP` 0, so it is
-not handed off. Release 1.0 is run 17 (`runs/17_release.rst`, `make
-signoff` of 1fc7b9d, RTL frozen at ce2a8a6). It signs off with every check
-passing but the top-layer rule. Release 1.1 was release 1.0 with a
-functional change as an ECO on release 1.0's routed database (runs 18 to
-23); it stopped at -0.464 ns of setup and was not handed off. Its patch
-and scripts stay in `eco/`, outside the build and CI, and run at commit
-d86aa35 (`make eco11-release` there).
+Release 1.3 is run 26 (`runs/26_release_1_3.rst`, `make final` of 6709df9
+with the closing ECO of 8ddbda5, `make signoff` at 0f77585). Its sign-off
+passed every check but the top-layer tool row, but its braking can enter a
+segment above its planned entry velocity after a short segment, so it is
+not handed off. Release 1.2 is runs 24 and 25 (`runs/25_closing_eco.rst`,
+`make final` of 093191c with the closing ECO of 00af22b). It missed setup
+by 0.037 ns and its braking can stop a segment short of its end with
+`CREEP` 0, so it is not handed off. Release 1.0 is run 17
+(`runs/17_release.rst`, `make signoff` of 1fc7b9d, RTL frozen at ce2a8a6).
+It signs off with every check passing but the top-layer rule. Release 1.1
+was release 1.0 with a functional change as an ECO on release 1.0's routed
+database (runs 18 to 23); it stopped at -0.464 ns of setup and was not
+handed off. Its patch and scripts stay in `eco/`, outside the build and CI,
+and run at commit d86aa35 (`make eco11-release` there).
 
-![routed design, run 26](runs/routed.png)
+![routed design, run 31](runs/routed.png)
 
 ## Targets and results
 
-Run records are in `runs/`. Run 26, release 1.3's full run, is `runs/26_release_1_3.rst`.
+Run records are in `runs/`. Run 31, release 1.4's run, is recorded in `runs/28_release_1_4.rst` with runs 28 to 30.
 
 | target | measured | where |
 |---|---|---|
-| 120 MHz core at the slow corner, 5% OCV, 250 ps setup uncertainty, every mode | met; func, capture and mbist +0.041 ns (planner cell loop, `g_cell[7]` `e[1]` to `e[2]`), shift +0.106 ns | run 26, sign-off slack |
-| hold at every corner in every mode | met; worst +0.023 ns at fast in func and mbist (`vec_data[2]` into a vector FIFO entry) | run 26, sign-off slack |
-| port budgets at the pins (vector 9 ns, SPI 18/20 ns, head and laser 7.5 ns, 10 pF; tester windows of the shift-rate protocol) | the sign-off port-budget rule passes in all four modes (40 of 40 items) | run 26, sign-off sdc |
-| port registers within 0.5 ns of the mean | met; 0.362 ns at worst, in capture at the slow corner (`u_clk_rst/head_toggle`) | run 26, sign-off clocks |
-| clock pin slew at typical, 150 ps | 93 ps at worst, 0 of 7,480 pins over | run 26, sign-off clocks |
-| one segment every 10 cycles, a point every 32, pulses every 12, latency 13 fixed | `segment_cycles` 9.598, `point_cycles` 32, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | run 26, sign-off goals |
-| bench on the synthesized and routed netlists, memory BIST on the final netlist | 24 of 24 gate-level runs pass, BIST among them; March C- on the final netlist, 5,127 cycles, fail map 0 | run 26, sign-off gatesim and `make mbist-march` |
-| full scan, eight chains within 5% | 7,475 scan flops in chains of 916 to 953 (2.0% from the mean); scan shift through all chains of the routed netlist, 8,453 bits, 0 errors | run 26, `make scan-shift` |
-| test protocol at the pins | 3 patterns through shift, stop, strobe and capture on the routed netlist, 22,362 unloaded bits and 51 strobed outputs equal to the RTL, 0 protocol failures | run 26, `make scan-protocol` |
-| no control output unknown after reset | 17 of 17 output bits known | run 26, `make four-state` |
-| hold buffers under 8% of cell area | 0.89% | run 26, `make hold-area` |
-| core utilization 53% | 53.73% routed | run 26, `make utilization` |
-| die area 7.0 to 7.3 mm2 | 7.236 mm2, 2,690 um square | run 26, sign-off goals |
-| static IR drop under 1.6% at 1.0 times | func 0.943% VSS, 0.777% VDD; shift 0.577% VSS, 0.421% VDD; mbist 1.200% VSS, 0.992% VDD; capture 1.283% VDD and **1.608% VSS, not met** | run 26, sign-off ir and `make shift-ir capture-ir mbist-ir` |
-| current density under 70% of the DC limit at 1.25 times | worst Metal1 rails: capture 66.4% (VSS), mbist 55.3% (VSS), func 42.8% (VDD), shift 26.3% (VSS) | run 26, `make em` |
-| slew, capacitance and fanout | met in every mode and corner (37 of 37 items) | run 26, sign-off electrical |
-| signals on Metal1 to Metal5 | no signal or clock wire above Metal5 outside the pad and bond-pad cells (89,155 nets, 1,261,742 shapes); the sign-off check counts the bond pads and fails | run 26, `make layers`; sign-off routing |
-| keep-out, pad sides, SRAM orientation and channels, rail vias, chains, routing layers | all 79 floorplan check items pass | run 26, `make check-floorplan` |
-| coverage 90% of lines and branches | 100% of lines (1,380) and of branches (710) | run 26, sign-off coverage |
-| mutants | 29 of 30 caught, control 20 of 20; the survivor inverts one bit of `a_plus` where a negative acceleration relaxes, and no test that catches it was found | run 26, sign-off mutants |
-| LVS of the sealed and filled GDS | 26 of 26 items pass, 498,805 instances and 89,944 nets compared | run 26, sign-off lvs |
-| DRC of the sealed and filled GDS | main deck and density rules pass (591 rules); the kit's extra rule sets are left out as at a release | run 26, sign-off drc |
-| antennas | 0 nets over a rule | run 26, sign-off antenna |
-| about 31,000 cells | 76,118 logic cells with `PLANNER_CELLS = 16`; the specification corrects the planned size | run 26, sign-off size |
-| power | 113.9 mW on the workload at typical | run 26, sign-off power |
+| 120 MHz core at the slow corner, 5% OCV, 250 ps setup uncertainty, every mode | **not met** in func, capture and mbist: -0.047 ns on 10 of 15,894 endpoints (0.189 ns in all), `jerk_shift_q[1]` through the braking reserve into `profile_gen` `er2[34]`; shift +0.279 ns | run 31, sign-off slack |
+| hold at every corner in every mode | met; worst +0.034 ns at fast in func and mbist (`vec_data[3]` into a vector FIFO entry) | run 31, sign-off slack |
+| port budgets at the pins (vector 9 ns, SPI 18/20 ns, head and laser 7.5 ns, 10 pF; tester windows of the shift-rate protocol) | the sign-off port-budget rule passes in all four modes (40 of 40 items) | run 31, sign-off sdc |
+| port registers within 0.5 ns of the mean | met; 0.346 ns at worst, in capture at the slow corner (`u_head_link/frame_start`) | run 31, sign-off clocks |
+| clock pin slew at typical, 150 ps | 84 ps at worst, 0 of 7,585 pins over | run 31, sign-off clocks |
+| one segment every 10 cycles, a point every 32, pulses every 12, latency 13 fixed | `segment_cycles` 9.598, `point_cycles` 32, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | run 31, sign-off goals |
+| bench on the synthesized and routed netlists, memory BIST on the final netlist | 24 of 24 gate-level runs pass, BIST among them; March C- on the final netlist, 5,127 cycles, fail map 0 | run 31, sign-off gatesim and `make mbist-march` |
+| full scan, eight chains within 5% | 7,580 scan flops in chains of 937 to 958 (1.1% from the mean); scan shift through all chains of the routed netlist, 8,428 bits, 0 errors | run 31, `make scan-shift` |
+| test protocol at the pins | 3 patterns through shift, stop, strobe and capture on the routed netlist, 22,692 unloaded bits and 51 strobed outputs equal to the RTL, 0 protocol failures | run 31, `make scan-protocol` |
+| no control output unknown after reset | 17 of 17 output bits known | run 31, `make four-state` |
+| hold buffers under 8% of cell area | 0.83% | run 31, `make hold-area` |
+| core utilization 53% | 54.42% routed, within the 53 +- 2% band | run 31, `make utilization` |
+| die area 7.0 to 7.3 mm2 | 7.236 mm2, 2,690 um square | run 31, sign-off goals |
+| static IR drop under 1.6% at 1.0 times | func 0.952% VSS, 0.738% VDD; shift 0.594% VSS, 0.429% VDD; mbist 1.217% VSS, 0.950% VDD; capture 1.342% VSS, 1.042% VDD | run 31, sign-off ir and `make shift-ir capture-ir mbist-ir` |
+| current density under 70% of the DC limit at 1.25 times | worst Metal1 rails: capture 62.3% (VSS), func 57.0% (VSS), mbist 53.8% (VSS), shift 24.6% (VSS) | run 31, `make em` |
+| slew, capacitance and fanout | met in every mode and corner (37 of 37 items) | run 31, sign-off electrical |
+| signals on Metal1 to Metal5 | no signal or clock wire above Metal5 outside the pad and bond-pad cells (91,404 nets, 1,284,309 shapes); the sign-off check counts the bond pads and fails | run 31, `make layers`; sign-off routing |
+| keep-out, pad sides, SRAM orientation and channels, rail vias, chains, routing layers | all 79 floorplan check items pass | run 31, `make check-floorplan` |
+| coverage 90% of lines and branches | 100% of lines (1,409) and of branches (732) | run 31, sign-off coverage |
+| mutants | 29 of 30 caught (2 more proved equivalent), control 20 of 20; the survivor inverts one bit of `a_plus` where a negative acceleration relaxes, and no test that catches it was found | run 31, sign-off mutants |
+| LVS of the sealed and filled GDS | 26 of 26 items pass, 495,852 instances and 92,238 nets compared | run 31, sign-off lvs |
+| DRC of the sealed and filled GDS | main deck and density rules pass (591 rules); the kit's extra rule sets are left out as at a release | run 31, sign-off drc |
+| antennas | 0 nets over a rule | run 31, sign-off antenna |
+| about 31,000 cells | 76,839 logic cells with `PLANNER_CELLS = 16`; the specification corrects the planned size | run 31, sign-off size |
+| power | 114.8 mW on the workload at typical | run 31, sign-off power |
 
 ## Earlier releases
 
-Release 1.2's figures are in `runs/24_release_1_2.rst` and
+Release 1.3's figures are in `runs/26_release_1_3.rst`, and its report by
+mode is `doc/report_by_mode.rst` at commit 94b9398. Release 1.2's figures
+are in `runs/24_release_1_2.rst` and
 `runs/25_closing_eco.rst`, and its report by mode is `doc/report_by_mode.rst`
 at commit c3c3759. Release 1.0's figures are in `runs/17_release.rst`, and
 its report by mode is `doc/report_by_mode.rst` at commit 1fc7b9d. Release 1.1's ECO and its runs
@@ -88,40 +96,44 @@ d86aa35, not in this checkout's build or CI.
 
 Closed:
 - the RTL of every unit, the reference model and the testbench, with the
-  braking mends of release 1.3 each shown by a bench case that fails on
-  release 1.2's RTL (run `entry`: `zero_creep_k0`, `zero_creep_k9`,
-  `zero_creep_k4`, `jerk_shift_15`, `lower_vc_entry`, `lower_vc_clamp`),
-  and 100% line and branch coverage,
+  braking mends of releases 1.3 and 1.4 each shown by a bench case that
+  fails on the release before (run `entry`: `zero_creep_k0`,
+  `zero_creep_k9`, `zero_creep_k4`, `jerk_shift_15`, `lower_vc_entry`,
+  `lower_vc_clamp`, `short_cell_entry`, `short_cells_entry`) or without the
+  part that it guards (`zero_floor_join`), and 100% line and branch
+  coverage,
 - the constraints by mode and their crossings, including the shift-rate test
   protocol at the pins, whose capture multicycles the scan protocol
   testbench backs,
 - the 53% outline, scan insertion with eight balanced chains, the pad ring,
   SRAM placement, keep-out and power grid, held by the floorplan check in CI,
 - routing with 0 violations, antennas, DRC and LVS of the sealed and filled
-  GDS, setup and hold in every mode and corner, port budgets, port skew,
-  clock slew, slew, capacitance and fanout, IR drop of the functional, shift
-  and mbist workloads and current density in all four modes,
-- the sign-off record, renewed from run 26 (`runs/signoff.csv`),
+  GDS, hold in every mode and corner, setup in shift, port budgets, port
+  skew, clock slew, slew, capacitance and fanout, IR drop of all four
+  workloads and current density in all four modes,
+- one `make signoff` of a clean checkout from synthesis to the own checks
+  (run 31), and the sign-off record, renewed from it (`runs/signoff.csv`),
 - hand-off views, each read back by its consumer (`make views`).
 
 Open (`signoff/pending`, and the run record):
+- setup at the slow corner in func, capture and mbist, -0.047 ns on 10
+  endpoints of the profile generator's second decision stage (`er2`), on
+  paths from the `JERK_SHIFT` register through the braking reserve's shift,
+  the sums of `er` and `er + (L1 << 16)` and the select by `er`'s sign. The
+  closing ECO took it from -0.101 ns. A register stage ahead of that select,
+  or a written multicycle from the planning registers, which change only
+  while the motion is idle, was not tried,
 - the locked top layer (Metal5), which the sign-off command also applies to
   the bond pads; `make layers` stands in for it and passes,
-- the capture workload's IR drop, 1.608% on VSS against 1.6%. That workload
-  is one random chain load with its two capture pulses, and it drew 156.5
-  mW in the core against 114.8 mW in run 25, while the other three moved by
-  about 1 mW. All nine SRAMs draw power in its window (31.2 mW), as the
-  random load leaves their enables set; run 25's split was not kept,
 - one surviving mutant (bit 2 of `a_plus` inverted where a negative
   acceleration relaxes); 14,000 random jobs of a model with the same
-  inversion and 300 on the mutated RTL showed no difference,
-- release 1.3 from one `make signoff` of a clean checkout: run 26 ran `make
-  final`, the closing ECO again after each of its two fixes, and `make
-  signoff` in the same build folder,
-- stops at a large `JERK_SHIFT` take longer than with release 1.1's law
-  (353,000 against 210,000 cycles for a 20,000-unit STOP segment at 15),
-  because the envelope keeps back two full jerk ramps; a tighter reserve was
-  not tried.
+  inversion and 300 on the mutated RTL (release 1.3) showed no difference,
+- jobs of segments shorter than the braking reserve take longer than with
+  release 1.3's law at a large `JERK_SHIFT` (up to 1.84 times at 10 and 12
+  in the model's random jobs, the worst 2.7% longer at 0 to 6), and stops
+  at a large `JERK_SHIFT` take longer than with release 1.1's law (353,000
+  against 210,000 cycles for a 20,000-unit STOP segment at 15), because the
+  envelope keeps back two full jerk ramps; a tighter reserve was not tried.
 
 ## Hand-off views
 
@@ -145,8 +157,8 @@ self-checks, the testbench with coverage and the mutant check through
 side. Then it runs `signoff run --early` on the stitched global placement,
 beside the rest of placement and the floorplan check with its four failing
 cases on the detailed placement. `CI_JOBS` (12 by default) sets how many
-threads they share. A clean clone of 3555234 passed `.ci/run` with an empty
-home folder in 10 minutes at twelve threads.
+threads they share. A clean clone of 1e22552 passed `.ci/run` with an empty
+home folder in 12 minutes at six threads, beside run 31's sign-off.
 
 | target | what it does |
 |---|---|
@@ -186,5 +198,5 @@ may be a link to a cache folder.
 | `flow/` | ORFS configuration, flow hooks and own checks |
 | `eco/` | release 1.1's functional ECO: the patch on release 1.0 and its scripts and sign-off configuration, outside the build; they run at commit d86aa35 |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review, integration notes, the report by mode of release 1.3 and release 1.1's |
+| `doc/` | specification, interface, design review, integration notes, the report by mode of release 1.4 and release 1.1's |
 | `runs/` | run table, run records and pictures |
