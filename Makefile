@@ -60,8 +60,8 @@ early: gpl
 	$(EARLY) -j $(EARLY_JOBS)
 
 # CI
-# The model checks with the bench and coverage, the mutants and the flow to
-# global placement run side by side. The early run then runs beside the rest
+# The model checks with the bench and coverage, the mutants, the flow to
+# global placement and the TopMetal2 space cases run side by side. The early run then runs beside the rest
 # of placement. The floorplan checks wait for detailed placement, because
 # global placement leaves cells across the keep-out edge and the keep-out
 # check refuses them. Each part shares out CI_JOBS threads, and every step
@@ -78,7 +78,7 @@ CI_MAKE = $(MAKE) --no-print-directory -k --output-sync=target
 ci:
 	@echo "ci on $(CI_JOBS) threads: coverage $(CI_COVERAGE_JOBS), mutants $(CI_MUTANT_JOBS), flow $(CI_FLOW_JOBS), then early $(CI_EARLY_JOBS), placement $(CI_PLACE_JOBS)"
 	@status=0; \
-	$(CI_MAKE) -j 4 ci-model-coverage mutants ci-gpl MUTANT_JOBS=$(CI_MUTANT_JOBS) || status=1; \
+	$(CI_MAKE) -j 5 ci-model-coverage mutants ci-gpl test-tm2-space MUTANT_JOBS=$(CI_MUTANT_JOBS) || status=1; \
 	if [ $(GPL_DB) -nt $(RESULTS)/3_2_place_iop.odb ]; then \
 		$(CI_MAKE) -j $$(( $(CI_PLACE_JOBS) + 1 )) ci-early ci-floorplan || status=1; \
 	else \
@@ -126,7 +126,7 @@ picture: $(GDS_OUT)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = scan-shift four-state scan-capture mbist-march utilization hold-area \
-	shift-ir capture-ir mbist-ir em layers check-floorplan scan-protocol
+	shift-ir capture-ir mbist-ir em layers tm2-space check-floorplan scan-protocol
 signoff: views
 	status=0; \
 	$(SIGNOFF) run signoff/vireo.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vireo || status=1; \

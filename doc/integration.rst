@@ -41,7 +41,7 @@ in um from its south-west corner.
        ``sg13g2_Filler`` cells between the pads
    * - core ring
      - 5 um outside the core
-     - VDD outside and VSS inside, 10 um wide and 3 um apart, TopMetal1 on
+     - VDD outside and VSS inside, 10 um wide and 5 um apart, TopMetal1 on
        the upright sides and TopMetal2 on the others
    * - core
      - (382.08, 381.78) to (2307.84, 2309.58)
@@ -55,6 +55,11 @@ and TopMetal2 straps (6 um wide) at a 75.6 um pitch per net, and Metal5
 straps over the SRAMs. ``make gds`` adds the seal ring and the fill inside
 it, with no fill in the keep-out. The sizes are derived in the specification,
 section "Floorplan".
+
+The ring's two nets stand 5 um apart because a TopMetal2 line wider than
+5 um needs 5 um of space over a run of more than 50 um (rule TM2.bR of the
+SG13G2 layout rules, section 5.25). The sign-off DRC run does not report
+that rule, so ``make tm2-space`` checks it on the sealed and filled GDS.
 
 Pads
 ----

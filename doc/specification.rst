@@ -958,7 +958,11 @@ Beside the testbench, these checks of our own exist:
   patterns through all eight chains of a netlist in Icarus and checks every
   bit at its scan-out after exactly the chain's length,
 * the four-state simulation (``make four-state``), which fails on any X or Z
-  at the 17 output bits after reset in func mode.
+  at the 17 output bits after reset in func mode,
+* the TopMetal2 space check (``make tm2-space``) on the sealed and filled
+  GDS, for rule TM2.bR of the SG13G2 layout rules (section 5.25), which the
+  sign-off DRC run does not report, with its cases in CI
+  (``make test-tm2-space``).
 
 Everything else, from equivalence and clock-domain crossings to timing in
-all modes, IR drop, DRC and LVS, is judged by the sign-off run.
+all modes, IR drop, the rest of DRC and LVS, is judged by the sign-off run.

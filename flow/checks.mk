@@ -107,3 +107,30 @@ test-layers:
 		echo "PASS $$name: $$(grep '^FAIL layers:' $$log)"; \
 		rm -f $$faulty; \
 	done
+
+# TopMetal2 wide-line space (TM2.bR) on the sealed and filled GDS.
+TM2_DIR ?= build/tm2_space
+
+.PHONY: tm2-space test-tm2-space
+
+tm2-space:
+	$(PYTHON_EXE) flow/check_tm2_space.py --gds $(GDS_OUT)
+
+# Each line of the expect file draws two lines that the check must pass (0)
+# or refuse with one marker (1).
+test-tm2-space:
+	@mkdir -p $(TM2_DIR)
+	@grep -v '^#' tests/cases/tm2_space/expect | { count=0; \
+	while read space lower upper run result; do \
+		count=$$((count + 1)); name=tm2_$$space\_$$lower\_$$upper\_$$run; log=$(TM2_DIR)/$$name.log; \
+		$(PYTHON_EXE) tests/cases/tm2_space/lines.py --space $$space --widths $$lower $$upper --run $$run \
+			--output $(TM2_DIR)/$$name.gds || { echo "FAIL $$name: no case GDS"; exit 1; }; \
+		$(PYTHON_EXE) flow/check_tm2_space.py --gds $(TM2_DIR)/$$name.gds > $$log 2>&1; status=$$?; \
+		if [ $$result = 0 ] && { [ $$status != 0 ] || ! grep -q "^PASS tm2-space: 0 of TM2.bR" $$log; }; then \
+			echo "FAIL $$name: the check refused it, see $$log"; exit 1; \
+		elif [ $$result = 1 ] && { [ $$status != 1 ] || ! grep -q "^FAIL tm2-space: 1 of TM2.bR" $$log; }; then \
+			echo "FAIL $$name: the check did not refuse it with one marker, see $$log"; exit 1; \
+		fi; \
+		echo "PASS $$name: $$(grep "tm2-space: [0-9]* of" $$log)"; \
+	done; \
+	[ $$count -gt 0 ] || { echo "FAIL test-tm2-space: no cases"; exit 1; }; }

@@ -30,8 +30,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # CORE GRID
 # The ring's straps to the pads are redrawn after the grid, so that only the
 # core supply pads feed it. The pad supplies run in the pad ring by abutment.
+# The ring's sides are wider than 5 um and run the whole core, so VDD and
+# VSS stand 5 um apart, the TopMetal2 space for such lines (TM2.bR).
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 3.0 -core_offsets 5.0 \
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 5.0 -core_offsets 5.0 \
     -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
