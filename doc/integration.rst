@@ -13,8 +13,8 @@ sources of this checkout with the floorplan, pad ring and constraints of
 release 1.0. Positions are those of that floorplan, which every release
 shares. Figures are those of release 1.0, which is run 17
 (``runs/17_release.rst``, ``make signoff`` from a clean checkout of commit
-1fc7b9d), unless a section names run 31, release 1.4's run
-(``runs/28_release_1_4.rst``). The releases
+1fc7b9d), unless a section names run 32, release 1.4's run
+(``runs/29_ring_space.rst``). The releases
 are listed near the end, and what is still open at the end.
 
 Die
@@ -313,7 +313,7 @@ enters at ``vec_data[i]`` on the west edge and leaves on the east edge, at
 4 to 7. Chain 4 therefore leaves at ``laser_delay[0]`` and chain 7 at
 ``laser_delay[3]``. The groups are cut along the data flow, and the
 specification, section "Scan", lists the blocks of each group. Chain
-lengths are those of run 31 (7,580 scan flops), as the flow writes them in
+lengths are those of run 32 (7,580 scan flops), as the flow writes them in
 ``scan_chains.txt`` beside the routed results.
 
 .. list-table::
@@ -590,7 +590,7 @@ The drop of each rail in each mode, and the current density, are tabled in
 the Vireo-GSC report by mode, which ``make signoff`` writes from the same
 run. In run 17 the worst drop is 1.233% on VSS under mbist, 1.54% at 1.25
 times against 2%. The functional workload, the larger of the two that the
-requirement names, comes to 0.958% (1.20% at 1.25 times). In run 31,
+requirement names, comes to 0.958% (1.20% at 1.25 times). In run 32,
 release 1.4's run, the functional workload comes to 0.952% on VSS, and the
 capture workload, the largest there, to 1.342%.
 
@@ -685,17 +685,19 @@ Releases
   sign-off passes every check but the top-layer row listed below, but its
   braking can enter a segment above its planned entry velocity after a
   short segment, so it is not handed off.
-* Release 1.4 is run 31, one ``make signoff`` of a clean checkout of commit
-  1e22552, which holds release 1.3's RTL with its braking mended again. Its
-  sign-off misses setup by 0.047 ns at the slow corner and passes every
-  other check but the top-layer row listed below. The die, the pads and
+* Release 1.4 is run 32, one ``make signoff`` of a clean checkout of commit
+  a515449, which holds release 1.3's RTL with its braking mended again and
+  the core ring's nets 5 um apart. Its sign-off passes every check but the
+  top-layer row listed below. Run 31 (commit 1e22552) laid out the same RTL
+  with the ring 3 um apart, which breaks rule TM2.bR, and missed setup by
+  0.047 ns. The die, the pads and
   their pin positions, the supply connection, the clocks, the board timing
   budgets and the keep-out are set by the floorplan and constraints that
   release 1.0 also uses. Its register map is that of the interface, which
   lists in its sections "Release 1.0", "Release 1.2" and "Release 1.3" what
   a host sees differently in those releases. The chain lengths above are
-  run 31's. Its slack, IR drop by mode and views come from its own run, in
-  the report by mode and ``runs/28_release_1_4.rst``.
+  run 32's. Its slack, IR drop by mode and views come from its own run, in
+  the report by mode and ``runs/29_ring_space.rst``.
 
 Estimated and unchecked
 -----------------------
@@ -709,12 +711,11 @@ Estimated and unchecked
   hold at the fast corner (+0.006 ns from ``vec_data`` into the vector FIFO
   entries) and setup at the slow corner (+0.072 ns in the planner cell
   loop).
-* Release 1.4 is not signed off either. Run 31 misses setup at the slow
-  corner by 0.047 ns on 10 endpoints of the profile generator's second
-  decision stage (``er2``), on paths from the ``JERK_SHIFT`` register
-  through the braking reserve's shift, and the top-layer row stands as
-  above. Its thinnest hold margin is +0.034 ns at the fast corner (from
-  ``vec_data[3]`` into the vector FIFO).
+* Release 1.4 is not signed off either, since the top-layer row stands as
+  above. Its thinnest margins are setup at the slow corner, +0.0005 ns on
+  the profile generator's second decision stage (``er2``, from the
+  ``JERK_SHIFT`` register through the braking reserve's shift), and hold at
+  the fast corner, +0.032 ns (from ``vec_data[3]`` into the vector FIFO).
 * The clock slew limit of sign-off (150 ps at typical) covers the 7,379
   register clock pins and leaves out the nine SRAM clock pins. On
   sign-off's typical extraction those reach 171 ps (``u_z_0``) and 166 ps

@@ -1,9 +1,9 @@
 Runs
 ====
 
-``signoff.csv`` holds the figures of the last recorded sign-off run (run 31),
-written by ``signoff run --record`` from ``make signoff``; the sign-off
-record check compares later runs with it.
+``signoff.csv`` holds the figures of the last recorded sign-off run (run 32),
+written by ``signoff run --record`` on the database of ``make signoff``; the
+sign-off record check compares later runs with it.
 
 Each row is one run that decided something. Up to run 06, slack is setup at
 the slow corner in func mode with 5% derates, 250 ps uncertainty and ideal
@@ -84,7 +84,7 @@ runs 09, 12 and 15 estimates before routing.
      - -0.106 (func, sign-off)
      - -0.496
      - +0.028 func; -2.040 shift
-     - 0 (global route)
+     - 0 (global route, 15.21% used)
      - 0 router violations; deck not judged
      - 1.268 mm2 cells, 57.96%
    * - clean ``make signoff`` (``08_clean_signoff.rst``)
@@ -93,7 +93,7 @@ runs 09, 12 and 15 estimates before routing.
      - -0.069 (func, sign-off)
      - -0.148
      - -0.014 func; -1.949 shift
-     - 0 (global route)
+     - 0 (global route, 15.21% used)
      - 0 router violations; deck not finished, 958 back-end markers so far
      - 1.265 mm2 cells, 57.87%
    * - tree balance and mode hold, trial (``09_tree_and_mode_hold_trial.rst``)
@@ -111,7 +111,7 @@ runs 09, 12 and 15 estimates before routing.
      - met in func; -1.447 capture
      - not measured
      - -1.144 at the head and laser pins; met in the core, shift and capture
-     - 0 (global route)
+     - 0 (global route, 15.21% used)
      - 0 router violations; deck not finished
      - 1.270 mm2 cells, 58.02%
    * - clean ``make signoff`` (``11_clean_signoff_pin_windows.rst``)
@@ -120,7 +120,7 @@ runs 09, 12 and 15 estimates before routing.
      - +0.024 func; -1.237 at the test-mode output pins
      - 5 endpoints under 0 after the tree's repair, flow SDC
      - +0.049 func slow; -0.245 func fast and -0.396 shift fast, at output pins
-     - 0 (global route)
+     - 0 (global route, 15.21% used)
      - 0 router violations; main deck and density: 0 counted markers
      - 1.268 mm2 cells, 57.97%
    * - core of 1920 um (``12_core_1920.rst``)
@@ -138,7 +138,7 @@ runs 09, 12 and 15 estimates before routing.
      - -0.451 func (sign-off)
      - 14 endpoints under 0
      - -0.228 func fast; -0.400 shift fast, at output pins
-     - 0 (global route)
+     - 0 (global route, 15.21% used)
      - 0 router violations; deck not run
      - 1.270 mm2 cells, 58.00%
    * - closing run at the 53% outline (``14_outline_53.rst``)
@@ -147,7 +147,7 @@ runs 09, 12 and 15 estimates before routing.
      - -0.306 func, capture and mbist (2 endpoints); +0.135 shift
      - -0.466 (func, slow)
      - +0.085 (fast); met in every mode, output pins included
-     - 0 (global route)
+     - 0 (global route, 15.21% used)
      - 0 router violations; main deck and density: 1 marker (AFil.g2)
      - 1.267 mm2 cells, 52.91%
    * - SRAMs inset from the core corners (``15_sram_inset.rst``)
@@ -165,7 +165,7 @@ runs 09, 12 and 15 estimates before routing.
      - +0.072 func, capture and mbist; +0.095 shift (before the ECO -0.172, 2 endpoints)
      - 0.0
      - +0.006 (fast); met in every mode, output pins included
-     - 0 (global route)
+     - 0 (global route, 15.21% used)
      - 0 router violations; main deck and density: 0 markers
      - 1.266 mm2 cells, 52.90%
    * - release run, release 1.0 (``17_release.rst``)
@@ -174,7 +174,7 @@ runs 09, 12 and 15 estimates before routing.
      - +0.072 func, capture and mbist; +0.095 shift (before the ECO -0.172, 2 endpoints)
      - 0.0
      - +0.006 (fast); met in every mode, output pins included
-     - 0 (global route)
+     - 0 (global route, 15.21% used)
      - 0 router violations; main deck and density: 0 markers
      - 1.266 mm2 cells, 52.90%
    * - release 1.1 ECO, first run (``18_release_1_1_eco.rst``)
@@ -302,4 +302,13 @@ runs 09, 12 and 15 estimates before routing.
      - +0.034 (fast corner; func and mbist)
      - 0 (global route, 15.21% used)
      - 0 router violations
+     - 1.321 mm2 of cells, 76,839 logic cells, 54.42% routed
+   * - release 1.4, core ring 5 um apart on TopMetal2, ``make signoff`` of a clean checkout (``29_ring_space.rst``)
+     - a515449
+     - synthesis to closing ECO (one round), GDS, views, sign-off and own checks in one pass; SIGNOFF FAIL on the setup row of ``signoff/pending`` alone, then SIGNOFF OPEN with the row taken out (1b0a768), recorded
+     - +0.0005 (slow corner; func, capture and mbist; -0.073 before the ECO)
+     - 0.000
+     - +0.032 (fast corner; func and mbist)
+     - 0 (global route, 15.21% used)
+     - 0 router violations; 0 of TM2.bR
      - 1.321 mm2 of cells, 76,839 logic cells, 54.42% routed

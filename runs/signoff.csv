@@ -4,17 +4,17 @@ vireo,bench_pulse_interval_cycles,12
 vireo,bench_pulse_latency_cycles,13
 vireo,bench_pulse_latency_spread_cycles,0
 vireo,bench_segment_cycles,9.598
-vireo,cell_area_um2,1.32097e+06
+vireo,cell_area_um2,1.32108e+06
 vireo,core_area_um2,3.71248e+06
 vireo,die_area_um2,7.2361e+06
 vireo,excepted_endpoints,34167
 vireo,exceptions,26
-vireo,hold_slack_ns,0.034286
+vireo,hold_slack_ns,0.032333
 vireo,max_delays_ns,28.333
 vireo,multicycles,8
 vireo,period_ns,8.333
-vireo,power_mw,114.771
-vireo,setup_slack_ns,-0.047221
+vireo,power_mw,114.778
+vireo,setup_slack_ns,0.000463
 vireo,synth_cells,81651
 vireo,timed_endpoints,93975
-vireo,wire_length_um,3.6932e+06
+vireo,wire_length_um,3.69334e+06

@@ -9,22 +9,27 @@ code. It is built in IHP SG13G2 as one flat level (`vireo`) with a 120 MHz
 core, nine SRAMs and a 64-pad ring, and has four modes (func, shift, capture
 and mbist).
 
-This is release 1.4, run 31 (`runs/28_release_1_4.rst`): one `make
-signoff` of a clean checkout of commit 1e22552, from synthesis through the
-closing ECO to sign-off and the own checks in one pass. Release 1.4 is
-**not signed off**. Sign-off of run 31 gives SIGNOFF FAIL: setup misses by
-0.047 ns at the slow corner in func, capture and mbist, on 10 endpoints of
-the profile generator's second decision stage, and the top-layer rule stays
-a 'tool:' row. Every other check passes, hold in every mode among them.
-Every own check passes, the capture workload's IR drop among them, and one
-drawn mutant survives. `make signoff` exits 1 on the setup miss. Each open
-item is described in "What is closed and what is open" below. The figures
-below are from run 31 and its own checks.
+This is release 1.4, run 32 (`runs/29_ring_space.rst`): one `make
+signoff` of a clean checkout of commit a515449, from synthesis through the
+closing ECO to sign-off and the own checks in one pass, and sign-off run
+again on the same database at commit 1b0a768. Release 1.4 is **not signed
+off**. Sign-off gives SIGNOFF OPEN: every check passes but the top-layer
+rule, which stays a 'tool:' row. Setup at the slow corner holds by
+0.0005 ns. Every own check passes, the TopMetal2 space rule TM2.bR among
+them, and one drawn mutant survives. At a515449 `make signoff` exits 1,
+because the setup row of `signoff/pending` had nothing left under it, and
+1b0a768 takes that row out. Each open item is described in "What is closed
+and what is open" below. The figures below are from run 32 and its own
+checks.
 
 Release 1.4 is release 1.3 with the profile generator's braking mended: the
 bound on the velocity that the motion can still reach is also held to the
 envelope of the next segment's end, so no segment is entered above its
-planned entry velocity after a short segment. What a host sees differently
+planned entry velocity after a short segment. Its core ring has VDD and VSS
+5 um apart, so the ring's TopMetal2 sides keep rule TM2.bR. Run 31
+(`runs/28_release_1_4.rst`, commit 1e22552) laid out the same RTL with the
+ring 3 um apart, which breaks that rule twice, and missed setup by
+0.047 ns. What a host sees differently
 in earlier releases is listed in `doc/interface.rst`, sections "Release
 1.3", "Release 1.2" and "Release 1.0".
 
@@ -43,39 +48,40 @@ database (runs 18 to 23); it stopped at -0.464 ns of setup and was not
 handed off. Its patch and scripts stay in `eco/`, outside the build and CI,
 and run at commit d86aa35 (`make eco11-release` there).
 
-![routed design, run 31](runs/routed.png)
+![routed design, run 32](runs/routed.png)
 
 ## Targets and results
 
-Run records are in `runs/`. Run 31, release 1.4's run, is recorded in `runs/28_release_1_4.rst` with runs 28 to 30.
+Run records are in `runs/`. Run 32, release 1.4's run, is recorded in `runs/29_ring_space.rst`, and runs 28 to 31 in `runs/28_release_1_4.rst`.
 
 | target | measured | where |
 |---|---|---|
-| 120 MHz core at the slow corner, 5% OCV, 250 ps setup uncertainty, every mode | **not met** in func, capture and mbist: -0.047 ns on 10 of 15,894 endpoints (0.189 ns in all), `jerk_shift_q[1]` through the braking reserve into `profile_gen` `er2[34]`; shift +0.279 ns | run 31, sign-off slack |
-| hold at every corner in every mode | met; worst +0.034 ns at fast in func and mbist (`vec_data[3]` into a vector FIFO entry) | run 31, sign-off slack |
-| port budgets at the pins (vector 9 ns, SPI 18/20 ns, head and laser 7.5 ns, 10 pF; tester windows of the shift-rate protocol) | the sign-off port-budget rule passes in all four modes (40 of 40 items) | run 31, sign-off sdc |
-| port registers within 0.5 ns of the mean | met; 0.346 ns at worst, in capture at the slow corner (`u_head_link/frame_start`) | run 31, sign-off clocks |
-| clock pin slew at typical, 150 ps | 84 ps at worst, 0 of 7,585 pins over | run 31, sign-off clocks |
-| one segment every 10 cycles, a point every 32, pulses every 12, latency 13 fixed | `segment_cycles` 9.598, `point_cycles` 32, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | run 31, sign-off goals |
-| bench on the synthesized and routed netlists, memory BIST on the final netlist | 24 of 24 gate-level runs pass, BIST among them; March C- on the final netlist, 5,127 cycles, fail map 0 | run 31, sign-off gatesim and `make mbist-march` |
-| full scan, eight chains within 5% | 7,580 scan flops in chains of 937 to 958 (1.1% from the mean); scan shift through all chains of the routed netlist, 8,428 bits, 0 errors | run 31, `make scan-shift` |
-| test protocol at the pins | 3 patterns through shift, stop, strobe and capture on the routed netlist, 22,692 unloaded bits and 51 strobed outputs equal to the RTL, 0 protocol failures | run 31, `make scan-protocol` |
-| no control output unknown after reset | 17 of 17 output bits known | run 31, `make four-state` |
-| hold buffers under 8% of cell area | 0.83% | run 31, `make hold-area` |
-| core utilization 53% | 54.42% routed, within the 53 +- 2% band | run 31, `make utilization` |
-| die area 7.0 to 7.3 mm2 | 7.236 mm2, 2,690 um square | run 31, sign-off goals |
-| static IR drop under 1.6% at 1.0 times | func 0.952% VSS, 0.738% VDD; shift 0.594% VSS, 0.429% VDD; mbist 1.217% VSS, 0.950% VDD; capture 1.342% VSS, 1.042% VDD | run 31, sign-off ir and `make shift-ir capture-ir mbist-ir` |
-| current density under 70% of the DC limit at 1.25 times | worst Metal1 rails: capture 62.3% (VSS), func 57.0% (VSS), mbist 53.8% (VSS), shift 24.6% (VSS) | run 31, `make em` |
-| slew, capacitance and fanout | met in every mode and corner (37 of 37 items) | run 31, sign-off electrical |
-| signals on Metal1 to Metal5 | no signal or clock wire above Metal5 outside the pad and bond-pad cells (91,404 nets, 1,284,309 shapes); the sign-off check counts the bond pads and fails | run 31, `make layers`; sign-off routing |
-| keep-out, pad sides, SRAM orientation and channels, rail vias, chains, routing layers | all 79 floorplan check items pass | run 31, `make check-floorplan` |
-| coverage 90% of lines and branches | 100% of lines (1,409) and of branches (732) | run 31, sign-off coverage |
-| mutants | 29 of 30 caught (2 more proved equivalent), control 20 of 20; the survivor inverts one bit of `a_plus` where a negative acceleration relaxes, and no test that catches it was found | run 31, sign-off mutants |
-| LVS of the sealed and filled GDS | 26 of 26 items pass, 495,852 instances and 92,238 nets compared | run 31, sign-off lvs |
-| DRC of the sealed and filled GDS | main deck and density rules pass (591 rules); the kit's extra rule sets are left out as at a release | run 31, sign-off drc |
-| antennas | 0 nets over a rule | run 31, sign-off antenna |
-| about 31,000 cells | 76,839 logic cells with `PLANNER_CELLS = 16`; the specification corrects the planned size | run 31, sign-off size |
-| power | 114.8 mW on the workload at typical | run 31, sign-off power |
+| 120 MHz core at the slow corner, 5% OCV, 250 ps setup uncertainty, every mode | met; worst +0.0005 ns in func, capture and mbist (`jerk_shift_q[1]` through the braking reserve into `profile_gen` `er2[34]`); shift +0.335 ns | run 32, sign-off slack |
+| hold at every corner in every mode | met; worst +0.032 ns at fast in func and mbist (`vec_data[3]` into a vector FIFO entry) | run 32, sign-off slack |
+| port budgets at the pins (vector 9 ns, SPI 18/20 ns, head and laser 7.5 ns, 10 pF; tester windows of the shift-rate protocol) | the sign-off port-budget rule passes in all four modes (40 of 40 items) | run 32, sign-off sdc |
+| port registers within 0.5 ns of the mean | met; 0.351 ns at worst, in capture at the slow corner (`u_head_link/frame_start`) | run 32, sign-off clocks |
+| clock pin slew at typical, 150 ps | 92 ps at worst, 0 of 7,585 pins over | run 32, sign-off clocks |
+| one segment every 10 cycles, a point every 32, pulses every 12, latency 13 fixed | `segment_cycles` 9.598, `point_cycles` 32, `pulse_interval_cycles` 12, `pulse_latency_cycles` 13, spread 0 | run 32, sign-off goals |
+| bench on the synthesized and routed netlists, memory BIST on the final netlist | 24 of 24 gate-level runs pass, BIST among them; March C- on the final netlist, 5,127 cycles, fail map 0 | run 32, sign-off gatesim and `make mbist-march` |
+| full scan, eight chains within 5% | 7,580 scan flops in chains of 937 to 958 (1.1% from the mean); scan shift through all chains of the routed netlist, 8,428 bits, 0 errors | run 32, `make scan-shift` |
+| test protocol at the pins | 3 patterns through shift, stop, strobe and capture on the routed netlist, 22,692 unloaded bits and 51 strobed outputs equal to the RTL, 0 protocol failures | run 32, `make scan-protocol` |
+| no control output unknown after reset | 17 of 17 output bits known | run 32, `make four-state` |
+| hold buffers under 8% of cell area | 0.83% | run 32, `make hold-area` |
+| core utilization 53% | 54.42% routed, within the 53 +- 2% band | run 32, `make utilization` |
+| die area 7.0 to 7.3 mm2 | 7.236 mm2, 2,690 um square | run 32, sign-off goals |
+| static IR drop under 1.6% at 1.0 times | func 0.952% VSS, 0.734% VDD; shift 0.595% VSS, 0.427% VDD; mbist 1.217% VSS, 0.942% VDD; capture 1.342% VSS, 1.042% VDD | run 32, sign-off ir and `make shift-ir capture-ir mbist-ir` |
+| current density under 70% of the DC limit at 1.25 times | worst Metal1 rails: capture 62.4% (VSS), func 57.1% (VSS), mbist 53.9% (VSS), shift 24.6% (VSS) | run 32, `make em` |
+| slew, capacitance and fanout | met in every mode and corner (37 of 37 items) | run 32, sign-off electrical |
+| signals on Metal1 to Metal5 | no signal or clock wire above Metal5 outside the pad and bond-pad cells (91,404 nets, 1,285,444 shapes); the sign-off check counts the bond pads and fails | run 32, `make layers`; sign-off routing |
+| keep-out, pad sides, SRAM orientation and channels, rail vias, chains, routing layers | all 79 floorplan check items pass | run 32, `make check-floorplan` |
+| coverage 90% of lines and branches | 100% of lines (1,409) and of branches (732) | run 32, sign-off coverage |
+| mutants | 29 of 30 caught (2 more proved equivalent), control 20 of 20; the survivor inverts one bit of `a_plus` where a negative acceleration relaxes, and no test that catches it was found | run 32, sign-off mutants |
+| LVS of the sealed and filled GDS | 26 of 26 items pass, 495,840 instances and 92,238 nets compared | run 32, sign-off lvs |
+| DRC of the sealed and filled GDS | main deck and density rules pass (591 rules); the kit's extra rule sets are left out as at a release | run 32, sign-off drc |
+| TopMetal2 space beside lines over 5 um wide (TM2.bR), which sign-off's DRC does not report | 0 markers on 145 TopMetal2 polygons, 139 of them over 5 um wide; the ring's two nets stand 5 um apart | run 32, `make tm2-space` |
+| antennas | 0 nets over a rule | run 32, sign-off antenna |
+| about 31,000 cells | 76,839 logic cells with `PLANNER_CELLS = 16`; the specification corrects the planned size | run 32, sign-off size |
+| power | 114.8 mW on the workload at typical | run 32, sign-off power |
 
 ## Earlier releases
 
@@ -108,21 +114,16 @@ Closed:
 - the 53% outline, scan insertion with eight balanced chains, the pad ring,
   SRAM placement, keep-out and power grid, held by the floorplan check in CI,
 - routing with 0 violations, antennas, DRC and LVS of the sealed and filled
-  GDS, hold in every mode and corner, setup in shift, port budgets, port
-  skew, clock slew, slew, capacitance and fanout, IR drop of all four
-  workloads and current density in all four modes,
+  GDS, TopMetal2 space beside wide lines (TM2.bR), setup and hold in every
+  mode and corner, port budgets, port skew, clock slew, slew, capacitance
+  and fanout, IR drop of all four workloads and current density in all
+  four modes,
 - one `make signoff` of a clean checkout from synthesis to the own checks
-  (run 31), and the sign-off record, renewed from it (`runs/signoff.csv`),
+  (run 32), and the sign-off record, renewed from its database's second
+  sign-off run (`runs/signoff.csv`),
 - hand-off views, each read back by its consumer (`make views`).
 
 Open (`signoff/pending`, and the run record):
-- setup at the slow corner in func, capture and mbist, -0.047 ns on 10
-  endpoints of the profile generator's second decision stage (`er2`), on
-  paths from the `JERK_SHIFT` register through the braking reserve's shift,
-  the sums of `er` and `er + (L1 << 16)` and the select by `er`'s sign. The
-  closing ECO took it from -0.101 ns. A register stage ahead of that select,
-  or a written multicycle from the planning registers, which change only
-  while the motion is idle, was not tried,
 - the locked top layer (Metal5), which the sign-off command also applies to
   the bond pads; `make layers` stands in for it and passes,
 - one surviving mutant (bit 2 of `a_plus` inverted where a negative
@@ -133,7 +134,12 @@ Open (`signoff/pending`, and the run record):
   in the model's random jobs, the worst 2.7% longer at 0 to 6), and stops
   at a large `JERK_SHIFT` take longer than with release 1.1's law (353,000
   against 210,000 cycles for a 20,000-unit STOP segment at 15), because the
-  envelope keeps back two full jerk ramps; a tighter reserve was not tried.
+  envelope keeps back two full jerk ramps; a tighter reserve was not tried,
+- setup at the slow corner holds by 0.0005 ns on the `er2` paths of the
+  profile generator's second decision stage, which missed by 0.047 ns in
+  run 31 with the same RTL and the ring 3 um apart; a register stage ahead
+  of the select by `er`'s sign was not tried, so a change near those paths
+  can miss again.
 
 ## Hand-off views
 
@@ -153,8 +159,8 @@ Open (`signoff/pending`, and the run record):
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model
 self-checks, the testbench with coverage and the mutant check through
-`signoff`, and the flow to global placement with the scan chains, side by
-side. Then it runs `signoff run --early` on the stitched global placement,
+`signoff`, the flow to global placement with the scan chains, and the
+TopMetal2 space check's cases, side by side. Then it runs `signoff run --early` on the stitched global placement,
 beside the rest of placement and the floorplan check with its four failing
 cases on the detailed placement. `CI_JOBS` (12 by default) sets how many
 threads they share. A clean clone of 1e22552 passed `.ci/run` with an empty
@@ -176,6 +182,7 @@ home folder in 12 minutes at six threads, beside run 31's sign-off.
 | `make scan-shift`, `make four-state`, `make scan-capture`, `make mbist-march` | gate-level scan shift, four-state, capture and March C- simulations of the routed netlist |
 | `make scan-protocol`, `make test-scan-protocol` | the tester protocol of the test modes on the routed netlist against the RTL, and a case that breaks it |
 | `make utilization`, `make hold-area`, `make layers`, `make test-layers` | own checks on the routed database, and the layer check's failing case |
+| `make tm2-space`, `make test-tm2-space` | rule TM2.bR (TopMetal2 space beside lines over 5 um wide) on the sealed and filled GDS, and the check's cases |
 | `make shift-ir`, `make capture-ir`, `make mbist-ir`, `make em` | IR drop in the test and BIST modes and current density in all four, on the routed database |
 | `make report-by-mode` (`REPORT_RUN=`), `make pads-table` (`ODB=`) | the generated `doc/report_by_mode.rst` and `doc/integration_pads.rst` |
 | `make final`, `make eco` (`ECO_WORK=`) | the closing ECO on the routed database, into the `eco` flow variant that the GDS, views, sign-off and own checks read: a delay cell ahead of the half-rate gate, sizing and buffers for slew and capacitance, sizing and removal of repeated buffers for setup, register clock pins moved off trunk nets, delay cells for hold, and incremental routing, in `ECO_ROUNDS` rounds (1); `final` runs it only when its inputs change in content |
@@ -193,7 +200,7 @@ may be a link to a cache folder.
 | `rtl/` | hand-written Verilog, one module per file |
 | `tb/` | the self-checking top-level testbench, and the gate-level scan, protocol, capture, March C- and four-state simulations |
 | `model/` | the bit-accurate reference model and the case generator |
-| `tests/cases/` | expected data written by the model, and floorplan failure cases |
+| `tests/cases/` | expected data written by the model, and failure cases of the floorplan, placement, layer and TopMetal2 space checks |
 | `constraints/` | SDC by mode, built from clock, I/O and crossing pieces |
 | `flow/` | ORFS configuration, flow hooks and own checks |
 | `eco/` | release 1.1's functional ECO: the patch on release 1.0 and its scripts and sign-off configuration, outside the build; they run at commit d86aa35 |
