@@ -163,8 +163,8 @@ self-checks, the testbench with coverage and the mutant check through
 TopMetal2 space check's cases, side by side. Then it runs `signoff run --early` on the stitched global placement,
 beside the rest of placement and the floorplan check with its four failing
 cases on the detailed placement. `CI_JOBS` (12 by default) sets how many
-threads they share. A clean clone of 1e22552 passed `.ci/run` with an empty
-home folder in 12 minutes at six threads, beside run 31's sign-off.
+threads they share. A clean clone of ea8dfe8 passed `.ci/run` with an
+empty home folder in 16 minutes at twelve threads.
 
 | target | what it does |
 |---|---|
