@@ -160,11 +160,12 @@ Open (`signoff/pending`, and the run record):
 The test command is `make ci`, which `.ci/run` calls. It runs the model
 self-checks, the testbench with coverage and the mutant check through
 `signoff`, the flow to global placement with the scan chains, and the
-TopMetal2 space check's cases, side by side. Then it runs `signoff run --early` on the stitched global placement,
-beside the rest of placement and the floorplan check with its four failing
-cases on the detailed placement. `CI_JOBS` (12 by default) sets how many
-threads they share. A clean clone of ea8dfe8 passed `.ci/run` with an
-empty home folder in 16 minutes at twelve threads.
+TopMetal2 space check's cases, side by side. Then it runs `signoff run
+--early` on the stitched global placement, beside the rest of placement and
+the floorplan check with its four failing cases on the detailed placement.
+`CI_JOBS` (12 by default) sets how many threads they share. A clean clone of
+ea8dfe8 passed `.ci/run` with an empty home folder in 16 minutes at twelve
+threads.
 
 | target | what it does |
 |---|---|
