@@ -28,10 +28,10 @@ envelope of the next segment's end, so no segment is entered above its
 planned entry velocity after a short segment. Its core ring has VDD and VSS
 5 um apart, so the ring's TopMetal2 sides keep rule TM2.bR. Run 31
 (`runs/28_release_1_4.rst`, commit 1e22552) laid out the same RTL with the
-ring 3 um apart, which breaks that rule twice, and missed setup by
-0.047 ns. What a host sees differently
-in earlier releases is listed in `doc/interface.rst`, sections "Release
-1.3", "Release 1.2" and "Release 1.0".
+ring 3 um apart, which breaks that rule twice, and missed setup by 0.047 ns.
+What a host sees differently in earlier releases is listed in
+`doc/interface.rst`, sections "Release 1.3", "Release 1.2" and "Release
+1.0".
 
 Release 1.3 is run 26 (`runs/26_release_1_3.rst`, `make final` of 6709df9
 with the closing ECO of 8ddbda5, `make signoff` at 0f77585). Its sign-off
