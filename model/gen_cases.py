@@ -299,6 +299,51 @@ def short_cells_entry_case():
     return config, grid_zero(), job.records
 
 
+# A 1-unit head with a vc of 6,554 ahead of a 2-unit cell 1 with twice that
+# vc, then a 1-unit segment whose e of 384 is two allowances above the corner
+# limit of 0 of a turn back. While the head runs, the motion can still peak
+# inside cell 1 above the head's vc.
+SHORT_HEAD_RECORDS = [
+    (0x7FFD0, 0x7FF7A, 0x80BE, 8, True, False),
+    (0x7FFCE, 0x7FF7C, 0x80BE, 12, True, False),
+    (0x7FFCE, 0x7FF7D, 0x80BE, 3, False, False),
+    (0x7FFCC, 0x7FF7E, 0x80BE, 13, False, False),
+    (0x7FFCC, 0x7FF7D, 0x80BE, 6, True, False),
+    (0x7FFCD, 0x7FF7D, 0x80BE, 9, False, False),
+    (0x7FFBA, 0x7FF7D, 0x80BE, 0, False, False),
+    (0x7FFBD, 0x7FF7A, 0x80BE, 1, True, False),
+    (0x7FFB7, 0x7FF7A, 0x80BE, 13, False, False),
+    (0x7FFC2, 0x7FF8B, 0x80AB, 15, True, True),
+]
+
+
+def short_head_entry_case():
+    speed = [0xE90A, 0xB3FF, 0xFFFF, 0x5AC0, 0x6D5A, 0x85E1, 0x81F2, 0xF9BC,
+             0xAFED, 0x6AB1, 0x4662, 0xAC8E, 0xB81A, 0x7F65, 0xFFFF, 0x3D01]
+    config = Config(accel=0xC0B0, jerk_shift=2, junction=0x68AC, creep=0x000D,
+                    spacing=0x15492C96, speed=speed,
+                    grid_points=3, grid_shift=19)
+    records = [encode_record(x, y, z, speed_class, laser, stop)
+               for x, y, z, speed_class, laser, stop in SHORT_HEAD_RECORDS]
+    return config, grid_zero(), records
+
+
+# A 2-unit head at a vc of 144 and a zero-length cell 1 ahead of a 2-unit
+# STOP segment at a vc of 13,108. The braking reserve at the higher vc of
+# the head and cell 1 passes cell 1's end, and that vc squares to 0.
+def slow_pair_entry_case():
+    speed = [0x5CDE, 0x000B, 0x7993, 0x0003, 0x000B, 0xC05C, 0x0007, 0x000C,
+             0x0007, 0x0008, 0x0009, 0x6E0F, 0xA3EF, 0x000C, 0xE367, 0x000A]
+    config = Config(accel=0x3AF1, jerk_shift=2, junction=0xDF44, creep=0x0008,
+                    spacing=0x0017694E, speed=speed,
+                    grid_points=3, grid_shift=19)
+    job = JobBuilder()
+    job.move((-2, -2, 0), 10)
+    job.move((0, 0, 0), 7, laser=True)
+    job.move((-2, 1, 0), 14, stop=True)
+    return config, grid_zero(), job.records
+
+
 # A move of 100 units ends at a zero-length STOP segment with CREEP 0. Over
 # its last part the envelope of cell 1's end is below 0.
 def zero_floor_join_case():
@@ -767,6 +812,8 @@ def entry_cases():
     cases["short_cell_entry"] = short_cell_entry_case()
     cases["short_cells_entry"] = short_cells_entry_case()
     cases["zero_floor_join"] = zero_floor_join_case()
+    cases["short_head_entry"] = short_head_entry_case()
+    cases["slow_pair_entry"] = slow_pair_entry_case()
     return cases
 
 
@@ -817,6 +864,19 @@ ENTRY_NOTES = {
         "it. An lb whose square is 0 passes that envelope, so the job takes 944\n"
         "cycles. Without that pass the brake holds the motion at its floor of\n"
         "0 and the job takes 2,860 cycles.\n"),
+    "short_head_entry": (
+        "A 1-unit head at vc 6,554 runs ahead of a 2-unit segment at vc 13,108,\n"
+        "and the 1-unit segment after them has e = 384. Cell 1's envelope bounds\n"
+        "the peak by the higher vc of the two, so that segment is entered at vv\n"
+        "2,373 (squared 85). Release 1.4 bounds it by the head's vc alone and\n"
+        "enters it at vv 5,167 (squared 407), and 37 of 120 frames differ.\n"),
+    "slow_pair_entry": (
+        "A 2-unit head at vc 144 and a zero-length segment run ahead of a 2-unit\n"
+        "STOP segment at vc 13,108. The braking reserve at vc 144 passes the end\n"
+        "of the zero-length segment, so the brake is taken while the reach\n"
+        "squares above 0, and the job takes 1,880 cycles. Bounded by vc 144,\n"
+        "whose square is 0, the job takes 1,778 cycles and 8 of 62 frames\n"
+        "differ.\n"),
 }
 
 

@@ -375,6 +375,34 @@ class EntryTest(unittest.TestCase):
             with self.assertRaisesRegex(RuntimeError, "cell 1's envelope"):
                 Motion(config, grid, records).run()
 
+    def test_entry_after_short_head(self):
+        # Segment 4 (e = 384) comes after a 1-unit head whose vc is half
+        # that of the 2-unit cell 1
+        config, grid, records = gen_cases.entry_cases()["short_head_entry"]
+        motion = Motion(config, grid, records)
+        result = motion.run()
+        segments = motion.segments
+        self.assertEqual([segment.length for segment in segments[2:5]], [1, 2, 1])
+        self.assertLess(segments[2].vc, segments[3].vc)
+        _, entry, planned = result.entries[3]
+        self.assertEqual((entry, planned), (2373, 384))
+
+    def test_slow_pair_brakes_past_cell1(self):
+        # The head's and cell 1's vc square to 0, so only the brake taken
+        # where the reserve passes cell 1's end slows this job
+        config, grid, records = gen_cases.entry_cases()["slow_pair_entry"]
+        motion = Motion(config, grid, records)
+        result = motion.run()
+        self.assertLess(max(segment.vc for segment in motion.segments[:2]), 256)
+        self.assertEqual(result.stops, [1880])
+
+    def test_exit2_check_fails_when_broken(self):
+        # With exit2 raised above the head's vc2 the model must say so
+        config, grid, records = gen_cases.entry_cases()["short_head_entry"]
+        with mock.patch.object(Planner, "exit2", lambda planner: 0xFFFFFF):
+            with self.assertRaisesRegex(RuntimeError, "above the head's vc2"):
+                Motion(config, grid, records).run()
+
     def test_zero_floor_join_ends(self):
         config, grid, records = gen_cases.entry_cases()["zero_floor_join"]
         motion = Motion(config, grid, records)
@@ -451,7 +479,7 @@ class EntryTest(unittest.TestCase):
             except RuntimeError as error:
                 # Only a start too close to a frame boundary or a job too slow
                 # for the cycle limit may end a run early
-                self.assertNotIn("entered", str(error))
+                self.assertRegex(str(error), "frame boundary|did not finish")
                 if "did not finish" in str(error):
                     self.assertGreater(sum(results[0].darc[-STANDSTILL:]), 0,
                                        "job hangs with CREEP 0x%04x, "

@@ -563,26 +563,49 @@ class Motion:
             lb = min(reach >> 16, vc)
             er = length16 - s - (lb << (k + 1)) - 5 * lb
             sq = min((lb * lb) >> 16, MASK24)
+            # The generator takes the square of a held lb to be above exit2
+            # unless the two are equal, which holds because cell 1's cap2 is
+            # at most the head's vc2.
+            if exit2 > (vc * vc) >> 16:
+                raise RuntimeError(
+                    "exit2 %d above the head's vc2 %d at cycle %d"
+                    % (exit2, (vc * vc) >> 16, t))
             env = min(exit2 + (((amax >> 8) * max(er, 0)) >> 23), MASK24)
             brake = sq > env
-            # The peak can fall beyond the head's end, so lb is also held to
-            # the envelope of cell 1's end. Where er >= 0 that envelope is at
+            # The peak can fall beyond the head's end, so the envelope of
+            # cell 1's end is tested too. Where er >= 0 that envelope is at
             # least the head's, since cell 1's e is at most e of cell 2 plus
             # D and D never exceeds the envelope's slope, so it is taken for
-            # a negative er only. It is not clamped at er + (L1 << 16) = 0,
-            # so it also bounds every later end. It may go below 0, where an
-            # lb whose square is 0 still passes, so that a motion at a floor
-            # of 0 goes on.
+            # a negative er only. Past the head's end the velocity is bounded
+            # by the larger vc of the head and cell 1 only while the reserve
+            # ends inside cell 1. Where lb_far is held to that vc and its
+            # reserve passes cell 1's end, a later vc can be higher, so the
+            # brake is taken unless the reach squares to 0. The envelope is
+            # not clamped at er_next = 0, so it also bounds every later end.
+            # It may go below 0, where an lb_far whose square is 0 still
+            # passes, so that a motion at a floor of 0 goes on.
             follower = planner.cells[1]
             if follower is not None and not segment.stop:
-                er_next = er + (follower.segment.length << 16)
-                env_next = planner.exit3() + (((amax >> 8) * er_next) >> 23)
+                length_next = follower.segment.length << 16
                 if er < 0:
-                    brake = brake or sq > max(env_next, 0)
-                elif env_next < env:
-                    raise RuntimeError(
-                        "cell 1's envelope %d below the head's %d at cycle %d"
-                        % (env_next, env, t))
+                    vc_far = max(vc, follower.segment.vc)
+                    lb_far = min(reach >> 16, vc_far)
+                    er_next = (length16 - s + length_next
+                               - (lb_far << (k + 1)) - 5 * lb_far)
+                    if er_next < 0 and reach >> 16 >= vc_far:
+                        brake = brake or reach >> 24 > 0
+                    else:
+                        sq_far = (lb_far * lb_far) >> 16
+                        env_next = (planner.exit3()
+                                    + (((amax >> 8) * er_next) >> 23))
+                        brake = brake or sq_far > max(env_next, 0)
+                else:
+                    env_next = (planner.exit3()
+                                + (((amax >> 8) * (er + length_next)) >> 23))
+                    if env_next < env:
+                        raise RuntimeError(
+                            "cell 1's envelope %d below the head's %d at cycle %d"
+                            % (env_next, env, t))
             stages.append((brake, lu < vc, ld > vc))
 
             # A start clears the stages, so cycles 0 to 3 take no decision.

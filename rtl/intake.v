@@ -18,6 +18,7 @@ module intake (
     output [20:0]  seg_len,
     output [19:0]  seg_vc,
     output [23:0]  seg_cap2,
+    output         seg_cap2_previous,
     output [23:0]  seg_d,
     output         seg_laser,
     output         seg_stop,
@@ -269,6 +270,7 @@ module intake (
     wire [20:0] limit_len;
     wire [19:0] limit_vc;
     wire [23:0] limit_cap2;
+    wire        limit_cap2_previous;
     wire [23:0] limit_d;
     wire [1:0]  limit_flags;
 
@@ -293,6 +295,7 @@ module intake (
         .out_len(limit_len),
         .out_vc(limit_vc),
         .out_cap2(limit_cap2),
+        .out_cap2_previous(limit_cap2_previous),
         .out_d(limit_d),
         .out_flags(limit_flags),
         .busy(limit_busy)
@@ -304,6 +307,7 @@ module intake (
     reg [20:0] output_len;
     reg [19:0] output_vc;
     reg [23:0] output_cap2;
+    reg        output_cap2_previous;
     reg [23:0] output_d;
     reg [1:0]  output_flags;
 
@@ -313,6 +317,7 @@ module intake (
             output_len <= 21'd0;
             output_vc <= 20'd0;
             output_cap2 <= 24'd0;
+            output_cap2_previous <= 1'b0;
             output_d <= 24'd0;
             output_flags <= 2'd0;
         end else if (flush) begin
@@ -322,6 +327,7 @@ module intake (
             output_len <= limit_len;
             output_vc <= limit_vc;
             output_cap2 <= limit_cap2;
+            output_cap2_previous <= limit_cap2_previous;
             output_d <= limit_d;
             output_flags <= limit_flags;
         end else if (seg_ready) begin
@@ -333,6 +339,7 @@ module intake (
     assign seg_len = output_len;
     assign seg_vc = output_vc;
     assign seg_cap2 = output_cap2;
+    assign seg_cap2_previous = output_cap2_previous;
     assign seg_d = output_d;
     assign seg_laser = output_flags[0];
     assign seg_stop = output_flags[1];

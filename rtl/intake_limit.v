@@ -22,6 +22,7 @@ module intake_limit (
     output reg [20:0] out_len,
     output reg [19:0] out_vc,
     output     [23:0] out_cap2,
+    output            out_cap2_previous,  // cap2 equals the previous segment's vc2
     output     [23:0] out_d,
     output reg [1:0]  out_flags,
 
@@ -148,6 +149,7 @@ module intake_limit (
 
     assign out_cap2 = (own_below_previous & own_below_corner) ? vc2 :
                       (~own_below_previous & previous_below_corner) ? previous_vc2 : corner2;
+    assign out_cap2_previous = (previous_vc2 <= vc2) & previous_below_corner;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

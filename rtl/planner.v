@@ -13,6 +13,7 @@ module planner #(
     input  [20:0] seg_len,
     input  [19:0] seg_vc,
     input  [23:0] seg_cap2,
+    input         seg_cap2_previous,
     input  [23:0] seg_d,
     input         seg_laser,
     input         seg_stop,
@@ -30,6 +31,8 @@ module planner #(
     output        cell1_valid,
     output [20:0] cell1_len,
     output [19:0] cell1_vc,
+    output [23:0] cell1_cap2,
+    output        cell1_cap2_previous,
     output        cell1_laser,
     output        busy
 );
@@ -44,6 +47,7 @@ module planner #(
     wire [21*CELLS+20:0] len;
     wire [20*CELLS+19:0] vc;
     wire [24*CELLS+23:0] cap2;
+    wire [CELLS:0]       cap2_previous;
     wire [24*CELLS+23:0] d;
     wire [CELLS:0]       laser;
     wire [CELLS:0]       stop;
@@ -55,6 +59,7 @@ module planner #(
     assign len[21*CELLS +: 21] = seg_len;
     assign vc[20*CELLS +: 20] = seg_vc;
     assign cap2[24*CELLS +: 24] = seg_cap2;
+    assign cap2_previous[CELLS] = seg_cap2_previous;
     assign d[24*CELLS +: 24] = seg_d;
     assign laser[CELLS] = seg_laser;
     assign stop[CELLS] = seg_stop;
@@ -85,6 +90,7 @@ module planner #(
                 .behind_len(len[21*(i+1) +: 21]),
                 .behind_vc(vc[20*(i+1) +: 20]),
                 .behind_cap2(cap2[24*(i+1) +: 24]),
+                .behind_cap2_previous(cap2_previous[i+1]),
                 .behind_d(d[24*(i+1) +: 24]),
                 .behind_laser(laser[i+1]),
                 .behind_stop(stop[i+1]),
@@ -95,6 +101,7 @@ module planner #(
                 .len(len[21*i +: 21]),
                 .vc(vc[20*i +: 20]),
                 .cap2(cap2[24*i +: 24]),
+                .cap2_previous(cap2_previous[i]),
                 .d(d[24*i +: 24]),
                 .laser(laser[i]),
                 .stop(stop[i]),
@@ -120,6 +127,8 @@ module planner #(
     assign cell1_valid = valid[1];
     assign cell1_len = len[41:21];
     assign cell1_vc = vc[39:20];
+    assign cell1_cap2 = cap2[47:24];
+    assign cell1_cap2_previous = cap2_previous[1];
     assign cell1_laser = valid[1] & laser[1];
 
 endmodule

@@ -17,6 +17,7 @@ module planner_cell (
     input      [20:0] behind_len,
     input      [19:0] behind_vc,
     input      [23:0] behind_cap2,
+    input             behind_cap2_previous,
     input      [23:0] behind_d,
     input             behind_laser,
     input             behind_stop,
@@ -28,6 +29,7 @@ module planner_cell (
     output reg [20:0] len,
     output reg [19:0] vc,
     output reg [23:0] cap2,
+    output reg        cap2_previous,  // cap2 is the vc2 of the segment ahead
     output reg [23:0] d,
     output reg        laser,
     output reg        stop,
@@ -94,6 +96,7 @@ module planner_cell (
             len <= 21'd0;
             vc <= 20'd0;
             cap2 <= 24'd0;
+            cap2_previous <= 1'b0;
             d <= 24'd0;
             laser <= 1'b0;
             stop <= 1'b0;
@@ -101,6 +104,7 @@ module planner_cell (
             len <= behind_len;
             vc <= behind_vc;
             cap2 <= behind_cap2;
+            cap2_previous <= behind_cap2_previous;
             d <= behind_d;
             laser <= behind_laser;
             stop <= behind_stop;

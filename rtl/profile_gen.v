@@ -21,6 +21,8 @@ module profile_gen (
   input             cell1_valid,
   input      [20:0] cell1_len,
   input      [19:0] cell1_vc,
+  input      [23:0] cell1_cap2,
+  input             cell1_cap2_previous,
   input             cell1_laser,
   input             queue_has_unread,
   input             intake_busy,
@@ -48,6 +50,7 @@ module profile_gen (
   reg [15:0] accel_ramp;                    // amax >> 8 after rounding
   reg [28:0] jerk_reach;                    // 25 j
   reg sat_rest;                             // amax below j, so a = 0 saturates both ways
+  reg [4:0] reserve_shift;                  // k + 1
 
   // amax is rounded down to a multiple of 2^k, so that a jerk ramp between 0
   // and amax takes exactly 2^k cycles, which the braking reserve counts on.
@@ -68,6 +71,7 @@ module profile_gen (
       accel_ramp <= 16'd0;
       jerk_reach <= 29'd25;
       sat_rest <= 1'b1;
+      reserve_shift <= 5'd1;
     end else begin
       amax <= amax_in;
       jerk <= jerk_in;
@@ -78,6 +82,7 @@ module profile_gen (
       accel_ramp <= amax_in[23:8];
       jerk_reach <= jerk_reach_in;
       sat_rest <= amax_in < jerk_in;
+      reserve_shift <= {1'b0, cfg_jerk_shift} + 5'd1;
     end
   end
 
@@ -254,16 +259,34 @@ module profile_gen (
   wire [25:0] accel_pos = a_neg ? 26'd0 : accel;
   wire [39:0] reach = {4'd0, v_low} + {2'd0, ramp} + {11'd0, accel_pos, 3'd0} + {13'd0, accel_pos, 1'b0} +
                       {11'd0, jerk_reach};
-  wire [19:0] lb = (reach[39:16] < {4'd0, head_vc}) ? reach[35:16] : head_vc;
+  wire lb_held = ~(reach[39:16] < {4'd0, head_vc});
+  wire [19:0] lb = lb_held ? head_vc : reach[35:16];
 
-  // The peak can fall beyond the head's end, so lb is also held to the
-  // envelope of cell 1's end. That envelope is at least the head's wherever
-  // er >= 0, so it is taken only for a negative er, whose products the
-  // head's envelope does not use.
+  // The peak can fall beyond the head's end, so the envelope of cell 1's end
+  // is tested as well. That envelope is at least the head's wherever er >= 0,
+  // so it is taken only for a negative er, whose products the head's
+  // envelope does not use. Past the head's end the velocity is bounded by
+  // the larger vc of the head and cell 1 only while the reserve ends inside
+  // cell 1, so lb_far is held to that vc and the hold is passed on.
+  wire [19:0] vc_far = (head_vc < cell1_vc) ? cell1_vc : head_vc;
+  wire far_held = ~(reach[39:16] < {4'd0, vc_far});
+  wire [19:0] lb_far = far_held ? vc_far : reach[35:16];
+  wire reach_squared = |reach[39:24];
   wire next_check = cell1_valid & ~head_stop;
+
+  // Where lb is held to the head's vc its square is the head's vc2, and
+  // exit2 is at most that, because cell 1's cap2 is at most the head's vc2.
+  // They are equal only where exit2 is cell 1's cap2 and that cap2 is the
+  // head's vc2, or where both are 0. This saves a second square of lb.
+  wire exit_full = next_check ? (exit2 == cell1_cap2) & cell1_cap2_previous : ~|head_vc[19:8];
 
   reg pipe1;
   reg [19:0] lb1;
+  reg [19:0] lb_far1;
+  reg lb_held1;
+  reg far_held1;
+  reg reach_squared1;
+  reg exit_full1;
   reg signed [37:0] rem1;
   reg [23:0] exit1;
   reg [20:0] len_next1;
@@ -276,6 +299,11 @@ module profile_gen (
     if (!rst_n) begin
       pipe1 <= 1'b0;
       lb1 <= 20'd0;
+      lb_far1 <= 20'd0;
+      lb_held1 <= 1'b0;
+      far_held1 <= 1'b0;
+      reach_squared1 <= 1'b0;
+      exit_full1 <= 1'b0;
       rem1 <= 38'sd0;
       exit1 <= 24'd0;
       len_next1 <= 21'd0;
@@ -286,6 +314,11 @@ module profile_gen (
     end else begin
       pipe1 <= keep;
       lb1 <= lb;
+      lb_far1 <= lb_far;
+      lb_held1 <= lb_held;
+      far_held1 <= far_held;
+      reach_squared1 <= reach_squared;
+      exit_full1 <= exit_full;
       rem1 <= rem;
       exit1 <= exit2;
       len_next1 <= cell1_len;
@@ -298,20 +331,29 @@ module profile_gen (
 
   // DECISION STAGE 2
   // er = rem - (lb << (k + 1)) - 5 lb keeps back two jerk ramps and five
-  // cycles at lb. The square of lb is taken in 10-bit pieces.
-  wire [38:0] reserve_ramp = {19'd0, lb1} << ({1'b0, cfg_jerk_shift} + 5'd1);
+  // cycles at lb, and er_next keeps back the same at lb_far from
+  // rem + (L1 << 16).
+  wire [38:0] reserve_ramp = {19'd0, lb1} << reserve_shift;
+  wire [38:0] reserve_far = {19'd0, lb_far1} << reserve_shift;
   wire signed [38:0] er = $signed({rem1[37], rem1}) - $signed(reserve_ramp) -
                           $signed({17'd0, lb1, 2'd0}) - $signed({19'd0, lb1});
   wire signed [39:0] er_next = $signed({rem1[37], rem1[37], rem1}) + $signed({3'b000, len_next1, 16'd0}) -
-                               $signed({1'b0, reserve_ramp}) - $signed({18'd0, lb1, 2'd0}) -
-                               $signed({20'd0, lb1});
+                               $signed({1'b0, reserve_far}) - $signed({18'd0, lb_far1, 2'd0}) -
+                               $signed({20'd0, lb_far1});
+
+  // A held lb_far whose reserve passes cell 1's end bounds nothing beyond
+  // it, where a later vc can be higher. The brake is then taken unless the
+  // reach itself squares to 0.
+  wire far_open = far_held1 & er_next[39];
 
   reg pipe2;
   reg [36:0] er2;
   reg er_neg2;
-  reg [19:0] sq_high;
-  reg [19:0] sq_cross;
-  reg [19:0] sq_low;
+  reg [19:0] lb2;
+  reg [19:0] lb_far2;
+  reg lb_held2;
+  reg exit_full2;
+  reg far_brake2;
   reg [23:0] exit2_q;
   reg [23:0] exit_next2;
   reg next_neg2;
@@ -324,9 +366,11 @@ module profile_gen (
       pipe2 <= 1'b0;
       er2 <= 37'd0;
       er_neg2 <= 1'b0;
-      sq_high <= 20'd0;
-      sq_cross <= 20'd0;
-      sq_low <= 20'd0;
+      lb2 <= 20'd0;
+      lb_far2 <= 20'd0;
+      lb_held2 <= 1'b0;
+      exit_full2 <= 1'b0;
+      far_brake2 <= 1'b0;
       exit2_q <= 24'd0;
       exit_next2 <= 24'd0;
       next_neg2 <= 1'b0;
@@ -337,15 +381,17 @@ module profile_gen (
       pipe2 <= keep & pipe1;
       er2 <= er[38] ? er_next[36:0] : er[36:0];
       er_neg2 <= er[38];
-      sq_high <= lb1[19:10] * lb1[19:10];
-      sq_cross <= lb1[19:10] * lb1[9:0];
-      sq_low <= lb1[9:0] * lb1[9:0];
+      lb2 <= lb1;
+      lb_far2 <= lb_far1;
+      lb_held2 <= lb_held1;
+      exit_full2 <= exit_full1;
+      far_brake2 <= next_check1 & far_open & reach_squared1;
       exit2_q <= exit1;
       exit_next2 <= exit_next1;
       next_neg2 <= er_next[39];
-      // An lb whose square is 0 passes, so a motion at a floor of 0 goes on
-      // where this envelope is below 0.
-      next_check2 <= next_check1 & |lb1[19:8];
+      // An lb_far whose square is 0 passes, so a motion at a floor of 0 goes
+      // on where this envelope is below 0.
+      next_check2 <= next_check1 & ~far_open & |lb_far1[19:8];
       up2 <= up1;
       down2 <= down1;
     end
@@ -353,11 +399,13 @@ module profile_gen (
 
   // DECISION STAGE 3
   // Partial products of the braking term, summed in the next stage. For a
-  // negative er they are those of cell 1's envelope, er + (L1 << 16), and
-  // its target is e of cell 2, less A << 14 where that sum is negative too,
-  // because the products then take it as a 37-bit wrap.
+  // negative er they are those of cell 1's envelope, er_next, and its target
+  // is e of cell 2, less A << 14 where er_next is negative too, because the
+  // products then take it as a 37-bit wrap. The square is taken in 10-bit
+  // pieces, of lb_far for a negative er and of lb otherwise.
   wire signed [31:0] limit = ~er_neg2 ? $signed({8'd0, exit2_q}) :
                              $signed({8'd0, exit_next2}) - $signed(next_neg2 ? {2'b00, accel_ramp, 14'd0} : 32'd0);
+  wire [19:0] lb_square = er_neg2 ? lb_far2 : lb2;
 
   reg pipe3;
   reg [28:0] env_low;
@@ -369,6 +417,9 @@ module profile_gen (
   reg [19:0] sq_low3;
   reg [23:0] exit3;
   reg signed [31:0] limit3;                 // target that the products add to
+  reg lb_held3;
+  reg exit_full3;
+  reg far_brake3;
   reg next_check3;
   reg up3;
   reg down3;
@@ -385,6 +436,9 @@ module profile_gen (
       sq_low3 <= 20'd0;
       exit3 <= 24'd0;
       limit3 <= 32'sd0;
+      lb_held3 <= 1'b0;
+      exit_full3 <= 1'b0;
+      far_brake3 <= 1'b0;
       next_check3 <= 1'b0;
       up3 <= 1'b0;
       down3 <= 1'b0;
@@ -394,11 +448,14 @@ module profile_gen (
       env_mid <= accel_ramp * er2[25:13];
       env_high <= accel_ramp * er2[36:26];
       env_zero <= er_neg2;
-      sq_high3 <= sq_high;
-      sq_cross3 <= sq_cross;
-      sq_low3 <= sq_low;
+      sq_high3 <= lb_square[19:10] * lb_square[19:10];
+      sq_cross3 <= lb_square[19:10] * lb_square[9:0];
+      sq_low3 <= lb_square[9:0] * lb_square[9:0];
       exit3 <= exit2_q;
       limit3 <= limit;
+      lb_held3 <= lb_held2;
+      exit_full3 <= exit_full2;
+      far_brake3 <= far_brake2;
       next_check3 <= next_check2;
       up3 <= up2;
       down3 <= down2;
@@ -407,7 +464,9 @@ module profile_gen (
 
   // DECISION STAGE 4
   // With E = exit2 + ((A * er) >> 23), or exit2 alone for a negative er,
-  // brake is sq > E, or for a negative er also sq above cell 1's envelope.
+  // brake is sq > E, or for a negative er also the square of lb_far above
+  // cell 1's envelope. An unheld lb equals lb_far, so for a negative er the
+  // square of lb against exit2 is sq, or the head's vc2 where lb is held.
   // Since lb is below 2^20, sq stays below 2^24 and E needs no saturation.
   // Only the carries out of the fraction bits are kept from the low parts.
   wire env_carry = ({1'b0, env_low[22:0]} + {1'b0, env_mid[9:0], 13'd0}) > 24'h7FFFFF;
@@ -417,7 +476,8 @@ module profile_gen (
   wire [24:0] sq = {1'b0, sq_high3, 4'd0} + {10'd0, sq_cross3[19:5]} + {21'd0, sq_low3[19:16]} + {24'd0, sq_carry};
   wire signed [33:0] over_sum = $signed({9'd0, sq}) - $signed({{2{limit3[31]}}, limit3}) - $signed({3'd0, env_part});
   wire over_limit = over_sum > 0;
-  wire brake_next = env_zero ? ({1'b0, sq} > {2'b00, exit3}) | (next_check3 & over_limit) : over_limit;
+  wire exit_over = lb_held3 ? ~exit_full3 : ({1'b0, sq} > {2'b00, exit3});
+  wire brake_next = env_zero ? exit_over | far_brake3 | (next_check3 & over_limit) : over_limit;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -204,6 +204,7 @@ module vireo_core (
     wire [20:0] seg_len;
     wire [19:0] seg_vc;
     wire [23:0] seg_cap2;
+    wire        seg_cap2_previous;
     wire [23:0] seg_d;
     wire        seg_laser;
     wire        seg_stop;
@@ -227,6 +228,7 @@ module vireo_core (
         .seg_len        (seg_len),
         .seg_vc         (seg_vc),
         .seg_cap2       (seg_cap2),
+        .seg_cap2_previous (seg_cap2_previous),
         .seg_d          (seg_d),
         .seg_laser      (seg_laser),
         .seg_stop       (seg_stop),
@@ -251,6 +253,8 @@ module vireo_core (
     wire        planner_cell1_valid;
     wire [20:0] planner_cell1_len;
     wire [19:0] planner_cell1_vc;
+    wire [23:0] planner_cell1_cap2;
+    wire        planner_cell1_cap2_previous;
     wire        planner_cell1_laser;
 
     planner u_planner (
@@ -264,6 +268,7 @@ module vireo_core (
         .seg_len    (seg_len),
         .seg_vc     (seg_vc),
         .seg_cap2   (seg_cap2),
+        .seg_cap2_previous (seg_cap2_previous),
         .seg_d      (seg_d),
         .seg_laser  (seg_laser),
         .seg_stop   (seg_stop),
@@ -280,6 +285,8 @@ module vireo_core (
         .cell1_valid (planner_cell1_valid),
         .cell1_len  (planner_cell1_len),
         .cell1_vc   (planner_cell1_vc),
+        .cell1_cap2 (planner_cell1_cap2),
+        .cell1_cap2_previous (planner_cell1_cap2_previous),
         .cell1_laser (planner_cell1_laser),
         .busy       (planner_busy)
     );
@@ -316,6 +323,8 @@ module vireo_core (
         .cell1_valid      (planner_cell1_valid),
         .cell1_len        (planner_cell1_len),
         .cell1_vc         (planner_cell1_vc),
+        .cell1_cap2       (planner_cell1_cap2),
+        .cell1_cap2_previous (planner_cell1_cap2_previous),
         .cell1_laser      (planner_cell1_laser),
         .queue_has_unread (queue_has_unread),
         .intake_busy      (intake_busy),

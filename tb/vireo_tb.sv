@@ -912,13 +912,14 @@ task automatic run_long_moves();
 endtask
 
 // RUN: ENTRY
-// Segments entered at a stop, at a reversal, from a slower segment and after short segments, and STOP segments at
+// Segments entered at a stop, at a reversal, from a slower segment and after short segments or a short head, and STOP segments at
 // a floor of 0 and at JERK_SHIFT 15, each from the field centre after rst_n. A STOP segment that never ends leaves
 // BUSY and MOVING set, so every case ends with its end point at rest and STATUS idle.
 task automatic run_entry();
     string entry_cases [] = '{"stop_entry", "reversal_entry", "zero_creep_k0", "zero_creep_k9", "zero_creep_k4",
                               "jerk_shift_15", "lower_vc_entry", "lower_vc_clamp", "short_cell_entry",
-                              "short_cells_entry", "zero_floor_join"};
+                              "short_cells_entry", "zero_floor_join", "short_head_entry",
+                              "slow_pair_entry"};
     longint hold_cleared;
     int count;
     error_limit = 64;
