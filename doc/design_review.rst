@@ -7,7 +7,7 @@ through it (area and pin counts, timing budgets across boundaries and corners,
 clocks, power and the design's own hazards) and reported only faults they
 could show with a failing case. Cases S1 to S8 were added later. S2 to S5
 were fixed in the plan. S1 was fixed in the plan for the planner and in the
-RTL of release 1.4 for the braking of the profile generator. S6 to S8 are
+RTL of release 1.5 for the braking of the profile generator. S6 to S8 are
 restrictions of the interface in release 1.0 and are fixed in the RTL of
 release 1.2. The last column of
 every row names the run of ``tb/vireo_tb.sv``, of the model's tests or of
@@ -113,7 +113,10 @@ the flow that shows the fix.
        acceleration, exceeds an envelope of the exit target and the
        distance left with two jerk ramps and five cycles at ``lb`` kept
        back, or an unclamped envelope of cell 1's exit target and end,
-       since the peak can fall beyond the head's end. ``amax`` lies on the
+       since the peak can fall beyond the head's end. That envelope takes
+       its own bound, held to the larger ``vc`` of the head and cell 1,
+       and brakes unless the unheld bound squares to 0 where the held
+       bound's reserve passes cell 1's end. ``amax`` lies on the
        jerk grid, so a ramp takes exactly 2^k cycles and ``lb`` holds the
        exact ramp of ``a`` back to 0. At a floor of 0 a brake is skipped
        after ``v`` was clamped there, so every segment ends. At a segment
@@ -122,9 +125,10 @@ the flow that shows the fix.
      - workload, corners_long_moves, entry (cases ``stop_entry``,
        ``reversal_entry``, ``zero_creep_k0``, ``zero_creep_k9``,
        ``zero_creep_k4``, ``jerk_shift_15``, ``lower_vc_entry``,
-       ``lower_vc_clamp``, ``short_cell_entry``, ``short_cells_entry`` and
-       ``zero_floor_join``), model self-checks and the model's entry check
-       (``EntryTest``, with random jobs)
+       ``lower_vc_clamp``, ``short_cell_entry``, ``short_cells_entry``,
+       ``zero_floor_join``, ``short_head_entry`` and ``slow_pair_entry``),
+       model self-checks and the model's entry check (``EntryTest``, with
+       random jobs)
    * - S2 fine delay of the wrong sense
      - Overshoot over v is time since the crossing, but the delay line adds
        time. Crossings 0.25 and 0.75 cycles before an edge fired 13.5 and 14.5

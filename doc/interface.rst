@@ -2,11 +2,11 @@ Vireo-GSC interface
 ===================
 
 This note defines what is seen at the pins and in the registers of the
-Vireo-GSC release 1.4, closely enough to write a testbench from it. Numbers in
+Vireo-GSC release 1.5, closely enough to write a testbench from it. Numbers in
 the arithmetic sections are exact. The reference model
 (``model/vireo_model.py``) implements the same rules and is the tie-breaker
-where a sentence here is unclear. Releases 1.0, 1.2 and 1.3 differ in the
-points listed at the end of this note.
+where a sentence here is unclear. Releases 1.0, 1.2, 1.3 and 1.4 differ in
+the points listed at the end of this note.
 
 Ports
 -----
@@ -533,8 +533,8 @@ before the start edge.
 From then on, cycle by cycle, with ``A`` the acceleration limit,
 ``exit2`` the head's exit target (``e`` of cell 1, or 0 if cell 1 is empty or
 the head is a STOP segment), ``exit3`` cell 1's exit target (``e`` of cell 2,
-or 0 if cell 2 is empty or cell 1 is a STOP segment) and ``L1`` cell 1's
-length:
+or 0 if cell 2 is empty or cell 1 is a STOP segment), ``L1`` cell 1's
+length and ``vc1`` cell 1's ``vc``:
 
 - ``j = max((A << 8) >> k, 1)``,
 - ``amax = ((A << 8) >> k) << k`` if ``(A << 8) >> k`` is at least 1, and
@@ -550,15 +550,21 @@ the head's floor.
    ``exit2``, ``exit3``, ``L1`` and ``vc`` of cycle t:
    ``lu = min(vv + (max(a, 0) << k >> 17), 2^21 - 1)``,
    ``ld = max(vv - (max(-a, 0) << k >> 17), 0)``,
-   ``lb = min((max(v, F) + R + 10 * max(a, 0) + 25 * j) >> 16, vc)``,
+   ``reach = max(v, F) + R + 10 * max(a, 0) + 25 * j``,
+   ``lb = min(reach >> 16, vc)``,
    ``er = (L << 16) - s - (lb << (k + 1)) - 5 * lb``, which can be negative,
    ``sq = (lb * lb) >> 16`` (below 2^24, because ``lb`` is below 2^20),
    ``env = min(exit2 + (((amax >> 8) * max(er, 0)) >> 23), 0xFFFFFF)``,
-   ``env1 = exit3 + (((amax >> 8) * (er + (L1 << 16))) >> 23)``, in which
-   the shift rounds towards minus infinity,
-   ``up = lu < vc`` and ``dn = ld > vc``. ``brake`` is ``sq > env``, or,
-   with ``er`` below 0, a valid cell 1 and a head that is not a STOP
-   segment, ``sq > max(env1, 0)``. The update of cycle t + 4 uses these.
+   and for cell 1's end, with ``vcf = max(vc, vc1)``,
+   ``lbf = min(reach >> 16, vcf)``,
+   ``er1 = (L << 16) - s + (L1 << 16) - (lbf << (k + 1)) - 5 * lbf``,
+   ``sq1 = (lbf * lbf) >> 16`` and
+   ``env1 = exit3 + (((amax >> 8) * er1) >> 23)``, in which the shift rounds
+   towards minus infinity, then ``up = lu < vc`` and ``dn = ld > vc``.
+   ``brake`` is ``sq > env``, or, with ``er`` below 0, a valid cell 1 and a
+   head that is not a STOP segment, also ``reach >> 24`` above 0 where
+   ``reach >> 16`` is at least ``vcf`` and ``er1`` is below 0, and
+   ``sq1 > max(env1, 0)`` otherwise. The update of cycle t + 4 uses these.
    The stages hold zeros while motion is stopped, so the first four updates
    after a start see no decision.
 2. Jerk: if ``brake``, ``a' = max(a - j, -amax)``; else if ``up``,
@@ -581,24 +587,39 @@ the head's floor.
    the next segment's velocity. Otherwise motion stops: ``s``, ``v``, ``a``
    and the decision stages clear.
 
-``lb`` bounds the velocity that the motion can still reach if the four
-decisions in the stages and the one being taken raise ``a`` and braking
+``reach >> 16`` bounds the velocity that the motion can still reach if the
+four decisions in the stages and the one being taken raise ``a`` and braking
 begins after them. Five updates from ``a`` add at most ``10 * a + 25 * j``
 with the growth of ``R``, and the ramp back to 0 adds ``R``. The velocity
-never exceeds the ``vc`` of the segment it runs in, so ``lb`` never exceeds
-``vc``. The envelope keeps back two jerk ramps and five cycles at ``lb``.
+never exceeds the ``vc`` of the segment it runs in, so inside the head the
+bound is ``lb``. The envelope keeps back two jerk ramps and five cycles at
+``lb``, and where ``er`` is 0 or more the motion stays inside the head until
+it brakes.
+
 Where the head's end lies within that reserve, the motion can reach its peak
-at or beyond cell 1's end, so ``lb`` is also held to ``env1``, the envelope
-of cell 1's end. Every ``e`` is at most the next ``e`` plus ``D``, and ``D``
-never exceeds the envelope's slope of ``(amax >> 8) / 128`` per unit. Where
-``er`` is 0 or more, ``env1`` is therefore at least ``env``, so only a
-negative ``er`` needs it. ``env1`` is not clamped where ``er + (L1 << 16)``
-is negative, so it is also below the envelope of every later end. An ``lb``
-whose square is 0 passes ``env1`` where it is below 0, because such a
-velocity enters any segment within its ``e``. So every segment is entered
-at a squared velocity no larger than its planned ``e``, or at its creep
-floor. The reference model raises an error on any entry above that, and on
-an ``env1`` below ``env`` where ``er`` is 0 or more.
+in cell 1 or beyond, so it is also held to ``env1``, the envelope of cell 1's
+end. In cell 1 the velocity is bounded by ``vc1``, which can exceed ``vc``,
+so ``lbf`` is held to the larger of the two and keeps back its own reserve
+in ``er1``. That bound holds while the reserve at ``lbf`` ends inside cell
+1, because the motion covers at most ``lbf`` per cycle until then. Where
+``lbf`` is held to ``vcf`` and ``er1`` is below 0, a segment after cell 1
+can have a higher ``vc`` still, so no bound below ``reach`` is known and the
+brake is taken unless ``reach`` squares to 0. Otherwise ``lbf`` bounds the
+peak, either as ``reach >> 16`` itself or because the reserve ends inside
+cell 1.
+
+Every ``e`` is at most the next ``e`` plus ``D``, and ``D`` never exceeds
+the envelope's slope of ``(amax >> 8) / 128`` per unit. Where ``er`` is 0 or
+more, the envelope of cell 1's end taken at ``lb``,
+``exit3 + (((amax >> 8) * (er + (L1 << 16))) >> 23)``, is therefore at least
+``env``, so only a negative ``er`` needs ``env1``. ``env1`` is not clamped
+where ``er1`` is negative, so it is also below the envelope of every later
+end. An ``lbf`` whose square is 0 passes ``env1`` where it is below 0,
+because such a velocity enters any segment within its ``e``. So every
+segment is entered at a squared velocity no larger than its planned ``e``,
+or at its creep floor. The reference model raises an error on any entry
+above that, and where ``er`` is 0 or more on a cell 1 envelope taken at
+``lb`` below ``env``.
 
 With the motion at rest, ``lb`` is ``(F + 25 * j) >> 16``, and the brake
 holds only where that bound still breaks the envelope. At a floor of 0 the
@@ -800,10 +821,21 @@ first capture pulse comes at least one period after the capture strobe, so
 After the capture pulses ``clk`` stops again, at least one period before
 the inputs change and ``scan_en`` rises for the next shift.
 
+Release 1.4
+-----------
+
+Release 1.4 differs from release 1.5 in the braking law alone. It tests
+cell 1's envelope at ``lb``, held to the head's ``vc``, with
+``er + (L1 << 16)`` in place of ``er1``. Where the head is slower than cell
+1, the motion can then peak inside cell 1 above the head's ``vc`` and enter
+the segment after cell 1 above its ``e``. In the model's case
+``short_head_entry`` release 1.4 enters that segment at ``vv`` = 5,167
+(squared 407) against ``e`` = 384.
+
 Release 1.3
 -----------
 
-Release 1.3 differs from release 1.4 in the braking law alone. It holds
+Release 1.3 differs from release 1.5 in the braking law alone. It holds
 ``lb`` to the head's envelope only. A motion that enters a segment shorter
 than the braking reserve while it still speeds up can then reach its peak at
 the end of that segment, and enter the next segment above its ``e``. Of
@@ -813,7 +845,7 @@ above its ``e``, by at most 3.5%.
 Release 1.2
 -----------
 
-Release 1.2 differs from release 1.4 in the braking law alone. It has the
+Release 1.2 differs from release 1.5 in the braking law alone. It has the
 difference of release 1.3 and these three.
 
 - Its ``lb`` is ``min(vv + (max(a, 0) << k >> 17) + M, vc)`` with the margin
@@ -835,9 +867,9 @@ A host that drives release 1.2 keeps ``CREEP`` at 0x0100 or more and
 Release 1.0
 -----------
 
-Release 1.0 differs from release 1.4 in the planning registers, the motion
+Release 1.0 differs from release 1.5 in the planning registers, the motion
 at a segment end, the braking law and three control rules. A host that drives
-both releases keeps to the rules of release 1.0 below, which release 1.4 also
+both releases keeps to the rules of release 1.0 below, which release 1.5 also
 serves. Release 1.1, which was not handed off, shares the last four points
 with release 1.0.
 

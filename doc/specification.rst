@@ -59,11 +59,20 @@ square of the highest velocity that it can still reach, if the decisions in
 the stages and the one being taken all raise the acceleration, meets an
 envelope built from the exit target and the distance left less two jerk
 ramps and five cycles at that velocity. Where the head's end lies within
-that reserve, the peak can fall beyond it, so the bound is also held to the
-envelope of the next segment's exit target and end. That second envelope is
-not clamped at zero distance and therefore also covers every later end. A
-bound whose square is zero passes it, so that a motion at a floor of zero
-goes on. The acceleration limit is rounded
+that reserve, the peak can fall beyond it, so the motion is also held to
+the envelope of the next segment's exit target and end. Beyond the head's
+end the velocity can rise to the next segment's cruise velocity, so that
+envelope takes its own bound, held to the higher cruise velocity of the two
+segments, with its own reserve. Where that reserve passes the next
+segment's end a later segment can be faster still, and the generator brakes
+unless the unheld bound squares to zero. The second envelope is not clamped
+at zero distance and therefore also covers every later end. A bound whose
+square is zero passes it, so that a motion at a floor of zero goes on. One
+square serves both envelopes: where the first bound is held to the head's
+cruise velocity, its square is compared with the exit target as the test
+that the exit target is below the square of that velocity, which the
+planner gives from the next segment's velocity cap and a flag that the
+intake sets where that cap is the square of the velocity before it. The acceleration limit is rounded
 down to the jerk grid, so that a ramp takes exactly 2^k cycles and the
 acceleration is always a whole number of jerk steps. The bound therefore
 adds the exact velocity that a ramp back to zero gives, which a register
@@ -813,10 +822,16 @@ Release 1.3 is a full run of the flow (run 26) from the sources of commit
 0f77585, with release 1.2's braking mended. Its braking can enter a segment
 above its planned entry velocity after a short segment.
 
-Release 1.4 is the design that ``make signoff`` builds from the sources of
-this checkout, with release 1.3's braking mended. What a host sees
-differently in releases 1.0, 1.2 and 1.3 is listed in the Vireo-GSC
-interface, sections "Release 1.0", "Release 1.2" and "Release 1.3".
+Release 1.4 is a full run of the flow (runs 31 and 32) from the sources of
+commit a515449, with release 1.3's braking mended. Its braking can enter a
+segment above its planned entry velocity after a head that is slower than
+the segment after it.
+
+Release 1.5 is the design that ``make signoff`` builds from the sources of
+this checkout, with release 1.4's braking mended. What a host sees
+differently in releases 1.0, 1.2, 1.3 and 1.4 is listed in the Vireo-GSC
+interface, sections "Release 1.0", "Release 1.2", "Release 1.3" and
+"Release 1.4".
 
 Verification plan
 -----------------
@@ -835,10 +850,18 @@ hold the model to properties that the rules are meant to give:
 * every segment is entered at a squared velocity no larger than its planned
   ``e``, or at its creep floor, since the model raises an error on any other
   entry; ``EntryTest`` runs the cases ``stop_entry`` and ``reversal_entry``,
-  the entries from a slower segment and after short segments, and random
-  jobs, among them jobs with ``CREEP`` below 0x100 and ``JERK_SHIFT`` up to
-  15 and jobs of segments of a few units at ``JERK_SHIFT`` 2 to 7, in which a
-  job that runs out of cycles must still have moved in its last 10,000,
+  the entries from a slower segment, after short segments and after a short
+  head (``short_head_entry``), and random jobs, among them jobs with
+  ``CREEP`` below 0x100 and ``JERK_SHIFT`` up to 15 and jobs of segments of
+  a few units at ``JERK_SHIFT`` 2 to 7, in which a job that runs out of
+  cycles must still have moved in its last 10,000 and no other error may
+  end a job,
+* the model raises an error where ``exit2`` exceeds the square of the
+  head's ``vc``, which the generator's single square relies on, and the
+  check is seen to fail with ``exit2`` forced to 0xFFFFFF,
+* the job of ``slow_pair_entry`` takes 1,880 cycles, so the brake taken
+  where the reserve passes the end of the segment after the head is in the
+  model,
 * the move at ``CREEP`` 0 into a zero-length STOP (``zero_floor_join``)
   ends within 1,000 cycles,
 * the three STOP segments at ``CREEP`` 0 of the ``zero_creep`` cases end at
@@ -911,8 +934,12 @@ writes and the frames and pulses that must follow. The testbench
   ``zero_creep_k4``), a STOP at ``JERK_SHIFT`` 15 (``jerk_shift_15``), two
   entries from a slower segment (``lower_vc_entry``, ``lower_vc_clamp``),
   entries after one and two short segments (``short_cell_entry``,
-  ``short_cells_entry``) and a move at ``CREEP`` 0 into a zero-length STOP
-  (``zero_floor_join``), each after a chip reset and compared with the model frame by frame. Each
+  ``short_cells_entry``), a move at ``CREEP`` 0 into a zero-length STOP
+  (``zero_floor_join``), an entry after a 1-unit head slower than the
+  segment after it (``short_head_entry``) and a head and zero-length
+  segment whose ``vc`` squares to 0 ahead of a faster STOP segment
+  (``slow_pair_entry``), each after a chip reset and compared with the
+  model frame by frame. Each
   case must end with the head at rest on its last end point and ``STATUS``
   idle.
 * ``intake_range``: a corner on every step of the corner table, frame samples
