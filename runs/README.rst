@@ -1,7 +1,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the figures of the last recorded sign-off run (run 32),
+``signoff.csv`` holds the figures of the last recorded sign-off run (run 34),
 written by ``signoff run --record`` on the database of ``make signoff``; the
 sign-off record check compares later runs with it.
 
@@ -312,3 +312,21 @@ runs 09, 12 and 15 estimates before routing.
      - 0 (global route, 15.21% used)
      - 0 router violations; 0 of TM2.bR
      - 1.321 mm2 of cells, 76,839 logic cells, 54.42% routed
+   * - release 1.5, cell 1's envelope with its own bound, ``make signoff`` of a clean checkout (``30_short_head.rst``)
+     - 9964862
+     - synthesis to closing ECO (one round), GDS, views and sign-off; SIGNOFF FAIL on one SRAM address pin's slew and one register clock pin's slew, with the top-layer tool row; own checks stopped before they ran
+     - +0.051 (slow corner; func, capture and mbist; -0.956 before the ECO, one BIST collar register behind a 4.96 ns slew)
+     - 0.000
+     - +0.025 (fast corner; func and mbist)
+     - 0 (global route, 15.27% used)
+     - 0 router violations
+     - 1.333 mm2 of cells, 78,291 logic cells
+   * - release 1.5, run 33's database after a second ECO round (``30_short_head.rst``, section "Run 34")
+     - 9964862 (ECO, GDS, views), 2b55d74 (sign-off, own checks)
+     - second ECO round, GDS, views, sign-off and own checks; SIGNOFF OPEN with the top-layer tool row and the pending row for one register clock pin's slew (166.9 ps against 150 at typical), recorded
+     - +0.066 (slow corner; func, capture and mbist; +0.051 before the second round)
+     - 0.000
+     - +0.025 (fast corner; func and mbist)
+     - 0 (global route, 15.27% used)
+     - 0 router violations; 0 of TM2.bR
+     - 1.333 mm2 of cells, 78,291 logic cells, 54.74% routed
