@@ -8,13 +8,13 @@ corner of the process monitor and taking the hand-off views. Behaviour at
 the pins and in the registers is defined in the Vireo-GSC interface, and the
 reasons behind the sizes and budgets are in the Vireo-GSC specification.
 
-These notes cover release 1.4, which ``make signoff`` builds from the
-sources of this checkout with the floorplan, pad ring and constraints of
-release 1.0. Positions are those of that floorplan, which every release
-shares. Figures are those of release 1.0, which is run 17
+These notes cover release 1.5, which ``make signoff ECO_ROUNDS=2`` builds
+from the sources of this checkout with the floorplan, pad ring and
+constraints of release 1.0. Positions are those of that floorplan, which
+every release shares. Figures are those of release 1.0, which is run 17
 (``runs/17_release.rst``, ``make signoff`` from a clean checkout of commit
-1fc7b9d), unless a section names run 32, release 1.4's run
-(``runs/29_ring_space.rst``). The releases
+1fc7b9d), unless a section names run 34, release 1.5's run, or run 32,
+release 1.4's run (``runs/30_short_head.rst``, ``runs/29_ring_space.rst``). The releases
 are listed near the end, and what is still open at the end.
 
 Die
@@ -313,7 +313,7 @@ enters at ``vec_data[i]`` on the west edge and leaves on the east edge, at
 4 to 7. Chain 4 therefore leaves at ``laser_delay[0]`` and chain 7 at
 ``laser_delay[3]``. The groups are cut along the data flow, and the
 specification, section "Scan", lists the blocks of each group. Chain
-lengths are those of run 32 (7,580 scan flops), as the flow writes them in
+lengths are those of run 34 (7,623 scan flops), as the flow writes them in
 ``scan_chains.txt`` beside the routed results.
 
 .. list-table::
@@ -326,42 +326,42 @@ lengths are those of run 32 (7,580 scan flops), as the flow writes them in
      - scan-out
    * - 0
      - 0
-     - 947
+     - 953
      - ``vec_data[0]``
      - ``head_data[0]``
    * - 1
      - 0
-     - 948
+     - 953
      - ``vec_data[1]``
      - ``head_data[1]``
    * - 2
      - 1
-     - 947
+     - 970
      - ``vec_data[2]``
      - ``head_data[2]``
    * - 3
      - 1
-     - 948
+     - 971
      - ``vec_data[3]``
      - ``head_data[3]``
    * - 4
      - 2
-     - 937
+     - 915
      - ``vec_data[4]``
      - ``laser_delay[0]``
    * - 5
      - 2
-     - 937
+     - 916
      - ``vec_data[5]``
      - ``laser_delay[1]``
    * - 6
      - 3
-     - 958
+     - 972
      - ``vec_data[6]``
      - ``laser_delay[2]``
    * - 7
      - 3
-     - 958
+     - 973
      - ``vec_data[7]``
      - ``laser_delay[3]``
 
@@ -590,9 +590,9 @@ The drop of each rail in each mode, and the current density, are tabled in
 the Vireo-GSC report by mode, which ``make signoff`` writes from the same
 run. In run 17 the worst drop is 1.233% on VSS under mbist, 1.54% at 1.25
 times against 2%. The functional workload, the larger of the two that the
-requirement names, comes to 0.958% (1.20% at 1.25 times). In run 32,
-release 1.4's run, the functional workload comes to 0.952% on VSS, and the
-capture workload, the largest there, to 1.342%.
+requirement names, comes to 0.958% (1.20% at 1.25 times). In run 34,
+release 1.5's run, the functional workload comes to 0.940% on VSS, and the
+capture workload, the largest there, to 1.358%.
 
 Current density is taken by ``make em`` on every grid segment and via at
 1.25 times each workload's current, as a share of the technology LEF's DC
@@ -688,16 +688,22 @@ Releases
 * Release 1.4 is run 32, one ``make signoff`` of a clean checkout of commit
   a515449, which holds release 1.3's RTL with its braking mended again and
   the core ring's nets 5 um apart. Its sign-off passes every check but the
-  top-layer row listed below. Run 31 (commit 1e22552) laid out the same RTL
-  with the ring 3 um apart, which breaks rule TM2.bR, and missed setup by
-  0.047 ns. The die, the pads and
-  their pin positions, the supply connection, the clocks, the board timing
-  budgets and the keep-out are set by the floorplan and constraints that
-  release 1.0 also uses. Its register map is that of the interface, which
-  lists in its sections "Release 1.0", "Release 1.2" and "Release 1.3" what
-  a host sees differently in those releases. The chain lengths above are
-  run 32's. Its slack, IR drop by mode and views come from its own run, in
-  the report by mode and ``runs/29_ring_space.rst``.
+  top-layer row listed below, but its braking can enter a segment above its
+  planned entry velocity after a head slower than the segment after it, so
+  it is not handed off. Run 31 (commit 1e22552) laid out the same RTL with
+  the ring 3 um apart, which breaks rule TM2.bR, and missed setup by
+  0.047 ns.
+* Release 1.5 is run 34: run 33's routed database (``make signoff`` of a
+  clean checkout of commit 9964862, which holds release 1.4's RTL with its
+  braking mended) after a second round of the closing ECO. The die, the
+  pads and their pin positions, the supply connection, the clocks, the
+  board timing budgets and the keep-out are set by the floorplan and
+  constraints that release 1.0 also uses. Its register map is that of the
+  interface, which lists in its sections "Release 1.0", "Release 1.2",
+  "Release 1.3" and "Release 1.4" what a host sees differently in those
+  releases. The chain lengths above are run 34's. Its slack, IR drop by
+  mode and views come from its own run, in the report by mode and
+  ``runs/30_short_head.rst``.
 
 Estimated and unchecked
 -----------------------
@@ -711,11 +717,15 @@ Estimated and unchecked
   hold at the fast corner (+0.006 ns from ``vec_data`` into the vector FIFO
   entries) and setup at the slow corner (+0.072 ns in the planner cell
   loop).
-* Release 1.4 is not signed off either, since the top-layer row stands as
-  above. Its thinnest margins are setup at the slow corner, +0.0005 ns on
-  the profile generator's second decision stage (``er2``, from the
-  ``JERK_SHIFT`` register through the braking reserve's shift), and hold at
-  the fast corner, +0.032 ns (from ``vec_data[3]`` into the vector FIFO).
+* Release 1.5 is not signed off either. The top-layer row stands as above,
+  and one register clock pin, the laser clock's toggle register in the
+  clock and reset unit, takes 166.9 ps at typical against sign-off's
+  150 ps. It hangs about 780 um from the buffer of its tree net. Sign-off's
+  setup and hold, which time that pin with its slow edge, pass. The
+  thinnest margins are setup at the slow corner, +0.066 ns (in the
+  planner's cell recursion, from cell 8's valid bit into its ``e``), and
+  hold at the fast corner, +0.025 ns (from ``vec_data[2]`` into the vector
+  FIFO).
 * The clock slew limit of sign-off (150 ps at typical) covers the 7,379
   register clock pins and leaves out the nine SRAM clock pins. On
   sign-off's typical extraction those reach 171 ps (``u_z_0``) and 166 ps

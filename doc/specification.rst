@@ -827,8 +827,8 @@ commit a515449, with release 1.3's braking mended. Its braking can enter a
 segment above its planned entry velocity after a head that is slower than
 the segment after it.
 
-Release 1.5 is the design that ``make signoff`` builds from the sources of
-this checkout, with release 1.4's braking mended. What a host sees
+Release 1.5 is the design that ``make signoff ECO_ROUNDS=2`` builds from
+the sources of this checkout, with release 1.4's braking mended. What a host sees
 differently in releases 1.0, 1.2, 1.3 and 1.4 is listed in the Vireo-GSC
 interface, sections "Release 1.0", "Release 1.2", "Release 1.3" and
 "Release 1.4".
